@@ -1,0 +1,263 @@
+===================================
+Chitral-PTW Floorplan and Clocking
+===================================
+
+The die holds six slices in two rows of three with a horizontal spine between
+the rows. Each slice has its pins on one edge, and that edge faces the spine,
+so the short spine-to-slice links stay inside the spine's height. The root-port
+links enter from the south edge and run north over the slices, and the AXI4
+links enter from the north edge above the spine's read units.
+
+The sizes in this document are first estimates from the planned cell counts.
+The first synthesis replaces the cell areas, and the floorplan scripts derive
+the outlines from the synthesized netlist by the same rules, so the rules are
+what you should check against. Power figures rest on the typical-only SRAM
+power model and on the power density of the plan, and are estimates as well.
+
+Slice outline
+=============
+
+A slice holds four TLB SRAMs (``fakeram_256x128``, 16.72 x 84 um, pins on one
+long side on M4) and two walk-cache SRAMs (``fakeram7_128x64``,
+16.72 x 21.6 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Estimate
+   * - flops at ``WALKERS`` = 24, as scan flops of 0.3645 um2
+     - 6,500, 2,400 um2
+   * - other cells, about 43,500 at 0.09 um2
+     - 3,900 um2
+   * - clock gates, clock and hold buffers, taps
+     - 600 um2
+   * - standard-cell area
+     - 6,900 um2
+   * - area for standard cells at 63% utilization
+     - 10,950 um2
+   * - TLB SRAMs, 4 x 1,404.5 um2
+     - 5,618 um2
+   * - walk-cache SRAMs, 2 x 361.2 um2
+     - 722 um2
+   * - core area
+     - 17,290 um2
+
+The 63% is standard-cell utilization, the placed standard-cell area (taps,
+buffers and clock cells included, fill and decap excluded) over the core area
+less the macros and their halos. Sign-off's ``utilisation_pct`` counts the macros as
+well, so both figures are reported.
+
+The macro row sets the least width. Each TLB pair stands face to face around a
+channel that holds its ways' address, write-data and read-data registers.
+Rows narrower than 14 um get no taps, so the channel is 17 um wide, which is
+the 14 um tap limit between two 1 um macro halos plus 1 um for placement
+slack. The two walk-cache SRAMs stand back to back in the middle, pins facing
+outward to the walker pool, with at least 14 um of rows plus halos on each
+side. This gives a least width of
+4 x 16.72 + 2 x 17 + 2 x 16.72 + 2 x (14 + 2) = 166.3 um. At that width the
+core area gives a height of 104 um, which still leaves more than the 10.8 um
+band that the port registers need above the 84 um SRAMs. Snapped to the
+placement grid, the slice outline is about 167.6 x 104.2 um.
+
+All macros stand flush with the far edge from the spine, and the outer TLB
+SRAMs flush with the side edges, because rows narrower than 14 um between a
+macro and an edge would get no taps. The input, completion and spine-interface
+registers lie in the band along the spine-facing edge. The tag compare and the
+walker pool lie between the pairs.
+
+Slice pins
+==========
+
+All 666 slice pins lie on the spine-facing edge (north in the slice's own
+frame) on M5, with the clock pin at the middle of the edge. The root-port,
+reset, scan, invalidation and configuration pins lie west of the clock pin,
+and the read-return, read-request and event pins east of it. At four M5
+tracks (0.192 um) per pin they take about 128 um of the edge.
+
+Die
+===
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Estimate
+   * - channel between slice columns (at most 12 um)
+     - 6.9 um
+   * - die width, 3 slices and 2 channels, snapped
+     - 518.4 um
+   * - spine height
+     - 32.4 um
+   * - die height, 2 slices and the spine
+     - 240.8 um
+   * - aspect ratio
+     - 2.15 : 1
+
+The channels hold no cells, because they are narrower than the 14 um tap
+limit. They keep the slices' halos apart and give the top's lower layers a way
+between the columns. The spine's height is set by its horizontal wiring
+rather than by its cells. About 630 wires cross the spine between two columns
+(the 269-bit read-return bus, the read-request channels of two slices, and the
+invalidation and configuration broadcasts), which is about 22 um of M4 and M6
+tracks at 80% use. With rows for the R input register, the column
+distribution registers and the arbiter, the spine is 120 rows (32.4 um) high.
+Its own cells, about 3,500 um2 at 25,000 cells, would fill only about 15 um at
+45% utilization. The die has no margin beyond the slices and the spine.
+
+Slice ``i`` stands in column ``i/2``. Even slices stand in the south row in
+R0, and odd slices in the north row in MX, so that every slice's pin edge
+faces the spine.
+
+Top pins and layers
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 12 28
+
+   * - Edge
+     - Ports
+     - Layer
+     - Pins
+   * - south
+     - root ports, in port order, each port within its slice's column,
+       ``rp0`` westmost
+     - M7
+     - 6 x 136
+   * - north
+     - AXI4, above the spine's read units
+     - M7
+     - 344
+   * - west
+     - register port, clocks, resets, test and scan, next to the register
+       block and reset synchronizers at the spine's west end
+     - M6
+     - 193
+
+The root-port links run north on M7 over the south-row slices, and over the
+spine as well for odd ports. The AXI4 links run south on M7 over the
+north-row slice of the middle column. Slices route signals on M1 to M6 and
+the top on M1 to M7. M8 and M9 carry power only.
+
+Power grid and IR drop
+======================
+
+The static drop must be at most 3% per rail at 1.25 times full-load power.
+Drop is linear in current, so this is 2.4% at full load, the power at which
+sign-off computes it. The budget is shared between the levels, whose drops
+add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Level
+     - Share
+     - Reason
+   * - top
+     - 1.8%
+     - Bumps stand on a 50 um array with VDD and VSS alternating, so each
+       rail's bumps are 71 um apart on the diagonal and current spreads up to
+       about 35 um through the mesh from each bump. The top needs a dense M8
+       and M9 mesh (1.6 um straps at 12.5 um pitch) fed across each bump's
+       pad, with M7 straps at 10.8 um pitch landing on the slices' M6 pins.
+   * - slice
+     - 0.6%
+     - The slice's supply pins are spread over the whole slice on M6, so
+       current travels at most half an M7 strap pitch on M6 and M5 before it
+       reaches the M2 rails. The grid has M1 and M2 rails, M5 and M6 straps
+       at 5.4 um pitch, and denser M5 straps (2.16 um pitch) over the SRAMs'
+       M4 supply pins.
+
+Full load is every slice at one lookup per cycle with every walker busy. At
+the plan's 2.5 W/mm2 over the slices, a slice draws about 44 mW, of which
+about 24 mW is SRAM at the model's 5 mW and 2 mW per active macro. The die
+draws about 280 mW with the spine, about 400 mA at the typical corner's 0.7 V.
+These are estimates. The drop is measured by sign-off's ``ir`` check at both
+levels, first on the top grid before routing with the SRAM currents included.
+
+Clock structure
+===============
+
+``clk`` enters on the west edge at the spine's height. A trunk along the spine
+drives the spine's registers and the six slice clock pins. Because the slice
+timing views carry each slice's internal insertion, the top balances the
+spine registers that talk to a slice (its column distribution register and
+the arbiter's registers) against that insertion, and the flat timing across
+the hierarchy checks the result. ``reg_clk`` drives a small tree at the
+spine's west end.
+
+Inside a slice the clock pin drives two branches:
+
+* The root clock gate, placed next to the pin, feeds the tree of every
+  register, SRAM and leaf gate of the slice apart from the input-capture
+  registers. Leaf gates below it serve every register group that has an
+  enable.
+* A separate branch feeds the leaf gates of the input-capture registers
+  (root-port request, read return, invalidation and configuration inputs),
+  whose enables come from the port valids. These registers must capture in the
+  first cycle of activity, before the root gate has opened.
+
+The root gate's enable is the OR of the slice's reset, the post-reset clear,
+registered busy flags (pipeline, walkers, miss buffer, completion queue,
+commands) and the captured valids. Every leaf gate that feeds flops with a
+reset also takes the reset in its enable. Every register on a port path, the
+input-capture registers included, is balanced to the same insertion as the
+gated leaves, because sign-off's ``clocks`` check holds port registers near
+the mean arrival (on ASAP7 within 5% of the period, or 30 ps).
+
+The root gate's enable is launched from leaf registers, which are clocked
+late, and must reach the root gate, which is clocked early. Its budget is the
+period less the insertion below the gate, the gate's setup and the
+uncertainty. With about 200 ps of insertion below the gate (estimate) that is
+about 909 - 200 - 30 - 27 = 650 ps, against an OR of some 40 flags and up to
+80 um of wire. The path is timed as a gating check and reported on its own.
+
+Port budgets of the slice
+=========================
+
+The slice is timed alone with the budgets below, each counted from the mean
+clock arrival like the top's. The top's share of a root-port link is its wire
+from the south pin to the slice pin, up to 137 um on M7 with its port buffer,
+estimated at 110 ps. The AR and R registers stand in the spine below the AXI4
+pins with only wire between, so the 455 ps AXI4 budget leaves 427 ps for
+that wire (about 110 ps over the north-row slice, estimate) and the
+register's own delay. The slice's read channels are therefore one spine stage
+away from the pins, and their budgets come from that stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Slice ports
+     - Budget
+     - Derivation
+   * - ``rp_req_*`` inputs
+     - 520 ps
+     - top's 410 ps plus 110 ps of top wiring, which leaves 362 ps inside
+       the slice before uncertainty
+   * - ``rp_req_ready``, ``rp_cpl_*`` outputs
+     - 520 ps
+     - the same split on the way out
+   * - ``rd_req_*_valid``, ``_addr``, ``_walker`` outputs
+     - 450 ps
+     - the top needs up to 170 um of wire to the arbiter, the arbitration
+       and the AR register's setup, while the slice launches from a register
+       with 432 ps to spare
+   * - ``rd_req_*_ready`` inputs
+     - 600 ps
+     - the ready starts at the slices' valid registers and returns through
+       the spine's grant, leaving 282 ps for the slice's load enables
+   * - ``rd_ret_*``, ``inv_*``, ``cfg_*`` inputs
+     - 300 ps
+     - launched from spine registers next to the slice's pins
+   * - ``inv_done``, ``cfg_idle``, ``event_*`` outputs
+     - 300 ps
+     - captured in spine registers next to the slice's pins
+
+The read-request ready forms a loop that starts and ends in the slice, so the
+two slice budgets don't add up to it. The flat timing across the hierarchy
+checks that loop as a whole.

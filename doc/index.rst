@@ -1,0 +1,21 @@
+===========
+Chitral-PTW
+===========
+
+Chitral-PTW is the hashed page-table walker and translation cache of a server
+I/O hub. Six slices, one for each x16 root-port group, translate I/O virtual
+pages through their own TLBs and table walkers, and a spine shares one AXI4
+read master, the invalidation broadcast and the software registers among them.
+It is built in ASAP7 at 1.1 GHz.
+
+* `Specification <specification.html>`_ describes the design.
+* `Interface <interface.html>`_ lists the ports and registers and what you can
+  see at them.
+* `Integration Notes <integration.html>`_ say what the surrounding chip must
+  provide.
+* `Floorplan and Clocking <floorplan.html>`_ derives the physical plan and the
+  port budgets.
+* `Verification Plan <verification.html>`_ lists the testbench runs and the
+  checks.
+* `Design Review <design_review.html>`_ lists the faults found in the plan and
+  how each is covered.
