@@ -1,0 +1,69 @@
+# Top settings
+
+# Floorplan
+set floorplan_kind       top
+set site_name            asap7sc7p5t
+set row_height           0.270
+set slice_master         ptw_slice
+set slice_channel        6.912
+set max_slice_channel    12.0
+set slice_x_step         1.728
+set width_step           1.728
+set height_step          0.540
+set spine_util           0.45
+set min_spine_height     32.4
+set core_margin          0.0
+set tap_cell             TAPCELL_ASAP7_75t_R
+set tap_distance         25
+set macro_halo           1.0
+set min_tap_row          14.0
+
+# Pins
+set pin_depth            0.5
+set south_pin_layer      M7
+set north_pin_layer      M7
+set west_pin_layer       M6
+set root_port_pins {
+  rp@_req_valid rp@_req_ready rp@_req_domain* rp@_req_page* rp@_req_tag* rp@_req_perm*
+  rp@_cpl_valid rp@_cpl_page* rp@_cpl_tag* rp@_cpl_status*
+}
+set axi_pins {
+  axi_arvalid axi_arready axi_araddr* axi_arid* axi_arlen* axi_arsize* axi_arburst*
+  axi_rvalid axi_rready axi_rdata* axi_rid* axi_rresp* axi_rlast
+}
+set west_pins {
+  reg_rdata* reg_ack reg_wdata* reg_addr* reg_write reg_req reg_rst_n reg_clk
+  clk rst_n scan_en test_mode scan_in* scan_out*
+}
+
+# Layers: M7 only over the slices, M8 and M9 for power
+set min_signal_layer     M1
+set route_min_layer      M2
+set max_signal_layer     M7
+set max_supply_layer     M9
+
+# Power grid: spine rails and straps, M7 landing on the slices' M6 pins, M8 and M9 mesh
+set grid_pin_layers      {}
+set rail_width           0.018
+set m5_strap             {width 0.120 spacing 0.072 pitch 5.400 offset 0.300}
+set m6_strap             {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
+set m7_strap             {width 0.544 spacing 0.192 pitch 10.800 offset 2.000}
+set m8_strap             {width 1.600 spacing 0.400 pitch 12.500 offset 3.000}
+set m9_strap             {width 1.600 spacing 0.400 pitch 12.500 offset 3.000}
+set m6_m7_cut_pitch      {0.078 0.078}
+set m8_m9_cut_pitch      {0.114 0.114}
+set slice_halo           0.0
+
+# Scan: the spine's own chains; the slices' chains pass through their own pins
+set scan_enable_port     scan_en
+set scan_chains          {clk {48 49 50} reg_clk {51}}
+set sync_first_stage     *first_stage*
+
+# Threshold-voltage mix: share of cells in SLVT
+set max_slvt_share       0.35
+
+# Placement
+set buffer_ports         0
+set port_buffer_cell     {}
+set place_repair_timing  1
+set place_density        0.60

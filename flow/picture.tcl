@@ -1,0 +1,12 @@
+# Layout picture of a placed level
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+save_image -resolution 0.1 $::env(IMAGE)

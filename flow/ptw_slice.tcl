@@ -1,0 +1,70 @@
+# Slice settings
+
+# Floorplan
+set floorplan_kind       slice
+set site_name            asap7sc7p5t
+set row_height           0.270
+set std_util             0.63
+set std_util_tolerance   0.03
+set aspect_ratio         1.48
+set width_step           1.728
+set height_step          0.540
+set core_margin          0.0
+set min_north_band       10.8
+set tap_cell             TAPCELL_ASAP7_75t_R
+set tap_distance         25
+set macro_halo           1.0
+set min_tap_row          14.0
+
+# Macros: TLB ways in face-to-face pairs around logic channels, walk cache between the pairs
+set tlb_master           fakeram_256x128
+set walk_cache_master    fakeram7_128x64
+set tlb_channel          17.0
+set min_tlb_channel      14.0
+
+# Pins, west to east on the spine-facing edge; the clock sits at the middle of the edge
+set pin_edge             north
+set pin_layer            M5
+set pin_depth            0.5
+set pin_groups_west {
+  rp_req_valid rp_req_ready rp_req_domain* rp_req_page* rp_req_tag* rp_req_perm*
+  rp_cpl_valid rp_cpl_page* rp_cpl_tag* rp_cpl_status*
+  rst_n scan_en scan_in* scan_out*
+  inv_req inv_kind* inv_domain* inv_page* inv_done
+  cfg_hold cfg_idle cfg_table_base* cfg_bucket_bits* cfg_chain_limit*
+}
+set pin_clock            clk
+set pin_groups_east {
+  rd_ret_valid rd_ret_walker* rd_ret_resp* rd_ret_data*
+  rd_req_cont_valid rd_req_cont_ready rd_req_cont_addr* rd_req_cont_walker*
+  rd_req_first_valid rd_req_first_ready rd_req_first_addr* rd_req_first_walker*
+  event_*
+}
+
+# Layers
+set min_signal_layer     M1
+set route_min_layer      M2
+set max_signal_layer     M6
+set max_supply_layer     M6
+
+# Power grid: M1 and M2 rails, M5 and M6 straps, supply pins on M6
+set grid_pin_layers      {M6}
+set rail_width           0.018
+set m5_strap             {width 0.120 spacing 0.072 pitch 5.400 offset 0.300}
+set m6_strap             {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
+set sram_m5_strap        {width 0.120 spacing 0.072 pitch 2.160 offset 1.000}
+set sram_halo            0.5
+
+# Scan: chains by clock domain, with their scan_in and scan_out bits
+set scan_enable_port     scan_en
+set scan_chains          {clk {0 1 2 3 4 5 6 7}}
+set sync_first_stage     *first_stage*
+
+# Threshold-voltage mix: share of cells in SLVT
+set max_slvt_share       0.35
+
+# Placement
+set buffer_ports         1
+set port_buffer_cell     BUFx4_ASAP7_75t_R
+set place_repair_timing  1
+set place_density        0.72
