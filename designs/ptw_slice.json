@@ -1,0 +1,88 @@
+{
+  "top": "ptw_slice",
+  "files": [
+    "rtl/ptw_pkg.sv",
+    "rtl/ptw_clock_gate.sv",
+    "rtl/ptw_sram_256x128.sv",
+    "rtl/ptw_sram_128x64.sv",
+    "rtl/ptw_hash.sv",
+    "rtl/ptw_lookup.sv",
+    "rtl/ptw_arbiter.sv",
+    "rtl/ptw_walker.sv",
+    "rtl/ptw_read_request.sv",
+    "rtl/ptw_walker_pool.sv",
+    "rtl/ptw_walk_cache.sv",
+    "rtl/ptw_miss_buffer.sv",
+    "rtl/ptw_slot_scheduler.sv",
+    "rtl/ptw_completion.sv",
+    "rtl/ptw_invalidate.sv",
+    "rtl/ptw_config_control.sv",
+    "rtl/ptw_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "chitral_ptw_tb",
+    "files": [
+      "rtl/ptw_sync.sv",
+      "rtl/ptw_reset_sync.sv",
+      "rtl/ptw_read_arbiter.sv",
+      "rtl/ptw_read_return.sv",
+      "rtl/ptw_invalidate_broadcast.sv",
+      "rtl/ptw_config.sv",
+      "rtl/ptw_event_counters.sv",
+      "rtl/ptw_registers.sv",
+      "rtl/ptw_register_bridge.sv",
+      "rtl/chitral_ptw.sv",
+      "tb/ptw_tb_fault_pkg.sv",
+      "tb/ptw_tb_model.sv",
+      "tb/ptw_tb_pkg.sv",
+      "tb/ptw_tb_read_memory.sv",
+      "tb/ptw_tb_root_port.sv",
+      "tb/chitral_ptw_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=resets +seed=2",
+      "+test=review +seed=3",
+      "+test=faults +seed=4",
+      "+test=invalidate +seed=5",
+      "+test=config +seed=6"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/ptw_tb_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ptw_slice.tcl",
+    "sdc": [
+      "constraints/ptw_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
