@@ -8,6 +8,7 @@ module ptw_reset_sync (
 );
 
   logic synced_reset_n;
+  logic functional_mode;
 
   ptw_sync #(
     .WIDTH (1)
@@ -17,7 +18,20 @@ module ptw_reset_sync (
     .q   (synced_reset_n)
   );
 
-  // Let the tester drive reset straight from the pin
-  assign reset_n = test_mode ? pin_reset_n : synced_reset_n;
+  // Select the pin in test mode with kit cells, because synthesis of a plain
+  // mux adds a consensus term that lets the raw pin reach the reset in
+  // functional mode
+  INVx1_ASAP7_75t_R u_mode_inverter (
+    .A (test_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (pin_reset_n),
+    .B1 (functional_mode),
+    .B2 (synced_reset_n),
+    .Y  (reset_n)
+  );
 
 endmodule
