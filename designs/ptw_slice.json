@@ -57,11 +57,14 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=resets +seed=2",
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=review +seed=3",
-      "+test=faults +seed=4",
-      "+test=invalidate +seed=5",
-      "+test=config +seed=6"
+      "+test=corners +seed=4",
+      "+test=faults +seed=5",
+      "+test=invalidate +seed=6",
+      "+test=config +seed=7",
+      "+test=random +seed=8",
+      "+test=random +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,1929 @@
+// Chitral-PTW top-level testbench
+module chitral_ptw_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import ptw_tb_model::*;
+  import ptw_tb_pkg::*;
+
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+  localparam int APPLY_MARGIN = 60;
+
+  // clocks and resets
+  logic    clk = 1'b0;
+  logic    reg_clk = 1'b0;
+  logic    rst_n = 1'b0;
+  logic    reg_rst_n = 1'b0;
+  realtime clk_period = 0.909;
+  realtime reg_period = 5.0;
+  logic    scan_en = 1'b0;
+  logic    test_mode = 1'b0;
+  logic [51:0] scan_in = '0;
+  wire  [51:0] scan_out;
+
+  // root ports
+  logic        req_valid [PORTS];
+  logic        req_ready [PORTS];
+  logic [15:0] req_domain [PORTS];
+  logic [51:0] req_page [PORTS];
+  logic [9:0]  req_tag [PORTS];
+  logic [2:0]  req_perm [PORTS];
+  logic        cpl_valid [PORTS];
+  logic [39:0] cpl_page [PORTS];
+  logic [9:0]  cpl_tag [PORTS];
+  logic [1:0]  cpl_status [PORTS];
+
+  // AXI4 read master
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [51:0]  axi_araddr;
+  logic [7:0]   axi_arid;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [255:0] axi_rdata;
+  logic [7:0]   axi_rid;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+
+  // register port
+  logic        reg_req = 1'b0;
+  logic        reg_write = 1'b0;
+  logic [15:0] reg_addr = 16'h0;
+  logic [31:0] reg_wdata = 32'h0;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+
+  chitral_ptw dut (
+    .clk            (clk),
+    .reg_clk        (reg_clk),
+    .rst_n          (rst_n),
+    .reg_rst_n      (reg_rst_n),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .rp0_req_valid  (req_valid[0]),
+    .rp0_req_ready  (req_ready[0]),
+    .rp0_req_domain (req_domain[0]),
+    .rp0_req_page   (req_page[0]),
+    .rp0_req_tag    (req_tag[0]),
+    .rp0_req_perm   (req_perm[0]),
+    .rp0_cpl_valid  (cpl_valid[0]),
+    .rp0_cpl_page   (cpl_page[0]),
+    .rp0_cpl_tag    (cpl_tag[0]),
+    .rp0_cpl_status (cpl_status[0]),
+    .rp1_req_valid  (req_valid[1]),
+    .rp1_req_ready  (req_ready[1]),
+    .rp1_req_domain (req_domain[1]),
+    .rp1_req_page   (req_page[1]),
+    .rp1_req_tag    (req_tag[1]),
+    .rp1_req_perm   (req_perm[1]),
+    .rp1_cpl_valid  (cpl_valid[1]),
+    .rp1_cpl_page   (cpl_page[1]),
+    .rp1_cpl_tag    (cpl_tag[1]),
+    .rp1_cpl_status (cpl_status[1]),
+    .rp2_req_valid  (req_valid[2]),
+    .rp2_req_ready  (req_ready[2]),
+    .rp2_req_domain (req_domain[2]),
+    .rp2_req_page   (req_page[2]),
+    .rp2_req_tag    (req_tag[2]),
+    .rp2_req_perm   (req_perm[2]),
+    .rp2_cpl_valid  (cpl_valid[2]),
+    .rp2_cpl_page   (cpl_page[2]),
+    .rp2_cpl_tag    (cpl_tag[2]),
+    .rp2_cpl_status (cpl_status[2]),
+    .rp3_req_valid  (req_valid[3]),
+    .rp3_req_ready  (req_ready[3]),
+    .rp3_req_domain (req_domain[3]),
+    .rp3_req_page   (req_page[3]),
+    .rp3_req_tag    (req_tag[3]),
+    .rp3_req_perm   (req_perm[3]),
+    .rp3_cpl_valid  (cpl_valid[3]),
+    .rp3_cpl_page   (cpl_page[3]),
+    .rp3_cpl_tag    (cpl_tag[3]),
+    .rp3_cpl_status (cpl_status[3]),
+    .rp4_req_valid  (req_valid[4]),
+    .rp4_req_ready  (req_ready[4]),
+    .rp4_req_domain (req_domain[4]),
+    .rp4_req_page   (req_page[4]),
+    .rp4_req_tag    (req_tag[4]),
+    .rp4_req_perm   (req_perm[4]),
+    .rp4_cpl_valid  (cpl_valid[4]),
+    .rp4_cpl_page   (cpl_page[4]),
+    .rp4_cpl_tag    (cpl_tag[4]),
+    .rp4_cpl_status (cpl_status[4]),
+    .rp5_req_valid  (req_valid[5]),
+    .rp5_req_ready  (req_ready[5]),
+    .rp5_req_domain (req_domain[5]),
+    .rp5_req_page   (req_page[5]),
+    .rp5_req_tag    (req_tag[5]),
+    .rp5_req_perm   (req_perm[5]),
+    .rp5_cpl_valid  (cpl_valid[5]),
+    .rp5_cpl_page   (cpl_page[5]),
+    .rp5_cpl_tag    (cpl_tag[5]),
+    .rp5_cpl_status (cpl_status[5]),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_araddr     (axi_araddr),
+    .axi_arid       (axi_arid),
+    .axi_arlen      (axi_arlen),
+    .axi_arsize     (axi_arsize),
+    .axi_arburst    (axi_arburst),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .axi_rdata      (axi_rdata),
+    .axi_rid        (axi_rid),
+    .axi_rresp      (axi_rresp),
+    .axi_rlast      (axi_rlast),
+    .reg_req        (reg_req),
+    .reg_write      (reg_write),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (reg_ack),
+    .reg_rdata      (reg_rdata)
+  );
+
+  // agents
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    ptw_tb_root_port #(.PORT(p)) u_port (
+      .clk        (clk),
+      .req_valid  (req_valid[p]),
+      .req_ready  (req_ready[p]),
+      .req_domain (req_domain[p]),
+      .req_page   (req_page[p]),
+      .req_tag    (req_tag[p]),
+      .req_perm   (req_perm[p]),
+      .cpl_valid  (cpl_valid[p]),
+      .cpl_page   (cpl_page[p]),
+      .cpl_tag    (cpl_tag[p]),
+      .cpl_status (cpl_status[p])
+    );
+  end
+
+  ptw_tb_read_memory u_memory (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .araddr  (axi_araddr),
+    .arid    (axi_arid),
+    .arlen   (axi_arlen),
+    .arsize  (axi_arsize),
+    .arburst (axi_arburst),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready),
+    .rdata   (axi_rdata),
+    .rid     (axi_rid),
+    .rresp   (axi_rresp),
+    .rlast   (axi_rlast)
+  );
+
+  // ---------------------------------------------------------------------------------------------
+  // clocks, cycle counts and reset tracking
+
+  initial begin
+    realtime high;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    high = real'(longint'(clk_period * 500.0)) / 1000.0;
+    forever begin
+      #(clk_period - high);
+      clk = 1'b1;
+      #(high);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    forever begin
+      #(reg_period / 2.0);
+      reg_clk = 1'b1;
+      #(reg_period / 2.0);
+      reg_clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk)
+    cycle = cycle + 1;
+
+  always @(posedge reg_clk)
+    register_cycle = register_cycle + 1;
+
+  always @(rst_n) begin
+    if (rst_n === 1'b0 && core_pin) begin
+      core_pin = 1'b0;
+      core_fall_cycle = cycle;
+      core_fall_time = $realtime;
+      core_flushed = 1'b0;
+    end else if (rst_n === 1'b1 && !core_pin) begin
+      core_pin = 1'b1;
+      core_rise_cycle = cycle;
+    end
+  end
+
+  always @(reg_rst_n) begin
+    if (reg_rst_n === 1'b0 && register_pin) begin
+      register_pin = 1'b0;
+      register_fall_cycle = register_cycle;
+    end else if (reg_rst_n === 1'b1 && !register_pin) begin
+      register_pin = 1'b1;
+      register_rise_cycle = register_cycle;
+    end
+  end
+
+  // Start checking for unknown values once the first reset has reached every flop
+  bit register_x_checks = 1'b0;
+
+  always @(posedge clk)
+    if (cycle == 10)
+      x_checks = 1'b1;
+
+  always @(posedge reg_clk)
+    if (register_cycle == 4)
+      register_x_checks = 1'b1;
+
+  // Stop a run that no longer makes progress
+  longint watchdog_cycles = 400000;
+
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run exceeded %0d cycles", watchdog_cycles));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // Every root port must be ready within 300 cycles of the end of a core reset
+  bit ready_seen[PORTS];
+
+  always @(negedge clk) begin
+    if (!core_pin) begin
+      foreach (ready_seen[p])
+        ready_seen[p] = 1'b0;
+    end else begin
+      foreach (ready_seen[p])
+        if (req_ready[p] === 1'b1)
+          ready_seen[p] = 1'b1;
+      if (cycle == core_rise_cycle + 300)
+        foreach (ready_seen[p])
+          if (!ready_seen[p])
+            fail($sformatf("port %0d not ready 300 cycles after the core reset ended", p));
+    end
+  end
+
+  // Flag requests that have waited too long
+  always @(negedge clk) begin
+    if (cycle % 64 == 0 && board != null) begin
+      foreach (board.outstanding[index]) begin
+        if (!board.outstanding[index].late_reported
+            && cycle - board.outstanding[index].accept_edge > longint'(board.completion_limit)) begin
+          board.outstanding[index].late_reported = 1'b1;
+          fail($sformatf("port %0d tag %0d key %s accepted at edge %0d has not completed after %0d cycles",
+                         index[12:10], index[9:0], key_text(board.outstanding[index].key),
+                         board.outstanding[index].accept_edge, board.completion_limit));
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // register port
+
+  bit register_chain = 1'b0;
+  bit request_at_edge = 1'b0;
+  bit ack_before = 1'b0;
+
+  function automatic bit needs_core(bit write, bit [15:0] address);
+    if (write)
+      return address == REG_CONFIG_APPLY || address == REG_INV_COMMAND || address == REG_COUNTER_CLEAR;
+    return address >= REG_EVENT_COUNT && address < REG_EVENT_COUNT + 16'h00C0;
+  endfunction
+
+  always @(posedge reg_clk)
+    request_at_edge = reg_req;
+
+  always @(negedge reg_clk) begin
+    if (register_x_checks && $isunknown(reg_ack))
+      fail("unknown value on reg_ack");
+    if (reg_ack === 1'b1) begin
+      if (ack_before)
+        fail("reg_ack high for two cycles");
+      // a requester drops its access when the register reset falls, before the logic sees the reset
+      if (!request_at_edge && register_pin && register_cycle - register_fall_cycle > 3)
+        fail($sformatf("reg_ack without a request (register cycle %0d, reset fell at %0d and rose at %0d)",
+                       register_cycle, register_fall_cycle, register_rise_cycle));
+      if (register_in_reset())
+        fail($sformatf("reg_ack while the register logic is in reset (register cycle %0d, reset fell at %0d and rose at %0d)",
+                       register_cycle, register_fall_cycle, register_rise_cycle));
+      if (needs_core(reg_write, reg_addr) && !core_pin && $realtime - core_fall_time > 4.0 * reg_period)
+        fail($sformatf("reg_ack for address %04h while the core is in reset", reg_addr));
+      if (register_x_checks && !reg_write && $isunknown(reg_rdata))
+        fail($sformatf("unknown reg_rdata for address %04h", reg_addr));
+    end
+    ack_before = reg_ack === 1'b1;
+  end
+
+  // One access; done is 0 when a register reset cut it short. With keep set the request stays high for
+  // an access that the caller starts at once.
+  task automatic register_access(input bit write, input bit [15:0] address, input bit [31:0] data,
+                                 output bit [31:0] read_data, output bit done, input bit keep = 1'b0,
+                                 input int limit = 20000);
+    int waited;
+    done = 1'b0;
+    read_data = 32'h0;
+    if (!register_chain)
+      @(negedge reg_clk);
+    register_chain = 1'b0;
+    while (reg_rst_n !== 1'b1)
+      @(negedge reg_clk);
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    waited = 0;
+    forever begin
+      @(negedge reg_clk);
+      if (reg_rst_n !== 1'b1) begin
+        reg_req = 1'b0;
+        return;
+      end
+      if (reg_ack === 1'b1)
+        break;
+      waited++;
+      if (waited == 5 && !needs_core(write, address))
+        fail($sformatf("%s of address %04h not acknowledged within four cycles", write ? "write" : "read", address));
+      if (waited > limit) begin
+        fail($sformatf("no reg_ack for %s of address %04h after %0d cycles", write ? "write" : "read", address,
+                       limit));
+        reg_req = 1'b0;
+        return;
+      end
+    end
+    read_data = reg_rdata;
+    done = 1'b1;
+    // the requester sees the acknowledge at the next edge
+    @(negedge reg_clk);
+    if (keep && reg_rst_n === 1'b1) begin
+      register_chain = 1'b1;
+    end else begin
+      reg_req = 1'b0;
+      reg_write = 1'b0;
+      reg_addr = 16'(rng.next());
+      reg_wdata = 32'(rng.next());
+    end
+  endtask
+
+  task automatic reg_write_word(bit [15:0] address, bit [31:0] data, bit keep = 1'b0);
+    bit [31:0] unused;
+    bit done;
+    register_access(1'b1, address, data, unused, done, keep);
+    if (!done)
+      fail($sformatf("write of %04h did not complete", address));
+  endtask
+
+  task automatic reg_read_word(bit [15:0] address, output bit [31:0] data, input bit keep = 1'b0);
+    bit done;
+    register_access(1'b0, address, 32'h0, data, done, keep);
+    if (!done)
+      fail($sformatf("read of %04h did not complete", address));
+  endtask
+
+  task automatic reg_expect(bit [15:0] address, bit [31:0] mask, bit [31:0] value, bit keep = 1'b0);
+    bit [31:0] data;
+    reg_read_word(address, data, keep);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("register %04h reads %08h, expected %08h under mask %08h", address, data, value, mask));
+  endtask
+
+  task automatic read_counter(int slice, int event_index, output bit [31:0] value);
+    reg_read_word(16'(REG_EVENT_COUNT + 16'h20 * slice + 16'h4 * event_index), value);
+  endtask
+
+  // Clear the event counters with no traffic running
+  task automatic clear_counters();
+    reg_write_word(REG_COUNTER_CLEAR, 32'h1);
+    foreach (board.fault_completions[p])
+      board.fault_completions[p] = 0;
+  endtask
+
+  task automatic check_fault_counters();
+    bit [31:0] value;
+    for (int p = 0; p < PORTS; p++) begin
+      read_counter(p, EVENT_FAULT, value);
+      if (longint'(value) != board.fault_completions[p])
+        fail($sformatf("slice %0d fault counter reads %0d, %0d fault completions were seen", p, value,
+                       board.fault_completions[p]));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // invalidation and configuration through the registers
+
+  int command_count = 0;
+
+  task automatic invalidate_prepare(key_t scope);
+    reg_write_word(REG_INV_DOMAIN, {16'h0, scope[67:52]});
+    reg_write_word(REG_INV_PAGE_LO, scope[31:0]);
+    reg_write_word(REG_INV_PAGE_HI, {12'h0, scope[51:32]});
+  endtask
+
+  task automatic invalidate(int kind, key_t scope, output bit done);
+    invalidate_prepare(scope);
+    invalidate_command(kind, scope, done);
+  endtask
+
+  task automatic invalidate_command(int kind, key_t scope, output bit done);
+    int command;
+    int version;
+    bit [31:0] unused;
+    retirement_t record;
+    command_count++;
+    command = command_count;
+    version = model.latest();
+    if (kind != 0) begin
+      record.kind = kind;
+      record.key = scope;
+      record.version = version;
+      board.add_pending(record);
+      board.clear_covered(kind, scope);
+      model.retire(command, kind, scope, version, cycle + APPLY_MARGIN, NEVER);
+    end
+    if (trace)
+      $display("trace cycle %0d: invalidation %0d kind %0d of %s written, table version %0d", cycle, command, kind,
+               key_text(scope), version);
+    register_access(1'b1, REG_INV_COMMAND, 32'(kind), unused, done, 1'b0, 40000);
+    if (trace)
+      $display("trace cycle %0d: invalidation %0d %s", cycle, command, done ? "acknowledged" : "cut short");
+    if (done) begin
+      model.complete_from(command, cycle);
+      board.clear_pending();
+    end else begin
+      model.withdraw(command);
+    end
+  endtask
+
+  task automatic invalidate_checked(int kind, key_t scope);
+    bit done;
+    invalidate(kind, scope, done);
+    if (!done)
+      fail($sformatf("invalidation kind %0d of %s was not acknowledged", kind, key_text(scope)));
+  endtask
+
+  task automatic apply_config(bit [51:0] base, int bits, int limit, output bit done);
+    ptw_tb_table table_version;
+    int command;
+    bit [31:0] unused;
+    reg_write_word(REG_TABLE_BASE_LO, base[31:0]);
+    reg_write_word(REG_TABLE_BASE_HI, {12'h0, base[51:32]});
+    reg_write_word(REG_BUCKET_BITS, 32'(bits));
+    reg_write_word(REG_CHAIN_LIMIT, 32'(limit));
+    table_version = model.change();
+    table_version.base = base[51:5];
+    table_version.bucket_bits = bits;
+    table_version.chain_limit = limit;
+    command_count++;
+    command = command_count;
+    model.retire(command, INVALIDATE_ALL, '0, model.latest(), cycle + APPLY_MARGIN, NEVER);
+    board.config_pending = 1'b1;
+    board.clear_all();
+    register_access(1'b1, REG_CONFIG_APPLY, 32'h1, unused, done, 1'b0, 40000);
+    board.config_pending = 1'b0;
+    if (done) begin
+      model.complete_from(command, cycle);
+      board.clear_pending();
+    end else begin
+      model.withdraw(command);
+    end
+  endtask
+
+  task automatic apply_config_checked(bit [51:0] base, int bits, int limit);
+    bit done;
+    apply_config(base, bits, limit, done);
+    if (!done)
+      fail("configuration update was not acknowledged");
+    else
+      $display("cycle %0d: configuration base %013h bucket bits %0d chain limit %0d applied", cycle, base, bits,
+               limit);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // resets
+
+  task automatic core_reset(int cycles);
+    @(negedge clk);
+    #(clk_period * (0.05 + 0.4 * real'(rng.below(100)) / 100.0));
+    rst_n = 1'b0;
+    #(clk_period * cycles);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic register_reset(int cycles);
+    @(negedge reg_clk);
+    #(reg_period * (0.05 + 0.4 * real'(rng.below(100)) / 100.0));
+    reg_rst_n = 1'b0;
+    #(reg_period * cycles);
+    reg_rst_n = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // traffic
+
+  bit [15:0] domains[4];
+  bit        used_key[key_t];
+
+  function automatic key_t fresh_key(int set, bit [15:0] domain);
+    key_t key;
+    forever begin
+      key = make_key(domain, 52'(rng.next()));
+      if (set >= 0)
+        key[7:0] = 8'(set);
+      if (!used_key.exists(key))
+        break;
+    end
+    used_key[key] = 1'b1;
+    return key;
+  endfunction
+
+  // Another key of the same domain and hash, in a different TLB set
+  function automatic key_t bucket_mate(key_t key);
+    key_t mate;
+    bit [19:0] step;
+    forever begin
+      step = 20'(rng.next());
+      mate = key ^ {16'h0, 12'h0, step, step};
+      if (step[7:0] != 0 && !used_key.exists(mate))
+        break;
+    end
+    used_key[mate] = 1'b1;
+    return mate;
+  endfunction
+
+  // A key whose bucket is still empty in a table
+  function automatic key_t lonely_key(ptw_tb_table table_version, int set, bit [15:0] domain);
+    key_t key;
+    forever begin
+      key = fresh_key(set, domain);
+      if (table_version.head(table_version.bucket(key)) == 0)
+        return key;
+    end
+  endfunction
+
+  function automatic bit [39:0] fresh_physical();
+    return 40'(rng.next()) | 40'h1;
+  endfunction
+
+  function automatic bit [2:0] fresh_perm();
+    bit [2:0] choices[6] = '{3'b111, 3'b011, 3'b001, 3'b101, 3'b111, 3'b011};
+    return choices[rng.below(6)];
+  endfunction
+
+  function automatic void add_key(ptw_tb_table table_version, key_t key, int position = -1);
+    void'(model.add_entry(table_version, key, fresh_physical(), fresh_perm(), position));
+  endfunction
+
+  // Hit keys in TLB sets 0 up, one a set, and miss keys in sets 128 to 255
+  function automatic void build_table(int hits, int misses, int absent_percent);
+    ptw_tb_table table_version;
+    bit [70:0] candidates[$];
+    key_t key;
+    table_version = model.current();
+    for (int d = 0; d < 4; d++)
+      domains[d] = 16'(rng.next());
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < hits; i++) begin
+        key = fresh_key(i, domains[p % 4]);
+        add_key(table_version, key);
+        candidates.push_back({3'(p), key});
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < misses; i++) begin
+        key = fresh_key(128 + int'(rng.below(128)), domains[rng.below(4)]);
+        if (!rng.chance(absent_percent))
+          add_key(table_version, key);
+        ports[p].add_miss(key);
+      end
+    end
+
+    // keep the hit keys that a walk finds within the chain limit
+    foreach (candidates[i])
+      if (model.now(candidates[i][67:0]).kind == WALK_FOUND)
+        ports[candidates[i][70:68]].add_hit(candidates[i][67:0]);
+  endfunction
+
+  // A key of another domain with the same hash
+  function automatic key_t domain_mate(key_t key);
+    key_t mate;
+    bit [15:0] domain;
+    bit [15:0] other;
+    bit [19:0] fold;
+    domain = key[67:52];
+    forever begin
+      other = 16'(rng.next());
+      fold = {domain, 4'h0} ^ {4'h0, domain} ^ {other, 4'h0} ^ {4'h0, other};
+      mate = {other, key[51:20], key[19:0] ^ fold};
+      if (other != domain && hash(mate) == hash(key) && !used_key.exists(mate))
+        break;
+    end
+    used_key[mate] = 1'b1;
+    return mate;
+  endfunction
+
+  task automatic send(int port, key_t key, bit [2:0] perm);
+    request_t request;
+    request.key = key;
+    request.perm = perm;
+    request.tag = 10'h0;
+    ports[port].add_request(request);
+  endtask
+
+  task automatic send_good(int port, key_t key);
+    send(port, key, ports[port].pick_perm(key, model, rng));
+  endtask
+
+  task automatic send_hits(int port, int count);
+    key_t key;
+    for (int i = 0; i < count; i++) begin
+      key = ports[port].hit(int'(rng.below(ports[port].hits())));
+      send(port, key, ports[port].pick_perm(key, model, rng));
+    end
+  endtask
+
+  task automatic warm(int port);
+    for (int i = 0; i < ports[port].hits(); i++)
+      send(port, ports[port].hit(i), 3'b000);
+  endtask
+
+  task automatic traffic(int port, int rate, int hit_percent, int merge_percent = 0);
+    ports[port].rate = rate;
+    ports[port].hit_percent = hit_percent;
+    ports[port].merge_percent = merge_percent;
+    ports[port].generate_on = 1'b1;
+  endtask
+
+  task automatic stop_traffic();
+    foreach (ports[p])
+      ports[p].generate_on = 1'b0;
+  endtask
+
+  function automatic bit quiet();
+    if (board.count() != 0 || reads_outstanding != 0)
+      return 1'b0;
+    foreach (ports[p])
+      if (ports[p].pending() != 0 || ports[p].holding || ports[p].generate_on)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(negedge clk);
+  endtask
+
+  task automatic drain(int limit = 40000);
+    int waited;
+    int shown;
+    waited = 0;
+    while (!quiet()) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d requests and %0d reads still outstanding after %0d cycles", board.count(),
+                       reads_outstanding, limit));
+        shown = 0;
+        foreach (board.outstanding[index]) begin
+          if (shown < 6)
+            $display("  port %0d tag %0d key %s accepted at edge %0d", index[12:10], index[9:0],
+                     key_text(board.outstanding[index].key), board.outstanding[index].accept_edge);
+          shown++;
+        end
+        board.clear_outstanding();
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_ready(int limit = 4000);
+    bit seen[PORTS];
+    int waited;
+    bit all;
+    foreach (seen[p])
+      seen[p] = 1'b0;
+    waited = 0;
+    forever begin
+      @(negedge clk);
+      all = 1'b1;
+      foreach (seen[p]) begin
+        if (req_ready[p] === 1'b1)
+          seen[p] = 1'b1;
+        all &= seen[p];
+      end
+      if (all)
+        break;
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("root ports not ready %0d cycles after reset", limit));
+        break;
+      end
+    end
+  endtask
+
+  task automatic set_latency(int low, int high);
+    latency_min = low;
+    latency_max = high;
+  endtask
+
+  // Wait until the memory has taken a read of a line a given number of times
+  task automatic wait_read(bit [46:0] line, int count, int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!ar_count.exists(line) || ar_count[line] < count) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no read of line %012h after %0d cycles", line, limit));
+        break;
+      end
+    end
+  endtask
+
+  function automatic int reads_of(bit [46:0] line);
+    return ar_count.exists(line) ? ar_count[line] : 0;
+  endfunction
+
+  function automatic bit [46:0] entry_line(ptw_tb_table table_version, key_t key);
+    bit [51:0] entries[$];
+    bit [255:0] data;
+    table_version.chain(table_version.bucket(key), entries);
+    foreach (entries[i]) begin
+      data = table_version.read(entries[i][51:5]);
+      if (data[31:16] == key[67:52] && data[83:32] == key[51:0])
+        return entries[i][51:5];
+    end
+    return '0;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // run control
+
+  string test_name = "workload";
+  int    seed = 1;
+  int    sweep_step = 1;
+
+  task automatic start(int core_cycles = 24, int register_cycles = 6);
+    fork
+      begin
+        #(clk_period * core_cycles);
+        rst_n = 1'b1;
+      end
+      begin
+        #(reg_period * register_cycles);
+        reg_rst_n = 1'b1;
+      end
+    join
+    wait_ready();
+    $display("cycle %0d: out of reset", cycle);
+  endtask
+
+  task automatic finish();
+    int slices_seen;
+    $display("FIGURE hit_latency_max_cycles %0d", board.hit_latency_max);
+    $display("FIGURE chain_read_gap_max_cycles %0d", chain_gap_max);
+    $display("FIGURE cycles %0d", cycle);
+    $display("summary: %0d completions (ok %0d, translation fault %0d, permission fault %0d, read error %0d)",
+             board.completions, board.status_count[0], board.status_count[1], board.status_count[2],
+             board.status_count[3]);
+    $display("summary: %0d hits timed, %0d chain gaps timed, %0d gaps skipped for AR back-pressure, %0d reads",
+             board.hits_checked, chain_gaps_checked, chain_gaps_stalled, reads_total);
+    $display("summary: longest completion %0d cycles, highest walker index %0d", board.completion_latency_max,
+             walker_max);
+    if (board.completions == 0)
+      fail("no completion was checked");
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    longint seed_value;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("sweep_step=%d", sweep_step));
+    void'($value$plusargs("error_limit=%d", error_limit));
+    trace = $test$plusargs("trace");
+    seed_value = longint'(seed);
+    rng = new(64'(seed_value) * 64'h2545_F491_4F6C_DD1D + 64'h1);
+    model = new(rng);
+    board = new(model);
+    foreach (ports[p])
+      ports[p] = new();
+    $display("test %s seed %0d clock %0.3f ns", test_name, seed, clk_period);
+    case (test_name)
+      "workload":   test_workload();
+      "resets":     test_resets();
+      "review":     test_review();
+      "corners":    test_corners();
+      "faults":     test_faults();
+      "invalidate": test_invalidate();
+      "config":     test_config();
+      "random":     test_random();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+    finish();
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // sustained workload
+
+  task automatic test_workload();
+    longint accepted_before[PORTS];
+    longint lowest;
+    longint reads_before;
+    int window;
+    int walkers[PORTS];
+    build_table(64, 500, 8);
+    start();
+    set_latency(20, 40);
+    $display("cycle %0d: warming the TLBs", cycle);
+    foreach (ports[p])
+      warm(p);
+    drain();
+    clear_counters();
+
+    // hits only, no walk in flight
+    $display("cycle %0d: hit window", cycle);
+    foreach (ports[p])
+      traffic(p, 100, 100);
+    wait_cycles(32);
+    foreach (ports[p])
+      accepted_before[p] = ports[p].accepted;
+    reads_before = reads_total;
+    window = 2000;
+    wait_cycles(window);
+    lowest = longint'(window) * 2;
+    foreach (ports[p])
+      if (ports[p].accepted - accepted_before[p] < lowest)
+        lowest = ports[p].accepted - accepted_before[p];
+    $display("FIGURE hit_lookups_per_kcycle %0d", lowest * 1000 / window);
+    if (reads_total != reads_before)
+      fail($sformatf("%0d table reads during the hit window", reads_total - reads_before));
+
+    // every slice offered a request every cycle, every walker busy
+    $display("cycle %0d: full load", cycle);
+    set_latency(300, 400);
+    foreach (ports[p])
+      traffic(p, 100, 97, 10);
+    wait_cycles(1500);
+    $display("FIGURE load_start_ns %0d", longint'($realtime));
+    foreach (ports[p])
+      accepted_before[p] = ports[p].accepted;
+    walker_seen.delete();
+    window = 3000;
+    wait_cycles(window);
+    $display("FIGURE load_end_ns %0d", longint'($realtime));
+    lowest = longint'(window) * 2;
+    foreach (ports[p])
+      if (ports[p].accepted - accepted_before[p] < lowest)
+        lowest = ports[p].accepted - accepted_before[p];
+    $display("FIGURE load_lookups_per_kcycle %0d", lowest * 1000 / window);
+    foreach (walkers[p])
+      walkers[p] = 0;
+    foreach (walker_seen[id])
+      if (id[7:5] < 6)
+        walkers[id[7:5]]++;
+    $display("walkers reading in the load window: %0d %0d %0d %0d %0d %0d (highest walker index %0d)", walkers[0],
+             walkers[1], walkers[2], walkers[3], walkers[4], walkers[5], walker_max);
+    foreach (walkers[p])
+      if (walkers[p] != walker_max + 1)
+        fail($sformatf("slice %0d used %0d walkers in the load window, %0d exist", p, walkers[p], walker_max + 1));
+
+    stop_traffic();
+    drain(60000);
+    check_fault_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // resets
+
+  task automatic recovery_check(int port);
+    key_t key;
+    key = ports[port].random_miss(rng);
+    send_good(port, key);
+    send_good(port, key);
+    drain();
+  endtask
+
+  task automatic test_resets();
+    key_t first;
+    key_t second;
+    ptw_tb_table table_version;
+    bit [31:0] value;
+    bit done;
+    longint begin_cycle;
+    longint length;
+    int waited;
+
+    build_table(32, 300, 8);
+    $display("cycle %0d: both resets at their minimum length from the start state", cycle);
+    start(8, 4);
+    foreach (ports[p])
+      warm(p);
+    drain();
+
+    // core reset alone, reads outstanding, then new walks for the same walkers
+    $display("cycle %0d: core reset in mid-traffic", cycle);
+    set_latency(80, 120);
+    foreach (ports[p])
+      traffic(p, 100, 70, 10);
+    waited = 0;
+    while (reads_outstanding < 24 && waited < 3000) begin
+      @(negedge clk);
+      waited++;
+    end
+    $display("cycle %0d: core reset with %0d reads outstanding", cycle, reads_outstanding);
+    fork
+      core_reset(8 + int'(rng.below(8)));
+      begin
+        wait (rst_n === 1'b0);
+        wait (rst_n === 1'b1);
+        reg_expect(REG_STATUS, 32'h8, 32'h0);
+        read_counter(0, EVENT_MISS, value);
+      end
+    join
+    wait_cycles(1500);
+    stop_traffic();
+    drain();
+    check_fault_counters();
+
+    // register reset alone in mid-traffic
+    $display("cycle %0d: register reset in mid-traffic", cycle);
+    set_latency(20, 40);
+    foreach (ports[p])
+      traffic(p, 100, 80, 10);
+    wait_cycles(300);
+    fork
+      register_reset(4 + int'(rng.below(3)));
+      begin
+        wait (reg_rst_n === 1'b0);
+        wait (reg_rst_n === 1'b1);
+        reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+        reg_expect(REG_BUCKET_BITS, 32'h1F, 32'd10);
+        reg_expect(REG_CHAIN_LIMIT, 32'hFF, 32'd16);
+        reg_expect(REG_TABLE_BASE_LO, 32'hFFFF_FFE0, 32'h0);
+      end
+    join
+    first = ports[0].hit(1);
+    table_version = model.change();
+    model.rewrite_key(table_version, first, fresh_physical(), 3'b111);
+    invalidate_checked(INVALIDATE_PAGE, first);
+    send_good(0, first);
+    wait_cycles(300);
+    stop_traffic();
+    drain();
+
+    // both resets together at their minimum length
+    $display("cycle %0d: both resets together in mid-traffic", cycle);
+    foreach (ports[p])
+      traffic(p, 100, 80, 10);
+    wait_cycles(200);
+    fork
+      core_reset(8);
+      register_reset(4);
+    join
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    invalidate_checked(INVALIDATE_ALL, '0);
+    wait_cycles(600);
+    stop_traffic();
+    drain();
+    foreach (ports[p])
+      recovery_check(p);
+
+    // core reset started in each cycle of a register read's crossing
+    set_latency(10, 20);
+    begin_cycle = cycle;
+    read_counter(0, EVENT_MISS, value);
+    length = cycle - begin_cycle;
+    $display("cycle %0d: core reset swept over a %0d-cycle counter read", cycle, length);
+    for (int offset = 0; offset <= int'(length) + 2; offset += sweep_step) begin
+      fork
+        read_counter(offset % PORTS, EVENT_HIT, value);
+        begin
+          wait (reg_req === 1'b1);
+          wait_cycles(offset);
+          core_reset(8);
+        end
+      join
+      wait_ready();
+      recovery_check(offset % PORTS);
+    end
+
+    // core reset started in each cycle of an invalidation's crossing
+    begin_cycle = cycle;
+    invalidate_checked(INVALIDATE_ALL, '0);
+    length = cycle - begin_cycle;
+    $display("cycle %0d: core reset swept over a %0d-cycle invalidation", cycle, length);
+    for (int offset = 0; offset <= int'(length) + 2; offset += (offset < 12 || offset > int'(length) - 16) ? sweep_step : 64) begin
+      invalidate_prepare('0);
+      fork
+        begin
+          invalidate_command(INVALIDATE_ALL, '0, done);
+          if (!done)
+            fail("invalidation was lost in a core reset");
+        end
+        begin
+          wait (reg_req === 1'b1 && reg_addr === REG_INV_COMMAND);
+          wait_cycles(offset);
+          core_reset(8);
+        end
+      join
+      wait_ready();
+      recovery_check(offset % PORTS);
+    end
+
+    // register reset started in each cycle of an invalidation's crossing
+    first = ports[1].hit(0);
+    second = ports[1].hit(1);
+    send_good(1, first);
+    send_good(1, second);
+    drain();
+    invalidate_prepare(first);
+    begin_cycle = register_cycle;
+    invalidate_command(INVALIDATE_PAGE, first, done);
+    length = register_cycle - begin_cycle;
+    $display("cycle %0d: register reset swept over a %0d-cycle invalidation", cycle, length);
+    for (int offset = 0; offset <= int'(length) + 1; offset += sweep_step) begin
+      send_good(1, second);
+      drain();
+      table_version = model.change();
+      model.rewrite_key(table_version, second, fresh_physical(), 3'b111);
+      invalidate_prepare(first);
+      fork
+        invalidate_command(INVALIDATE_PAGE, first, done);
+        begin
+          wait (reg_req === 1'b1 && reg_addr === REG_INV_COMMAND);
+          repeat (offset)
+            @(negedge reg_clk);
+          $display("register cycle %0d: register reset at offset %0d", register_cycle, offset);
+          register_reset(4);
+        end
+      join
+      invalidate_checked(INVALIDATE_PAGE, second);
+      send_good(1, second);
+      send_good(1, first);
+      drain();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // serious and minor review findings
+
+  task automatic review_r1();
+    ptw_tb_table table_version;
+    key_t key;
+    $display("cycle %0d: R1 four requests to one new page, then hits", cycle);
+    set_latency(60, 80);
+    table_version = model.change();
+    key = fresh_key(200, domains[0]);
+    add_key(table_version, key);
+    send(0, key, 3'b001);
+    send(0, key, 3'b010);
+    send(0, key, 3'b100);
+    send(0, key, 3'b000);
+    send_hits(0, 300);
+    drain();
+
+    $display("cycle %0d: R1 every walker busy, misses and hits mixed", cycle);
+    set_latency(150, 200);
+    table_version = model.change();
+    for (int i = 0; i < 48; i++) begin
+      key = fresh_key(128 + int'(rng.below(128)), domains[0]);
+      add_key(table_version, key);
+      send_good(0, key);
+      send_hits(0, 1);
+      key = fresh_key(128 + int'(rng.below(128)), domains[3]);
+      add_key(table_version, key);
+      send_good(3, key);
+      send_hits(3, 1);
+    end
+    send_hits(0, 400);
+    send_hits(3, 400);
+    drain();
+  endtask
+
+  task automatic review_r2();
+    ptw_tb_table table_version;
+    key_t key;
+    bit [46:0] line;
+    longint delay;
+    longint worst;
+    $display("cycle %0d: R2 one walk with two merges, then 2000 cycles of hits", cycle);
+    set_latency(40, 40);
+    table_version = model.change();
+    key = fresh_key(201, domains[1]);
+    add_key(table_version, key);
+    line = entry_line(table_version, key);
+    board.watch(key);
+    send(1, key, 3'b000);
+    send(1, key, 3'b000);
+    send(1, key, 3'b000);
+    send_hits(1, 2000);
+    drain();
+    board.watch_on = 1'b0;
+    if (board.watch_edges.size() != 3 || !r_edge.exists(line)) begin
+      fail($sformatf("R2: %0d completions of the merged walk", board.watch_edges.size()));
+    end else begin
+      worst = 0;
+      foreach (board.watch_edges[i]) begin
+        delay = board.watch_edges[i] - r_edge[line];
+        if (delay > worst)
+          worst = delay;
+      end
+      $display("R2: last of three walk completions %0d cycles after the entry arrived", worst);
+      if (worst > 72)
+        fail($sformatf("R2: walk completion waited %0d cycles behind hits", worst));
+    end
+  endtask
+
+  task automatic review_r4(int kind);
+    ptw_tb_table table_version;
+    key_t first;
+    key_t second;
+    bit [46:0] head;
+    int reads;
+    bit done;
+    $display("cycle %0d: R4 invalidation kind %0d between a head read and its return", cycle, kind);
+    table_version = model.change();
+    first = lonely_key(table_version, 210, domains[2]);
+    second = kind == INVALIDATE_PAGE ? bucket_mate(first) : domain_mate(first);
+    add_key(table_version, first, 0);
+    add_key(table_version, second, -1);
+    invalidate_checked(INVALIDATE_ALL, '0);
+    set_latency(300, 300);
+    head = table_version.head_line(table_version.bucket(first));
+    reads = reads_of(head);
+    send_good(2, second);
+    wait_read(head, reads + 1);
+    table_version = model.change();
+    model.remove_key(table_version, first);
+    invalidate(kind, kind == INVALIDATE_PAGE ? first : {first[67:52], 52'h0}, done);
+    if (!done)
+      fail("R4: invalidation not acknowledged");
+    set_latency(20, 40);
+    send(2, first, 3'b000);
+    send_good(2, second);
+    drain();
+  endtask
+
+  task automatic review_r5();
+    ptw_tb_table table_version;
+    key_t key;
+    bit [31:0] merges_before;
+    bit [31:0] merges_after;
+    bit [46:0] line;
+    $display("cycle %0d: R5 read and write requests to a read-only page on one walk", cycle);
+    table_version = model.change();
+    key = fresh_key(220, domains[3]);
+    void'(model.add_entry(table_version, key, fresh_physical(), 3'b001, -1));
+    line = entry_line(table_version, key);
+    read_counter(3, EVENT_MERGE, merges_before);
+    set_latency(80, 80);
+    send(3, key, 3'b001);
+    send(3, key, 3'b010);
+    send(3, key, 3'b011);
+    drain();
+    read_counter(3, EVENT_MERGE, merges_after);
+    if (merges_after - merges_before != 2)
+      fail($sformatf("R5: merge counter rose by %0d, expected 2", merges_after - merges_before));
+    if (reads_of(line) != 1)
+      fail($sformatf("R5: entry read %0d times, expected one walk", reads_of(line)));
+  endtask
+
+  task automatic review_m1();
+    ptw_tb_table table_version;
+    key_t key;
+    bit [46:0] line;
+    $display("cycle %0d: M1 a request for a key around its fill", cycle);
+    set_latency(30, 30);
+    for (int offset = 0; offset <= 12; offset++) begin
+      table_version = model.change();
+      key = fresh_key(230 + offset % 8, domains[0]);
+      add_key(table_version, key);
+      line = entry_line(table_version, key);
+      hold_line[line] = 1'b1;
+      send_good(4, key);
+      wait_read(line, 1);
+      wait_cycles(32);
+      hold_line.delete(line);
+      while (!r_edge.exists(line))
+        @(negedge clk);
+      wait_cycles(offset);
+      send_good(4, key);
+      drain();
+      if (reads_of(line) != 1)
+        fail($sformatf("M1: request %0d cycles after the entry arrived started a second walk", offset));
+    end
+  endtask
+
+  task automatic review_m2();
+    key_t key;
+    bit [31:0] parity_before;
+    bit [31:0] parity_after;
+    bit [46:0] line;
+    int reads;
+    $display("cycle %0d: M2 parity error in a TLB way, then two lookups", cycle);
+    key = ports[5].hit(0);
+    send_good(5, key);
+    drain();
+    read_counter(5, EVENT_PARITY, parity_before);
+    line = entry_line(model.current(), key);
+    reads = reads_of(line);
+    ptw_tb_fault_pkg::tlb_fault_address = key[7:0];
+    ptw_tb_fault_pkg::tlb_fault_select = 128'h1;
+    ptw_tb_fault_pkg::tlb_fault_mask = 128'h1 << 70;
+    ptw_tb_fault_pkg::tlb_fault_applied = 0;
+    ptw_tb_fault_pkg::tlb_fault_remaining = 1;
+    board.forget(5, key);
+    send_good(5, key);
+    drain();
+    ptw_tb_fault_pkg::tlb_fault_remaining = 0;
+    if (ptw_tb_fault_pkg::tlb_fault_applied != 1)
+      fail($sformatf("M2: the TLB SRAM model applied %0d parity faults, expected 1 (fault hook missing?)",
+                     ptw_tb_fault_pkg::tlb_fault_applied));
+    send_good(5, key);
+    drain();
+    send_good(5, key);
+    drain();
+    read_counter(5, EVENT_PARITY, parity_after);
+    if (parity_after - parity_before != 1)
+      fail($sformatf("M2: parity counter rose by %0d, expected 1", parity_after - parity_before));
+    if (reads_of(line) != reads + 1)
+      fail($sformatf("M2: entry read %0d times, expected once", reads_of(line) - reads));
+  endtask
+
+  task automatic review_fills();
+    ptw_tb_table table_version;
+    key_t keys[$];
+    key_t key;
+    $display("cycle %0d: two walks filling one set", cycle);
+    set_latency(30, 50);
+    table_version = model.change();
+    for (int set = 100; set < 108; set++) begin
+      for (int i = 0; i < 2; i++) begin
+        key = fresh_key(set, domains[i]);
+        add_key(table_version, key);
+        keys.push_back(key);
+      end
+    end
+    foreach (keys[i])
+      send_good(4, keys[i]);
+    drain();
+    foreach (keys[i])
+      send_good(4, keys[i]);
+    drain();
+  endtask
+
+  task automatic test_review();
+    build_table(48, 100, 8);
+    start();
+    foreach (ports[p])
+      warm(p);
+    drain();
+    review_r1();
+    review_r2();
+    review_r5();
+    review_m1();
+    review_m2();
+    review_fills();
+    review_r4(INVALIDATE_PAGE);
+    review_r4(INVALIDATE_DOMAIN);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // second review cases
+
+  task automatic corner_relink();
+    ptw_tb_table table_version;
+    key_t first;
+    key_t second;
+    bit [46:0] head;
+    int reads;
+    $display("cycle %0d: an entry linked at a bucket head without invalidation", cycle);
+    set_latency(20, 30);
+    table_version = model.change();
+    first = lonely_key(table_version, 240, domains[0]);
+    add_key(table_version, first, 0);
+    send_good(0, first);
+    drain();
+    head = table_version.head_line(table_version.bucket(first));
+    reads = reads_of(head);
+    table_version = model.change();
+    second = bucket_mate(first);
+    add_key(table_version, second, 0);
+    // the new key was never walked, so only the new table can answer it
+    command_count++;
+    model.retire(command_count, INVALIDATE_PAGE, second, model.latest(), 0, 0);
+    send_good(0, second);
+    drain();
+    if (reads_of(head) != reads + 1)
+      fail($sformatf("bucket head read %0d times for the new key, expected once", reads_of(head) - reads));
+    send_good(0, first);
+    drain();
+  endtask
+
+  task automatic corner_continuation();
+    ptw_tb_table table_version;
+    key_t first;
+    key_t key;
+    longint gaps;
+    $display("cycle %0d: a long chain while every slice floods first reads", cycle);
+    table_version = model.change();
+    first = lonely_key(table_version, 241, domains[1]);
+    for (int i = 0; i < 11; i++)
+      add_key(table_version, bucket_mate(first), -1);
+    add_key(table_version, first, -1);
+    set_latency(30, 30);
+    foreach (ports[p])
+      traffic(p, 100, 0);
+    wait_cycles(300);
+    gaps = chain_gaps_checked;
+    send_good(1, first);
+    wait_cycles(1200);
+    stop_traffic();
+    drain();
+    if (chain_gaps_checked - gaps < 11)
+      fail($sformatf("only %0d chain gaps timed during the long walk", chain_gaps_checked - gaps));
+  endtask
+
+  task automatic corner_starvation();
+    ptw_tb_table table_version;
+    key_t key;
+    $display("cycle %0d: buffered misses under a stream of new misses", cycle);
+    table_version = model.change();
+    ports[2].clear_misses();
+    for (int i = 0; i < 700; i++) begin
+      key = fresh_key(128 + int'(rng.below(128)), domains[2]);
+      add_key(table_version, key);
+      ports[2].add_miss(key);
+    end
+    set_latency(100, 120);
+    board.completion_limit = 3000;
+    traffic(2, 100, 0);
+    wait_cycles(5000);
+    stop_traffic();
+    drain();
+    board.completion_limit = 20000;
+  endtask
+
+  task automatic corner_queued_completions();
+    ptw_tb_table table_version;
+    key_t key;
+    bit [46:0] line;
+    bit done;
+    $display("cycle %0d: invalidation done against queued walk completions", cycle);
+    set_latency(40, 40);
+    for (int step = 0; step < 8; step++) begin
+      table_version = model.change();
+      key = fresh_key(250, domains[3]);
+      add_key(table_version, key);
+      line = entry_line(table_version, key);
+      hold_line[line] = 1'b1;
+      send(3, key, 3'b000);
+      send(3, key, 3'b000);
+      send(3, key, 3'b000);
+      traffic(3, 100, 100);
+      wait_read(line, 1);
+      wait_cycles(45);
+      table_version = model.change();
+      model.rewrite_key(table_version, key, fresh_physical(), 3'b111);
+      invalidate_prepare(key);
+      fork
+        invalidate_command(INVALIDATE_PAGE, key, done);
+        begin
+          wait_cycles(step * 3);
+          hold_line.delete(line);
+        end
+      join
+      if (!done)
+        fail("invalidation not acknowledged");
+      send(3, key, 3'b000);
+      wait_cycles(100);
+      stop_traffic();
+      drain();
+    end
+  endtask
+
+  // Copy every key into a table at another base with new pages
+  function automatic void stage_table(bit [51:0] base, int bits, int limit);
+    ptw_tb_table scratch;
+    ptw_tb_table table_version;
+    walk_result_t result;
+    scratch = model.current().clone();
+    scratch.base = base[51:5];
+    scratch.bucket_bits = bits;
+    scratch.chain_limit = limit;
+    foreach (used_key[key]) begin
+      result = model.now(key);
+      if (result.kind == WALK_FOUND)
+        void'(model.add_entry(scratch, key, fresh_physical(), result.perm, -1));
+    end
+    table_version = model.change();
+    table_version.line = scratch.line;
+  endfunction
+
+  task automatic corner_config_load();
+    bit [51:0] base;
+    $display("cycle %0d: configuration update under full load", cycle);
+    base = 52'h0_0123_4560_0000;
+    stage_table(base, 9, 12);
+    set_latency(150, 200);
+    foreach (ports[p])
+      traffic(p, 100, 94, 10);
+    wait_cycles(1500);
+    apply_config_checked(base, 9, 12);
+    wait_cycles(1000);
+    stop_traffic();
+    drain(60000);
+  endtask
+
+  task automatic test_corners();
+    build_table(48, 300, 8);
+    start();
+    foreach (ports[p])
+      warm(p);
+    drain();
+    corner_relink();
+    corner_continuation();
+    corner_starvation();
+    corner_queued_completions();
+    corner_config_load();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // faults and bounds
+
+  task automatic test_faults();
+    ptw_tb_table table_version;
+    key_t chain[$];
+    key_t long_chain[$];
+    key_t key;
+    key_t errors_at_head;
+    key_t middle[$];
+    key_t clamped[$];
+    bit [51:0] entries[$];
+    bit [51:0] base;
+
+    build_table(16, 50, 8);
+    start();
+    foreach (ports[p])
+      warm(p);
+    drain();
+    clear_counters();
+
+    // a chain past the length bound
+    $display("cycle %0d: chain of 20 entries with the bound at 16", cycle);
+    set_latency(5, 15);
+    table_version = model.change();
+    chain.push_back(lonely_key(table_version, 100, domains[0]));
+    for (int i = 1; i < 20; i++)
+      chain.push_back(bucket_mate(chain[0]));
+    foreach (chain[i])
+      add_key(table_version, chain[i], -1);
+    foreach (chain[i]) begin
+      send_good(0, chain[i]);
+      send_good(1, chain[19 - i]);
+    end
+    send_good(0, chain[16]);
+    send_good(0, chain[16]);
+    drain();
+
+    // an empty bucket
+    key = lonely_key(table_version, 101, domains[1]);
+    send_good(2, key);
+    send_good(2, key);
+    drain();
+
+    // read errors on a head line and in the middle of a chain
+    $display("cycle %0d: AXI error responses", cycle);
+    error_resp_kind = 0;
+    table_version = model.change();
+    errors_at_head = lonely_key(table_version, 102, domains[2]);
+    add_key(table_version, errors_at_head);
+    table_version.error_line[table_version.head_line(table_version.bucket(errors_at_head))] = 1'b1;
+    middle.push_back(lonely_key(table_version, 103, domains[3]));
+    middle.push_back(bucket_mate(middle[0]));
+    middle.push_back(bucket_mate(middle[0]));
+    foreach (middle[i])
+      add_key(table_version, middle[i], -1);
+    table_version.chain(table_version.bucket(middle[0]), entries);
+    table_version.error_line[entries[1][51:5]] = 1'b1;
+    for (int p = 2; p < 4; p++) begin
+      repeat (3)
+        send_good(p, errors_at_head);
+      foreach (middle[i])
+        repeat (2)
+          send_good(p, middle[i]);
+    end
+    drain();
+    for (int p = 2; p < 4; p++) begin
+      send_good(p, errors_at_head);
+      send_good(p, middle[2]);
+    end
+    drain();
+
+    // permission faults on walks and on hits
+    $display("cycle %0d: permission faults", cycle);
+    table_version = model.change();
+    key = fresh_key(104, domains[0]);
+    void'(model.add_entry(table_version, key, fresh_physical(), 3'b100, -1));
+    send(4, key, 3'b001);
+    send(4, key, 3'b100);
+    send(4, key, 3'b111);
+    drain();
+    send(4, key, 3'b010);
+    send(4, key, 3'b100);
+    send(4, key, 3'b000);
+    drain();
+    check_fault_counters();
+
+    // chain limit from the configuration
+    $display("cycle %0d: chain limit 3", cycle);
+    apply_config_checked(52'h0, 10, 3);
+    foreach (chain[i])
+      if (i < 6)
+        send_good(i % PORTS, chain[i]);
+    drain();
+
+    // a limit of 0 walks 256 entries
+    $display("cycle %0d: chain limit 0 and 255 on a chain of 258 entries", cycle);
+    table_version = model.change();
+    long_chain.push_back(lonely_key(table_version, 105, domains[1]));
+    for (int i = 1; i < 258; i++)
+      long_chain.push_back(bucket_mate(long_chain[0]));
+    foreach (long_chain[i])
+      add_key(table_version, long_chain[i], -1);
+    set_latency(2, 4);
+    apply_config_checked(52'h0, 10, 0);
+    send_good(4, long_chain[255]);
+    send_good(5, long_chain[256]);
+    drain();
+    apply_config_checked(52'h0, 10, 255);
+    send_good(4, long_chain[255]);
+    send_good(5, long_chain[254]);
+    drain();
+
+    // bucket bits outside 4 to 20 are clamped
+    $display("cycle %0d: bucket bits clamped", cycle);
+    set_latency(5, 15);
+    base = 52'h0_0345_6780_0000;
+    stage_table(base, 2, 16);
+    apply_config_checked(base, 2, 16);
+    for (int i = 0; i < 12; i++)
+      send_good(i % PORTS, ports[i % PORTS].hit(i));
+    drain();
+    base = 52'h0_0789_0000_0000;
+    stage_table(base, 31, 16);
+    apply_config_checked(base, 31, 16);
+    for (int i = 0; i < 12; i++)
+      send_good(i % PORTS, ports[i % PORTS].hit(i));
+    drain();
+    apply_config_checked(52'h0, 10, 16);
+    foreach (ports[p])
+      warm(p);
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // invalidations
+
+  task automatic test_invalidate();
+    ptw_tb_table table_version;
+    key_t key;
+    key_t scope;
+    bit done;
+    int kind;
+    key_t fresh[$];
+
+    build_table(32, 150, 8);
+    start();
+    foreach (ports[p])
+      warm(p);
+    drain();
+    clear_counters();
+
+    // no action
+    $display("cycle %0d: invalidation kind 0", cycle);
+    invalidate_checked(0, ports[0].hit(0));
+    foreach (ports[p])
+      send_hits(p, 200);
+    drain();
+
+    // one domain and page
+    $display("cycle %0d: invalidation of one page", cycle);
+    key = ports[0].hit(3);
+    table_version = model.change();
+    model.rewrite_key(table_version, key, fresh_physical(), 3'b011);
+    invalidate_checked(INVALIDATE_PAGE, key);
+    send(0, key, 3'b001);
+    send(1, key, 3'b001);
+    foreach (ports[p])
+      send_hits(p, 100);
+    drain();
+
+    // one domain
+    $display("cycle %0d: invalidation of one domain", cycle);
+    table_version = model.change();
+    for (int i = 0; i < ports[1].hits(); i++)
+      if (i % 3 == 0)
+        model.rewrite_key(table_version, ports[1].hit(i), fresh_physical(), 3'b111);
+    model.remove_key(table_version, ports[1].hit(1));
+    invalidate_checked(INVALIDATE_DOMAIN, {domains[1], 52'h0});
+    foreach (ports[p]) begin
+      send_hits(p, 100);
+      if (p % 4 == 1)
+        warm(p);
+    end
+    drain();
+
+    // everything
+    $display("cycle %0d: invalidation of all entries", cycle);
+    table_version = model.change();
+    foreach (ports[p])
+      for (int i = 0; i < 4; i++)
+        model.rewrite_key(table_version, ports[p].hit(i), fresh_physical(), 3'b111);
+    invalidate_checked(INVALIDATE_ALL, '0);
+    foreach (ports[p])
+      warm(p);
+    drain();
+
+    // walks in flight become stale
+    $display("cycle %0d: invalidation with walks in flight", cycle);
+    set_latency(200, 250);
+    table_version = model.change();
+    key = fresh_key(150, domains[2]);
+    add_key(table_version, key);
+    send(2, key, 3'b000);
+    send(2, key, 3'b000);
+    wait_cycles(60);
+    table_version = model.change();
+    model.rewrite_key(table_version, key, fresh_physical(), 3'b011);
+    invalidate_prepare(key);
+    fork
+      invalidate_command(INVALIDATE_PAGE, key, done);
+      begin
+        wait (reg_req === 1'b1 && reg_addr === REG_INV_COMMAND);
+        wait_cycles(APPLY_MARGIN + 10);
+        send(2, key, 3'b001);
+        send(5, key, 3'b001);
+      end
+    join
+    if (!done)
+      fail("invalidation with walks in flight not acknowledged");
+    send(2, key, 3'b001);
+    drain();
+
+    // lookups of a domain while its own sweep runs
+    $display("cycle %0d: hits on a domain during its invalidation", cycle);
+    set_latency(20, 40);
+    foreach (ports[p])
+      warm(p);
+    drain();
+    table_version = model.change();
+    for (int i = 0; i < ports[1].hits(); i++)
+      model.rewrite_key(table_version, ports[1].hit(i), fresh_physical(), 3'b111);
+    traffic(1, 100, 100);
+    traffic(5, 100, 100);
+    wait_cycles(20);
+    invalidate_checked(INVALIDATE_DOMAIN, {domains[1], 52'h0});
+    wait_cycles(100);
+    stop_traffic();
+    drain();
+
+    // fills of other domains while a sweep runs
+    $display("cycle %0d: fills of another domain during a domain sweep", cycle);
+    set_latency(20, 40);
+    table_version = model.change();
+    fresh.delete();
+    for (int i = 0; i < 72; i++) begin
+      key = fresh_key(32 + 3 * i, domains[0]);
+      add_key(table_version, key);
+      fresh.push_back(key);
+    end
+    invalidate_prepare({domains[1], 52'h0});
+    fork
+      invalidate_command(INVALIDATE_DOMAIN, {domains[1], 52'h0}, done);
+      begin
+        wait (reg_req === 1'b1 && reg_addr === REG_INV_COMMAND);
+        wait_cycles(APPLY_MARGIN);
+        foreach (fresh[i]) begin
+          send_good(0, fresh[i]);
+          wait_cycles(5);
+        end
+      end
+    join
+    if (!done)
+      fail("domain invalidation not acknowledged");
+    drain();
+    foreach (fresh[i])
+      send_good(0, fresh[i]);
+    drain();
+
+    // invalidations of random kinds under traffic
+    $display("cycle %0d: invalidations under traffic", cycle);
+    set_latency(20, 60);
+    foreach (ports[p])
+      traffic(p, 100, 80, 10);
+    for (int round = 0; round < 8; round++) begin
+      wait_cycles(300);
+      table_version = model.change();
+      for (int i = 0; i < 6; i++) begin
+        key = ports[rng.below(PORTS)].hit(int'(rng.below(16)));
+        model.rewrite_key(table_version, key, fresh_physical(), fresh_perm());
+      end
+      kind = int'(rng.below(4));
+      scope = ports[rng.below(PORTS)].hit(int'(rng.below(16)));
+      invalidate_checked(kind, scope);
+    end
+    stop_traffic();
+    drain();
+    check_fault_counters();
+    reg_expect(REG_STATUS, 32'h3, 32'h0);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // registers and configuration
+
+  task automatic register_pattern(bit [15:0] address, bit [31:0] mask);
+    bit [31:0] value;
+    value = 32'(rng.next());
+    reg_write_word(address, value, 1'b1);
+    reg_expect(address, 32'hFFFF_FFFF, value & mask);
+  endtask
+
+  task automatic test_config();
+    bit [51:0] second_base;
+    bit [51:0] third_base;
+    bit [31:0] value;
+
+    build_table(16, 150, 8);
+    start();
+
+    // identity, reset values and read back
+    $display("cycle %0d: registers", cycle);
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(REG_BUCKET_BITS, 32'hFFFF_FFFF, 32'd10);
+    reg_expect(REG_CHAIN_LIMIT, 32'hFFFF_FFFF, 32'd16);
+    reg_expect(REG_TABLE_BASE_LO, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(REG_TABLE_BASE_HI, 32'hFFFF_FFFF, 32'h0);
+    register_pattern(REG_TABLE_BASE_LO, 32'hFFFF_FFE0);
+    register_pattern(REG_TABLE_BASE_HI, 32'h000F_FFFF);
+    register_pattern(REG_BUCKET_BITS, 32'h0000_001F);
+    register_pattern(REG_CHAIN_LIMIT, 32'h0000_00FF);
+    register_pattern(REG_INV_DOMAIN, 32'h0000_FFFF);
+    register_pattern(REG_INV_PAGE_LO, 32'hFFFF_FFFF);
+    register_pattern(REG_INV_PAGE_HI, 32'h000F_FFFF);
+    reg_expect(REG_CONFIG_APPLY, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(REG_INV_COMMAND, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(REG_COUNTER_CLEAR, 32'hFFFF_FFFF, 32'h0);
+    reg_write_word(REG_ID, 32'h1234_5678);
+    reg_write_word(REG_STATUS, 32'hFFFF_FFFF);
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, 1'b1);
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(16'h0040, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(16'h00FC, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(16'h0300, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(16'hFFFC, 32'hFFFF_FFFF, 32'h0);
+    reg_write_word(REG_BUCKET_BITS, 32'd10);
+    reg_write_word(16'h0044, 32'hFFFF_FFFF);
+    reg_write_word(16'h0210, 32'hFFFF_FFFF);
+    reg_expect(REG_BUCKET_BITS, 32'hFFFF_FFFF, 32'd10);
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+
+    // configuration changes while traffic runs
+    foreach (ports[p])
+      warm(p);
+    drain();
+    second_base = 52'h0_00AB_CDE0_0000;
+    third_base = 52'h3_0000_0100_0000;
+    stage_table(second_base, 12, 8);
+    stage_table(third_base, 6, 32);
+    set_latency(20, 60);
+    foreach (ports[p])
+      traffic(p, 100, 70, 10);
+    wait_cycles(400);
+    apply_config_checked(second_base, 12, 8);
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h8);
+    wait_cycles(800);
+    apply_config_checked(third_base, 6, 32);
+    wait_cycles(800);
+    apply_config_checked(52'h0, 10, 16);
+    wait_cycles(500);
+    stop_traffic();
+    drain();
+
+    // counters
+    $display("cycle %0d: event counters", cycle);
+    clear_counters();
+    for (int s = 0; s < PORTS; s++)
+      for (int e = 0; e < 5; e++) begin
+        read_counter(s, e, value);
+        if (value != 0)
+          fail($sformatf("slice %0d counter %0d reads %0d after a clear", s, e, value));
+      end
+    foreach (ports[p])
+      traffic(p, 60, 80, 10);
+    wait_cycles(600);
+    stop_traffic();
+    drain();
+    check_fault_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // random traffic
+
+  task automatic test_random();
+    ptw_tb_table table_version;
+    bit [51:0] other_base;
+    bit [51:0] entries[$];
+    key_t key;
+    bit on_other;
+    int other_bits;
+    int other_limit;
+    int action;
+    bit reset_done;
+
+    build_table(48, 300, 10);
+    table_version = model.current();
+    foreach (ports[p])
+      for (int i = 0; i < 6; i++) begin
+        key = ports[p].random_miss(rng);
+        table_version.chain(table_version.bucket(key), entries);
+        if (entries.size() > 1)
+          table_version.error_line[entries[entries.size() - 1][51:5]] = 1'b1;
+      end
+    error_resp_kind = 0;
+    other_base = 52'h0_5550_0000_0000;
+    on_other = 1'b0;
+    reset_done = 1'b0;
+    other_bits = 8 + int'(rng.below(6));
+    other_limit = 4 + int'(rng.below(12));
+    stage_table(other_base, other_bits, other_limit);
+    start();
+    foreach (ports[p])
+      warm(p);
+    drain();
+
+    for (int phase = 0; phase < 12; phase++) begin
+      set_latency(int'(rng.range(2, 20)), int'(rng.range(20, 120)));
+      ar_stall_percent = rng.chance(50) ? 0 : int'(rng.range(5, 40));
+      r_gap_percent = rng.chance(50) ? 0 : int'(rng.range(5, 30));
+      foreach (ports[p])
+        traffic(p, int'(rng.range(10, 100)), int'(rng.range(40, 98)), int'(rng.range(0, 30)));
+      wait_cycles(int'(rng.range(300, 900)));
+      action = int'(rng.below(8));
+      $display("cycle %0d: phase %0d action %0d", cycle, phase, action);
+      case (action)
+        0, 1, 2: begin
+          table_version = model.change();
+          for (int i = 0; i < 8; i++) begin
+            key = ports[rng.below(PORTS)].hit(int'(rng.below(24)));
+            if (rng.chance(20))
+              model.remove_key(table_version, key);
+            else
+              model.rewrite_key(table_version, key, fresh_physical(), fresh_perm());
+          end
+          invalidate_checked(int'(rng.range(1, 3)), ports[rng.below(PORTS)].hit(int'(rng.below(24))));
+        end
+        3: invalidate_checked(0, '0);
+        4: begin
+          if (on_other)
+            apply_config_checked(52'h0, 10, 16);
+          else
+            apply_config_checked(other_base, other_bits, other_limit);
+          on_other = !on_other;
+        end
+        5: begin
+          if (!reset_done) begin
+            core_reset(8 + int'(rng.below(20)));
+            on_other = 1'b0;
+            reset_done = 1'b1;
+          end
+        end
+        6: register_reset(4 + int'(rng.below(4)));
+        default: wait_cycles(100);
+      endcase
+    end
+    stop_traffic();
+    ar_stall_percent = 0;
+    r_gap_percent = 0;
+    drain();
+  endtask
+
+endmodule

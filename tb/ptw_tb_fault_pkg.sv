@@ -1,0 +1,12 @@
+// Chitral-PTW testbench SRAM fault injection
+package ptw_tb_fault_pkg;
+
+  // A read of fakeram_256x128 at tlb_fault_address whose stored word has a bit of tlb_fault_select set
+  // first XORs tlb_fault_mask into the stored word, while tlb_fault_remaining is above zero.
+  bit [7:0]   tlb_fault_address = 8'h0;
+  bit [127:0] tlb_fault_mask = '0;
+  bit [127:0] tlb_fault_select = '0;
+  int         tlb_fault_remaining = 0;
+  int         tlb_fault_applied = 0;
+
+endpackage

@@ -1,0 +1,222 @@
+// Chitral-PTW testbench AXI4 read memory
+module ptw_tb_read_memory (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         arvalid,
+  output logic         arready,
+  input  logic [51:0]  araddr,
+  input  logic [7:0]   arid,
+  input  logic [7:0]   arlen,
+  input  logic [2:0]   arsize,
+  input  logic [1:0]   arburst,
+  output logic         rvalid,
+  input  logic         rready,
+  output logic [255:0] rdata,
+  output logic [7:0]   rid,
+  output logic [1:0]   rresp,
+  output logic         rlast
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+  import ptw_tb_model::*;
+  import ptw_tb_pkg::*;
+
+  typedef struct {
+    bit [7:0]   id;
+    bit [46:0]  line;
+    bit [255:0] data;
+    bit [1:0]   resp;
+    longint     due;
+  } read_t;
+
+  read_t     pending[$];
+  read_t     beat;
+  bit        beat_valid = 1'b0;
+  bit        id_busy[256];
+  bit        waiting[256];
+  longint    waiting_edge[256];
+  bit [46:0] waiting_line[256];
+  bit        waiting_stalled[256];
+  bit        ar_holding = 1'b0;
+  bit [51:0] ar_address = 52'h0;
+  bit [7:0]  ar_id = 8'h0;
+
+  initial begin
+    arready = 1'b0;
+    rvalid = 1'b0;
+    rdata = '0;
+    rid = 8'h0;
+    rresp = 2'h0;
+    rlast = 1'b0;
+    foreach (id_busy[i]) begin
+      id_busy[i] = 1'b0;
+      waiting[i] = 1'b0;
+      waiting_edge[i] = 0;
+      waiting_line[i] = '0;
+      waiting_stalled[i] = 1'b0;
+    end
+  end
+
+  function automatic void flush();
+    pending.delete();
+    beat_valid = 1'b0;
+    ar_holding = 1'b0;
+    reads_outstanding = 0;
+    foreach (id_busy[i]) begin
+      id_busy[i] = 1'b0;
+      waiting[i] = 1'b0;
+    end
+  endfunction
+
+  // Check a new read and measure the gap when it continues a chain
+  function automatic void arrive();
+    int gap;
+    if (x_checks && ($isunknown(araddr) || $isunknown(arid) || $isunknown(arlen) || $isunknown(arsize)
+                     || $isunknown(arburst)))
+      fail("unknown AR fields while axi_arvalid is high");
+    if (arlen !== 8'd0 || arsize !== 3'd5 || arburst !== 2'd1 || araddr[4:0] !== 5'd0)
+      fail($sformatf("AR id %02h address %013h with arlen %0d arsize %0d arburst %0d", arid, araddr, arlen, arsize,
+                     arburst));
+    if (arid[7:5] > 3'd5)
+      fail($sformatf("ARID %02h names no slice", arid));
+    if (waiting[arid]) begin
+      if (araddr[51:5] == waiting_line[arid]) begin
+        gap = int'(cycle - waiting_edge[arid]);
+        if (waiting_stalled[arid]) begin
+          chain_gaps_stalled++;
+        end else begin
+          chain_gaps_checked++;
+          if (gap > chain_gap_max)
+            chain_gap_max = gap;
+          if (gap > CHAIN_GAP_LIMIT)
+            fail($sformatf("chain read for ARID %02h address %013h valid %0d cycles after the previous beat (limit %0d)",
+                           arid, araddr, gap, CHAIN_GAP_LIMIT));
+        end
+      end
+      waiting[arid] = 1'b0;
+    end
+  endfunction
+
+  function automatic void take(longint at_edge);
+    read_t read;
+    read.id = arid;
+    read.line = araddr[51:5];
+    read.due = at_edge + longint'(rng.range(latency_min, latency_max));
+    read.resp = 2'b00;
+    read.data = model.current().read(read.line);
+    if (model.current().error_line.exists(read.line)) begin
+      read.resp = error_resp_kind == 0 ? 2'(rng.range(2, 3)) : 2'(error_resp_kind);
+      read.data = rng.wide();
+    end
+    if (id_busy[arid])
+      fail($sformatf("ARID %02h issued again while its read is outstanding", arid));
+    id_busy[arid] = 1'b1;
+    if (!walker_seen.exists(arid))
+      walker_seen[arid] = 1'b1;
+    if (int'(arid[4:0]) > walker_max)
+      walker_max = int'(arid[4:0]);
+    if (!ar_count.exists(read.line))
+      ar_count[read.line] = 0;
+    ar_count[read.line]++;
+    reads_outstanding++;
+    reads_total++;
+    pending.push_back(read);
+  endfunction
+
+  // Pick a due read, in any order between IDs
+  function automatic bit choose(longint at_edge);
+    int candidates[$];
+    int index;
+    foreach (pending[i])
+      if (pending[i].due <= at_edge && !hold_line.exists(pending[i].line))
+        candidates.push_back(i);
+    if (candidates.size() == 0)
+      return 1'b0;
+    index = rng.chance(50) ? candidates[0] : candidates[rng.below(candidates.size())];
+    beat = pending[index];
+    pending.delete(index);
+    return 1'b1;
+  endfunction
+
+  function automatic void retire(longint at_edge);
+    bit [51:0] next;
+    id_busy[beat.id] = 1'b0;
+    reads_outstanding--;
+    r_edge[beat.line] = at_edge;
+    waiting[beat.id] = 1'b0;
+    next = {beat.data[243:197], 5'b0};
+    if (beat.resp == 2'b00 && model.entry_lines.exists(beat.line) && next != 0) begin
+      waiting[beat.id] = 1'b1;
+      waiting_edge[beat.id] = at_edge;
+      waiting_line[beat.id] = next[51:5];
+      waiting_stalled[beat.id] = 1'b0;
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    int state;
+    bit ready;
+    core_reset_update();
+    state = spine_state();
+
+    // check control outputs
+    if (x_checks && ($isunknown(arvalid) || $isunknown(rready)))
+      fail("unknown value on axi_arvalid or axi_rready");
+    if (state >= 2 && arvalid !== 1'b0)
+      fail("axi_arvalid high while the core is in reset");
+    if (state >= 2 && rready !== 1'b0)
+      fail("axi_rready high while the core is in reset");
+    if (core_settled() && rready !== 1'b1)
+      fail("axi_rready low while the core is out of reset");
+
+    if (rst_n !== 1'b1) begin
+      // the memory shares the core reset, so no read crosses it
+      flush();
+      arready = 1'b0;
+      rvalid = 1'b0;
+      rdata = rng.wide();
+    end else begin
+      // address channel
+      ready = !rng.chance(ar_stall_percent);
+      if (arvalid === 1'b1) begin
+        if (ar_holding && (araddr !== ar_address || arid !== ar_id))
+          fail("AR address or ID changed before its handshake");
+        if (!ar_holding)
+          arrive();
+        if (!ready)
+          foreach (waiting_stalled[i])
+            waiting_stalled[i] = 1'b1;
+        if (ready)
+          take(cycle + 1);
+        ar_holding = !ready;
+        ar_address = araddr;
+        ar_id = arid;
+      end else begin
+        if (ar_holding)
+          fail("axi_arvalid fell before its handshake");
+        ar_holding = 1'b0;
+      end
+      arready = ready;
+
+      // read data channel
+      if (!beat_valid && !rng.chance(r_gap_percent))
+        beat_valid = choose(cycle + 1);
+      rvalid = beat_valid;
+      rlast = 1'b1;
+      if (beat_valid) begin
+        rid = beat.id;
+        rdata = beat.data;
+        rresp = beat.resp;
+        if (rready === 1'b1) begin
+          retire(cycle + 1);
+          beat_valid = 1'b0;
+        end
+      end else begin
+        rid = 8'(rng.next());
+        rdata = rng.wide();
+        rresp = 2'(rng.next());
+      end
+    end
+  end
+
+endmodule
