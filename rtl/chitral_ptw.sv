@@ -174,17 +174,16 @@ module chitral_ptw (
     .reset_n     (reg_synced_reset_n)
   );
 
-  // Pipeline the core reset, one copy per column and one for the spine
+  // Pipeline the core reset to the slices, one copy per column
   always_ff @(posedge clk) begin
     reset_stage_n <= core_synced_reset_n;
     column_reset_n <= {3{reset_stage_n}};
-    spine_reset_n <= reset_stage_n;
   end
 
-  // Pipeline the register reset once
-  always_ff @(posedge reg_clk) begin
-    register_reset_n <= reg_synced_reset_n;
-  end
+  // Reset the spine straight from the synchronizers, so the AXI outputs and
+  // reg_ack fall at the third edge after the pin, as the interface states
+  assign spine_reset_n = core_synced_reset_n;
+  assign register_reset_n = reg_synced_reset_n;
 
   // Slices
   ptw_slice u_slice0 (
