@@ -341,7 +341,7 @@ counter clear may or may not be counted.
 Slice ports
 ===========
 
-``ptw_slice`` has one parameter, ``WALKERS`` (default 24). All ports are
+``ptw_slice`` has one parameter, ``WALKERS`` (default 32). All ports are
 synchronous to ``clk`` and stand on the slice's spine-facing edge. The
 root-port ports are those of the top without the index.
 

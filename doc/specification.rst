@@ -23,27 +23,32 @@ Levels
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 30 16
+   :widths: 12 14 28 18 16
 
    * - Level
      - Module
      - Instances
      - Planned cells
+     - First synthesis
    * - Slice
      - ``ptw_slice``
      - ``u_slice0`` to ``u_slice5``, one partition hardened once
-     - 50,000 each
+     - 41,000 each (first plan 50,000)
+     - 40,600 at ``WALKERS`` = 32
    * - Top
      - ``chitral_ptw``
      - one, with the spine logic
-     - 25,000 of its own
+     - 10,000 of its own (first plan 25,000)
+     - 9,500
 
 The number of walkers in a slice is the slice parameter ``WALKERS`` (default
-24, accepted range 8 to 32). The top instantiates the slices without a
-parameter override. After the first synthesis ``WALKERS`` is set within its
-range to bring the slice nearest 50,000 cells. If the slice stays far from that
-figure with ``WALKERS`` at a bound, the planned size in this section is
-corrected. No logic is added or removed to reach a count.
+32, accepted range 8 to 32). The top instantiates the slices without a
+parameter override. The first synthesis gave about 900 cells for each walker,
+21,200 cells at ``WALKERS`` = 8, 33,300 at 24 and 40,600 at 32, so the slice
+stays far below the first plan of 50,000 even at the upper bound. ``WALKERS``
+is therefore set to 32 and the planned sizes above are corrected to the
+synthesized figures. The spine came out at 9,500 cells against a first plan of
+25,000. No logic was added or removed to reach a count.
 
 Translation flow
 ================
