@@ -24,11 +24,18 @@ module ptw_invalidate
   input  logic        read_valid,
   input  logic [7:0]  read_set,
   input  logic [3:0]  read_mask,
+  input  logic        read_found,
   output logic        tlb_clear_start,
   input  logic        tlb_clear_busy,
   input  logic        cache_clear_busy,
   input  logic        pre_any,
 
+  // Fill written by the TLB SRAMs at the next edge
+  input  logic        write_fill,
+  input  logic [7:0]  write_fill_set,
+  input  logic [3:0]  write_fill_mask,
+
+  output logic        hold,
   output logic        done,
   output logic        busy
 );
@@ -43,23 +50,24 @@ module ptw_invalidate
   logic [2:0] state;
   logic [7:0] next_set;
   logic       reads_left;
-  logic [2:0] outstanding;
-  logic [7:0] queue_set [4];
-  logic [3:0] queue_mask [4];
-  logic [1:0] queue_head;
-  logic [1:0] queue_tail;
-  logic [2:0] queue_count;
+  logic [3:0] outstanding;
+  logic [7:0] queue_set [8];
+  logic [3:0] queue_mask [8];
+  logic [2:0] queue_head;
+  logic [2:0] queue_tail;
+  logic [3:0] queue_count;
   logic       queue_push;
   logic       queue_pop;
   logic       read_issue;
   logic       sweep_finished;
 
-  assign queue_push = read_valid & (read_mask != 4'b0000);
-  assign queue_pop = op_taken & (state == INV_SWEEP) & (queue_count != 3'd0);
-  assign read_issue = op_taken & (state == INV_SWEEP) & (queue_count == 3'd0);
-  assign sweep_finished = ~reads_left & (outstanding == 3'd0) & (queue_count == 3'd0);
+  // A fill can empty a found mask late, which then costs one idle write
+  assign queue_push = read_valid & read_found;
+  assign queue_pop = op_taken & (state == INV_SWEEP) & (queue_count != 4'd0);
+  assign read_issue = op_taken & (state == INV_SWEEP) & (queue_count == 4'd0);
+  assign sweep_finished = ~reads_left & (outstanding == 4'd0) & (queue_count == 4'd0);
 
-  // Writes go first, reads only while the queue has room for their masks
+  // Writes go first, reads back to back while the queue has room
   always_comb begin
     op_valid = 1'b0;
     op_type = OP_INV_APPLY;
@@ -68,16 +76,19 @@ module ptw_invalidate
     if (state == INV_REQUEST) begin
       op_valid = 1'b1;
     end else if (state == INV_SWEEP) begin
-      if (queue_count != 3'd0) begin
+      if (queue_count != 4'd0) begin
         op_valid = 1'b1;
         op_type = OP_INV_WRITE;
         op_set = queue_set[queue_head];
-      end else if (reads_left & ((outstanding + queue_count) < 3'd4)) begin
+      end else if (reads_left & ((outstanding + queue_count) < 4'd8)) begin
         op_valid = 1'b1;
         op_type = OP_INV_READ;
       end
     end
   end
+
+  // Hold the port and the replays from the marker until the TLB work is done
+  assign hold = (state == INV_REQUEST) | (state == INV_APPLY) | (state == INV_SWEEP);
 
   assign tlb_clear_start = (state == INV_APPLY) & apply_now & (kind == KIND_ALL);
 
@@ -128,14 +139,14 @@ module ptw_invalidate
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reads_left <= 1'b0;
-      outstanding <= 3'd0;
+      outstanding <= 4'd0;
     end else begin
       if ((state == INV_APPLY) & apply_now) begin
         reads_left <= (kind != KIND_ALL);
       end else if (read_issue & ((kind == KIND_PAGE) | (next_set == 8'd255))) begin
         reads_left <= 1'b0;
       end
-      outstanding <= outstanding + {2'd0, read_issue} - {2'd0, read_valid};
+      outstanding <= outstanding + {3'd0, read_issue} - {3'd0, read_valid};
     end
   end
 
@@ -147,27 +158,33 @@ module ptw_invalidate
     end
   end
 
-  // Write queue of masks found by the reads
+  // Write queue of masks found by the reads. Ways that a fill writes while
+  // the mask waits are dropped, because fills from stale walks are never
+  // taken and such a fill must stay.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_head <= 2'd0;
-      queue_tail <= 2'd0;
-      queue_count <= 3'd0;
+      queue_head <= 3'd0;
+      queue_tail <= 3'd0;
+      queue_count <= 4'd0;
     end else begin
       if (queue_push) begin
-        queue_tail <= queue_tail + 2'd1;
+        queue_tail <= queue_tail + 3'd1;
       end
       if (queue_pop) begin
-        queue_head <= queue_head + 2'd1;
+        queue_head <= queue_head + 3'd1;
       end
-      queue_count <= queue_count + {2'd0, queue_push} - {2'd0, queue_pop};
+      queue_count <= queue_count + {3'd0, queue_push} - {3'd0, queue_pop};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_set[queue_tail] <= read_set;
-      queue_mask[queue_tail] <= read_mask;
+    for (int i = 0; i < 8; i++) begin
+      if (queue_push & (queue_tail == 3'(i))) begin
+        queue_set[i] <= read_set;
+        queue_mask[i] <= read_mask;
+      end else if (write_fill & (write_fill_set == queue_set[i])) begin
+        queue_mask[i] <= queue_mask[i] & ~write_fill_mask;
+      end
     end
   end
 

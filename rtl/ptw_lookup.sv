@@ -33,9 +33,18 @@ module ptw_lookup
   // Configuration
   input  logic [4:0]  bucket_bits,
 
-  // Pseudo-LRU read for fill way choice
+  // Pseudo-LRU read and update for fills and clears in the slot
   input  logic [7:0]  plru_read_set,
   output logic [2:0]  plru_read_bits,
+  input  logic        plru_write,
+  input  logic [7:0]  plru_write_set,
+  input  logic        plru_write_clear,
+  input  logic [1:0]  plru_write_way,
+
+  // Fill written by the SRAMs at the next edge
+  output logic        write_fill,
+  output logic [7:0]  write_fill_set,
+  output logic [3:0]  write_fill_mask,
 
   // Key at the compare stage, for the miss check
   output logic        p2_valid,
@@ -63,6 +72,7 @@ module ptw_lookup
   output logic        p4_inv_valid,
   output logic [7:0]  p4_inv_set,
   output logic [3:0]  p4_inv_mask,
+  output logic        p4_inv_found,
 
   // Completion queue head
   input  logic        queue_valid,
@@ -131,7 +141,6 @@ module ptw_lookup
   logic        p2_pre;
   logic        p2_replay;
   logic [2:0]  p2_entry;
-  logic [3:0]  p2_mask;
   logic [127:0] p2_data [TLB_WAYS];
 
   // Stage 3: compare result per way
@@ -141,7 +150,6 @@ module ptw_lookup
   logic [3:0]  p3_parity_ok;
   logic [39:0] p3_way_phys [TLB_WAYS];
   logic [2:0]  p3_way_perm [TLB_WAYS];
-  logic [3:0]  p3_mask;
 
   // Stage 4: way select and permission check
   logic        p4_valid;
@@ -174,6 +182,25 @@ module ptw_lookup
   logic p1_read_op;
   logic p1_write_op;
 
+  // An invalidation write leaves alone the ways that fills wrote after its
+  // mask left the write queue
+  logic [3:0] clear_filled_ways;
+  logic       stage1_fill;
+
+  assign stage1_fill = p1_valid & (p1_op == OP_FILL);
+
+  always_comb begin
+    clear_filled_ways = 4'b0000;
+    if (slot_op == OP_INV_WRITE) begin
+      if (write_fill & (fill_set == slot_page[7:0])) begin
+        clear_filled_ways = clear_filled_ways | p0_mask;
+      end
+      if (stage1_fill & (p1_page[7:0] == slot_page[7:0])) begin
+        clear_filled_ways = clear_filled_ways | p1_mask;
+      end
+    end
+  end
+
   // Capture the request or the scheduled operation
   always_ff @(posedge capture_clk) begin
     if (!rst_n) begin
@@ -202,7 +229,7 @@ module ptw_lookup
       p0_replay <= slot_replay;
     end
     p0_phys <= slot_phys;
-    p0_mask <= slot_mask;
+    p0_mask <= slot_mask & ~clear_filled_ways;
     p0_walker <= slot_walker;
     p0_kind <= slot_kind;
     p0_entry <= slot_entry;
@@ -213,6 +240,18 @@ module ptw_lookup
   assign p0_read_op = (p0_op == OP_LOOKUP) | (p0_op == OP_INV_READ);
   assign p0_write_op = (p0_op == OP_FILL) | (p0_op == OP_CLEAR) | (p0_op == OP_INV_WRITE);
   assign sram_write = p0_valid & p0_write_op;
+
+  // Copy the set of a stage 0 fill, which many compares use, to keep load
+  // off the SRAM address
+  logic [7:0] fill_set;
+
+  always_ff @(posedge capture_clk) begin
+    fill_set <= slot_page[7:0];
+  end
+
+  assign write_fill = p0_valid & (p0_op == OP_FILL);
+  assign write_fill_set = fill_set;
+  assign write_fill_mask = p0_mask;
 
   always_comb begin
     for (int w = 0; w < TLB_WAYS; w++) begin
@@ -294,7 +333,6 @@ module ptw_lookup
       p2_pre <= p1_pre | apply_now;
       p2_replay <= p1_replay;
       p2_entry <= p1_entry;
-      p2_mask <= p1_mask;
     end
   end
 
@@ -390,7 +428,6 @@ module ptw_lookup
       p3_domain_equal <= cmp_domain_equal;
       p3_key_equal <= cmp_key_equal;
       p3_parity_ok <= cmp_parity_ok;
-      p3_mask <= (p2_op == OP_FILL) ? p2_mask : 4'b0000;
       for (int w = 0; w < TLB_WAYS; w++) begin
         p3_way_phys[w] <= cmp_phys[w];
         p3_way_perm[w] <= cmp_perm[w];
@@ -406,7 +443,6 @@ module ptw_lookup
   logic [1:0]  select_way;
   logic [39:0] select_phys;
   logic [2:0]  select_perm;
-  logic [1:0]  fill_way;
   logic        p3_lookup;
 
   assign p3_lookup = p3_valid & (p3_op == OP_LOOKUP);
@@ -436,15 +472,6 @@ module ptw_lookup
     end
   end
 
-  always_comb begin
-    fill_way = 2'd0;
-    for (int w = TLB_WAYS - 1; w >= 0; w--) begin
-      if (p3_mask[w]) begin
-        fill_way = 2'(w);
-      end
-    end
-  end
-
   // Prefer a way that holds the key with bad parity, then any bad way
   always_comb begin
     p3_way_pref_valid = 1'b0;
@@ -462,6 +489,13 @@ module ptw_lookup
     end
   end
 
+  // Ways that the fill in stage 0 writes behind an invalidation read
+  logic [3:0] p3_filled_ways;
+  logic [3:0] p4_filled_ways;
+
+  assign p3_filled_ways = (write_fill & (fill_set == p3_page[7:0])) ? p0_mask : 4'b0000;
+  assign p4_filled_ways = (write_fill & (fill_set == p4_set)) ? p0_mask : 4'b0000;
+
   // Stage 4
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -475,7 +509,7 @@ module ptw_lookup
     if (p3_valid) begin
       p4_op <= p3_op;
       p4_hit <= p3_lookup & select_hit;
-      p4_way <= (p3_op == OP_FILL) ? fill_way : select_way;
+      p4_way <= select_way;
       p4_set <= p3_page[7:0];
       p4_tag <= p3_tag;
       p4_phys <= select_phys;
@@ -487,9 +521,9 @@ module ptw_lookup
         p4_status <= STATUS_OK;
       end
       if (p3_kind == KIND_DOMAIN) begin
-        p4_mask <= p3_way_valid & p3_domain_equal;
+        p4_mask <= p3_way_valid & p3_domain_equal & ~p3_filled_ways;
       end else begin
-        p4_mask <= p3_way_valid & p3_key_equal;
+        p4_mask <= p3_way_valid & p3_key_equal & ~p3_filled_ways;
       end
     end
   end
@@ -498,19 +532,35 @@ module ptw_lookup
 
   assign p4_inv_valid = p4_valid & (p4_op == OP_INV_READ);
   assign p4_inv_set = p4_set;
-  assign p4_inv_mask = p4_mask;
+  assign p4_inv_mask = p4_mask & ~p4_filled_ways;
+  assign p4_inv_found = (p4_mask != 4'b0000);
 
-  // Update the pseudo-LRU bits of hits and fills, reset them on clears
-  logic p4_touch;
-  logic p4_clear;
+  // Update the pseudo-LRU bits. Hits touch their way at stage 4, but fills
+  // and clears act from the slot register, so the next fill into the set
+  // sees them and cannot pick the way that was just filled. A fill applies
+  // after a hit to the same set in the same cycle.
+  logic       p4_touch;
+  logic [2:0] hit_keep;
+  logic [2:0] hit_bits;
+  logic [2:0] slot_keep;
+  logic [2:0] slot_bits;
 
-  assign p4_touch = p4_valid & ((p4_op == OP_LOOKUP) & p4_hit | (p4_op == OP_FILL));
-  assign p4_clear = p4_valid & (p4_op == OP_CLEAR);
+  assign p4_touch = p4_valid & (p4_op == OP_LOOKUP) & p4_hit;
+
+  // Select bits and values of a touch, shared by every set
+  assign hit_keep = {~p4_way[1], p4_way[1], 1'b0};
+  assign hit_bits = {~p4_way[0], ~p4_way[0], ~p4_way[1]};
+  assign slot_keep = plru_write_clear ? 3'b000 : {~plru_write_way[1], plru_write_way[1], 1'b0};
+  assign slot_bits = plru_write_clear ? 3'b000 : {~plru_write_way[0], ~plru_write_way[0], ~plru_write_way[1]};
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < TLB_SETS; s++) begin
-      if ((p4_touch | p4_clear) & (p4_set == 8'(s))) begin
-        plru[s] <= p4_clear ? 3'b000 : plru_touch(plru[s], p4_way);
+      for (int b = 0; b < 3; b++) begin
+        if (plru_write & (plru_write_set == 8'(s)) & ~slot_keep[b]) begin
+          plru[s][b] <= slot_bits[b];
+        end else if (p4_touch & (p4_set == 8'(s)) & ~hit_keep[b]) begin
+          plru[s][b] <= hit_bits[b];
+        end
       end
     end
   end

@@ -3,7 +3,7 @@
 module ptw_miss_buffer
   import ptw_pkg::*;
 #(
-  parameter int WALKERS = 24
+  parameter int WALKERS = 32
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -189,21 +189,50 @@ module ptw_miss_buffer
     end
   end
 
+  // Replay the oldest eligible entry, so that a miss on a busy key is not
+  // overtaken without bound by later misses on the same key
+  logic [MISS_ENTRIES-1:0] oldest_eligible;
+
   always_comb begin
-    replay_entry = 3'd0;
-    for (int i = MISS_ENTRIES - 1; i >= 0; i--) begin
-      if (eligible[i]) begin
-        replay_entry = 3'(i);
+    for (int i = 0; i < MISS_ENTRIES; i++) begin
+      oldest_eligible[i] = eligible[i];
+      for (int j = 0; j < MISS_ENTRIES; j++) begin
+        if ((j != i) & eligible[j] & older[j][i]) begin
+          oldest_eligible[i] = 1'b0;
+        end
       end
     end
   end
 
+  always_comb begin
+    replay_entry = 3'd0;
+    for (int i = 0; i < MISS_ENTRIES; i++) begin
+      if (oldest_eligible[i]) begin
+        replay_entry = replay_entry | 3'(i);
+      end
+    end
+  end
+
+  // Select the replay fields with the one-hot choice, which is shallower
+  // than decoding the index
   assign replay_valid = (eligible != '0);
-  assign replay_domain = entry_domain[replay_entry];
-  assign replay_page = entry_page[replay_entry];
-  assign replay_tag = entry_tag[replay_entry];
-  assign replay_perm = entry_perm[replay_entry];
-  assign replay_pre = entry_pre[replay_entry];
+
+  always_comb begin
+    replay_domain = '0;
+    replay_page = '0;
+    replay_tag = '0;
+    replay_perm = '0;
+    replay_pre = 1'b0;
+    for (int i = 0; i < MISS_ENTRIES; i++) begin
+      if (oldest_eligible[i]) begin
+        replay_domain = replay_domain | entry_domain[i];
+        replay_page = replay_page | entry_page[i];
+        replay_tag = replay_tag | entry_tag[i];
+        replay_perm = replay_perm | entry_perm[i];
+        replay_pre = replay_pre | entry_pre[i];
+      end
+    end
+  end
 
   // Keep room for every new lookup in flight and one more
   logic [3:0] used;

@@ -3,7 +3,7 @@
 module ptw_slice
   import ptw_pkg::*;
 #(
-  parameter int WALKERS = 24
+  parameter int WALKERS = 32
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -99,6 +99,7 @@ module ptw_slice
   logic        p4_inv_valid;
   logic [7:0]  p4_inv_set;
   logic [3:0]  p4_inv_mask;
+  logic        p4_inv_found;
   logic        apply_now;
   logic [3:0]  new_lookups;
   logic        pipeline_busy;
@@ -108,6 +109,16 @@ module ptw_slice
   logic        fault_event;
   logic [7:0]  plru_set;
   logic [2:0]  plru_bits;
+  logic        plru_write;
+  logic [7:0]  plru_write_set;
+  logic        plru_write_clear;
+  logic [1:0]  plru_write_way;
+  logic        write_fill;
+  logic [7:0]  write_fill_set;
+  logic [3:0]  write_fill_mask;
+  logic        written_fill;
+  logic [7:0]  written_fill_set;
+  logic [3:0]  written_fill_mask;
 
   // Slot scheduler
   logic        slot_valid;
@@ -207,6 +218,7 @@ module ptw_slice
   logic        inv_op_taken;
   logic        inv_tlb_clear;
   logic        inv_busy;
+  logic        inv_hold;
   logic        config_clear;
   logic        accepting;
   logic        inv_allowed;
@@ -286,6 +298,13 @@ module ptw_slice
     .bucket_bits       (bucket_bits),
     .plru_read_set     (plru_set),
     .plru_read_bits    (plru_bits),
+    .plru_write        (plru_write),
+    .plru_write_set    (plru_write_set),
+    .plru_write_clear  (plru_write_clear),
+    .plru_write_way    (plru_write_way),
+    .write_fill        (write_fill),
+    .write_fill_set    (write_fill_set),
+    .write_fill_mask   (write_fill_mask),
     .p2_valid          (p2_valid),
     .p2_domain         (p2_domain),
     .p2_page           (p2_page),
@@ -307,6 +326,7 @@ module ptw_slice
     .p4_inv_valid      (p4_inv_valid),
     .p4_inv_set        (p4_inv_set),
     .p4_inv_mask       (p4_inv_mask),
+    .p4_inv_found      (p4_inv_found),
     .queue_valid       (queue_valid),
     .queue_phys        (queue_page),
     .queue_tag         (queue_tag),
@@ -327,11 +347,28 @@ module ptw_slice
     .rp_cpl_status     (rp_cpl_status)
   );
 
+  // Register the fill just written, for the walkers' preferred ways
+  always_ff @(posedge root_clk) begin
+    if (!rst_n) begin
+      written_fill <= 1'b0;
+    end else begin
+      written_fill <= write_fill;
+    end
+  end
+
+  always_ff @(posedge root_clk) begin
+    if (write_fill) begin
+      written_fill_set <= write_fill_set;
+      written_fill_mask <= write_fill_mask;
+    end
+  end
+
   ptw_slot_scheduler u_scheduler (
     .clk                 (root_clk),
     .rst_n               (rst_n),
     .accepting           (accepting),
     .buffer_space        (buffer_space),
+    .inv_hold            (inv_hold),
     .ready               (rp_req_ready),
     .clear_start         (config_clear | inv_tlb_clear),
     .clear_busy          (tlb_clear_busy),
@@ -355,6 +392,10 @@ module ptw_slice
     .fill_taken          (fill_taken),
     .plru_set            (plru_set),
     .plru_bits           (plru_bits),
+    .plru_write          (plru_write),
+    .plru_write_set      (plru_write_set),
+    .plru_write_clear    (plru_write_clear),
+    .plru_write_way      (plru_write_way),
     .replay_valid        (replay_valid),
     .replay_entry        (replay_entry),
     .replay_domain       (replay_domain),
@@ -438,6 +479,12 @@ module ptw_slice
     .rd_ret_walker         (rd_ret_walker),
     .rd_ret_resp           (rd_ret_resp),
     .rd_ret_data           (rd_ret_data),
+    .written_fill          (written_fill),
+    .written_fill_set      (written_fill_set),
+    .written_fill_mask     (written_fill_mask),
+    .write_fill            (write_fill),
+    .write_fill_set        (write_fill_set),
+    .write_fill_mask       (write_fill_mask),
     .fill_valid            (fill_valid),
     .fill_domain           (fill_domain),
     .fill_page             (fill_page),
@@ -560,10 +607,15 @@ module ptw_slice
     .read_valid       (p4_inv_valid),
     .read_set         (p4_inv_set),
     .read_mask        (p4_inv_mask),
+    .read_found       (p4_inv_found),
     .tlb_clear_start  (inv_tlb_clear),
     .tlb_clear_busy   (tlb_clear_busy),
     .cache_clear_busy (cache_clear_busy),
     .pre_any          (pre_any),
+    .write_fill       (write_fill),
+    .write_fill_set   (write_fill_set),
+    .write_fill_mask  (write_fill_mask),
+    .hold             (inv_hold),
     .done             (inv_done),
     .busy             (inv_busy)
   );

@@ -9,6 +9,7 @@ module ptw_slot_scheduler
   // Port admission
   input  logic        accepting,
   input  logic        buffer_space,
+  input  logic        inv_hold,
   output logic        ready,
 
   // TLB clear
@@ -38,6 +39,10 @@ module ptw_slot_scheduler
   output logic        fill_taken,
   output logic [7:0]  plru_set,
   input  logic [2:0]  plru_bits,
+  output logic        plru_write,
+  output logic [7:0]  plru_write_set,
+  output logic        plru_write_clear,
+  output logic [1:0]  plru_write_way,
 
   // Replays
   input  logic        replay_valid,
@@ -82,13 +87,20 @@ module ptw_slot_scheduler
   logic       take_any;
   logic [1:0] fill_way;
   logic [3:0] fill_mask;
+  logic       pref_overwritten;
+  logic       stage0_fill;
+  logic [7:0] stage0_set;
+  logic [3:0] stage0_mask;
+  logic       slot_plru;
+  logic [1:0] slot_way;
+  logic [2:0] plru_current;
 
   // Clears first, then invalidation and fills in turn, then replays
   assign fill_ready = fill_valid & ~fill_stale;
   assign take_clear = clear_busy;
   assign take_inv = ~take_clear & inv_valid & (inv_turn | ~fill_ready);
   assign take_fill = ~take_clear & ~take_inv & fill_ready;
-  assign take_replay = ~take_clear & ~take_inv & ~take_fill & replay_valid;
+  assign take_replay = ~take_clear & ~take_inv & ~take_fill & replay_valid & ~inv_hold;
   assign take_any = take_clear | take_inv | take_fill | take_replay;
   assign slot_forced = ~take_any & force_slot;
 
@@ -118,9 +130,46 @@ module ptw_slot_scheduler
     end
   end
 
-  // Fill way: the way that held the key or had bad parity, else the LRU victim
+  // Fill way: the way that held the key or had bad parity, else the LRU victim.
+  // A fill still ahead of this one in the slot or stage 0 may take the
+  // preferred way, which then no longer holds a bad entry. Stage 0 holds
+  // the last slot, so a local copy of it keeps load off the stage 0 flops.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage0_fill <= 1'b0;
+    end else begin
+      stage0_fill <= slot_valid & (slot_op == OP_FILL);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_valid) begin
+      stage0_set <= slot_page[7:0];
+      stage0_mask <= slot_mask;
+    end
+  end
+
+  assign pref_overwritten = (slot_valid & (slot_op == OP_FILL) & (slot_page[7:0] == fill_page[7:0]) & slot_mask[fill_way_pref])
+                          | (stage0_fill & (stage0_set == fill_page[7:0]) & stage0_mask[fill_way_pref]);
   assign plru_set = fill_page[7:0];
-  assign fill_way = fill_way_pref_valid ? fill_way_pref : plru_victim(plru_bits);
+  assign fill_way = (fill_way_pref_valid & ~pref_overwritten) ? fill_way_pref : plru_victim(plru_current);
+
+  // Fills and clears update the pseudo-LRU bits from the slot register, so
+  // the one in the slot is forwarded to the next fill's victim choice
+  assign slot_plru = slot_valid & ((slot_op == OP_FILL) | (slot_op == OP_CLEAR));
+  assign slot_way = {slot_mask[3] | slot_mask[2], slot_mask[3] | slot_mask[1]};
+
+  always_comb begin
+    plru_current = plru_bits;
+    if (slot_plru & (slot_page[7:0] == fill_page[7:0])) begin
+      plru_current = (slot_op == OP_CLEAR) ? 3'b000 : plru_touch(plru_bits, slot_way);
+    end
+  end
+
+  assign plru_write = slot_plru;
+  assign plru_write_set = slot_page[7:0];
+  assign plru_write_clear = (slot_op == OP_CLEAR);
+  assign plru_write_way = slot_way;
 
   always_comb begin
     fill_mask = 4'b0000;
@@ -132,7 +181,7 @@ module ptw_slot_scheduler
     if (!rst_n) begin
       ready <= 1'b0;
     end else begin
-      ready <= accepting & buffer_space & ~take_any & ~force_slot;
+      ready <= accepting & buffer_space & ~inv_hold & ~take_any & ~force_slot;
     end
   end
 

@@ -45,6 +45,11 @@ module ptw_walker
   input  logic [2:0]  return_perm,
   input  logic        return_direct,
 
+  // Fill written by the TLB SRAMs at the last edge
+  input  logic        written_fill,
+  input  logic [7:0]  written_fill_set,
+  input  logic [3:0]  written_fill_mask,
+
   // Fill and completions
   input  logic        fill_grant,
   input  logic        fill_issue,
@@ -140,8 +145,17 @@ module ptw_walker
       domain <= alloc_domain;
       page <= alloc_page;
       bucket <= alloc_bucket;
-      way_pref_valid <= alloc_way_pref_valid;
       way_pref <= alloc_way_pref;
+    end
+  end
+
+  // Forget the preferred way once another fill has replaced its bad entry.
+  // The lookup saw every fill written up to the edge of its allocation.
+  always_ff @(posedge clk) begin
+    if (alloc) begin
+      way_pref_valid <= alloc_way_pref_valid;
+    end else if (written_fill & (written_fill_set == page[7:0]) & written_fill_mask[way_pref]) begin
+      way_pref_valid <= 1'b0;
     end
   end
 

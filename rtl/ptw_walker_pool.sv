@@ -3,7 +3,7 @@
 module ptw_walker_pool
   import ptw_pkg::*;
 #(
-  parameter int WALKERS = 24
+  parameter int WALKERS = 32
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -78,6 +78,14 @@ module ptw_walker_pool
   input  logic [4:0]  rd_ret_walker,
   input  logic [1:0]  rd_ret_resp,
   input  logic [255:0] rd_ret_data,
+
+  // Fills written by the TLB SRAMs at the last and the next edge
+  input  logic        written_fill,
+  input  logic [7:0]  written_fill_set,
+  input  logic [3:0]  written_fill_mask,
+  input  logic        write_fill,
+  input  logic [7:0]  write_fill_set,
+  input  logic [3:0]  write_fill_mask,
 
   // TLB fill toward the slot scheduler
   output logic        fill_valid,
@@ -209,6 +217,9 @@ module ptw_walker_pool
       .return_status        (result_status),
       .return_perm          (result_perm),
       .return_direct        (result_direct),
+      .written_fill         (written_fill),
+      .written_fill_set     (written_fill_set),
+      .written_fill_mask    (written_fill_mask),
       .fill_grant           (fill_grant[w]),
       .fill_issue           (fill_issue[w]),
       .fill_done            (fill_done[w]),
@@ -673,9 +684,23 @@ module ptw_walker_pool
       fill_page <= fill_pick_page;
       fill_phys <= fill_pick_phys;
       fill_perm <= fill_pick_perm;
-      fill_way_pref_valid <= fill_pick_way_pref_valid;
       fill_way_pref <= fill_pick_way_pref;
       fill_walker <= fill_pick_index;
+    end
+  end
+
+  // Drop the preferred way when another fill writes it first. The walkers
+  // lag one edge behind, and the fill register catches up as it loads.
+  logic pick_overwritten;
+
+  assign pick_overwritten = (written_fill & (written_fill_set == fill_pick_page[7:0]) & written_fill_mask[fill_pick_way_pref])
+                          | (write_fill & (write_fill_set == fill_pick_page[7:0]) & write_fill_mask[fill_pick_way_pref]);
+
+  always_ff @(posedge clk) begin
+    if (fill_load & fill_any) begin
+      fill_way_pref_valid <= fill_pick_way_pref_valid & ~pick_overwritten;
+    end else if (write_fill & (write_fill_set == fill_page[7:0]) & write_fill_mask[fill_way_pref]) begin
+      fill_way_pref_valid <= 1'b0;
     end
   end
 
