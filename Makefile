@@ -19,6 +19,15 @@ corner_libs   = $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_21
                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
                   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 SRAMS         = fakeram_256x128 fakeram7_128x64
+CELL_GDS      = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH  = $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# The kit's SRAMs have no layout
+GDS_ALLOW_EMPTY = fakeram.*
+
+# GDS merge and pictures
+KLAYOUT     ?= klayout
+IMAGE_WIDTH ?= 1200
 
 export PLATFORM_DIR
 export TECH_LEF   = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -41,9 +50,26 @@ UNLISTED_RTL = $(filter-out $(LISTED_RTL),$(wildcard rtl/*.sv))
 SLICE_RTL   ?= $(call design_files,$(SLICE)) $(UNLISTED_RTL)
 TOP_RTL     ?= $(LISTED_RTL) $(UNLISTED_RTL)
 
-# Slice views used by the top
-SLICE_LEF = $(BUILD)/$(SLICE)/views/$(SLICE).lef
-SLICE_LIB = $(BUILD)/$(SLICE)/views/$(SLICE)_slow.lib
+# Macros of each level: the SRAMs in the slice, the slice's views at the top
+SRAM_LEFS  = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)
+SRAM_LIBS  = $(foreach m,$(SRAMS),$(LIB_DIR)/$(m).lib)
+SLICE_VIEWS = $(BUILD)/$(SLICE)/views
+SLICE_LEF  = $(SLICE_VIEWS)/$(SLICE).lef
+SLICE_LIB  = $(SLICE_VIEWS)/$(SLICE)_slow.lib
+SLICE_LIBS = $(foreach corner,slow typical fast,$(SLICE_VIEWS)/$(SLICE)_$(corner).lib)
+SLICE_GDS  = $(BUILD)/$(SLICE)/final/$(SLICE).gds
+TOP_MACRO_LEFS = $(SRAM_LEFS) $(SLICE_LEF)
+TOP_MACRO_LIBS = $(SRAM_LIBS) $(SLICE_LIB)
+
+SLICE_ENV = DESIGN=$(SLICE) SDC_FILE=$(call sdc_of,$(SLICE)) MACRO_LEFS="$(SRAM_LEFS)" MACRO_LIBS_SLOW="$(SRAM_LIBS)"
+TOP_ENV   = DESIGN=$(TOP) SDC_FILE=$(call sdc_of,$(TOP)) MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+            MACRO_LIBS_SLOW="$(SRAM_LIBS) $(SLICE_VIEWS)/$(SLICE)_slow.lib" \
+            MACRO_LIBS_TYPICAL="$(SRAM_LIBS) $(SLICE_VIEWS)/$(SLICE)_typical.lib" \
+            MACRO_LIBS_FAST="$(SRAM_LIBS) $(SLICE_VIEWS)/$(SLICE)_fast.lib"
+
+# Corners that the repairs see, and those of the reports
+REPAIR_CORNERS = slow fast
+REPORT_CORNERS = slow fast
 
 # Run a stage when the digest of its inputs and settings differs from its stamp
 # $(1) stamp, $(2) input files, $(3) settings, $(4) command
@@ -58,72 +84,131 @@ define stage
 	  echo "$(1): running"; \
 	  start=$$(date +%s); \
 	  ( $(4) ) || exit 1; \
-	  echo "$$(( $$(date +%s) - start )) s" > $(dir $(1))runtime.txt; \
+	  echo "$$(( $$(date +%s) - start )) s" > $(dir $(1))runtime$(subst .sha,,$(notdir $(1))).txt; \
 	  echo $$digest > $(1); \
 	fi
 endef
 
-FLOW_COMMON = tools/flow.mk flow/read.tcl
+# Report both modes of a saved stage, one session for each corner
+# $(1) level environment, $(2) database, $(3) stage folder, $(4) wires, $(5) 1 behind the tree, $(6) corners
+define reports
+for mode in func shift; do \
+	  for corner in $(6); do \
+	    echo "$(3): reporting $$mode at $$corner"; \
+	    $(1) IN_DB=$(2) STAGE_DIR=$(3) SIGNOFF_MODE=$$mode CORNER=$$corner PARASITICS=$(4) CLOCK_TREE_BUILT=$(5) \
+	      $(PNR_RUN) flow/report.tcl > $(3)/report_$${mode}_$${corner}.log 2>&1 || exit 1; \
+	  done; \
+	done
+endef
+
+# Fail on negative setup or hold slack in a stage's reports unless the pending list names it
+# (key route_setup_LEVEL_MODE_CORNER or route_hold_LEVEL_MODE_CORNER); $(1) level, $(2) stage folder
+define check_slack
+	@failed=0; \
+	for report in $(2)/timing_*.rpt; do \
+	  name=$$(basename $$report .rpt); name=$${name#timing_}; \
+	  setup=$$(awk '$$1 == "wns" {print $$2}' $$report); \
+	  hold=$$(awk '$$1 == "hold" && $$2 == "wns" {print $$3}' $$report); \
+	  for kind in setup hold; do \
+	    value=$${!kind}; key=route_$${kind}_$(1)_$$name; \
+	    if [ -z "$$value" ]; then echo "$$report: no $$kind slack"; failed=1; \
+	    elif awk -v v="$$value" 'BEGIN {exit !(v < 0)}'; then \
+	      if grep -q "^$$key " signoff/pending; then echo "$$key: $$value ps, listed as pending"; \
+	      else echo "$$key: $$value ps, not listed as pending"; failed=1; fi; \
+	    else echo "$$key: $$value ps"; fi; \
+	  done; \
+	done; \
+	[ -n "$$(ls $(2)/timing_*.rpt 2>/dev/null)" ] || { echo "$(2): no timing reports"; failed=1; }; \
+	exit $$failed
+endef
+
+FLOW_COMMON  = tools/flow.mk flow/read.tcl
+REPORT_FILES = flow/report.tcl flow/clock_report.tcl
 
 .PHONY: all ci clean model slice top
-.PHONY: synth-slice floorplan-slice place-slice views-slice picture-slice
-.PHONY: synth-top floorplan-top place-top picture-top
-.PHONY: check-floorplan-slice check-floorplan-top check-floorplan-bad early-slice early-top
+.PHONY: synth-slice floorplan-slice place-slice cts-slice groute-slice route-slice final-slice views-slice gds-slice picture-slice
+.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top final-top gds-top picture-top
+.PHONY: check-floorplan-slice check-floorplan-top check-floorplan-bad check-route-slice check-route-top early-slice early-top
 
 all: slice top
-slice: place-slice views-slice picture-slice check-floorplan-slice
-top: place-top picture-top check-floorplan-top
+slice: gds-slice views-slice picture-slice check-floorplan-slice
+top: gds-top picture-top check-floorplan-top
 
 # Slice
 synth-slice: S = $(BUILD)/$(SLICE)/synth
 synth-slice:
 	$(call stage,$(S)/.sha,$(SLICE_RTL) $(call sdc_of,$(SLICE)) tools/synth.tcl tools/flow.mk,$(SLICE) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(LIBS_SLOW),\
 	  DESIGN=$(SLICE) SYNTH_DIR=$(S) BLACKBOXES= SIGNOFF_MODE=func SDC_FILE=$(call sdc_of,$(SLICE)) \
-	  RTL_FILES="$(SLICE_RTL)" MACRO_LIBS_SLOW="$(foreach m,$(SRAMS),$(LIB_DIR)/$(m).lib)" \
+	  RTL_FILES="$(SLICE_RTL)" MACRO_LIBS_SLOW="$(SRAM_LIBS)" \
 	  $(SYNTH_RUN) > $(S)/synth.log 2>&1 && \
-	  NETLIST=$(S)/$(SLICE).v DESIGN=$(SLICE) OUT=$(S)/counts.rpt MACRO_LEFS="$(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)" \
+	  NETLIST=$(S)/$(SLICE).v DESIGN=$(SLICE) OUT=$(S)/counts.rpt MACRO_LEFS="$(SRAM_LEFS)" \
 	    $(PNR_RUN) flow/counts.tcl > $(S)/counts.log 2>&1)
 
 floorplan-slice: S = $(BUILD)/$(SLICE)/floorplan
 floorplan-slice: synth-slice
 	$(call stage,$(S)/.sha,$(BUILD)/$(SLICE)/synth/$(SLICE).v $(call sdc_of,$(SLICE)) $(FLOW_COMMON) flow/$(SLICE).tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl flow/scan_swap.tcl,$(SLICE),\
-	  DESIGN=$(SLICE) STAGE_DIR=$(S) NETLIST=$(BUILD)/$(SLICE)/synth/$(SLICE).v SDC_FILE=$(call sdc_of,$(SLICE)) \
-	  MACRO_LEFS="$(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)" MACRO_LIBS_SLOW="$(foreach m,$(SRAMS),$(LIB_DIR)/$(m).lib)" \
+	  $(SLICE_ENV) STAGE_DIR=$(S) NETLIST=$(BUILD)/$(SLICE)/synth/$(SLICE).v \
 	  $(PNR_RUN) flow/floorplan.tcl > $(S)/floorplan.log 2>&1)
 
 place-slice: S = $(BUILD)/$(SLICE)/place
 place-slice: floorplan-slice
-	$(call stage,$(S)/.sha,$(BUILD)/$(SLICE)/floorplan/$(SLICE).def $(call sdc_of,$(SLICE)) $(FLOW_COMMON) flow/$(SLICE).tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl,$(SLICE),\
-	  DESIGN=$(SLICE) STAGE_DIR=$(S) IN_DB=$(BUILD)/$(SLICE)/floorplan/$(SLICE).odb SDC_FILE=$(call sdc_of,$(SLICE)) \
-	  MACRO_LEFS="$(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)" MACRO_LIBS_SLOW="$(foreach m,$(SRAMS),$(LIB_DIR)/$(m).lib)" \
+	$(call stage,$(S)/.sha,$(BUILD)/$(SLICE)/floorplan/$(SLICE).def $(call sdc_of,$(SLICE)) $(FLOW_COMMON) flow/$(SLICE).tcl flow/place.tcl flow/scan_stitch.tcl $(REPORT_FILES),$(SLICE),\
+	  $(SLICE_ENV) STAGE_DIR=$(S) IN_DB=$(BUILD)/$(SLICE)/floorplan/$(SLICE).odb \
 	  $(PNR_RUN) flow/place.tcl > $(S)/place.log 2>&1 && \
-	  for mode in func shift; do \
-	    DESIGN=$(SLICE) STAGE_DIR=$(S) IN_DB=$(S)/$(SLICE).odb SDC_FILE=$(call sdc_of,$(SLICE)) SIGNOFF_MODE=$$mode \
-	    MACRO_LEFS="$(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)" MACRO_LIBS_SLOW="$(foreach m,$(SRAMS),$(LIB_DIR)/$(m).lib)" \
-	    $(PNR_RUN) flow/report.tcl > $(S)/report_$$mode.log 2>&1 || exit 1; \
-	  done)
+	  $(call reports,$(SLICE_ENV),$(S)/$(SLICE).odb,$(S),placement,0,slow))
+
+cts-slice: S = $(BUILD)/$(SLICE)/cts
+cts-slice: place-slice
+	$(call stage,$(S)/.sha,$(BUILD)/$(SLICE)/place/$(SLICE).def $(call sdc_of,$(SLICE)) $(FLOW_COMMON) flow/$(SLICE).tcl flow/cts.tcl $(REPORT_FILES),$(SLICE) $(REPAIR_CORNERS),\
+	  $(SLICE_ENV) STAGE_DIR=$(S) IN_DB=$(BUILD)/$(SLICE)/place/$(SLICE).odb TIMING_CORNERS="$(REPAIR_CORNERS)" \
+	  $(PNR_RUN) flow/cts.tcl > $(S)/cts.log 2>&1 && \
+	  $(call reports,$(SLICE_ENV),$(S)/$(SLICE).odb,$(S),placement,1,$(REPORT_CORNERS)))
+
+groute-slice: S = $(BUILD)/$(SLICE)/groute
+groute-slice: cts-slice
+	$(call stage,$(S)/.sha,$(BUILD)/$(SLICE)/cts/$(SLICE).def $(call sdc_of,$(SLICE)) $(FLOW_COMMON) flow/$(SLICE).tcl flow/global_route.tcl $(REPORT_FILES),$(SLICE) $(REPAIR_CORNERS),\
+	  $(SLICE_ENV) STAGE_DIR=$(S) IN_DB=$(BUILD)/$(SLICE)/cts/$(SLICE).odb TIMING_CORNERS="$(REPAIR_CORNERS)" \
+	  $(PNR_RUN) flow/global_route.tcl > $(S)/groute.log 2>&1 && \
+	  $(call reports,$(SLICE_ENV),$(S)/$(SLICE).odb,$(S),global_routing,1,$(REPORT_CORNERS)))
+
+route-slice: S = $(BUILD)/$(SLICE)/route
+route-slice: groute-slice
+	$(call stage,$(S)/.sha,$(BUILD)/$(SLICE)/groute/$(SLICE).def $(call sdc_of,$(SLICE)) $(FLOW_COMMON) flow/$(SLICE).tcl flow/detail_route.tcl $(REPORT_FILES),$(SLICE) $(REPORT_CORNERS),\
+	  $(SLICE_ENV) STAGE_DIR=$(S) IN_DB=$(BUILD)/$(SLICE)/groute/$(SLICE).odb TIMING_CORNERS="$(REPAIR_CORNERS)" \
+	  $(PNR_RUN) flow/detail_route.tcl > $(S)/route.log 2>&1 && \
+	  $(call reports,$(SLICE_ENV),$(S)/$(SLICE).odb,$(S),$(S)/$(SLICE).spef,1,$(REPORT_CORNERS)))
+
+final-slice: S = $(BUILD)/$(SLICE)/final
+final-slice: route-slice
+	$(call stage,$(S)/.sha,$(BUILD)/$(SLICE)/route/$(SLICE).def $(call sdc_of,$(SLICE)) $(FLOW_COMMON) flow/$(SLICE).tcl flow/final.tcl $(REPORT_FILES),$(SLICE) $(REPORT_CORNERS),\
+	  $(SLICE_ENV) STAGE_DIR=$(S) IN_DB=$(BUILD)/$(SLICE)/route/$(SLICE).odb \
+	  $(PNR_RUN) flow/final.tcl > $(S)/final.log 2>&1 && \
+	  $(call reports,$(SLICE_ENV),$(S)/$(SLICE).odb,$(S),$(S)/$(SLICE).spef,1,$(REPORT_CORNERS)))
 
 # One session for each corner, so no view takes another corner's delays
-VIEW_CORNERS = slow:SS typical:TT fast:FF
-views-slice: S = $(BUILD)/$(SLICE)/views
-views-slice: place-slice
-	$(call stage,$(S)/.sha,$(BUILD)/$(SLICE)/place/$(SLICE).def $(call sdc_of,$(SLICE)) $(FLOW_COMMON) flow/$(SLICE).tcl flow/abstract.tcl,$(SLICE) $(VIEW_CORNERS),\
-	  for view in $(VIEW_CORNERS); do \
-	    corner_libs=LIBS_$${view#*:}; \
-	    DESIGN=$(SLICE) STAGE_DIR=$(S) IN_DB=$(BUILD)/$(SLICE)/place/$(SLICE).odb SDC_FILE=$(call sdc_of,$(SLICE)) SIGNOFF_MODE=func SDC_SKIP_DRIVERS=1 \
-	    VIEW_CORNER=$${view%%:*} CORNER_LIBS="$${!corner_libs}" \
-	    MACRO_LEFS="$(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)" MACRO_LIBS_SLOW="$(foreach m,$(SRAMS),$(LIB_DIR)/$(m).lib)" \
-	    $(PNR_RUN) flow/abstract.tcl > $(S)/abstract_$${view%%:*}.log 2>&1 || exit 1; \
+VIEW_CORNERS = slow typical fast
+views-slice: S = $(SLICE_VIEWS)
+views-slice: final-slice
+	$(call stage,$(S)/.sha,$(BUILD)/$(SLICE)/final/$(SLICE).def $(BUILD)/$(SLICE)/final/$(SLICE).spef $(call sdc_of,$(SLICE)) $(FLOW_COMMON) flow/$(SLICE).tcl flow/abstract.tcl,$(SLICE) $(VIEW_CORNERS),\
+	  for corner in $(VIEW_CORNERS); do \
+	    $(SLICE_ENV) STAGE_DIR=$(S) IN_DB=$(BUILD)/$(SLICE)/final/$(SLICE).odb SPEF=$(BUILD)/$(SLICE)/final/$(SLICE).spef \
+	      SIGNOFF_MODE=func SDC_SKIP_DRIVERS=1 CORNER=$$corner \
+	      $(PNR_RUN) flow/abstract.tcl > $(S)/abstract_$$corner.log 2>&1 || exit 1; \
 	  done)
 
-picture-slice: place-slice
-	DESIGN=$(SLICE) DEF=$(BUILD)/$(SLICE)/place/$(SLICE).def IMAGE=$(BUILD)/$(SLICE)/place/$(SLICE).png \
-	  MACRO_LEFS="$(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)" \
-	  $(OPENROAD_RUN) flow/picture.tcl > $(BUILD)/$(SLICE)/place/picture.log 2>&1
+gds-slice: S = $(BUILD)/$(SLICE)/final
+gds-slice: final-slice
+	$(call stage,$(S)/.gds.sha,$(S)/$(SLICE).def flow/gds.py,$(SLICE) $(CELL_GDS),\
+	  $(KLAYOUT) -zz -r flow/gds.py -rd design=$(SLICE) -rd def=$(S)/$(SLICE).def -rd out=$(S)/$(SLICE).gds \
+	    -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" -rd gds_files="$(CELL_GDS)" \
+	    -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(S)/gds.log 2>&1)
+
+picture-slice: final-slice
+	DEF=$(BUILD)/$(SLICE)/final/$(SLICE).def IMAGE=$(BUILD)/$(SLICE)/final/$(SLICE).png IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	  MACRO_LEFS="$(SRAM_LEFS)" $(OPENROAD_RUN) flow/picture.tcl > $(BUILD)/$(SLICE)/final/picture.log 2>&1
 
 check-floorplan-slice: place-slice
-	DESIGN=$(SLICE) DEF=$(BUILD)/$(SLICE)/place/$(SLICE).def CASE= \
-	  MACRO_LEFS="$(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)" MACRO_LIBS_SLOW="$(foreach m,$(SRAMS),$(LIB_DIR)/$(m).lib)" \
+	DESIGN=$(SLICE) DEF=$(BUILD)/$(SLICE)/place/$(SLICE).def CASE= MACRO_LEFS="$(SRAM_LEFS)" MACRO_LIBS_SLOW="$(SRAM_LIBS)" \
 	  $(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/$(SLICE)/place/check_floorplan.log; \
 	  exit $${PIPESTATUS[0]}
 
@@ -131,7 +216,7 @@ check-floorplan-slice: place-slice
 BAD_CASE_FAILS = tlb_pins_face_channels tlb_channels keep_outs pin_sides pin_order scan_chains
 check-floorplan-bad: place-slice
 	@DESIGN=$(SLICE) DEF=$(BUILD)/$(SLICE)/place/$(SLICE).def CASE=tests/cases/floorplan_bad_slice.tcl \
-	  MACRO_LEFS="$(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)" \
+	  MACRO_LEFS="$(SRAM_LEFS)" \
 	  $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(BUILD)/$(SLICE)/place/check_floorplan_bad.log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL)' $(BUILD)/$(SLICE)/place/check_floorplan_bad.log; \
 	if [ $$status -eq 0 ]; then echo "check_floorplan passed a bad layout"; exit 1; fi; \
@@ -141,13 +226,13 @@ check-floorplan-bad: place-slice
 	if grep -q "could not run" $(BUILD)/$(SLICE)/place/check_floorplan_bad.log; then echo "a check could not run"; exit 1; fi; \
 	echo "check_floorplan failed on the bad layout at: $(BAD_CASE_FAILS)"
 
+check-route-slice: route-slice
+	$(call check_slack,$(SLICE),$(BUILD)/$(SLICE)/route)
+
 early-slice: place-slice
 	$(SIGNOFF_RUN) signoff/$(SLICE).toml --early $(BUILD)/$(SLICE)/place/$(SLICE).def --out $(BUILD)/signoff/$(SLICE).early
 
 # Top
-TOP_MACRO_LEFS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef) $(SLICE_LEF)
-TOP_MACRO_LIBS = $(foreach m,$(SRAMS),$(LIB_DIR)/$(m).lib) $(SLICE_LIB)
-
 synth-top: S = $(BUILD)/$(TOP)/synth
 synth-top: views-slice
 	$(call stage,$(S)/.sha,$(TOP_RTL) $(SLICE_LIB) $(call sdc_of,$(TOP)) tools/synth.tcl tools/flow.mk,$(TOP) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(LIBS_SLOW),\
@@ -159,33 +244,63 @@ synth-top: views-slice
 
 floorplan-top: S = $(BUILD)/$(TOP)/floorplan
 floorplan-top: synth-top views-slice
-	$(call stage,$(S)/.sha,$(BUILD)/$(TOP)/synth/$(TOP).v $(SLICE_LEF) $(SLICE_LIB) $(call sdc_of,$(TOP)) $(FLOW_COMMON) flow/$(TOP).tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl flow/scan_swap.tcl,$(TOP),\
-	  DESIGN=$(TOP) STAGE_DIR=$(S) NETLIST=$(BUILD)/$(TOP)/synth/$(TOP).v SDC_FILE=$(call sdc_of,$(TOP)) \
-	  MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS_SLOW="$(TOP_MACRO_LIBS)" \
+	$(call stage,$(S)/.sha,$(BUILD)/$(TOP)/synth/$(TOP).v $(SLICE_LEF) $(SLICE_LIBS) $(call sdc_of,$(TOP)) $(FLOW_COMMON) flow/$(TOP).tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl flow/scan_swap.tcl,$(TOP),\
+	  $(TOP_ENV) STAGE_DIR=$(S) NETLIST=$(BUILD)/$(TOP)/synth/$(TOP).v \
 	  $(PNR_RUN) flow/floorplan.tcl > $(S)/floorplan.log 2>&1)
 
 place-top: S = $(BUILD)/$(TOP)/place
 place-top: floorplan-top
-	$(call stage,$(S)/.sha,$(BUILD)/$(TOP)/floorplan/$(TOP).def $(call sdc_of,$(TOP)) $(FLOW_COMMON) flow/$(TOP).tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl,$(TOP),\
-	  DESIGN=$(TOP) STAGE_DIR=$(S) IN_DB=$(BUILD)/$(TOP)/floorplan/$(TOP).odb SDC_FILE=$(call sdc_of,$(TOP)) \
-	  MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS_SLOW="$(TOP_MACRO_LIBS)" \
+	$(call stage,$(S)/.sha,$(BUILD)/$(TOP)/floorplan/$(TOP).def $(call sdc_of,$(TOP)) $(FLOW_COMMON) flow/$(TOP).tcl flow/place.tcl flow/scan_stitch.tcl $(REPORT_FILES),$(TOP),\
+	  $(TOP_ENV) STAGE_DIR=$(S) IN_DB=$(BUILD)/$(TOP)/floorplan/$(TOP).odb \
 	  $(PNR_RUN) flow/place.tcl > $(S)/place.log 2>&1 && \
-	  for mode in func shift; do \
-	    DESIGN=$(TOP) STAGE_DIR=$(S) IN_DB=$(S)/$(TOP).odb SDC_FILE=$(call sdc_of,$(TOP)) SIGNOFF_MODE=$$mode \
-	    MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS_SLOW="$(TOP_MACRO_LIBS)" \
-	    $(PNR_RUN) flow/report.tcl > $(S)/report_$$mode.log 2>&1 || exit 1; \
-	  done)
+	  $(call reports,$(TOP_ENV),$(S)/$(TOP).odb,$(S),placement,0,slow))
 
-picture-top: place-top
-	DESIGN=$(TOP) DEF=$(BUILD)/$(TOP)/place/$(TOP).def IMAGE=$(BUILD)/$(TOP)/place/$(TOP).png \
-	  MACRO_LEFS="$(TOP_MACRO_LEFS)" \
-	  $(OPENROAD_RUN) flow/picture.tcl > $(BUILD)/$(TOP)/place/picture.log 2>&1
+cts-top: S = $(BUILD)/$(TOP)/cts
+cts-top: place-top
+	$(call stage,$(S)/.sha,$(BUILD)/$(TOP)/place/$(TOP).def $(call sdc_of,$(TOP)) $(FLOW_COMMON) flow/$(TOP).tcl flow/cts.tcl $(REPORT_FILES),$(TOP) $(REPAIR_CORNERS),\
+	  $(TOP_ENV) STAGE_DIR=$(S) IN_DB=$(BUILD)/$(TOP)/place/$(TOP).odb TIMING_CORNERS="$(REPAIR_CORNERS)" \
+	  $(PNR_RUN) flow/cts.tcl > $(S)/cts.log 2>&1 && \
+	  $(call reports,$(TOP_ENV),$(S)/$(TOP).odb,$(S),placement,1,$(REPORT_CORNERS)))
+
+groute-top: S = $(BUILD)/$(TOP)/groute
+groute-top: cts-top
+	$(call stage,$(S)/.sha,$(BUILD)/$(TOP)/cts/$(TOP).def $(call sdc_of,$(TOP)) $(FLOW_COMMON) flow/$(TOP).tcl flow/global_route.tcl $(REPORT_FILES),$(TOP) $(REPAIR_CORNERS),\
+	  $(TOP_ENV) STAGE_DIR=$(S) IN_DB=$(BUILD)/$(TOP)/cts/$(TOP).odb TIMING_CORNERS="$(REPAIR_CORNERS)" \
+	  $(PNR_RUN) flow/global_route.tcl > $(S)/groute.log 2>&1 && \
+	  $(call reports,$(TOP_ENV),$(S)/$(TOP).odb,$(S),global_routing,1,$(REPORT_CORNERS)))
+
+route-top: S = $(BUILD)/$(TOP)/route
+route-top: groute-top
+	$(call stage,$(S)/.sha,$(BUILD)/$(TOP)/groute/$(TOP).def $(call sdc_of,$(TOP)) $(FLOW_COMMON) flow/$(TOP).tcl flow/detail_route.tcl $(REPORT_FILES),$(TOP) $(REPAIR_CORNERS),\
+	  $(TOP_ENV) STAGE_DIR=$(S) IN_DB=$(BUILD)/$(TOP)/groute/$(TOP).odb TIMING_CORNERS="$(REPAIR_CORNERS)" \
+	  $(PNR_RUN) flow/detail_route.tcl > $(S)/route.log 2>&1 && \
+	  $(call reports,$(TOP_ENV),$(S)/$(TOP).odb,$(S),$(S)/$(TOP).spef,1,$(REPORT_CORNERS)))
+
+final-top: S = $(BUILD)/$(TOP)/final
+final-top: route-top
+	$(call stage,$(S)/.sha,$(BUILD)/$(TOP)/route/$(TOP).def $(call sdc_of,$(TOP)) $(FLOW_COMMON) flow/$(TOP).tcl flow/final.tcl $(REPORT_FILES),$(TOP) $(REPORT_CORNERS),\
+	  $(TOP_ENV) STAGE_DIR=$(S) IN_DB=$(BUILD)/$(TOP)/route/$(TOP).odb \
+	  $(PNR_RUN) flow/final.tcl > $(S)/final.log 2>&1 && \
+	  $(call reports,$(TOP_ENV),$(S)/$(TOP).odb,$(S),$(S)/$(TOP).spef,1,$(REPORT_CORNERS)))
+
+gds-top: S = $(BUILD)/$(TOP)/final
+gds-top: final-top gds-slice
+	$(call stage,$(S)/.gds.sha,$(S)/$(TOP).def $(SLICE_GDS) flow/gds.py,$(TOP) $(CELL_GDS),\
+	  $(KLAYOUT) -zz -r flow/gds.py -rd design=$(TOP) -rd def=$(S)/$(TOP).def -rd out=$(S)/$(TOP).gds \
+	    -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" -rd gds_files="$(CELL_GDS) $(SLICE_GDS)" \
+	    -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(S)/gds.log 2>&1)
+
+picture-top: final-top
+	DEF=$(BUILD)/$(TOP)/final/$(TOP).def IMAGE=$(BUILD)/$(TOP)/final/$(TOP).png IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	  MACRO_LEFS="$(TOP_MACRO_LEFS)" $(OPENROAD_RUN) flow/picture.tcl > $(BUILD)/$(TOP)/final/picture.log 2>&1
 
 check-floorplan-top: place-top
-	DESIGN=$(TOP) DEF=$(BUILD)/$(TOP)/place/$(TOP).def CASE= \
-	  MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS_SLOW="$(TOP_MACRO_LIBS)" \
+	DESIGN=$(TOP) DEF=$(BUILD)/$(TOP)/place/$(TOP).def CASE= MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS_SLOW="$(TOP_MACRO_LIBS)" \
 	  $(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/$(TOP)/place/check_floorplan.log; \
 	  exit $${PIPESTATUS[0]}
+
+check-route-top: route-top
+	$(call check_slack,$(TOP),$(BUILD)/$(TOP)/route)
 
 early-top: place-top
 	$(SIGNOFF_RUN) signoff/$(TOP).toml --early $(BUILD)/$(TOP)/place/$(TOP).def --out $(BUILD)/signoff/$(TOP).early
@@ -194,7 +309,7 @@ early-top: place-top
 ci:
 	$(SIGNOFF_RUN) signoff/$(SLICE).toml --only lock,design,bench --out $(BUILD)/signoff/$(SLICE).ci
 	$(SIGNOFF_RUN) signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff/$(TOP).ci
-	$(MAKE) all check-floorplan-bad early-slice early-top
+	$(MAKE) route-slice route-top check-route-slice check-route-top check-floorplan-slice check-floorplan-top check-floorplan-bad early-slice early-top
 
 # Protocol models
 model:

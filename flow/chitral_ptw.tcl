@@ -5,21 +5,30 @@ set floorplan_kind       top
 set site_name            asap7sc7p5t
 set row_height           0.270
 set slice_master         ptw_slice
-set slice_channel        6.912
+# The channel is at least this wide and makes the column pitch a multiple of the M5 strap pitch,
+# so that the spine's M5 straps line up with the slices' and leave their pins free
+set slice_channel        1.728
+set slice_pin_band       2.0
+set slice_closed_layers  {M1 M2 M3 M4 M5 M6}
+set slice_pin_layer      M5
 set max_slice_channel    12.0
 set slice_x_step         1.728
 set width_step           1.728
 set height_step          0.540
 set spine_util           0.45
-set min_spine_height     32.4
+set min_spine_height     43.2
 set core_margin          0.0
 set tap_cell             TAPCELL_ASAP7_75t_R
 set tap_distance         25
 set macro_halo           1.0
+
+# Cut the rows in the channels between slices: cells there would have no taps, and repair
+# buffers placed there drew the root-port wires into the channels
+set row_cut_x            $max_slice_channel
 set min_tap_row          14.0
 
 # Pins
-set pin_depth            0.5
+set pin_depth            1.0
 set south_pin_layer      M7
 set north_pin_layer      M7
 set west_pin_layer       M6
@@ -45,11 +54,11 @@ set max_supply_layer     M9
 # Power grid: spine rails and straps, M7 landing on the slices' M6 pins, M8 and M9 mesh
 set grid_pin_layers      {}
 set rail_width           0.018
-set m5_strap             {width 0.120 spacing 0.072 pitch 5.400 offset 0.300}
+set m5_strap             {width 0.120 spacing 0.072 pitch 5.184 offset 0.300}
 set m6_strap             {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
 set m7_strap             {width 0.544 spacing 0.192 pitch 10.800 offset 2.000}
-set m8_strap             {width 1.600 spacing 0.400 pitch 12.500 offset 3.000}
-set m9_strap             {width 1.600 spacing 0.400 pitch 12.500 offset 3.000}
+set m8_strap             {width 1.600 spacing 1.000 pitch 12.500 offset 3.000}
+set m9_strap             {width 1.600 spacing 1.000 pitch 12.500 offset 3.000}
 set m6_m7_cut_pitch      {0.078 0.078}
 set m8_m9_cut_pitch      {0.114 0.114}
 set slice_halo           0.0
@@ -67,3 +76,34 @@ set buffer_ports         0
 set port_buffer_cell     {}
 set place_repair_timing  1
 set place_density        0.60
+
+# Clock tree: clk from the west edge along the spine to the slice pins and the spine's registers
+set clock_port           clk
+set clock_entry_gates    {}
+set clock_root_gate      {}
+set clock_hung_macros    {}
+set macro_clock_pin      clk
+set macro_clock_buffer   BUFx8_ASAP7_75t_L
+set cts_root_buffer      BUFx16f_ASAP7_75t_L
+set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_cluster_size     20
+set cts_cluster_diameter 30
+set cts_max_slew         45
+set cts_max_skew         25
+set cts_buffer_distance  50
+set port_register_ports  {axi_*}
+
+# Timing repair after the tree
+set repair_free_ports    {scan_en test_mode}
+set setup_margin         10
+set hold_margin          20
+set routed_setup_margin  5
+set routed_hold_margin   15
+
+# Routing: clock trunks from M4 up, the platform's capacity adjustment
+set clock_min_layer      M4
+set routing_adjustment   0.25
+set net_layers           {}
+
+# Final: fillers only, after routing
+set fill_cells           {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

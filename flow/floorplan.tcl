@@ -78,7 +78,8 @@ if {$floorplan_kind eq "slice"} {
   set slice_obj [[ord::get_db] findMaster $slice_master]
   set slice_width [expr {[$slice_obj getWidth] / double($dbu)}]
   set slice_height [expr {[$slice_obj getHeight] / double($dbu)}]
-  set die_width [snap_up [expr {3 * $slice_width + 2 * $slice_channel}] $width_step]
+  set column_pitch [snap_up [expr {$slice_width + $slice_channel}] [dict get $m5_strap pitch]]
+  set die_width [expr {2 * $column_pitch + $slice_width}]
   set spine_cells [expr {$std_area + $scan_growth}]
   set spine_height [expr {max($min_spine_height, $spine_cells / $spine_util / $die_width)}]
   set spine_height [snap_up $spine_height $height_step]
@@ -110,12 +111,23 @@ set_routing_layers -signal ${route_min_layer}-${max_signal_layer}
 
 source $::env(FLOW_DIR)/macros.tcl
 
-# Place taps; row pieces too narrow for a tap are dropped
+# Place taps; row pieces too narrow for a tap are dropped, and rows beside macros are cut back by row_cut_x
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x $row_cut_x -halo_width_y $macro_halo
 
-source $::env(FLOW_DIR)/pins.tcl
 source $::env(FLOW_DIR)/grid.tcl
+source $::env(FLOW_DIR)/pins.tcl
+
+# Clear a band along the slice's pin edge on the layers beside the pin layer
+if {$floorplan_kind eq "slice"} {
+  set die [$block getDieArea]
+  set band [expr {round($pin_band * $dbu)}]
+  foreach layer $pin_band_layers {
+    odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] \
+      [$die xMin] [expr {[$die yMax] - $band}] [$die xMax] [$die yMax]
+  }
+  puts "Pin band: $pin_band_layers clear for $pin_band um along the $pin_edge edge"
+}
 source $::env(FLOW_DIR)/scan_swap.tcl
 
 # Report and save

@@ -69,4 +69,30 @@ if {$floorplan_kind eq "slice"} {
       put_macro $name $x [expr {$core_y1 - $slice_height}] MX
     }
   }
+
+  # Close the slices' own layers to the top's wiring, leaving the pin layer open in a band along
+  # the pin edge, so that wires over the slices use M7 alone and reach the pins on their own layer;
+  # the router otherwise dropped vias into the pins from layers that the slice uses there
+  set tech [[ord::get_db] getTech]
+  set band [expr {round($slice_pin_band * $dbu)}]
+  foreach name $slices {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    regexp {u_slice(\d+)$} $name -> index
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    if {$index % 2 == 0} {
+      set y1 [expr {$y1 - $band}]
+    } else {
+      set y0 [expr {$y0 + $band}]
+    }
+    foreach layer $slice_closed_layers {
+      if {$layer eq $slice_pin_layer} {
+        odb::dbObstruction_create [ord::get_db_block] [$tech findLayer $layer] [$box xMin] $y0 [$box xMax] $y1
+      } else {
+        odb::dbObstruction_create [ord::get_db_block] [$tech findLayer $layer] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  puts "Slice layers $slice_closed_layers closed, $slice_pin_layer but for $slice_pin_band um at the pin edge"
 }

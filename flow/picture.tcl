@@ -1,4 +1,4 @@
-# Layout picture of a placed level
+# Layout picture of a level
 
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
@@ -9,4 +9,5 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(DEF)
 
-save_image -resolution 0.1 $::env(IMAGE)
+# Hide the supply nets, so the signal wiring and the cells show
+save_image -width $::env(IMAGE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)

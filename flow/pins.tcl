@@ -33,41 +33,112 @@ proc track_pitch {layer} {
   list [expr {$origin / double($dbu)}] [expr {$step / double($dbu)}]
 }
 
-# Place pins in a row along one edge, starting at track 'first' and stepping 'step' tracks
-proc place_pin_row {pins edge layer first step depth} {
+# Spans along an edge, in microns, that supply wires on a layer cover where they come within a micron of that edge
+proc strap_spans {layer edge} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set near $dbu
+  set die [$block getDieArea]
+  set spans {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer} {
+          continue
+        }
+        switch $edge {
+          north { set reaches [expr {[$wire yMax] >= [$die yMax] - $near}] }
+          south { set reaches [expr {[$wire yMin] <= [$die yMin] + $near}] }
+          west { set reaches [expr {[$wire xMin] <= [$die xMin] + $near}] }
+          east { set reaches [expr {[$wire xMax] >= [$die xMax] - $near}] }
+        }
+        if {!$reaches} {
+          continue
+        }
+        if {$edge in {north south}} {
+          lappend spans [list [expr {[$wire xMin] / double($dbu)}] [expr {[$wire xMax] / double($dbu)}]]
+        } else {
+          lappend spans [list [expr {[$wire yMin] / double($dbu)}] [expr {[$wire yMax] / double($dbu)}]]
+        }
+      }
+    }
+  }
+  return $spans
+}
+
+proc covered {along half spans} {
+  foreach span $spans {
+    if {$along + $half > [lindex $span 0] && $along - $half < [lindex $span 1]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Tracks of a layer between two places on an edge, in the order from the first, that no supply strap covers
+proc free_tracks {edge layer from to} {
+  lassign [track_pitch $layer] origin pitch
+  set dbu [[ord::get_db_block] getDefUnits]
+  set width [expr {[[[[ord::get_db] getTech] findLayer $layer] getWidth] / double($dbu)}]
+  set spans [strap_spans $layer $edge]
+  set low [expr {int(ceil((min($from, $to) - $origin) / $pitch))}]
+  set high [expr {int(floor((max($from, $to) - $origin) / $pitch))}]
+  set tracks {}
+  for {set track $low} {$track <= $high} {incr track} {
+    if {![covered [expr {$origin + $track * $pitch}] [expr {$width / 2 + 2 * $pitch}] $spans]} {
+      lappend tracks $track
+    }
+  }
+  if {$from > $to} {
+    set tracks [lreverse $tracks]
+  }
+  return $tracks
+}
+
+# Place one pin on a track of a layer at an edge
+proc place_pin_on_track {pin edge layer track depth} {
   lassign [track_pitch $layer] origin pitch
   set die [[ord::get_db_block] getDieArea]
   set dbu [[ord::get_db_block] getDefUnits]
   set width [expr {[[[[ord::get_db] getTech] findLayer $layer] getWidth] / double($dbu)}]
-  set track $first
-  foreach pin $pins {
-    set along [expr {$origin + $track * $pitch}]
-    switch $edge {
-      north {
-        set location [list $along [expr {[$die yMax] / double($dbu) - $depth / 2}]]
-        set size [list $width $depth]
-      }
-      south {
-        set location [list $along [expr {[$die yMin] / double($dbu) + $depth / 2}]]
-        set size [list $width $depth]
-      }
-      west {
-        set location [list [expr {[$die xMin] / double($dbu) + $depth / 2}] $along]
-        set size [list $depth $width]
-      }
-      east {
-        set location [list [expr {[$die xMax] / double($dbu) - $depth / 2}] $along]
-        set size [list $depth $width]
-      }
+  set along [expr {$origin + $track * $pitch}]
+  switch $edge {
+    north {
+      set location [list $along [expr {[$die yMax] / double($dbu) - $depth / 2}]]
+      set size [list $width $depth]
     }
-    place_pin -pin_name $pin -layer $layer -location $location -pin_size $size
-    set track [expr {$track + $step}]
+    south {
+      set location [list $along [expr {[$die yMin] / double($dbu) + $depth / 2}]]
+      set size [list $width $depth]
+    }
+    west {
+      set location [list [expr {[$die xMin] / double($dbu) + $depth / 2}] $along]
+      set size [list $depth $width]
+    }
+    east {
+      set location [list [expr {[$die xMax] / double($dbu) - $depth / 2}] $along]
+      set size [list $depth $width]
+    }
   }
+  place_pin -pin_name $pin -layer $layer -location $location -pin_size $size
 }
 
-proc track_at {layer position} {
-  lassign [track_pitch $layer] origin pitch
-  expr {int(round(($position - $origin) / $pitch))}
+# Spread pins evenly over the free tracks between two places on an edge, in the order given from the first place
+proc place_pin_row {pins edge layer from to depth} {
+  set tracks [free_tracks $edge $layer $from $to]
+  set stride [expr {[llength $tracks] / max([llength $pins], 1)}]
+  if {$stride < 2} {
+    error "[llength $tracks] free tracks of $layer from $from to $to for [llength $pins] pins"
+  }
+  set index 0
+  foreach pin $pins {
+    place_pin_on_track $pin $edge $layer [lindex $tracks $index] $depth
+    incr index $stride
+  }
+  return $stride
 }
 
 set die [[ord::get_db_block] getDieArea]
@@ -76,20 +147,22 @@ set die_x1 [expr {[$die xMax] / double($dbu)}]
 set die_y1 [expr {[$die yMax] / double($dbu)}]
 
 if {$floorplan_kind eq "slice"} {
-  # Spread both halves from the clock at the middle of the spine-facing edge
+  # Clock at the middle of the spine-facing edge, the two groups spread from it to the corners
   set west [ports_matching $pin_groups_west]
   set east [ports_matching $pin_groups_east]
   lassign [track_pitch $pin_layer] origin pitch
-  set middle [track_at $pin_layer [expr {$die_x1 / 2}]]
-  set reach [expr {$die_x1 / 2 - 2.0}]
-  set step [expr {int(floor($reach / $pitch / max([llength $west], [llength $east])))}]
-  if {$step < 2} {
-    error "edge too short for [llength $west] + [llength $east] pins"
+  set middle [expr {$die_x1 / 2}]
+  set clock_track [lindex [free_tracks $pin_edge $pin_layer [expr {$middle - 1.0}] [expr {$middle + 1.0}]] 0]
+  foreach track [free_tracks $pin_edge $pin_layer [expr {$middle - 1.0}] [expr {$middle + 1.0}]] {
+    if {abs($origin + $track * $pitch - $middle) < abs($origin + $clock_track * $pitch - $middle)} {
+      set clock_track $track
+    }
   }
-  puts "Pins: [llength $west] west and [llength $east] east of $pin_clock, every $step tracks of $pin_layer"
-  place_pin_row [list $pin_clock] $pin_edge $pin_layer $middle 1 $pin_depth
-  place_pin_row [lreverse $west] $pin_edge $pin_layer [expr {$middle - $step}] [expr {-$step}] $pin_depth
-  place_pin_row $east $pin_edge $pin_layer [expr {$middle + $step}] $step $pin_depth
+  place_pin_on_track $pin_clock $pin_edge $pin_layer $clock_track $pin_depth
+  set clock_x [expr {$origin + $clock_track * $pitch}]
+  set west_stride [place_pin_row [lreverse $west] $pin_edge $pin_layer [expr {$clock_x - 4 * $pitch}] 2.0 $pin_depth]
+  set east_stride [place_pin_row $east $pin_edge $pin_layer [expr {$clock_x + 4 * $pitch}] [expr {$die_x1 - 2.0}] $pin_depth]
+  puts "Pins: $pin_clock at x = [format %.3f $clock_x], [llength $west] west every $west_stride and [llength $east] east every $east_stride free tracks of $pin_layer"
 } else {
   # Root ports on the south edge in port order, each within its slice column
   set slice_obj [[ord::get_db] findMaster $slice_master]
@@ -100,31 +173,22 @@ if {$floorplan_kind eq "slice"} {
     set column [expr {$port / 2}]
     set x0 [expr {$column * $column_pitch + ($port % 2) * $slice_width / 2 + 1.0}]
     set x1 [expr {$x0 + $slice_width / 2 - 2.0}]
-    lassign [track_pitch $south_pin_layer] origin pitch
-    set step [expr {int(floor(($x1 - $x0) / $pitch / [llength $pins]))}]
-    place_pin_row $pins south $south_pin_layer [track_at $south_pin_layer $x0] $step $pin_depth
-    puts "Pins: rp$port, [llength $pins] on the south edge from x = [format %.2f $x0], every $step tracks"
+    set stride [place_pin_row $pins south $south_pin_layer $x0 $x1 $pin_depth]
+    puts "Pins: rp$port, [llength $pins] on the south edge from x = [format %.2f $x0], every $stride free tracks"
   }
 
   # AXI4 on the north edge above the read units in the middle column
   set pins [ports_matching $axi_pins]
   set x0 [expr {$column_pitch + 1.0}]
   set x1 [expr {$column_pitch + $slice_width - 1.0}]
-  lassign [track_pitch $north_pin_layer] origin pitch
-  set step [expr {int(floor(($x1 - $x0) / $pitch / [llength $pins]))}]
-  place_pin_row $pins north $north_pin_layer [track_at $north_pin_layer $x0] $step $pin_depth
-  puts "Pins: AXI4, [llength $pins] on the north edge from x = [format %.2f $x0], every $step tracks"
+  set stride [place_pin_row $pins north $north_pin_layer $x0 $x1 $pin_depth]
+  puts "Pins: AXI4, [llength $pins] on the north edge from x = [format %.2f $x0], every $stride free tracks"
 
   # Clocks, resets, scan and the register port on the west edge, within the spine
   set pins [ports_matching $west_pins]
   set slice_height [expr {[$slice_obj getHeight] / double($dbu)}]
   set y0 [expr {$slice_height + 1.0}]
   set y1 [expr {$die_y1 - $slice_height - 1.0}]
-  lassign [track_pitch $west_pin_layer] origin pitch
-  set step [expr {int(floor(($y1 - $y0) / $pitch / [llength $pins]))}]
-  if {$step < 2} {
-    error "spine too short for [llength $pins] west pins"
-  }
-  place_pin_row $pins west $west_pin_layer [track_at $west_pin_layer $y0] $step $pin_depth
-  puts "Pins: [llength $pins] on the west edge from y = [format %.2f $y0], every $step tracks"
+  set stride [place_pin_row $pins west $west_pin_layer $y0 $y1 $pin_depth]
+  puts "Pins: [llength $pins] on the west edge from y = [format %.2f $y0], every $stride free tracks"
 }

@@ -14,6 +14,7 @@ set min_north_band       10.8
 set tap_cell             TAPCELL_ASAP7_75t_R
 set tap_distance         25
 set macro_halo           1.0
+set row_cut_x            1.0
 set min_tap_row          14.0
 
 # Macros: TLB ways in face-to-face pairs around logic channels, walk cache between the pairs
@@ -26,6 +27,11 @@ set min_tlb_channel      14.0
 set pin_edge             north
 set pin_layer            M5
 set pin_depth            0.5
+
+# Keep the slice's own wires on the layers beside the pins out of a band along the pin edge,
+# so that the top can land its vias on the pins
+set pin_band             1.5
+set pin_band_layers      {M4 M6}
 set pin_groups_west {
   rp_req_valid rp_req_ready rp_req_domain* rp_req_page* rp_req_tag* rp_req_perm*
   rp_cpl_valid rp_cpl_page* rp_cpl_tag* rp_cpl_status*
@@ -50,7 +56,7 @@ set max_supply_layer     M6
 # Power grid: M1 and M2 rails, M5 and M6 straps, supply pins on M6
 set grid_pin_layers      {M6}
 set rail_width           0.018
-set m5_strap             {width 0.120 spacing 0.072 pitch 5.400 offset 0.300}
+set m5_strap             {width 0.120 spacing 0.072 pitch 5.184 offset 0.300}
 set m6_strap             {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
 set sram_m5_strap        {width 0.120 spacing 0.072 pitch 2.160 offset 1.000}
 set sram_halo            0.5
@@ -68,3 +74,38 @@ set buffer_ports         1
 set port_buffer_cell     BUFx4_ASAP7_75t_R
 set place_repair_timing  1
 set place_density        0.72
+
+# Clock tree: clk drives the root gate and, beside it, the input-capture gate; SRAM clocks hang on the register tree
+set clock_port           clk
+set clock_entry_gates    {u_root_gate.u_icg u_capture_gate.u_icg}
+set clock_root_gate      u_root_gate.u_icg
+set clock_hung_macros    {fakeram_256x128 fakeram7_128x64}
+set macro_clock_pin      clk
+set macro_clock_buffer   BUFx12f_ASAP7_75t_L
+set cts_root_buffer      BUFx12f_ASAP7_75t_L
+set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size     20
+set cts_cluster_diameter 30
+set cts_max_slew         45
+set cts_max_skew         25
+set cts_buffer_distance  35
+set port_register_ports  {rp_* rd_* inv_* cfg_* event_* rst_n}
+
+# Timing repair after the tree
+set repair_free_ports    {scan_en}
+set setup_margin         10
+set hold_margin          20
+set routed_setup_margin  5
+set routed_hold_margin   15
+
+# Routing: clock trunks from M4 up, the platform's capacity adjustment
+set clock_min_layer      M4
+set routing_adjustment   0.25
+set net_layers           {}
+
+# Final: fillers only, after routing
+set fill_cells           {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+
+# Abstract: the least merging of shapes, because the default merged the slice's own wires over its pins
+set abstract_bloat_factor 1

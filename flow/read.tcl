@@ -8,14 +8,36 @@ foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 
-# Read one corner's libraries, the slow one unless a view names another
-if {[info exists ::env(CORNER_LIBS)]} {
-  set corner_libs $::env(CORNER_LIBS)
+# Pick the corners: one for reports and views, slow and fast where a stage repairs
+if {[info exists ::env(TIMING_CORNERS)]} {
+  set corners $::env(TIMING_CORNERS)
+} elseif {[info exists ::env(CORNER)]} {
+  set corners [list $::env(CORNER)]
 } else {
-  set corner_libs $::env(LIBS_SLOW)
+  set corners slow
 }
-foreach lib [concat $corner_libs $::env(MACRO_LIBS_SLOW)] {
-  read_liberty $lib
+
+proc corner_files {corner} {
+  set kit_libs [dict get {slow LIBS_SS typical LIBS_TT fast LIBS_FF} $corner]
+  set macro_libs MACRO_LIBS_[string toupper $corner]
+  if {![info exists ::env($macro_libs)]} {
+    set macro_libs MACRO_LIBS_SLOW
+  }
+  concat $::env($kit_libs) $::env($macro_libs)
+}
+
+# Read each corner's libraries, the macros' last
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_files $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [corner_files [lindex $corners 0]] {
+    read_liberty $lib
+  }
 }
 
 set design $::env(DESIGN)

@@ -92,15 +92,33 @@ proc remove_unread {net} {
   }
 }
 
-# Drive a scan output port from the tail of a chain, dropping its tie-off
+# Drive a scan output port from the tail of a chain, dropping its tie-off; where the level buffers
+# its ports, a buffer at the pin drives it, as buffer_ports did for the others before the chains existed
 proc connect_scan_out {name net} {
-  set bterm [[ord::get_db_block] findBTerm $name]
+  global buffer_ports port_buffer_cell
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
   set old [$bterm getNet]
   if {$old ne "NULL" && $old ne ""} {
     $bterm disconnect
     remove_unread $old
   }
-  $bterm connect $net
+  if {!$buffer_ports} {
+    $bterm connect $net
+    return
+  }
+  set stem [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] ${stem}_buffer]
+  [$buffer findITerm A] connect $net
+  set out [odb::dbNet_create $block ${stem}_net]
+  [$buffer findITerm Y] connect $out
+  $bterm connect $out
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$pin xMin], [$core xMax] - [[$buffer getMaster] getWidth]))}]
+  set y [expr {max([$core yMin], min([$pin yMin], [$core yMax] - [[$buffer getMaster] getHeight]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
 
 # Group the scan flops by clock domain
@@ -119,6 +137,23 @@ foreach inst [$block getInsts] {
 proc centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc nearest_flop {flops port} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best [lindex $flops 0]
+  set best_distance inf
+  foreach inst $flops {
+    lassign [centre $inst] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
 }
 
 # Order each chain down one half of its strip and back up the other, so it starts and ends near the pins
@@ -148,7 +183,16 @@ dict for {domain chains} $scan_chains {
       incr last -1
     }
 
+    # Start each chain at the flop nearest its scan_in pin and end it at the flop nearest its scan_out pin,
+    # because the ports are timed in the functional mode too
     set bit [lindex $chains $k]
+    set head [nearest_flop $order "scan_in\[$bit\]"]
+    set order [linsert [lsearch -all -inline -not -exact $order $head] 0 $head]
+    set tail [nearest_flop [lrange $order 1 end] "scan_out\[$bit\]"]
+    if {![string match $sync_first_stage [$tail getName]]} {
+      set order [concat [lsearch -all -inline -not -exact $order $tail] [list $tail]]
+    }
+
     set previous [port_net "scan_in\[$bit\]"]
     foreach inst $order {
       [$inst findITerm SI] connect $previous
@@ -159,3 +203,6 @@ dict for {domain chains} $scan_chains {
       [[lindex $order 0] getName] [[lindex $order end] getName]]
   }
 }
+
+# Tie the new buffers to the supplies
+global_connect

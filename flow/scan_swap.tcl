@@ -28,10 +28,55 @@ foreach inst [$block getInsts] {
 }
 puts "Scan swap: $swapped flops"
 
+# Drive the test enable of every clock gate from scan_en, so that shift clocks every flop
+proc drop_if_unread {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    odb::dbInst_destroy [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+}
+
+set old_enables {}
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm SE]
+  set net [$iterm getNet]
+  if {$net ne "NULL" && $net ne ""} {
+    if {$net eq $scan_enable} {
+      incr gates
+      continue
+    }
+    lappend old_enables $net
+    $iterm disconnect
+  }
+  $iterm connect $scan_enable
+  incr gates
+}
+foreach net [lsort -unique $old_enables] {
+  drop_if_unread $net
+}
+puts "Scan swap: $gates clock gates take $scan_enable_port on SE, [llength [lsort -unique $old_enables]] tie-offs replaced"
+
 # Leave no plain flop behind
 foreach inst [$block getInsts] {
   if {[string match DFF* [[$inst getMaster] getName]]} {
     error "flop [$inst getName] ([[$inst getMaster] getName]) has no scan twin"
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm SE] getNet] ne $scan_enable} {
+    error "clock gate [$inst getName] has SE off $scan_enable_port"
   }
 }
 global_connect

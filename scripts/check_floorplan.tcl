@@ -46,10 +46,14 @@ proc box_um {box} {
   list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
 }
 
-set core [$block getCoreArea]
-lassign [box_um $core] core_x0 core_y0 core_x1 core_y1
+# Take the core from the die and the settings' margin, because a DEF reader makes it the bounding box
+# of the rows, which the top cuts back to the spine
 set die [$block getDieArea]
 lassign [box_um $die] die_x0 die_y0 die_x1 die_y1
+set core_x0 [expr {$die_x0 + $core_margin}]
+set core_y0 [expr {$die_y0 + $core_margin}]
+set core_x1 [expr {$die_x1 - $core_margin}]
+set core_y1 [expr {$die_y1 - $core_margin}]
 set tolerance 0.01
 
 proc macros_of {master_name} {

@@ -1,0 +1,23 @@
+// Walk cache SRAM wrapper with its enable held on
+
+// Test case for the idle SRAM check: every walk-cache SRAM is enabled in every cycle.
+
+module ptw_sram_128x64 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [6:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  fakeram7_128x64 u_macro (
+    .clk     (clk),
+    .ce_in   (1'b1),
+    .we_in   (write & enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
