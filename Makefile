@@ -1,6 +1,7 @@
 # Chitral-PTW implementation flow
 
 include tools/flow.mk
+include scripts/checks.mk
 
 SHELL := /bin/bash
 

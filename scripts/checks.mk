@@ -38,7 +38,7 @@ OWN_CHECKS = check-vt check-gating scan-shift xcheck check-sram-idle check-power
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 	  grep -h '^FIGURE ' $(CHECKS)/$$check.txt 2>/dev/null || echo "FIGURE $$check none"; \
@@ -98,4 +98,5 @@ check-power-bad:
 	@test -f $(POWER_FULL_ACTIVITY) || { echo "check-power-bad: run check-power first for $(POWER_FULL_ACTIVITY)"; exit 1; }
 	$(call bad_check,check-power,python3 scripts/power --build $(BUILD) --sim "$(SIM_RUN)" \
 	  --activity full=$(POWER_FULL_ACTIVITY) --activity idle=$(POWER_FULL_ACTIVITY) \
-	  --activity one_busy=$(POWER_FULL_ACTIVITY) --work $(CHECK_WORK)/bad/power --out $(CHECKS)/bad/check-power.txt)
+	  --activity one_busy=$(POWER_FULL_ACTIVITY) --activity one_busy_neighbour=$(POWER_FULL_ACTIVITY) \
+	  --work $(CHECK_WORK)/bad/power --out $(CHECKS)/bad/check-power.txt)

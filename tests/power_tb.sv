@@ -34,9 +34,8 @@ module power_harness;
         continue;
       if (ptw_tb_pkg::ports[p].pending() != 0 || ptw_tb_pkg::ports[p].holding)
         return 1'b0;
-      foreach (bench.board.outstanding[index])
-        if (index[12:10] == p)
-          return 1'b0;
+      if (ptw_tb_pkg::board.count_port(p) != 0)
+        return 1'b0;
     end
     return scenario == "one_busy" || ptw_tb_pkg::reads_outstanding == 0;
   endfunction

@@ -1,7 +1,5 @@
 // Top-level instance for the own checks
 
-// Signals and the instance of chitral_ptw, shared by the four-state and idle harnesses
-
   logic         clk = 1'b0;
   logic         reg_clk = 1'b0;
   logic         rst_n = 1'b0;

@@ -18,9 +18,16 @@ Chitral-PTW is the hashed page-table walker and translation cache of a server I/
 | Router violations, slice | 0 | 0 | flow route stage, commit 3211770 |
 | Slice standard-cell utilization | 63% | 74% (too high, open) | flow final stage at 24 walkers, before commit e5b1bf2 |
 | SLVT share | at most 35% | 5.8% slice | flow final stage, before commit e5b1bf2 |
+| SLVT share, final netlists | at most 35% | 6.2% slice, 15.6% top | own check check-vt, commit after 3211770 |
+| Flops behind clock gates | at least 90% | 100% slice, 51.2% spine (miss, open) | own check check-gating, commit after 3211770 |
+| Idle power over full load (estimate, typical SRAM views) | at most 15% | 6.4% | own check check-power, commit after 3211770 |
+| One busy, five idle over full load (estimate) | at most 30% | 21.9% | own check check-power, commit after 3211770 |
+| Scan shift through every chain | all pass | 8 of 8 slice, 52 of 52 top | own check scan-shift, commit after 3211770 |
+| SRAM enables on idle cycles | none | 0 on 36 SRAMs over 3,000 cycles | own check check-sram-idle |
+| Unknown control outputs after reset | none | 0 in 992 cycles | own check xcheck |
 | Sign-off | SIGNOFF PASS | not run in full | only lock, design, bench and early checks were run |
 
-Sign-off bench at the top passed 9 of 9 runs after commit e5b1bf2 in a run outside CI; CI repeats it. IR drop, power ratios, DRC and LVS have not been measured.
+Sign-off bench at the top passed 9 of 9 runs after commit e5b1bf2 in a run outside CI; CI repeats it. IR drop, DRC and LVS have not been measured. The own checks run with `make own-checks`, outside CI.
 
 ## Use
 
