@@ -620,7 +620,10 @@ A synchronous reset acts only on an edge that reaches the flop. The slice's
 reset is therefore part of the enable of its root clock gate and of every
 leaf gate that feeds a flop with a reset, and the gates stay open until the
 post-reset clear has started. Reset then reaches all flops from any start
-state, whatever the gates' enables were before it.
+state, whatever the gates' enables were before it. The spine follows the same
+rule, so each of its gates that feeds flops with a reset also opens while the
+spine is in reset. The synchronizers and the two reset pipeline flops to the
+slices stay on the ungated clocks.
 
 Core reset alone
 ----------------

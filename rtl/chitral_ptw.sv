@@ -174,7 +174,8 @@ module chitral_ptw (
     .reset_n     (reg_synced_reset_n)
   );
 
-  // Pipeline the core reset to the slices, one copy per column
+  // Pipeline the core reset to the slices, one copy per column. Keep it on the
+  // free-running clock, because the gates behind it open only once the reset arrives.
   always_ff @(posedge clk) begin
     reset_stage_n <= core_synced_reset_n;
     column_reset_n <= {3{reset_stage_n}};
@@ -503,6 +504,7 @@ module chitral_ptw (
   ptw_invalidate_broadcast u_invalidate_broadcast (
     .clk          (clk),
     .rst_n        (spine_reset_n),
+    .scan_en      (scan_en),
     .start        (inv_start),
     .start_kind   (held_data[69:68]),
     .start_domain (held_data[67:52]),
@@ -519,6 +521,7 @@ module chitral_ptw (
   ptw_config u_config (
     .clk               (clk),
     .rst_n             (spine_reset_n),
+    .scan_en           (scan_en),
     .start             (apply_start),
     .start_table_base  (held_data[46:0]),
     .start_bucket_bits (held_data[51:47]),
@@ -537,6 +540,7 @@ module chitral_ptw (
   ptw_event_counters u_event_counters (
     .clk          (clk),
     .rst_n        (spine_reset_n),
+    .scan_en      (scan_en),
     .event_hit    (event_hit),
     .event_miss   (event_miss),
     .event_merge  (event_merge),
@@ -574,6 +578,7 @@ module chitral_ptw (
   ptw_register_bridge u_register_bridge (
     .reg_clk              (reg_clk),
     .reg_rst_n            (register_reset_n),
+    .scan_en              (scan_en),
     .command_issue        (command_issue),
     .command_code         (command_code),
     .command_data         (command_data),

@@ -3,6 +3,7 @@
 module ptw_config (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        start,
   input  logic [46:0] start_table_base,
@@ -29,6 +30,8 @@ module ptw_config (
   state_t     state;
   logic [5:0] slice_idle;
   logic       load;
+  logic       load_enable;
+  logic       load_clk;
 
   // Register the slice idle levels
   always_ff @(posedge clk) begin
@@ -80,23 +83,26 @@ module ptw_config (
     end
   end
 
-  // Configuration registers
-  always_ff @(posedge clk) begin
+  // Configuration registers and the applied flag, clocked in reset and on the load
+  assign load_enable = ~rst_n | load;
+
+  ptw_clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (load_enable),
+    .test_enable (scan_en),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
     if (!rst_n) begin
       cfg_table_base <= '0;
       cfg_bucket_bits <= 5'd10;
       cfg_chain_limit <= 8'd16;
-    end else if (load) begin
+      applied <= 1'b0;
+    end else begin
       cfg_table_base <= start_table_base;
       cfg_bucket_bits <= start_bucket_bits;
       cfg_chain_limit <= start_chain_limit;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      applied <= 1'b0;
-    end else if (load) begin
       applied <= 1'b1;
     end
   end

@@ -3,6 +3,7 @@
 module ptw_event_counters (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [5:0]  event_hit,
   input  logic [5:0]  event_miss,
@@ -33,37 +34,67 @@ module ptw_event_counters (
   // Count in bytes, each stepping when every byte below it is full
   for (genvar s = 0; s < 6; s++) begin : g_slice
     for (genvar e = 0; e < 5; e++) begin : g_event
-      logic [3:0][7:0] part;
-      logic [2:0]      part_full;
-      logic [3:0]      step;
+      logic [7:0]      low_part;
+      logic            low_full;
+      logic [2:0][7:0] high_part;
+      logic [1:0]      high_full;
+      logic [2:0]      high_step;
+      logic            low_enable;
+      logic            high_enable;
+      logic            low_clk;
+      logic            high_clk;
 
-      assign step[0] = event_seen[s][e];
-      assign step[1] = event_seen[s][e] & part_full[0];
-      assign step[2] = event_seen[s][e] & (&part_full[1:0]);
-      assign step[3] = event_seen[s][e] & (&part_full[2:0]);
+      assign high_step[0] = event_seen[s][e] & low_full;
+      assign high_step[1] = event_seen[s][e] & low_full & high_full[0];
+      assign high_step[2] = event_seen[s][e] & low_full & (&high_full);
 
-      for (genvar k = 0; k < 4; k++) begin : g_part
-        always_ff @(posedge clk) begin
-          if (!rst_n | clear) begin
-            part[k] <= '0;
-          end else if (step[k]) begin
-            part[k] <= part[k] + 8'd1;
-          end
-        end
-      end
+      // Clock the low byte on each event and the upper bytes on its carry
+      assign low_enable = ~rst_n | clear | event_seen[s][e];
+      assign high_enable = ~rst_n | clear | high_step[0];
+
+      ptw_clock_gate u_low_gate (
+        .clk         (clk),
+        .enable      (low_enable),
+        .test_enable (scan_en),
+        .gated_clk   (low_clk)
+      );
+
+      ptw_clock_gate u_high_gate (
+        .clk         (clk),
+        .enable      (high_enable),
+        .test_enable (scan_en),
+        .gated_clk   (high_clk)
+      );
 
       // Keep a flag per byte that it holds all ones, set one step ahead to stay off the carry path
-      for (genvar k = 0; k < 3; k++) begin : g_full
-        always_ff @(posedge clk) begin
+      always_ff @(posedge low_clk) begin
+        if (!rst_n | clear) begin
+          low_part <= '0;
+          low_full <= 1'b0;
+        end else if (event_seen[s][e]) begin
+          low_part <= low_part + 8'd1;
+          low_full <= (low_part == 8'hFE);
+        end
+      end
+
+      always_ff @(posedge high_clk) begin
+        for (int k = 0; k < 3; k++) begin
           if (!rst_n | clear) begin
-            part_full[k] <= 1'b0;
-          end else if (step[k]) begin
-            part_full[k] <= (part[k] == 8'hFE);
+            high_part[k] <= '0;
+          end else if (high_step[k]) begin
+            high_part[k] <= high_part[k] + 8'd1;
+          end
+        end
+        for (int k = 0; k < 2; k++) begin
+          if (!rst_n | clear) begin
+            high_full[k] <= 1'b0;
+          end else if (high_step[k]) begin
+            high_full[k] <= (high_part[k] == 8'hFE);
           end
         end
       end
 
-      assign count[s][e] = part;
+      assign count[s][e] = {high_part, low_part};
     end
   end
 

@@ -3,6 +3,7 @@
 module ptw_invalidate_broadcast (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        start,
   input  logic [1:0]  start_kind,
@@ -20,6 +21,7 @@ module ptw_invalidate_broadcast (
 
   logic [5:0] slice_done;
   logic       pending;
+  logic       start_clk;
 
   // Register the slice done levels
   always_ff @(posedge clk) begin
@@ -31,12 +33,17 @@ module ptw_invalidate_broadcast (
   end
 
   // Test the kind from the captured copy, because the held fields belong to the register clock.
-  always_ff @(posedge clk) begin
-    if (start) begin
-      inv_kind <= start_kind;
-      inv_domain <= start_domain;
-      inv_page <= start_page;
-    end
+  ptw_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    inv_kind <= start_kind;
+    inv_domain <= start_domain;
+    inv_page <= start_page;
   end
 
   always_ff @(posedge clk) begin

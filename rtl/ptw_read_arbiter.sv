@@ -48,6 +48,28 @@ module ptw_read_arbiter (
   logic            skid_valid;
   logic [46:0]     skid_line;
   logic [7:0]      skid_id;
+  logic            cont_order_load;
+  logic            first_order_load;
+  logic            cont_order_clk;
+  logic            first_order_clk;
+
+  // Clock the order bits in reset and on a grant of their own kind
+  assign cont_order_load = ~rst_n | cont_turn;
+  assign first_order_load = ~rst_n | first_turn;
+
+  ptw_clock_gate u_cont_order_gate (
+    .clk         (clk),
+    .enable      (cont_order_load),
+    .test_enable (scan_en),
+    .gated_clk   (cont_order_clk)
+  );
+
+  ptw_clock_gate u_first_order_gate (
+    .clk         (clk),
+    .enable      (first_order_load),
+    .test_enable (scan_en),
+    .gated_clk   (first_order_clk)
+  );
 
   // Keep one order bit per pair of slices
   for (genvar j = 0; j < 6; j++) begin : g_row
@@ -58,18 +80,18 @@ module ptw_read_arbiter (
       logic first_ahead;
 
       // Put the slices after the granted one ahead of the rest
-      always_ff @(posedge clk) begin
+      always_ff @(posedge cont_order_clk) begin
         if (!rst_n) begin
           cont_ahead <= 1'b1;
-        end else if (cont_turn) begin
+        end else begin
           cont_ahead <= ~|cont_pick[k-1:j];
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge first_order_clk) begin
         if (!rst_n) begin
           first_ahead <= 1'b1;
-        end else if (first_turn) begin
+        end else begin
           first_ahead <= ~|first_pick[k-1:j];
         end
       end

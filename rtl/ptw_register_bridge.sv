@@ -3,6 +3,7 @@
 module ptw_register_bridge (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
+  input  logic        scan_en,
   input  logic        command_issue,
   input  logic [1:0]  command_code,
   input  logic [69:0] command_data,
@@ -58,13 +59,23 @@ module ptw_register_bridge (
   logic        running;
   logic        finished;
   logic [31:0] counter_result;
+  logic        hold_clk;
+  logic        capture;
+  logic        capture_clk;
+  logic        result_load;
+  logic        result_clk;
 
   // Hold the command while the request is up
-  always_ff @(posedge reg_clk) begin
-    if (command_issue) begin
-      hold_code <= command_code;
-      hold_data <= command_data;
-    end
+  ptw_clock_gate u_hold_gate (
+    .clk         (reg_clk),
+    .enable      (command_issue),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_code <= command_code;
+    hold_data <= command_data;
   end
 
   // Raise the request one cycle after the data
@@ -146,12 +157,19 @@ module ptw_register_bridge (
   end
 
   // Capture the command code and counter index
-  always_ff @(posedge clk) begin
-    if ((state == IDLE) & request_seen) begin
-      core_code <= hold_code;
-      read_slice <= hold_data[5:3];
-      read_event <= hold_data[2:0];
-    end
+  assign capture = (state == IDLE) & request_seen;
+
+  ptw_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    core_code <= hold_code;
+    read_slice <= hold_data[5:3];
+    read_event <= hold_data[2:0];
   end
 
   assign held_data = hold_data;
@@ -168,10 +186,17 @@ module ptw_register_bridge (
   end
 
   // Return the count for reads and zero for the other commands
-  always_ff @(posedge clk) begin
-    if (state == START) begin
-      counter_result <= (core_code == COMMAND_READ) ? counter_value : 32'd0;
-    end
+  assign result_load = (state == START);
+
+  ptw_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    counter_result <= (core_code == COMMAND_READ) ? counter_value : 32'd0;
   end
 
   // Handshake levels seen by the register side

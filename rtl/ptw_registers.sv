@@ -79,6 +79,10 @@ module ptw_registers (
   logic        inv_page_lo_clk;
   logic        inv_page_hi_load;
   logic        inv_page_hi_clk;
+  logic        local_ack;
+  logic        command_ack;
+  logic        rdata_load;
+  logic        rdata_clk;
 
   // Decode the access
   assign accept = reg_req & ~reg_ack & (state == IDLE);
@@ -284,18 +288,30 @@ module ptw_registers (
   assign command_issue = (state == WAIT_READY) & command_ready;
 
   // Acknowledge pulse and read data
+  assign local_ack = accept & ~needs_core;
+  assign command_ack = (state == WAIT_DONE) & command_done;
+
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       reg_ack <= 1'b0;
     end else begin
-      reg_ack <= (accept & ~needs_core) | ((state == WAIT_DONE) & command_done);
+      reg_ack <= local_ack | command_ack;
     end
   end
 
-  always_ff @(posedge reg_clk) begin
-    if (accept & ~needs_core) begin
+  assign rdata_load = local_ack | command_ack;
+
+  ptw_clock_gate u_rdata_gate (
+    .clk         (reg_clk),
+    .enable      (rdata_load),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    if (local_ack) begin
       reg_rdata <= reg_write ? 32'd0 : read_value;
-    end else if ((state == WAIT_DONE) & command_done) begin
+    end else begin
       reg_rdata <= command_result;
     end
   end
