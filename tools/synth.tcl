@@ -22,8 +22,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Infer clock gates beside the instantiated ones
-set_clock_gating -cells $::env(CLOCK_GATE_CELL)
+# Infer clock gates beside the instantiated ones, except on registers that a late input loads,
+# since a gate's enable is due far earlier than a flop's data
+set gating_options [list -cells $::env(CLOCK_GATE_CELL)]
+if {[info exists ::env(UNGATED_REGISTERS)] && [llength $::env(UNGATED_REGISTERS)]} {
+  lappend gating_options -except $::env(UNGATED_REGISTERS)
+}
+set_clock_gating {*}$gating_options
 
 # Hardened blocks stay instances
 set rtl_options [list -top $design]
