@@ -103,6 +103,7 @@ module ptw_lookup
 
   // Stage 0: slice input register
   logic        p0_valid;
+  logic [7:0]  fill_set;
   logic [2:0]  p0_op;
   logic [15:0] p0_domain;
   logic [51:0] p0_page;
@@ -243,8 +244,6 @@ module ptw_lookup
 
   // Copy the set of a stage 0 fill, which many compares use, to keep load
   // off the SRAM address
-  logic [7:0] fill_set;
-
   always_ff @(posedge capture_clk) begin
     fill_set <= slot_page[7:0];
   end
