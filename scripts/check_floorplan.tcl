@@ -185,7 +185,8 @@ check vt_mix {
   set slvt 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}
+        || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
       continue
     }
     incr cells
@@ -421,7 +422,7 @@ proc buffered_nets {net} {
   for {set i 0} {$i < [llength $reached]} {incr i} {
     foreach iterm [[lindex $reached $i] getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
         set out [[$inst findITerm Y] getNet]
         if {$out ne "NULL" && $out ni $reached} {
           lappend reached $out
@@ -480,8 +481,11 @@ check routing_layers {
     if {$wire eq "NULL" || $wire eq ""} {
       continue
     }
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [layer_index [[$shape getTechLayer] getName]] > [layer_index $max_signal_layer]} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [layer_index [$layer getName]] > [layer_index $max_signal_layer]} {
         lappend wires [$net getName]
         break
       }
@@ -545,7 +549,7 @@ proc scan_loads {net} {
       set cell [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $cell]} {
         lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|INV|HB)} $cell]} {
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $cell]} {
         set out [$inst findITerm Y]
         if {[$out getNet] ne "NULL"} {
           lappend queue [$out getNet]

@@ -69,7 +69,7 @@ check-power:
 	  --work $(CHECK_WORK)/power --threads $(THREADS) --out $(CHECKS)/check-power.txt)
 
 # Bad inputs: each check must fail on its own
-check-bad: check-vt-bad check-gating-bad scan-shift-bad xcheck-bad check-sram-idle-bad check-power-bad
+check-bad: check-vt-bad check-gating-bad scan-shift-bad xcheck-bad check-sram-idle-bad check-power-bad flat-timing-bad clock-slew-bad
 
 check-vt-bad:
 	$(call bad_check,check-vt,python3 scripts/check_vt.py --level vt_bad=tests/cases/vt_bad.v \
