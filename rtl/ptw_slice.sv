@@ -232,9 +232,10 @@ module ptw_slice
   logic [4:0]  bucket_bits;
   logic [7:0]  chain_limit;
 
-  // Input capture branch, beside the root gate
+  // Input capture branch, beside the root gate. The gate opens whenever the slice is ready rather than on
+  // rp_req_valid, because a gate enable from that pin, 520 ps into the cycle, misses the gate's early clock.
   assign port_take = rp_req_valid & rp_req_ready;
-  assign capture_enable = ~rst_n | port_take | p0_active | slot_valid | (inv_req ^ inv_request) | (cfg_hold ^ cfg_hold_level);
+  assign capture_enable = ~rst_n | rp_req_ready | p0_active | slot_valid | (inv_req ^ inv_request) | (cfg_hold ^ cfg_hold_level);
 
   ptw_clock_gate u_capture_gate (
     .clk         (clk),
