@@ -12,6 +12,8 @@ SYNTH_VERSION = $(SYNTH) --version
 PNR          := laypnr
 PNR_RUN       = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 PNR_VERSION   = $(PNR) -version
+PNR_HOOKS     = $(CURDIR)/tools/hooks.tcl
+export PNR_HOOKS
 
 # Open tools: pictures and the sign-off command
 OPENROAD     := openroad
