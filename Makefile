@@ -1,7 +1,10 @@
 # Chitral-PTW implementation flow
 
 include tools/flow.mk
+include tools/eqcheck.mk
 include scripts/checks.mk
+include scripts/flat.mk
+include scripts/results.mk
 
 SHELL := /bin/bash
 
@@ -102,44 +105,26 @@ for mode in func shift; do \
 	done
 endef
 
-# Fail on negative setup or hold slack in a stage's reports unless the pending list names it
-# (key route_setup_LEVEL_MODE_CORNER or route_hold_LEVEL_MODE_CORNER); $(1) level, $(2) stage folder
-define check_slack
-	@failed=0; \
-	for report in $(2)/timing_*.rpt; do \
-	  name=$$(basename $$report .rpt); name=$${name#timing_}; \
-	  setup=$$(awk '$$1 == "wns" {print $$2}' $$report); \
-	  hold=$$(awk '$$1 == "hold" && $$2 == "wns" {print $$3}' $$report); \
-	  for kind in setup hold; do \
-	    value=$${!kind}; key=route_$${kind}_$(1)_$$name; \
-	    if [ -z "$$value" ]; then echo "$$report: no $$kind slack"; failed=1; \
-	    elif awk -v v="$$value" 'BEGIN {exit !(v < 0)}'; then \
-	      if grep -q "^$$key " signoff/pending; then echo "$$key: $$value ps, listed as pending"; \
-	      else echo "$$key: $$value ps, not listed as pending"; failed=1; fi; \
-	    else echo "$$key: $$value ps"; fi; \
-	  done; \
-	done; \
-	[ -n "$$(ls $(2)/timing_*.rpt 2>/dev/null)" ] || { echo "$(2): no timing reports"; failed=1; }; \
-	exit $$failed
-endef
-
-FLOW_COMMON  = tools/flow.mk flow/read.tcl
+FLOW_COMMON  = tools/flow.mk tools/hooks.tcl flow/read.tcl
 REPORT_FILES = flow/report.tcl flow/clock_report.tcl
 
-.PHONY: all ci clean model slice top
+.PHONY: all ci signoff bumps-top clean model slice top
 .PHONY: synth-slice floorplan-slice place-slice cts-slice groute-slice route-slice final-slice views-slice gds-slice picture-slice
 .PHONY: synth-top floorplan-top place-top cts-top groute-top route-top final-top gds-top picture-top
-.PHONY: check-floorplan-slice check-floorplan-top check-floorplan-bad check-route-slice check-route-top early-slice early-top
+.PHONY: check-floorplan-slice check-floorplan-top check-floorplan-bad early-slice early-top
 
 all: slice top
 slice: gds-slice views-slice picture-slice check-floorplan-slice
-top: gds-top picture-top check-floorplan-top
+top: gds-top picture-top bumps-top check-floorplan-top
 
 # Slice
+# The spine's read-request ready reaches the slice late, so the channel registers that it loads keep their multiplexers
+SLICE_UNGATED = u_walkers.u_first_channel.out_* u_walkers.u_cont_channel.out_*
+
 synth-slice: S = $(BUILD)/$(SLICE)/synth
 synth-slice:
-	$(call stage,$(S)/.sha,$(SLICE_RTL) $(call sdc_of,$(SLICE)) tools/synth.tcl tools/flow.mk,$(SLICE) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(LIBS_SLOW),\
-	  DESIGN=$(SLICE) SYNTH_DIR=$(S) BLACKBOXES= SIGNOFF_MODE=func SDC_FILE=$(call sdc_of,$(SLICE)) \
+	$(call stage,$(S)/.sha,$(SLICE_RTL) $(call sdc_of,$(SLICE)) tools/synth.tcl tools/flow.mk,$(SLICE) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(LIBS_SLOW) $(SLICE_UNGATED),\
+	  DESIGN=$(SLICE) SYNTH_DIR=$(S) BLACKBOXES= SIGNOFF_MODE=func SDC_FILE=$(call sdc_of,$(SLICE)) UNGATED_REGISTERS="$(SLICE_UNGATED)" \
 	  RTL_FILES="$(SLICE_RTL)" MACRO_LIBS_SLOW="$(SRAM_LIBS)" \
 	  $(SYNTH_RUN) > $(S)/synth.log 2>&1 && \
 	  NETLIST=$(S)/$(SLICE).v DESIGN=$(SLICE) OUT=$(S)/counts.rpt MACRO_LEFS="$(SRAM_LEFS)" \
@@ -208,9 +193,9 @@ picture-slice: final-slice
 	DEF=$(BUILD)/$(SLICE)/final/$(SLICE).def IMAGE=$(BUILD)/$(SLICE)/final/$(SLICE).png IMAGE_WIDTH=$(IMAGE_WIDTH) \
 	  MACRO_LEFS="$(SRAM_LEFS)" $(OPENROAD_RUN) flow/picture.tcl > $(BUILD)/$(SLICE)/final/picture.log 2>&1
 
-check-floorplan-slice: place-slice
-	DESIGN=$(SLICE) DEF=$(BUILD)/$(SLICE)/place/$(SLICE).def CASE= MACRO_LEFS="$(SRAM_LEFS)" MACRO_LIBS_SLOW="$(SRAM_LIBS)" \
-	  $(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/$(SLICE)/place/check_floorplan.log; \
+check-floorplan-slice: route-slice
+	DESIGN=$(SLICE) DEF=$(BUILD)/$(SLICE)/route/$(SLICE).def CASE= MACRO_LEFS="$(SRAM_LEFS)" MACRO_LIBS_SLOW="$(SRAM_LIBS)" \
+	  $(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/$(SLICE)/route/check_floorplan.log; \
 	  exit $${PIPESTATUS[0]}
 
 # The check must fail on a layout that breaks the floorplan, at each fault that the case makes
@@ -226,9 +211,6 @@ check-floorplan-bad: place-slice
 	done; \
 	if grep -q "could not run" $(BUILD)/$(SLICE)/place/check_floorplan_bad.log; then echo "a check could not run"; exit 1; fi; \
 	echo "check_floorplan failed on the bad layout at: $(BAD_CASE_FAILS)"
-
-check-route-slice: route-slice
-	$(call check_slack,$(SLICE),$(BUILD)/$(SLICE)/route)
 
 early-slice: place-slice
 	$(SIGNOFF_RUN) signoff/$(SLICE).toml --early $(BUILD)/$(SLICE)/place/$(SLICE).def --out $(BUILD)/signoff/$(SLICE).early
@@ -256,10 +238,13 @@ place-top: floorplan-top
 	  $(PNR_RUN) flow/place.tcl > $(S)/place.log 2>&1 && \
 	  $(call reports,$(TOP_ENV),$(S)/$(TOP).odb,$(S),placement,0,slow))
 
+# The slices' clock branches are padded to their mean register arrival, from their final clock report
+SLICE_CLOCK_REPORT = $(BUILD)/$(SLICE)/final/clock_func_slow.rpt
+
 cts-top: S = $(BUILD)/$(TOP)/cts
 cts-top: place-top
-	$(call stage,$(S)/.sha,$(BUILD)/$(TOP)/place/$(TOP).def $(call sdc_of,$(TOP)) $(FLOW_COMMON) flow/$(TOP).tcl flow/cts.tcl $(REPORT_FILES),$(TOP) $(REPAIR_CORNERS),\
-	  $(TOP_ENV) STAGE_DIR=$(S) IN_DB=$(BUILD)/$(TOP)/place/$(TOP).odb TIMING_CORNERS="$(REPAIR_CORNERS)" \
+	$(call stage,$(S)/.sha,$(BUILD)/$(TOP)/place/$(TOP).def $(call sdc_of,$(TOP)) $(FLOW_COMMON) flow/$(TOP).tcl flow/cts.tcl flow/block_clocks.tcl $(SLICE_CLOCK_REPORT) $(REPORT_FILES),$(TOP) $(REPAIR_CORNERS),\
+	  $(TOP_ENV) STAGE_DIR=$(S) IN_DB=$(BUILD)/$(TOP)/place/$(TOP).odb TIMING_CORNERS="$(REPAIR_CORNERS)" BLOCK_CLOCK_REPORT=$(SLICE_CLOCK_REPORT) \
 	  $(PNR_RUN) flow/cts.tcl > $(S)/cts.log 2>&1 && \
 	  $(call reports,$(TOP_ENV),$(S)/$(TOP).odb,$(S),placement,1,$(REPORT_CORNERS)))
 
@@ -295,22 +280,44 @@ picture-top: final-top
 	DEF=$(BUILD)/$(TOP)/final/$(TOP).def IMAGE=$(BUILD)/$(TOP)/final/$(TOP).png IMAGE_WIDTH=$(IMAGE_WIDTH) \
 	  MACRO_LEFS="$(TOP_MACRO_LEFS)" $(OPENROAD_RUN) flow/picture.tcl > $(BUILD)/$(TOP)/final/picture.log 2>&1
 
-check-floorplan-top: place-top
-	DESIGN=$(TOP) DEF=$(BUILD)/$(TOP)/place/$(TOP).def CASE= MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS_SLOW="$(TOP_MACRO_LIBS)" \
-	  $(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/$(TOP)/place/check_floorplan.log; \
+check-floorplan-top: route-top
+	DESIGN=$(TOP) DEF=$(BUILD)/$(TOP)/route/$(TOP).def CASE= MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS_SLOW="$(TOP_MACRO_LIBS)" \
+	  $(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/$(TOP)/route/check_floorplan.log; \
 	  exit $${PIPESTATUS[0]}
-
-check-route-top: route-top
-	$(call check_slack,$(TOP),$(BUILD)/$(TOP)/route)
 
 early-top: place-top
 	$(SIGNOFF_RUN) signoff/$(TOP).toml --early $(BUILD)/$(TOP)/place/$(TOP).def --out $(BUILD)/signoff/$(TOP).early
 
-# Continuous integration: sign-off's quick groups, then both levels as far as the flow goes, with their checks
+# Continuous integration: sign-off's quick groups, then both levels through detailed routing, with their checks
+CI_CHECKS = check-results check-results-bad check-floorplan-slice check-floorplan-top check-floorplan-bad \
+            early-slice early-top eqcheck scan-shift check-gating check-vt
 ci:
 	$(SIGNOFF_RUN) signoff/$(SLICE).toml --only lock,design,bench --out $(BUILD)/signoff/$(SLICE).ci
 	$(SIGNOFF_RUN) signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff/$(TOP).ci
-	$(MAKE) route-slice route-top check-route-slice check-route-top check-floorplan-slice check-floorplan-top check-floorplan-bad early-slice early-top
+	$(MAKE) route-slice route-top final-slice final-top
+	@failed=""; \
+	for target in $(CI_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
+	echo "ci: every check passed"
+
+# Feed points of the static drop analysis, from the bumps over the top's final grid; the committed copy
+# is compared with this one by sign-off
+bumps-top: final-top
+	python3 scripts/bumps.py --def $(BUILD)/$(TOP)/final/$(TOP).def --out $(BUILD)/$(TOP)/final/bumps.toml
+
+# Sign-off: both levels to GDS, the sign-off command on each, one after the other, then the own checks
+SIGNOFF_CHECKS = own-checks flat-checks check-results check-floorplan-slice check-floorplan-top
+signoff: all bumps-top
+	@failed=""; \
+	$(SIGNOFF_RUN) signoff/$(SLICE).toml --out $(BUILD)/signoff/$(SLICE) || failed="$$failed $(SLICE)"; \
+	$(SIGNOFF_RUN) signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) || failed="$$failed $(TOP)"; \
+	for target in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every run and check passed or is pending"
 
 # Protocol models
 model:

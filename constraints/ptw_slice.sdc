@@ -64,9 +64,9 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # Root-port requests and completions
-set_input_delay {*}$core -max 520 $request_in
+set_input_delay {*}$core -max 580 $request_in
 set_input_delay {*}$core -min 0 $request_in
-set_output_delay {*}$core -max 520 $request_out
+set_output_delay {*}$core -max 580 $request_out
 set_output_delay {*}$core -min 0 $request_out
 
 # Read requests to the spine

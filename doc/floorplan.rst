@@ -182,13 +182,18 @@ levels, first on the top grid before routing with the SRAM currents included.
 Clock structure
 ===============
 
-``clk`` enters on the west edge at the spine's height. A trunk along the spine
-drives the spine's registers and the six slice clock pins. Because the slice
-timing views carry each slice's internal insertion, the top balances the
-spine registers that talk to a slice (its column distribution register and
-the arbiter's registers) against that insertion, and the flat timing across
-the hierarchy checks the result. ``reg_clk`` drives a small tree at the
-spine's west end.
+``clk`` enters on the west edge at the spine's height. The tree builder
+drives the spine's registers from it, while each column of slices gets a
+branch of its own: a chain of trunk buffers along the spine to the column,
+then padding buffers. The padding brings each slice's registers (its clock
+pin plus its own mean insertion, taken from the slice's final clock report) to
+the mean arrival at the spine's registers, and where the farthest column would
+come later, padding in front of the spine's tree delays the spine instead.
+Left to the tree builder, the balance between the spine and the slices'
+insertion from their timing views moved the spine's mean from 650 to 866 ps
+between two runs, and each 100 ps of insertion costs a root-port link about
+10 ps in derates. The flat timing across the hierarchy checks the result.
+``reg_clk`` drives a small tree at the spine's west end.
 
 Inside a slice the clock pin drives two branches:
 
@@ -196,10 +201,14 @@ Inside a slice the clock pin drives two branches:
   register, SRAM and leaf gate of the slice apart from the input-capture
   registers. Leaf gates below it serve every register group that has an
   enable.
-* A separate branch feeds the leaf gates of the input-capture registers
-  (root-port request, read return, invalidation and configuration inputs),
-  whose enables come from the port valids. These registers must capture in the
-  first cycle of activity, before the root gate has opened.
+* A separate branch feeds the gate of the input-capture registers
+  (root-port request, invalidation and configuration levels). These
+  registers must capture in the first cycle of activity, before the root gate
+  has opened. The gate opens whenever the slice is ready for a request, and
+  for the other inputs' changes, rather than on ``rp_req_valid``: a gate
+  enable from that pin, 520 ps or more into the cycle, misses the gate's early
+  clock, so the valid only reaches data pins. The gate and the root gate are
+  fixed under the pins that they serve, in SLVT for their shorter setup.
 
 The root gate's enable is the OR of the slice's reset, the post-reset clear,
 registered busy flags (pipeline, walkers, miss buffer, completion queue,
@@ -221,8 +230,12 @@ Port budgets of the slice
 
 The slice is timed alone with the budgets below, each counted from the mean
 clock arrival like the top's. The top's share of a root-port link is its wire
-from the south pin to the slice pin, up to 137 um on M7 with its port buffer,
-estimated at 110 ps. The AR and R registers stand in the spine below the AXI4
+from the south pin to the slice pin, up to 170 um on M7 with its port buffer
+for a north-row slice, which took 102 ps at SS in the routed top. A port path
+at the top also loses the 5% derates on the top's own clock tree, about
+300 ps to the slice pins, because its launch counts from the mean register
+arrival and gets no credit for the common tree. That costs about 30 ps more,
+so the slice takes 170 ps less than the top's budget on each root-port link. The AR and R registers stand in the spine below the AXI4
 pins with only wire between, so the 455 ps AXI4 budget leaves 427 ps for
 that wire (about 110 ps over the north-row slice, estimate) and the
 register's own delay. The slice's read channels are therefore one spine stage
@@ -236,11 +249,11 @@ away from the pins, and their budgets come from that stage.
      - Budget
      - Derivation
    * - ``rp_req_*`` inputs
-     - 520 ps
-     - top's 410 ps plus 110 ps of top wiring, which leaves 362 ps inside
-       the slice before uncertainty
+     - 580 ps
+     - top's 410 ps plus 140 ps of top wiring and 30 ps of the top tree's
+       derates, which leaves 302 ps inside the slice before uncertainty
    * - ``rp_req_ready``, ``rp_cpl_*`` outputs
-     - 520 ps
+     - 580 ps
      - the same split on the way out
    * - ``rd_req_*_valid``, ``_addr``, ``_walker`` outputs
      - 450 ps

@@ -82,6 +82,15 @@ set clock_port           clk
 set clock_entry_gates    {}
 set clock_root_gate      {}
 set clock_hung_macros    {}
+
+# The slices hang on branches of their own: a chain of trunk buffers along the spine to each column, then
+# padding buffers, so that a slice's registers (its pin plus its own insertion) meet the spine's mean arrival
+set clock_blocks         {ptw_slice}
+set block_clock_pin      clk
+set trunk_buffer         BUFx16f_ASAP7_75t_L
+set trunk_step           60.0
+set pad_buffer           BUFx4_ASAP7_75t_L
+set block_balance_tolerance 8.0
 set macro_clock_pin      clk
 set macro_clock_buffer   BUFx8_ASAP7_75t_L
 set cts_root_buffer      BUFx16f_ASAP7_75t_L
@@ -93,12 +102,16 @@ set cts_max_skew         25
 set cts_buffer_distance  50
 set port_register_ports  {axi_*}
 
-# Timing repair after the tree
+# Timing repair after the tree; the top has room, so setup repair may spend 20% of area for 1% of the period
+set repair_area_per_period 20
 set repair_free_ports    {scan_en test_mode}
 set setup_margin         10
-set hold_margin          20
+# Hold is repaired on the routed top alone: repairs on estimated wires put up to six hold buffers
+# (100 ps at SS) on root-port completions that had 100 ps of hold in hand once routed
+set hold_repair_before_route 0
+set hold_margin          8
 set routed_setup_margin  5
-set routed_hold_margin   15
+set routed_hold_margin   5
 
 # Routing: clock trunks from M4 up, the platform's capacity adjustment
 set clock_min_layer      M4

@@ -7,29 +7,11 @@ read_db $::env(IN_DB)
 read_sdc $::env(SDC_FILE)
 set_wire_values
 set_dont_use $::env(DONT_USE_CELLS)
+repair_options
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set out $::env(STAGE_DIR)/$design
-
-# Put the first clock gates on the row under the clock pin
-if {[llength $clock_entry_gates]} {
-  set pin_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-  set core [$block getCoreArea]
-  set row_y [expr {[$core yMax] / double($dbu) - 2 * $row_height}]
-  set x [expr {$pin_x - 2.0}]
-  foreach name $clock_entry_gates {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "no clock gate $name"
-    }
-    place_inst -name $name -location [list [expr {round($x / 0.054) * 0.054}] $row_y]
-    puts [format "Clock gate %s at %.3f %.3f" $name $x $row_y]
-    set x [expr {$x + 2.0}]
-  }
-  detailed_placement
-}
 
 # Take the SRAM clock pins off the tree; they are hung on the register tree once it stands
 set hung_clocks {}
@@ -42,6 +24,18 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 puts "Clock pins of [llength $hung_clocks] macros taken off the tree"
+
+# Take the hardened blocks' clock pins off the tree too; each column of blocks gets its own branch later
+set block_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $clock_blocks} {
+    continue
+  }
+  set iterm [$inst findITerm $block_clock_pin]
+  lappend block_clocks [list $inst [$iterm getNet]]
+  $iterm disconnect
+}
+puts "Clock pins of [llength $block_clocks] hardened blocks taken off the tree"
 
 # Build the tree
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
@@ -126,6 +120,12 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+
+# Branches to the hardened blocks: a chain of buffers along the spine from the clock pin to each column, padded
+# so that a block's registers, its pin plus its own mean insertion, meet the mean arrival at the top's registers
+if {[llength $block_clocks]} {
+  source $::env(FLOW_DIR)/block_clocks.tcl
+}
 report_clock_structure $::env(STAGE_DIR)/clock_built.rpt
 report_root_enable $::env(STAGE_DIR)/root_enable_built.rpt
 report_cts -out_file $::env(STAGE_DIR)/cts.rpt
@@ -138,7 +138,9 @@ foreach port $repair_free_ports {
 # Repair setup at the slow corner and hold at both
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {$hold_repair_before_route} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement -verbose
 

@@ -28,9 +28,8 @@ detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -bottom_routing_layer $rout
 foreach port $repair_free_ports {
   unset_case_analysis [get_ports $port]
 }
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
-  -route_args [list -bottom_routing_layer $route_min_layer -top_routing_layer $max_signal_layer]
+repair_options
+routed_repair $routed_setup_margin $routed_hold_margin $route_min_layer $max_signal_layer
 
 detailed_route -check_only -output_drc $::env(STAGE_DIR)/drc.rpt
 set violations [regexp -all -line {^\s*violation type} [read [open $::env(STAGE_DIR)/drc.rpt]]]

@@ -40,8 +40,8 @@ proc snap_up {value step} {
 
 # Size the outline
 if {$floorplan_kind eq "slice"} {
-  # Core for the target utilization, taps counted from a first guess of the rows
-  set cells [expr {$std_area + $scan_growth}]
+  # Core for the target utilization at the routed stage, taps counted from a first guess of the rows
+  set cells [expr {($std_area + $scan_growth) * $routed_area_growth}]
   set core_area [expr {$cells / $std_util + $macro_area}]
   for {set pass 0} {$pass < 3} {incr pass} {
     set height [expr {sqrt($core_area / $aspect_ratio)}]

@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_wire_values
 set_dont_use $::env(DONT_USE_CELLS)
+repair_options
 set out $::env(STAGE_DIR)/$design
 
 # Keep signals within the level's layers; M8 and M9 above them carry power only
@@ -29,7 +30,9 @@ foreach port $repair_free_ports {
 }
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {$hold_repair_before_route} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement -verbose
 

@@ -6,10 +6,38 @@ read_db $::env(IN_DB)
 read_sdc $::env(SDC_FILE)
 set_wire_values
 set_dont_use $::env(DONT_USE_CELLS)
+repair_options
 
 # Buffer the ports of a hardened block, so the top sees one strong driver and one small load at each pin
 if {$buffer_ports} {
   buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+}
+
+# Fix the first clock gates on the second row under the pins that they serve, in the fastest Vt
+if {[llength $clock_entry_gates]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set row_y [expr {[[$block getCoreArea] yMax] - 2 * round($row_height * $dbu)}]
+  foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == $row_y} {
+      set row_orient [$row getOrient]
+    }
+  }
+  foreach {name pin} $clock_entry_gates {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "no clock gate $name"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $clock_entry_gate_cell]
+    set pin_box [[lindex [[$block findBTerm $pin] getBPins] 0] getBBox]
+    set site [[$inst getMaster] getSite]
+    set step [$site getWidth]
+    set x [expr {round(([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $step) * $step}]
+    $inst setOrient $row_orient
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
+    puts [format "Clock gate %s fixed at %.3f %.3f under %s" $name [expr {$x / double($dbu)}] [expr {$row_y / double($dbu)}] $pin]
+  }
 }
 
 # Place globally with timing

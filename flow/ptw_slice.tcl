@@ -6,6 +6,10 @@ set site_name            asap7sc7p5t
 set row_height           0.270
 set std_util             0.63
 set std_util_tolerance   0.03
+
+# Port buffers, the clock tree and timing and hold repair added 17% to the scan netlist's cell area
+# in the routed slice at 32 walkers, so the core is sized for the routed area
+set routed_area_growth   1.17
 set aspect_ratio         1.48
 set width_step           1.728
 set height_step          0.540
@@ -75,11 +79,16 @@ set port_buffer_cell     BUFx4_ASAP7_75t_R
 set place_repair_timing  1
 set place_density        0.72
 
-# Clock tree: clk drives the root gate and, beside it, the input-capture gate; SRAM clocks hang on the register tree
+# Clock tree: clk drives the root gate under the clock pin and the input-capture gate under rp_req_valid,
+# whose enable comes from that pin 520 ps into the cycle; SRAM clocks hang on the register tree
 set clock_port           clk
-set clock_entry_gates    {u_root_gate.u_icg u_capture_gate.u_icg}
+set clock_entry_gates    {u_root_gate.u_icg clk u_capture_gate.u_icg rp_req_valid}
+
+# Take the SLVT gate there, whose 35 ps setup at SS against the RVT gate's 61 leaves the capture enable room
+set clock_entry_gate_cell ICGx1_ASAP7_75t_SL
 set clock_root_gate      u_root_gate.u_icg
 set clock_hung_macros    {fakeram_256x128 fakeram7_128x64}
+set clock_blocks         {}
 set macro_clock_pin      clk
 set macro_clock_buffer   BUFx12f_ASAP7_75t_L
 set cts_root_buffer      BUFx12f_ASAP7_75t_L
@@ -93,10 +102,12 @@ set port_register_ports  {rp_* rd_* inv_* cfg_* event_* rst_n}
 
 # Timing repair after the tree
 set repair_free_ports    {scan_en}
+# Hold margins of 20 and 15 ps put six hold buffers, 210 ps at SS, on each root-port input
 set setup_margin         10
-set hold_margin          20
+set hold_repair_before_route 1
+set hold_margin          8
 set routed_setup_margin  5
-set routed_hold_margin   15
+set routed_hold_margin   5
 
 # Routing: clock trunks from M4 up, the platform's capacity adjustment
 set clock_min_layer      M4

@@ -1,5 +1,7 @@
 # Libraries and level settings
 
+source $::env(PNR_HOOKS)
+
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
   read_lef $lef

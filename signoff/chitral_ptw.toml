@@ -1,5 +1,5 @@
 # Chitral-PTW top level
-include = "signoff/chitral_ptw.limits.toml"
+include = ["signoff/chitral_ptw.limits.toml", "signoff/chitral_ptw.bumps.toml"]
 design = "designs/chitral_ptw.json"
 
 # The slice's views; an early run may point this at other ones with -D slice_views=FOLDER
@@ -39,11 +39,19 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# Scan chains, 30% of their clock's period at each end
+# Scan chains, 30% of their clock's period at each end in shift mode; in functional mode nothing
+# samples them and 10% keeps them bounded
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
 
 # Drivers and loads of every port
 [[timing.port]]
@@ -125,64 +133,7 @@ workload = "+test=workload +seed=1"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
-# Bumps stand on a 50 um array centred on the die, VDD and VSS in alternate places. Each one feeds the M9 straps
-# of its net under its 16 um pad, at three points along each strap.
-sources.VDD = [
-    ["M9", 5.000, 11.720], ["M9", 5.000, 17.720], ["M9", 5.000, 23.720],
-    ["M9", 105.000, 11.720], ["M9", 105.000, 17.720], ["M9", 105.000, 23.720],
-    ["M9", 205.000, 11.720], ["M9", 205.000, 17.720], ["M9", 205.000, 23.720],
-    ["M9", 305.000, 11.720], ["M9", 305.000, 17.720], ["M9", 305.000, 23.720],
-    ["M9", 405.000, 11.720], ["M9", 405.000, 17.720], ["M9", 405.000, 23.720],
-    ["M9", 505.000, 11.720], ["M9", 505.000, 17.720], ["M9", 505.000, 23.720],
-    ["M9", 55.000, 61.720], ["M9", 55.000, 67.720], ["M9", 55.000, 73.720],
-    ["M9", 155.000, 61.720], ["M9", 155.000, 67.720], ["M9", 155.000, 73.720],
-    ["M9", 255.000, 61.720], ["M9", 255.000, 67.720], ["M9", 255.000, 73.720],
-    ["M9", 355.000, 61.720], ["M9", 355.000, 67.720], ["M9", 355.000, 73.720],
-    ["M9", 455.000, 61.720], ["M9", 455.000, 67.720], ["M9", 455.000, 73.720],
-    ["M9", 5.000, 111.720], ["M9", 5.000, 117.720], ["M9", 5.000, 123.720],
-    ["M9", 105.000, 111.720], ["M9", 105.000, 117.720], ["M9", 105.000, 123.720],
-    ["M9", 205.000, 111.720], ["M9", 205.000, 117.720], ["M9", 205.000, 123.720],
-    ["M9", 305.000, 111.720], ["M9", 305.000, 117.720], ["M9", 305.000, 123.720],
-    ["M9", 405.000, 111.720], ["M9", 405.000, 117.720], ["M9", 405.000, 123.720],
-    ["M9", 505.000, 111.720], ["M9", 505.000, 117.720], ["M9", 505.000, 123.720],
-    ["M9", 55.000, 161.720], ["M9", 55.000, 167.720], ["M9", 55.000, 173.720],
-    ["M9", 155.000, 161.720], ["M9", 155.000, 167.720], ["M9", 155.000, 173.720],
-    ["M9", 255.000, 161.720], ["M9", 255.000, 167.720], ["M9", 255.000, 173.720],
-    ["M9", 355.000, 161.720], ["M9", 355.000, 167.720], ["M9", 355.000, 173.720],
-    ["M9", 455.000, 161.720], ["M9", 455.000, 167.720], ["M9", 455.000, 173.720],
-    ["M9", 5.000, 211.720], ["M9", 5.000, 217.720], ["M9", 5.000, 223.720],
-    ["M9", 105.000, 211.720], ["M9", 105.000, 217.720], ["M9", 105.000, 223.720],
-    ["M9", 205.000, 211.720], ["M9", 205.000, 217.720], ["M9", 205.000, 223.720],
-    ["M9", 305.000, 211.720], ["M9", 305.000, 217.720], ["M9", 305.000, 223.720],
-    ["M9", 405.000, 211.720], ["M9", 405.000, 217.720], ["M9", 405.000, 223.720],
-    ["M9", 505.000, 211.720], ["M9", 505.000, 217.720], ["M9", 505.000, 223.720],
-]
-sources.VSS = [
-    ["M9", 53.000, 11.720], ["M9", 53.000, 17.720], ["M9", 53.000, 23.720], ["M9", 65.500, 11.720], ["M9", 65.500, 17.720], ["M9", 65.500, 23.720],
-    ["M9", 153.000, 11.720], ["M9", 153.000, 17.720], ["M9", 153.000, 23.720], ["M9", 165.500, 11.720], ["M9", 165.500, 17.720], ["M9", 165.500, 23.720],
-    ["M9", 253.000, 11.720], ["M9", 253.000, 17.720], ["M9", 253.000, 23.720], ["M9", 265.500, 11.720], ["M9", 265.500, 17.720], ["M9", 265.500, 23.720],
-    ["M9", 353.000, 11.720], ["M9", 353.000, 17.720], ["M9", 353.000, 23.720], ["M9", 365.500, 11.720], ["M9", 365.500, 17.720], ["M9", 365.500, 23.720],
-    ["M9", 453.000, 11.720], ["M9", 453.000, 17.720], ["M9", 453.000, 23.720], ["M9", 465.500, 11.720], ["M9", 465.500, 17.720], ["M9", 465.500, 23.720],
-    ["M9", 3.000, 61.720], ["M9", 3.000, 67.720], ["M9", 3.000, 73.720], ["M9", 15.500, 61.720], ["M9", 15.500, 67.720], ["M9", 15.500, 73.720],
-    ["M9", 103.000, 61.720], ["M9", 103.000, 67.720], ["M9", 103.000, 73.720], ["M9", 115.500, 61.720], ["M9", 115.500, 67.720], ["M9", 115.500, 73.720],
-    ["M9", 203.000, 61.720], ["M9", 203.000, 67.720], ["M9", 203.000, 73.720], ["M9", 215.500, 61.720], ["M9", 215.500, 67.720], ["M9", 215.500, 73.720],
-    ["M9", 303.000, 61.720], ["M9", 303.000, 67.720], ["M9", 303.000, 73.720], ["M9", 315.500, 61.720], ["M9", 315.500, 67.720], ["M9", 315.500, 73.720],
-    ["M9", 403.000, 61.720], ["M9", 403.000, 67.720], ["M9", 403.000, 73.720], ["M9", 415.500, 61.720], ["M9", 415.500, 67.720], ["M9", 415.500, 73.720],
-    ["M9", 503.000, 61.720], ["M9", 503.000, 67.720], ["M9", 503.000, 73.720], ["M9", 515.500, 61.720], ["M9", 515.500, 67.720], ["M9", 515.500, 73.720],
-    ["M9", 53.000, 111.720], ["M9", 53.000, 117.720], ["M9", 53.000, 123.720], ["M9", 65.500, 111.720], ["M9", 65.500, 117.720], ["M9", 65.500, 123.720],
-    ["M9", 153.000, 111.720], ["M9", 153.000, 117.720], ["M9", 153.000, 123.720], ["M9", 165.500, 111.720], ["M9", 165.500, 117.720], ["M9", 165.500, 123.720],
-    ["M9", 253.000, 111.720], ["M9", 253.000, 117.720], ["M9", 253.000, 123.720], ["M9", 265.500, 111.720], ["M9", 265.500, 117.720], ["M9", 265.500, 123.720],
-    ["M9", 353.000, 111.720], ["M9", 353.000, 117.720], ["M9", 353.000, 123.720], ["M9", 365.500, 111.720], ["M9", 365.500, 117.720], ["M9", 365.500, 123.720],
-    ["M9", 453.000, 111.720], ["M9", 453.000, 117.720], ["M9", 453.000, 123.720], ["M9", 465.500, 111.720], ["M9", 465.500, 117.720], ["M9", 465.500, 123.720],
-    ["M9", 3.000, 161.720], ["M9", 3.000, 167.720], ["M9", 3.000, 173.720], ["M9", 15.500, 161.720], ["M9", 15.500, 167.720], ["M9", 15.500, 173.720],
-    ["M9", 103.000, 161.720], ["M9", 103.000, 167.720], ["M9", 103.000, 173.720], ["M9", 115.500, 161.720], ["M9", 115.500, 167.720], ["M9", 115.500, 173.720],
-    ["M9", 203.000, 161.720], ["M9", 203.000, 167.720], ["M9", 203.000, 173.720], ["M9", 215.500, 161.720], ["M9", 215.500, 167.720], ["M9", 215.500, 173.720],
-    ["M9", 303.000, 161.720], ["M9", 303.000, 167.720], ["M9", 303.000, 173.720], ["M9", 315.500, 161.720], ["M9", 315.500, 167.720], ["M9", 315.500, 173.720],
-    ["M9", 403.000, 161.720], ["M9", 403.000, 167.720], ["M9", 403.000, 173.720], ["M9", 415.500, 161.720], ["M9", 415.500, 167.720], ["M9", 415.500, 173.720],
-    ["M9", 503.000, 161.720], ["M9", 503.000, 167.720], ["M9", 503.000, 173.720], ["M9", 515.500, 161.720], ["M9", 515.500, 167.720], ["M9", 515.500, 173.720],
-    ["M9", 53.000, 211.720], ["M9", 53.000, 217.720], ["M9", 53.000, 223.720], ["M9", 65.500, 211.720], ["M9", 65.500, 217.720], ["M9", 65.500, 223.720],
-    ["M9", 153.000, 211.720], ["M9", 153.000, 217.720], ["M9", 153.000, 223.720], ["M9", 165.500, 211.720], ["M9", 165.500, 217.720], ["M9", 165.500, 223.720],
-    ["M9", 253.000, 211.720], ["M9", 253.000, 217.720], ["M9", 253.000, 223.720], ["M9", 265.500, 211.720], ["M9", 265.500, 217.720], ["M9", 265.500, 223.720],
-    ["M9", 353.000, 211.720], ["M9", 353.000, 217.720], ["M9", 353.000, 223.720], ["M9", 365.500, 211.720], ["M9", 365.500, 217.720], ["M9", 365.500, 223.720],
-    ["M9", 453.000, 211.720], ["M9", 453.000, 217.720], ["M9", 453.000, 223.720], ["M9", 465.500, 211.720], ["M9", 465.500, 217.720], ["M9", 465.500, 223.720],
-]
+# Bump feed points, written by scripts/bumps.py from the top's grid; the copy built with the layout must equal it
+[[rebuilt]]
+built = "build/chitral_ptw/final/bumps.toml"
+committed = "signoff/chitral_ptw.bumps.toml"

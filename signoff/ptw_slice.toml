@@ -19,11 +19,11 @@ sdc = ["constraints/ptw_slice.sdc"]
 # Port budgets at the slice pins, from the top's budgets less the top-level wiring
 [[timing.port]]
 name = ["rp_req_valid", "rp_req_domain*", "rp_req_page*", "rp_req_tag*", "rp_req_perm*"]
-input_ns = [0.0, 0.520]
+input_ns = [0.0, 0.580]
 
 [[timing.port]]
 name = ["rp_req_ready", "rp_cpl_*"]
-output_ns = [0.0, 0.520]
+output_ns = [0.0, 0.580]
 
 # The spine's arbiter gives ready late, so it only drives load enables in the slice
 [[timing.port]]
