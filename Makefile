@@ -292,8 +292,8 @@ early-top: place-top
 CI_CHECKS = check-results check-results-bad check-floorplan-slice check-floorplan-top check-floorplan-bad \
             early-slice early-top eqcheck scan-shift check-gating check-vt
 ci:
-	$(SIGNOFF_RUN) signoff/$(SLICE).toml --only lock,design,bench --out $(BUILD)/signoff/$(SLICE).ci
-	$(SIGNOFF_RUN) signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff/$(TOP).ci
+	$(SIGNOFF_RUN) signoff/$(SLICE).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(SLICE).ci
+	$(SIGNOFF_RUN) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TOP).ci
 	$(MAKE) route-slice route-top final-slice final-top
 	@failed=""; \
 	for target in $(CI_CHECKS); do \

@@ -1,0 +1,20 @@
+name,figure,value
+ptw_slice,bench_chain_read_gap_max_cycles,5
+ptw_slice,bench_cycles,12266
+ptw_slice,bench_hit_latency_max_cycles,5
+ptw_slice,bench_hit_lookups_per_kcycle,1000
+ptw_slice,bench_load_end_ns,7042
+ptw_slice,bench_load_lookups_per_kcycle,644
+ptw_slice,bench_load_start_ns,4315
+ptw_slice,cell_area_um2,9471.61
+ptw_slice,core_area_um2,21738
+ptw_slice,die_area_um2,21738
+ptw_slice,excepted_endpoints,0
+ptw_slice,exceptions,2
+ptw_slice,hold_slack_ns,0.008881
+ptw_slice,period_ns,0.909
+ptw_slice,power_mw,60.9544
+ptw_slice,setup_slack_ns,0.010854
+ptw_slice,synth_cells,42698
+ptw_slice,timed_endpoints,53634
+ptw_slice,wire_length_um,499679
