@@ -75,7 +75,8 @@
       "+test=invalidate +seed=6",
       "+test=config +seed=7",
       "+test=random +seed=8",
-      "+test=random +seed=9"
+      "+test=random +seed=9",
+      "+test=sets +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -145,7 +145,8 @@ straight to slice ``u_slice<i>`` with no register at the top.
    * - ``axi_rlast``
      - in
      - 1
-     - always 1 from the fabric, not checked
+     - always 1 from the fabric; a beat without it is taken as an error
+       response
    * - ``reg_req``
      - in
      - 1

@@ -57,6 +57,11 @@ prints its figures as ``FIGURE name value`` and ends with ``BENCH PASS`` or
        random state of every flop. Covers R6, R7 and S3.
    * - ``+test=review``
      - Directed cases of the design review: R1, R2, R5, M1, M2 and S5.
+   * - ``+test=corners``
+     - An entry linked at a bucket head after the head was cached, a long
+       chain while every slice floods first reads, buffered misses under a
+       stream of new misses, an invalidation against queued walk
+       completions, and a configuration update under full load.
    * - ``+test=faults``
      - Empty buckets, null next pointers, the chain limit (including 0 as
        256), permission faults on hits and walks, read errors on heads and
@@ -69,6 +74,17 @@ prints its figures as ``FIGURE name value`` and ends with ``BENCH PASS`` or
      - Configuration updates against traffic, bucket bits clamped at both
        ends, table base changes, and the applied flag across a core reset.
        Covers S4.
+   * - ``+test=random``
+     - Twelve phases of random rates, hit and merge shares, read latencies,
+       AR stalls and R gaps, each ending in a table change with an
+       invalidation, a configuration update, a reset of either domain or a
+       pause. Run with two seeds.
+   * - ``+test=sets``
+     - Replacement, walk-cache and walker state, set by set: fills into every
+       TLB set one at a time and back to back, walk-cache hits in both ways,
+       a cached bucket emptied without an invalidation, heads relinked while
+       cached, misses buffered behind every walker, and walk completions held
+       across an invalidation.
 
 Bounds checked in every run
 ===========================
@@ -142,6 +158,90 @@ core reset is answered after it. It starts from a random state of every flop,
 so a reset that fails to reach a flop behind a closed clock gate shows up as a
 wrong result. Sign-off's ``gatesim`` runs the testbench on the netlists from
 three random starts and from all ones.
+
+Sets, walk cache and walkers
+============================
+
+``+test=sets`` checks rules that no other run can see, by counting the table
+reads of each line. Its keys are placed ahead of older keys in their chains, so
+that a walk never reads the entry of a key checked later. It fails when:
+
+* a key is read again from memory after four keys were filled into its TLB
+  set one after another with no other access to the set, or after four walks
+  of one set returned together. The bench takes this from the pseudo-LRU of
+  the Specification, section TLB, as every usual four-way pseudo-LRU cycles
+  through all four ways on fills alone,
+* a fill takes the way that its set touched last, by a hit or by a fill,
+* a walk-cache hit, in either way, reads the bucket head from memory,
+* a walk reads the old first entry of a bucket that an earlier walk found
+  empty after a fault from its cached head,
+* a walk from a cached head that ends in a translation fault does not reread
+  the head, or does not count the new chain afresh (a key linked ninth at a
+  cached head behind a ten-entry chain must be found with the chain limit at
+  16),
+* ``rp<i>_req_ready`` falls in any cycle of a 200-cycle window of hits while
+  two misses wait in the miss buffer behind walkers whose reads are held,
+* a request accepted before an invalidation command completes after the
+  command has been acknowledged, while every walker holds completions and
+  hits keep the completion queue from draining.
+
+The replacement and walk-cache checks were seen to fail on mutants of the
+RTL. The refetch check failed while some of its buckets shared a walk-cache
+set, and the ready check failed with three misses buffered, where the
+Specification lets ``rp<i>_req_ready`` fall as the buffer nears full. The last
+check caught none of the mutants tried against it and has not yet been seen to
+fail.
+
+Coverage and mutants
+====================
+
+Sign-off's ``coverage`` and ``mutants`` checks run all ten runs at each level.
+The figures below come from ``signoff run --only coverage`` and
+``signoff run --only mutants`` at the commit under test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - ``ptw_slice``
+     - 99.6 % (1,091 of 1,095)
+     - 99.3 % (456 of 459)
+     - 24 of 30
+     - 16 of 20
+   * - ``chitral_ptw``
+     - 99.7 % (1,436 of 1,440)
+     - 99.2 % (611 of 616)
+     - not judged
+     - not judged
+
+The uncovered lines are the two cases in which an invalidation write meets a
+fill into its own set one or two stages ahead, which need a fill and the write
+in the same cycle. The uncovered branches are those two, an invalidation
+marker kept waiting for its slot, an event-counter byte clocked with no
+event and no clear, and a read beat without ``RLAST``, which the fabric never sends. No
+exclusion is used.
+
+The slice misses its bar for all mutants, which stands as an open item with
+its reason. Two survivors change nothing that a legal input reaches: a clear
+forwarded into a fill's victim choice (no fill meets a TLB clear, because
+every walk is stale at an invalidation of all entries) and a lost reset of a
+walk-cache stage valid (the slice reset always lasts several cycles). Four
+more each act on one completion-queue entry, one miss-buffer entry or one
+walker index, and no run yet reaches that index in the cycle that shows them.
+At the top level the mutant draw was not judged. With no mutant on, the
+workload run fails on the RTL as the mutant flow reads it: slice 0 issues
+reads from 31 of its 32 walkers in the load window. The same run passes in the
+plain RTL simulation, whose warm-up ends 22 cycles sooner, so the two readings
+of the clock-gated RTL differ in timing and the cause is still open.
+
+The surviving control mutants are the invalidation marks of two walkers, a
+hit's pseudo-LRU update on one set and a walker's head flag after its first
+read.
 
 Sign-off and the project's own checks
 =====================================

@@ -7,6 +7,7 @@ module chitral_ptw_tb;
 
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
   localparam int APPLY_MARGIN = 60;
+  localparam int WALKERS = 32;
 
   // clocks and resets
   logic    clk = 1'b0;
@@ -832,6 +833,7 @@ module chitral_ptw_tb;
       "invalidate": test_invalidate();
       "config":     test_config();
       "random":     test_random();
+      "sets":       test_sets();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
@@ -1924,6 +1926,407 @@ module chitral_ptw_tb;
     ar_stall_percent = 0;
     r_gap_percent = 0;
     drain();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // TLB sets, walk-cache sets and walker state
+
+  // Count the cycles in which a root port is not ready
+  bit ready_watch = 1'b0;
+  int ready_low[PORTS];
+
+  always @(negedge clk)
+    if (ready_watch)
+      foreach (ready_low[p])
+        if (req_ready[p] !== 1'b1)
+          ready_low[p]++;
+
+  // A key of a domain whose bucket, under the reset bucket bits, is a given one
+  function automatic key_t bucket_key(bit [9:0] bucket_index, bit [15:0] domain);
+    key_t key;
+    bit [19:0] fold;
+    forever begin
+      key = make_key(domain, 52'(rng.next()));
+      fold = hash(key) ^ {10'h0, bucket_index};
+      key[9:0] = key[9:0] ^ fold[9:0];
+      if (!used_key.exists(key))
+        break;
+    end
+    used_key[key] = 1'b1;
+    return key;
+  endfunction
+
+  function automatic void expect_reads(bit [46:0] line, int count, string what);
+    if (reads_of(line) != count)
+      fail($sformatf("%s: line %012h read %0d times, expected %0d", what, line, reads_of(line), count));
+  endfunction
+
+  // Four fills in a row keep four keys, and a fill never takes the way that its set touched last
+  typedef struct {
+    int        port;
+    key_t      key[8];
+    bit [46:0] line[8];
+    int        reads[8];
+  } set_case_t;
+
+  function automatic void note_reads(ref set_case_t cases[$]);
+    foreach (cases[i])
+      for (int k = 0; k < 8; k++)
+        cases[i].reads[k] = reads_of(cases[i].line[k]);
+  endfunction
+
+  task automatic sets_lookup(ref set_case_t cases[$], input int first, input int last, input string what);
+    for (int k = first; k <= last; k++)
+      foreach (cases[i])
+        send_good(cases[i].port, cases[i].key[k]);
+    drain();
+    for (int k = first; k <= last; k++)
+      foreach (cases[i])
+        expect_reads(cases[i].line[k], cases[i].reads[k],
+                     $sformatf("port %0d set %0d key %0d %s", cases[i].port, cases[i].key[k][7:0], k, what));
+  endtask
+
+  task automatic sets_fill(ref set_case_t cases[$], input int first, input int last);
+    for (int k = first; k <= last; k++)
+      foreach (cases[i])
+        send_good(cases[i].port, cases[i].key[k]);
+    drain();
+    note_reads(cases);
+  endtask
+
+  task automatic sets_replacement();
+    ptw_tb_table table_version;
+    set_case_t cases[$];
+    set_case_t one;
+    $display("cycle %0d: fills into every TLB set, one at a time and back to back", cycle);
+    table_version = model.change();
+    foreach (ports[p])
+      for (int set = p; set < 256; set += PORTS) begin
+        one.port = p;
+        for (int k = 0; k < 8; k++)
+          one.key[k] = fresh_key(set, domains[p % 4]);
+        cases.push_back(one);
+      end
+    // put later keys ahead in their chains, so that no walk reads an earlier key's entry
+    for (int k = 0; k < 8; k++)
+      foreach (cases[i])
+        add_key(table_version, cases[i].key[k], 0);
+    foreach (cases[i])
+      for (int k = 0; k < 8; k++)
+        cases[i].line[k] = entry_line(table_version, cases[i].key[k]);
+
+    // four fills one after another, with nothing else in the set
+    set_latency(5, 15);
+    for (int k = 0; k < 4; k++)
+      sets_fill(cases, k, k);
+    sets_lookup(cases, 0, 3, "of four filled in turn");
+
+    // a hit, then a fill, then another fill
+    sets_fill(cases, 1, 1);
+    sets_fill(cases, 4, 4);
+    sets_lookup(cases, 1, 1, "hit before a fill");
+    sets_fill(cases, 5, 5);
+    sets_fill(cases, 6, 6);
+    sets_lookup(cases, 5, 5, "filled before a fill");
+
+    // four walks of one set returning together, so that their fills follow each other closely
+    $display("cycle %0d: four fills into every TLB set back to back", cycle);
+    invalidate_checked(INVALIDATE_ALL, '0);
+    note_reads(cases);
+    set_latency(12, 12);
+    foreach (cases[i])
+      for (int k = 4; k < 8; k++)
+        send_good(cases[i].port, cases[i].key[k]);
+    drain();
+    note_reads(cases);
+    sets_lookup(cases, 4, 7, "of four filled back to back");
+  endtask
+
+  // Walk-cache hits in both ways take no head read, and a refresh to a zero head removes the bucket
+  typedef struct {
+    int        port;
+    key_t      first;
+    key_t      second;
+    bit [46:0] line;
+    int        reads;
+  } bucket_case_t;
+
+  task automatic sets_walk_cache();
+    ptw_tb_table table_version;
+    bucket_case_t ways[2][$];
+    bucket_case_t emptied[$];
+    bucket_case_t one;
+    bit [9:0] bucket_index;
+    $display("cycle %0d: walk-cache hits in both ways of 16 sets", cycle);
+    invalidate_checked(INVALIDATE_ALL, '0);
+    table_version = model.change();
+    foreach (ports[p])
+      for (int set = 0; set < 16; set++)
+        for (int way = 0; way < 2; way++) begin
+          // the first bucket of a set has tag bit 0 set, the second has it clear
+          bucket_index = {2'(p % 3), ~1'(way), 7'(8 * p + set)};
+          one.port = p;
+          one.first = bucket_key(bucket_index, domains[p % 4]);
+          one.second = bucket_mate(one.first);
+          add_key(table_version, one.first, 0);
+          add_key(table_version, one.second, 0);
+          one.line = table_version.head_line(20'(bucket_index));
+          ways[way].push_back(one);
+        end
+    for (int way = 0; way < 2; way++) begin
+      foreach (ways[way][i])
+        send_good(ways[way][i].port, ways[way][i].first);
+      drain();
+    end
+    for (int way = 0; way < 2; way++)
+      foreach (ways[way][i])
+        ways[way][i].reads = reads_of(ways[way][i].line);
+    for (int way = 0; way < 2; way++)
+      foreach (ways[way][i])
+        send_good(ways[way][i].port, ways[way][i].second);
+    drain();
+    for (int way = 0; way < 2; way++)
+      foreach (ways[way][i])
+        expect_reads(ways[way][i].line, ways[way][i].reads,
+                     $sformatf("port %0d walk-cache hit in way %0d, head", ways[way][i].port, way));
+
+    $display("cycle %0d: a cached bucket emptied without an invalidation", cycle);
+    table_version = model.change();
+    foreach (ports[p])
+      for (int i = 0; i < 4; i++) begin
+        one.port = p;
+        one.first = lonely_key(table_version, 60 + i, domains[p % 4]);
+        add_key(table_version, one.first, 0);
+        one.line = entry_line(table_version, one.first);
+        emptied.push_back(one);
+      end
+    foreach (emptied[i])
+      send_good(emptied[i].port, emptied[i].first);
+    drain();
+    table_version = model.change();
+    foreach (emptied[i])
+      model.remove_key(table_version, emptied[i].first);
+    // the first probe walks from the cached head, finds nothing and rereads the empty head
+    foreach (emptied[i])
+      send_good(emptied[i].port, bucket_mate(emptied[i].first));
+    drain();
+    foreach (emptied[i])
+      emptied[i].reads = reads_of(emptied[i].line);
+    foreach (emptied[i])
+      send_good(emptied[i].port, bucket_mate(emptied[i].first));
+    drain();
+    foreach (emptied[i])
+      expect_reads(emptied[i].line, emptied[i].reads,
+                   $sformatf("port %0d entry of an emptied bucket after the walk-cache refresh", emptied[i].port));
+  endtask
+
+  // A walk that rereads its head after a fault from a cached head counts its chain afresh
+  task automatic sets_refetch_count();
+    ptw_tb_table table_version;
+    key_t starter[$];
+    key_t target[$];
+    int port[$];
+    key_t key;
+    bit [46:0] heads[$];
+    bit [46:0] tails[$];
+    int head_reads[$];
+    int tail_reads[$];
+    bit [19:0] bucket_index;
+    bit cache_set_used[bit [7:0]];
+    bit head_used[bit [17:0]];
+    $display("cycle %0d: entries linked at 32 cached heads, found past the old chain length", cycle);
+    set_latency(3, 8);
+    table_version = model.change();
+    for (int s = 0; s < 2; s++)
+      for (int b = 0; b < WALKERS; b++) begin
+        port.push_back(3 * s);
+        // one bucket to a walk-cache set and one to a head line
+        forever begin
+          key = lonely_key(table_version, 16 + b, domains[(3 * s) % 4]);
+          bucket_index = table_version.bucket(key);
+          if (!cache_set_used.exists({s[0], bucket_index[6:0]}) && !head_used.exists(bucket_index[19:2]))
+            break;
+        end
+        cache_set_used[{s[0], bucket_index[6:0]}] = 1'b1;
+        head_used[bucket_index[19:2]] = 1'b1;
+        starter.push_back(key);
+        target.push_back(bucket_mate(key));
+        add_key(table_version, key, -1);
+        for (int i = 1; i < 10; i++)
+          add_key(table_version, bucket_mate(key), -1);
+      end
+    foreach (starter[i])
+      send_good(port[i], starter[i]);
+    drain();
+    table_version = model.change();
+    foreach (target[i]) begin
+      add_key(table_version, target[i], 0);
+      for (int j = 0; j < 8; j++)
+        add_key(table_version, bucket_mate(target[i]), 0);
+      // the new key was never walked, so only the new table can answer it
+      command_count++;
+      model.retire(command_count, INVALIDATE_PAGE, target[i], model.latest(), 0, 0);
+    end
+    foreach (target[i]) begin
+      heads.push_back(table_version.head_line(table_version.bucket(target[i])));
+      head_reads.push_back(reads_of(heads[i]));
+      tails.push_back(entry_line(table_version, starter[i]));
+      tail_reads.push_back(reads_of(tails[i]));
+    end
+    foreach (target[i])
+      send_good(port[i], target[i]);
+    drain();
+    // each walk went down the old chain from the cached head, then reread the head
+    foreach (target[i]) begin
+      expect_reads(heads[i], head_reads[i] + 1, $sformatf("port %0d head of a relinked bucket", port[i]));
+      expect_reads(tails[i], tail_reads[i] + 1, $sformatf("port %0d first entry of the old chain", port[i]));
+    end
+  endtask
+
+  // A buffered miss behind a full walker waits without taking slots from the port
+  task automatic sets_buffered_ready();
+    localparam int BUFFERED = 2;
+    ptw_tb_table table_version;
+    key_t keys[$];
+    bit [46:0] lines[$];
+    int waited;
+    $display("cycle %0d: ready held high while misses wait behind every walker in turn", cycle);
+    set_latency(10, 20);
+    foreach (ports[p])
+      warm(p);
+    drain();
+    for (int round = 0; round < 4; round++) begin
+      table_version = model.change();
+      keys.delete();
+      lines.delete();
+      // walker i of port p walks keys[WALKERS * p + i] with two merges
+      foreach (ports[p])
+        for (int i = 0; i < WALKERS; i++) begin
+          keys.push_back(fresh_key(128 + int'(rng.below(128)), domains[p % 4]));
+          add_key(table_version, keys[keys.size() - 1], 0);
+          lines.push_back(entry_line(table_version, keys[keys.size() - 1]));
+          hold_line[lines[lines.size() - 1]] = 1'b1;
+        end
+      foreach (keys[i])
+        repeat (3)
+          send_good(i / WALKERS, keys[i]);
+      // a walk may also wait on a held entry ahead of its own in the chain
+      waited = 0;
+      while (reads_outstanding < PORTS * WALKERS && waited < 4000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (reads_outstanding < PORTS * WALKERS)
+        fail($sformatf("round %0d: only %0d of %0d walks have a read outstanding", round, reads_outstanding,
+                       PORTS * WALKERS));
+      wait_cycles(latency_max + 20);
+      foreach (ports[p])
+        for (int j = 0; j < BUFFERED; j++)
+          send_good(p, keys[WALKERS * p + (BUFFERED * round + 8 * p + j) % WALKERS]);
+      wait_cycles(40);
+      foreach (ports[p])
+        traffic(p, 100, 100);
+      wait_cycles(20);
+      foreach (ready_low[p])
+        ready_low[p] = 0;
+      ready_watch = 1'b1;
+      wait_cycles(200);
+      ready_watch = 1'b0;
+      $display("cycle %0d: round %0d, cycles not ready per port: %0d %0d %0d %0d %0d %0d", cycle, round, ready_low[0],
+               ready_low[1], ready_low[2], ready_low[3], ready_low[4], ready_low[5]);
+      foreach (ready_low[p])
+        if (ready_low[p] != 0)
+          fail($sformatf("round %0d: port %0d not ready in %0d of 200 cycles with %0d misses buffered behind held walks",
+                         round, p, ready_low[p], BUFFERED));
+      stop_traffic();
+      foreach (lines[i])
+        hold_line.delete(lines[i]);
+      drain();
+    end
+  endtask
+
+  // Completions held by walks at an invalidation leave the pins before its acknowledge
+  task automatic sets_held_completions();
+    ptw_tb_table table_version;
+    key_t keys[$];
+    bit [46:0] lines[$];
+    bit [12:0] held[$];
+    key_t scope;
+    int waited;
+    int last;
+    longint last_completion;
+    longint ack_cycle;
+    $display("cycle %0d: walk completions queued behind hits across an invalidation", cycle);
+    set_latency(10, 20);
+    for (int round = 0; round < 2; round++) begin
+      table_version = model.change();
+      keys.delete();
+      lines.delete();
+      foreach (ports[p])
+        for (int i = 0; i < WALKERS; i++) begin
+          keys.push_back(fresh_key(128 + int'(rng.below(128)), domains[p % 4]));
+          add_key(table_version, keys[keys.size() - 1], 0);
+          lines.push_back(entry_line(table_version, keys[keys.size() - 1]));
+          hold_line[lines[lines.size() - 1]] = 1'b1;
+        end
+      // fewer merges each round move the last completion through the queue entries
+      foreach (keys[i])
+        repeat ((i % WALKERS) < round ? 2 : 3)
+          send_good(i / WALKERS, keys[i]);
+      waited = 0;
+      while (reads_outstanding < PORTS * WALKERS && waited < 4000) begin
+        @(negedge clk);
+        waited++;
+      end
+      wait_cycles(latency_max + 20);
+      foreach (ports[p])
+        traffic(p, 100, 100);
+      wait_cycles(20);
+      held.delete();
+      foreach (board.outstanding[index])
+        held.push_back(index);
+      scope = fresh_key(0, 16'hFFFF ^ domains[0]);
+      last = WALKERS - 1 - 2 * round;
+      invalidate_prepare(scope);
+      fork
+        invalidate_checked(INVALIDATE_PAGE, scope);
+        begin
+          wait (reg_req === 1'b1 && reg_addr === REG_INV_COMMAND);
+          wait_cycles(APPLY_MARGIN + 20);
+          foreach (lines[i])
+            if (i % WALKERS != last)
+              hold_line.delete(lines[i]);
+          wait_cycles(30);
+          foreach (lines[i])
+            hold_line.delete(lines[i]);
+        end
+        begin
+          wait (reg_req === 1'b1 && reg_addr === REG_INV_COMMAND);
+          @(negedge reg_clk);
+          while (reg_ack !== 1'b1)
+            @(negedge reg_clk);
+          ack_cycle = cycle;
+          foreach (held[i])
+            if (board.outstanding.exists(held[i]))
+              fail($sformatf("round %0d: port %0d tag %0d accepted before the invalidation completed after its acknowledge",
+                             round, held[i][12:10], held[i][9:0]));
+        end
+      join
+      stop_traffic();
+      drain();
+      $display("cycle %0d: round %0d, %0d requests held across the invalidation, acknowledged at cycle %0d", cycle,
+               round, held.size(), ack_cycle);
+    end
+  endtask
+
+  task automatic test_sets();
+    build_table(8, 4, 0);
+    start();
+    sets_replacement();
+    sets_walk_cache();
+    sets_refetch_count();
+    sets_buffered_ready();
+    sets_held_completions();
   endtask
 
 endmodule
