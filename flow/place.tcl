@@ -13,6 +13,18 @@ if {$buffer_ports} {
   buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 }
 
+# Buffer the named ports of the top at their pins; the root-port links get theirs from repair in the spine,
+# since no row lies under their pins
+foreach port [get_ports -quiet $buffered_ports] {
+  set name [get_full_name $port]
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  set dbu [[ord::get_db_block] getDefUnits]
+  set stem [string map {[ _ ] {}} $name]
+  insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects $port] \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+    -buffer_name ${stem}_port -net_name ${stem}_port_net
+}
+
 # Fix the first clock gates on the second row under the pins that they serve, in the fastest Vt
 if {[llength $clock_entry_gates]} {
   set block [ord::get_db_block]

@@ -76,6 +76,8 @@ set max_slvt_share       0.35
 # Placement
 set buffer_ports         1
 set port_buffer_cell     BUFx4_ASAP7_75t_R
+set buffered_ports       {}
+set buffered_scan_out    0
 set place_repair_timing  1
 set place_density        0.72
 

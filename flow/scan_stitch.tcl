@@ -95,7 +95,7 @@ proc remove_unread {net} {
 # Drive a scan output port from the tail of a chain, dropping its tie-off; where the level buffers
 # its ports, a buffer at the pin drives it, as buffer_ports did for the others before the chains existed
 proc connect_scan_out {name net} {
-  global buffer_ports port_buffer_cell
+  global buffer_ports buffered_scan_out port_buffer_cell
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
   set old [$bterm getNet]
@@ -103,7 +103,7 @@ proc connect_scan_out {name net} {
     $bterm disconnect
     remove_unread $old
   }
-  if {!$buffer_ports} {
+  if {!$buffer_ports && !$buffered_scan_out} {
     $bterm connect $net
     return
   }
