@@ -12,4 +12,9 @@ proc repair_options {} {
   if {[info exists ::repair_area_per_period]} {
     set_opt_config -area_per_period $::repair_area_per_period -close_reachable 1
   }
+
+  # Keep a buffer at every port, which repairs would otherwise take out where it does not pay for itself
+  if {[info exists ::keep_port_buffers] && $::keep_port_buffers} {
+    set_opt_config -keep_port_buffers 1
+  }
 }
