@@ -75,6 +75,7 @@ set max_slvt_share       0.35
 set buffer_ports         0
 set port_buffer_cell     BUFx4_ASAP7_75t_R
 set buffered_ports       {axi_* reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata* reg_rst_n rst_n scan_en test_mode}
+set keep_port_buffers    1
 set buffered_scan_out    1
 set place_repair_timing  1
 set place_density        0.60

@@ -137,3 +137,4 @@ to_ns = "load_end_ns"
 [[rebuilt]]
 built = "build/chitral_ptw/final/bumps.toml"
 committed = "signoff/chitral_ptw.bumps.toml"
+
