@@ -719,3 +719,10 @@ Clock gates take ``scan_en`` on their test enable, so all gates are open
 during shift. At least 90% of all flops are behind a clock gate, and no SRAM
 is enabled in an idle cycle. In standard-cell power, an idle hub draws at most
 15% of full load, and one busy slice with five idle ones at most 30%.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit cc559bc. From there on, every change to ``rtl/``
+needs a reason from a report, a review finding or a failing test, and is
+recorded in ``runs/``.

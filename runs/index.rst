@@ -114,7 +114,26 @@ change.
      - 0
      - 2,975 (12.3%)
 
-The last run tried two fixes for the remaining misses on root-port
+   * - port buffers at the register and AXI4 pins
+     - chitral_ptw
+     - final
+     - -8.3
+     - -111.2
+     - +9.1
+     - 0
+     - 0
+     - not recorded
+   * - port buffers kept through repair (commit 3ed1202)
+     - chitral_ptw
+     - final
+     - -11.8
+     - -117.8
+     - +11.9
+     - 0 (6 edges over the adjusted capacity)
+     - 0
+     - 2,858 (11.8%)
+
+The run of commit 3ed1202 is the one that went to sign-off. The run with BUFx12f slice outputs tried two fixes for the remaining misses on root-port
 completions. A BUFx12f at each slice output (in place of BUFx4) moved the
 slice's placement, and the top then missed on the north-row slice inputs
 instead (-13.9 ps). An ECO stage that upsized every buffer on the missing

@@ -88,8 +88,15 @@ now repairs hold only on the routed layout. Three completions of north-row
 slices still miss by up to 2.4 ps. Their paths leave the slice 506 ps after
 its clock pin and cross the spine and a south-row slice on a chain of six
 small buffers (222 ps), the last of which drives the unbuffered M7 wire over
-the slice. Two further tries made them worse (see the run table), so the
-miss is listed as pending.
+the slice. Two further tries made them worse (see the run table).
+
+Sign-off then asked for a buffer at 24 register, AXI4 and reset ports, which
+repair had taken out where they did not pay. With those buffers placed and
+kept (370 port buffers), the repairs settled differently and the miss moved to
+20 request inputs of slice 5, by up to 11.8 ps (TNS -117.8 ps). It is listed
+as pending. Closing it needs a faster root-port link over the south-row
+slices (a wider M7 wire, or the slice pins of the north-row slices' requests
+moved nearer their top pins), which was not tried.
 
 All figures are the flow's routed reports of the top on the slice's timing
 views (func, slow and fast corners loaded one at a time).
