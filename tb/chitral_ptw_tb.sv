@@ -664,8 +664,10 @@ module chitral_ptw_tb;
   endtask
 
   task automatic stop_traffic();
-    foreach (ports[p])
+    foreach (ports[p]) begin
       ports[p].generate_on = 1'b0;
+      ports[p].keep_misses(0);
+    end
   endtask
 
   function automatic bit quiet();
@@ -844,11 +846,42 @@ module chitral_ptw_tb;
   // ---------------------------------------------------------------------------------------------
   // sustained workload
 
+  localparam int MISS_SPARE = 2;
+  localparam int RAMP_LIMIT = 8000;
+  localparam int STARVED_PERCENT = 5;
+
+  // Count the walkers of each slice that have read since the walker set was cleared
+  function automatic int fewest_walkers(output int walkers[PORTS]);
+    int fewest;
+    foreach (walkers[p])
+      walkers[p] = 0;
+    foreach (walker_seen[id])
+      if (int'(id[7:5]) < PORTS)
+        walkers[id[7:5]]++;
+    fewest = WALKERS;
+    foreach (walkers[p])
+      if (walkers[p] < fewest)
+        fewest = walkers[p];
+    return fewest;
+  endfunction
+
+  function automatic longint fewest_walks_closed();
+    longint fewest;
+    fewest = ports[0].misses_closed;
+    foreach (ports[p])
+      if (ports[p].misses_closed < fewest)
+        fewest = ports[p].misses_closed;
+    return fewest;
+  endfunction
+
   task automatic test_workload();
     longint accepted_before[PORTS];
+    longint reads_held[PORTS];
+    int starved[PORTS];
     longint lowest;
     longint reads_before;
     int window;
+    int ramp;
     int walkers[PORTS];
     build_table(64, 500, 8);
     start();
@@ -880,31 +913,68 @@ module chitral_ptw_tb;
     // every slice offered a request every cycle, every walker busy
     $display("cycle %0d: full load", cycle);
     set_latency(300, 400);
-    foreach (ports[p])
+    walker_seen.delete();
+    foreach (ports[p]) begin
+      ports[p].keep_misses(WALKERS + MISS_SPARE);
       traffic(p, 100, 97, 10);
-    wait_cycles(1500);
+    end
+
+    // open the window once every walker has read and every slice has finished a walk per walker
+    ramp = 0;
+    while (fewest_walkers(walkers) < WALKERS || fewest_walks_closed() < WALKERS) begin
+      @(negedge clk);
+      ramp++;
+      if (ramp >= RAMP_LIMIT) begin
+        foreach (walkers[p])
+          if (walkers[p] < WALKERS)
+            fail($sformatf("slice %0d used %0d of %0d walkers in the %0d cycles after full load began", p, walkers[p],
+                           WALKERS, RAMP_LIMIT));
+        if (fewest_walks_closed() < WALKERS)
+          fail($sformatf("a slice finished %0d walks in the %0d cycles after full load began", fewest_walks_closed(),
+                         RAMP_LIMIT));
+        break;
+      end
+    end
+    if (ramp < RAMP_LIMIT)
+      $display("cycle %0d: every walker in use, %0d cycles after full load began", cycle, ramp);
+
     $display("FIGURE load_start_ns %0d", longint'($realtime));
-    foreach (ports[p])
+    foreach (ports[p]) begin
       accepted_before[p] = ports[p].accepted;
+      reads_held[p] = 0;
+      starved[p] = 0;
+    end
     walker_seen.delete();
     window = 3000;
-    wait_cycles(window);
+    repeat (window) begin
+      @(negedge clk);
+      foreach (ports[p]) begin
+        reads_held[p] += slice_reads[p];
+        if (ports[p].misses_open() < WALKERS)
+          starved[p]++;
+      end
+    end
     $display("FIGURE load_end_ns %0d", longint'($realtime));
     lowest = longint'(window) * 2;
     foreach (ports[p])
       if (ports[p].accepted - accepted_before[p] < lowest)
         lowest = ports[p].accepted - accepted_before[p];
     $display("FIGURE load_lookups_per_kcycle %0d", lowest * 1000 / window);
-    foreach (walkers[p])
-      walkers[p] = 0;
-    foreach (walker_seen[id])
-      if (id[7:5] < 6)
-        walkers[id[7:5]]++;
+    void'(fewest_walkers(walkers));
     $display("walkers reading in the load window: %0d %0d %0d %0d %0d %0d (highest walker index %0d)", walkers[0],
              walkers[1], walkers[2], walkers[3], walkers[4], walkers[5], walker_max);
+    $display("mean reads in flight per slice in the load window: %0.1f %0.1f %0.1f %0.1f %0.1f %0.1f",
+             real'(reads_held[0]) / window, real'(reads_held[1]) / window, real'(reads_held[2]) / window,
+             real'(reads_held[3]) / window, real'(reads_held[4]) / window, real'(reads_held[5]) / window);
+    $display("cycles with fewer than %0d missing keys outstanding: %0d %0d %0d %0d %0d %0d", WALKERS, starved[0],
+             starved[1], starved[2], starved[3], starved[4], starved[5]);
     foreach (walkers[p])
-      if (walkers[p] != walker_max + 1)
-        fail($sformatf("slice %0d used %0d walkers in the load window, %0d exist", p, walkers[p], walker_max + 1));
+      if (walkers[p] != WALKERS)
+        fail($sformatf("slice %0d used %0d walkers in the load window, %0d exist", p, walkers[p], WALKERS));
+    foreach (starved[p])
+      if (starved[p] * 100 > window * STARVED_PERCENT)
+        fail($sformatf("port %0d offered fewer than %0d missing keys in %0d of %0d load cycles", p, WALKERS,
+                       starved[p], window));
 
     stop_traffic();
     drain(60000);

@@ -19,6 +19,9 @@ package ptw_tb_pkg;
     int       merge_percent;
     int       wrong_perm_percent;
     key_t     last_miss;
+    int       miss_floor;
+    int       open_misses[key_t];
+    longint   misses_closed;
     longint   accepted;
     longint   offered_cycles;
     bit       holding;
@@ -31,6 +34,8 @@ package ptw_tb_pkg;
       merge_percent = 0;
       wrong_perm_percent = 5;
       last_miss = '0;
+      miss_floor = 0;
+      misses_closed = 0;
       accepted = 0;
       offered_cycles = 0;
       holding = 1'b0;
@@ -53,6 +58,27 @@ package ptw_tb_pkg;
     function void clear_misses();
       miss_keys.delete();
       miss_next = 0;
+    endfunction
+
+    // Keep at least miss_floor missing keys outstanding, so that every walker stays busy
+    function void keep_misses(int floor);
+      miss_floor = floor;
+      open_misses.delete();
+      misses_closed = 0;
+    endfunction
+
+    function int misses_open();
+      return open_misses.num();
+    endfunction
+
+    function void close_miss(key_t key);
+      if (!open_misses.exists(key))
+        return;
+      open_misses[key]--;
+      if (open_misses[key] == 0) begin
+        open_misses.delete(key);
+        misses_closed++;
+      end
     endfunction
 
     function int pending();
@@ -80,15 +106,22 @@ package ptw_tb_pkg;
     endfunction
 
     function bit next(output request_t request, input ptw_tb_model model, input ptw_tb_random rng);
+      bit miss;
       request.tag = 0;
+      miss = 1'b1;
       if (queue.size() != 0) begin
         request = queue.pop_front();
         return 1'b1;
       end
       if (!generate_on || !rng.chance(rate))
         return 1'b0;
-      if (hit_keys.size() != 0 && (miss_keys.size() == 0 || rng.chance(hit_percent))) begin
+      if (miss_floor != 0 && miss_keys.size() != 0 && open_misses.num() < miss_floor) begin
+        request.key = miss_keys[miss_next % miss_keys.size()];
+        miss_next++;
+        last_miss = request.key;
+      end else if (hit_keys.size() != 0 && (miss_keys.size() == 0 || rng.chance(hit_percent))) begin
         request.key = hit_keys[rng.below(hit_keys.size())];
+        miss = 1'b0;
       end else if (miss_keys.size() != 0) begin
         if (miss_next != 0 && rng.chance(merge_percent)) begin
           request.key = last_miss;
@@ -100,6 +133,8 @@ package ptw_tb_pkg;
       end else begin
         return 1'b0;
       end
+      if (miss_floor != 0 && miss)
+        open_misses[request.key] = open_misses.exists(request.key) ? open_misses[request.key] + 1 : 1;
       request.perm = pick_perm(request.key, model, rng);
       return 1'b1;
     endfunction
@@ -172,6 +207,13 @@ package ptw_tb_pkg;
         if (index[12:10] == 3'(port))
           total++;
       return total;
+    endfunction
+
+    function bit key_of(int port, bit [9:0] tag, output key_t key);
+      if (!outstanding.exists({3'(port), tag}))
+        return 1'b0;
+      key = outstanding[{3'(port), tag}].key;
+      return 1'b1;
     endfunction
 
     function void accept(int port, request_t request, longint at_edge);
@@ -329,6 +371,7 @@ package ptw_tb_pkg;
   int ar_count[bit [46:0]];
   longint r_edge[bit [46:0]];
   int reads_outstanding = 0;
+  int slice_reads[PORTS];
   longint reads_total = 0;
   int chain_gap_max = 0;
   longint chain_gaps_checked = 0;

@@ -48,6 +48,8 @@ module ptw_tb_read_memory (
     rid = 8'h0;
     rresp = 2'h0;
     rlast = 1'b0;
+    foreach (slice_reads[s])
+      slice_reads[s] = 0;
     foreach (id_busy[i]) begin
       id_busy[i] = 1'b0;
       waiting[i] = 1'b0;
@@ -62,6 +64,8 @@ module ptw_tb_read_memory (
     beat_valid = 1'b0;
     ar_holding = 1'b0;
     reads_outstanding = 0;
+    foreach (slice_reads[s])
+      slice_reads[s] = 0;
     foreach (id_busy[i]) begin
       id_busy[i] = 1'b0;
       waiting[i] = 1'b0;
@@ -119,6 +123,8 @@ module ptw_tb_read_memory (
       ar_count[read.line] = 0;
     ar_count[read.line]++;
     reads_outstanding++;
+    if (int'(arid[7:5]) < PORTS)
+      slice_reads[arid[7:5]]++;
     reads_total++;
     pending.push_back(read);
   endfunction
@@ -142,6 +148,8 @@ module ptw_tb_read_memory (
     bit [51:0] next;
     id_busy[beat.id] = 1'b0;
     reads_outstanding--;
+    if (int'(beat.id[7:5]) < PORTS)
+      slice_reads[beat.id[7:5]]--;
     r_edge[beat.line] = at_edge;
     waiting[beat.id] = 1'b0;
     next = {beat.data[243:197], 5'b0};

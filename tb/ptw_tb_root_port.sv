@@ -22,6 +22,7 @@ module ptw_tb_root_port #(
   bit       holding = 1'b0;
   request_t current;
   bit [9:0] next_tag = 10'd0;
+  key_t     done_key;
   string    message;
 
   initial begin
@@ -60,6 +61,8 @@ module ptw_tb_root_port #(
       if (state >= 2) begin
         fail($sformatf("port %0d: completion for tag %0d while the core is in reset", PORT, cpl_tag));
       end else begin
+        if (board.key_of(PORT, cpl_tag, done_key))
+          ports[PORT].close_miss(done_key);
         message = board.complete(PORT, cpl_tag, cpl_status, cpl_page, cycle);
         if (message != "")
           fail(message);
