@@ -2,6 +2,9 @@
 include = ["signoff/chitral_ptw.limits.toml", "signoff/chitral_ptw.bumps.toml"]
 design = "designs/chitral_ptw.json"
 
+# The top's routing rules take over 30 minutes on one tile
+patience = 6
+
 # The slice's views; an early run may point this at other ones with -D slice_views=FOLDER
 [vars]
 slice_views = "build/ptw_slice/views"
