@@ -32,20 +32,28 @@ set width [$shape getDX]
 odb::dbBox_destroy $shape
 odb::dbBox_create $pin $layer $x 0 [expr {$x + $width}] [expr {$dbu / 2}]
 
-# Break scan chain 3 after its first flop
-set head [[$block findBTerm "scan_in\[3\]"] getNet]
-foreach iterm [$head getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SI"} {
-    set first [$iterm getInst]
+# Break scan chain 3 after its first flop, following the buffers and inverters that repair put on the chain
+proc first_scan_input {net} {
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $iterm
+      }
+      if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
   }
+  error "no scan input after [$net getName]"
 }
-set next_net [[$first findITerm QN] getNet]
-foreach iterm [$next_net getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SI"} {
-    $iterm disconnect
-    break
-  }
-}
+set first [[first_scan_input [[$block findBTerm "scan_in\[3\]"] getNet]] getInst]
+[first_scan_input [[$first findITerm QN] getNet]] disconnect
 
 # Put an event pin at the west end of the north edge, out of order
 set pin [lindex [[$block findBTerm event_hit] getBPins] 0]
