@@ -48,8 +48,13 @@ prints its figures as ``FIGURE name value`` and ends with ``BENCH PASS`` or
    * - ``+test=workload``
      - Sustained workload with all six slices offered a request every cycle
        and every walker busy, mixed with a window in which only resident keys
-       are offered and no walk is in flight. Measures all figures and gives
-       the activity for power. Covers R3 and S2.
+       are offered and no walk is in flight. During full load each port keeps
+       at least 34 missing keys outstanding, and the 3,000-cycle load window
+       opens once every walker of every slice has issued a read and every
+       slice has finished 32 walks (the run fails if that takes over 8,000
+       cycles). In the window every slice must use all 32 walkers, and no port
+       may be short of missing keys for more than 5% of it. Measures all
+       figures and gives the activity for power. Covers R3 and S2.
    * - ``+test=resets``
      - Each reset alone at its minimum length, in mid-traffic, at every cycle
        of a command's crossing between the clocks, both resets together, and
@@ -233,11 +238,15 @@ every walk is stale at an invalidation of all entries) and a lost reset of a
 walk-cache stage valid (the slice reset always lasts several cycles). Four
 more each act on one completion-queue entry, one miss-buffer entry or one
 walker index, and no run yet reaches that index in the cycle that shows them.
-At the top level the mutant draw was not judged. With no mutant on, the
-workload run fails on the RTL as the mutant flow reads it: slice 0 issues
-reads from 31 of its 32 walkers in the load window. The same run passes in the
-plain RTL simulation, whose warm-up ends 22 cycles sooner, so the two readings
-of the clock-gated RTL differ in timing and the cause is still open.
+At the top level the mutant draw was not judged. With the bench of commit
+f5d3905 and no mutant on, the workload run failed on the RTL as the mutant
+flow reads it: slice 0 issued reads from 31 of its 32 walkers in the load
+window. The cause was the bench. Walkers are taken lowest-free first, so the
+last walker works only while all others are busy, and the old workload's 3%
+of misses left that to a few cycles of timing (workload seeds 2 and 23 failed
+the same rule in the plain simulation). With the workload of commit 25cecd6
+the no-mutant runs pass in the mutants check, but its repeat of
+``+test=random +seed=9`` left an empty log, which is not yet explained.
 
 The surviving control mutants are the invalidation marks of two walkers, a
 hit's pseudo-LRU update on one set and a walker's head flag after its first
