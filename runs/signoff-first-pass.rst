@@ -54,3 +54,24 @@ slice, between bump rows, and comes from the M8 and M9 mesh (1.6 um straps at
 12.5 um pitch) rather than from the slice, whose own drop is 0.47%. The
 routing rules' check ran out of time on one tile and is run again with more
 patience.
+
+A trial of the top's grid with M8 and M9 straps of 2.0 um at 8.0 um pitch
+(the most that the rules allow in width, against 1.6 um at 12.5 um), run
+through the flow and ``signoff run --only ir`` outside the committed flow,
+brought the drop to 2.16% on VDD and under 1.8% on VSS, with the worst point
+unchanged over slice 4. The mesh is therefore only part of the drop; the M7
+straps that land on the slices' M6 pins (10.8 um pitch) are the next thing to
+widen. The committed grid is unchanged, and the drop stays pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD drop
+     - VSS drop
+   * - M8, M9: 1.6 um at 12.5 um (committed)
+     - 3.39%
+     - 2.56%
+   * - M8, M9: 2.0 um at 8.0 um (trial)
+     - 2.16%
+     - under 1.8%

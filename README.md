@@ -55,7 +55,7 @@ Power and IR figures rest on the typical-only SRAM views and on the specificatio
 - `scan_out[7]` has no buffer between slice 0's pin and the top pin.
 - Mutants: the slice catches 24 of 30; the top's draw is not judged, because its no-mutant workload run fails on the RTL as the mutant flow reads it.
 - The slice's whole run failed mutants, so the top's `levels` check cannot pass.
-- Flat timing across the hierarchy misses setup by 24.9 ps (TNS -201 ps) on the same root-port links and on `axi_araddr`. The top's static drop is 3.4% against its 1.8% share: the M8 and M9 mesh needs wider or denser straps. The top's routing-rules check timed out after 30 minutes and runs again with `patience = 6`. CI takes about 50 minutes against an aim of 30, most of it in the mutants of both levels. The workload test changed after the whole runs (commit 25cecd6), so `runs/signoff.csv` holds the figures of the earlier window (644 load lookups per kcycle, now 521).
+- Flat timing across the hierarchy misses setup by 24.9 ps (TNS -201 ps) on the same root-port links and on `axi_araddr`. The top's static drop is 3.4% against its 1.8% share: the M8 and M9 mesh needs wider or denser straps. The top's routing-rules check timed out after 30 minutes and runs again with `patience = 6`. A clean-checkout CI run took about an hour on this machine beside other runs, against an aim of 30 minutes, most of it in the mutants of both levels. The workload test changed after the whole runs (commit 25cecd6), so `runs/signoff.csv` holds the figures of the earlier window (644 load lookups per kcycle, now 521).
 
 ## Use
 
