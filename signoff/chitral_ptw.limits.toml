@@ -76,3 +76,9 @@ max = 8
 [[goal]]
 figure = "bench_chain_read_gap_max_cycles"
 max = 7
+
+# Outline at RTL freeze: six slices of at most 22,000 um2 (63% standard-cell utilization),
+# in two rows of three with channels of at most 12 um, beside the 43.2 um spine
+[[goal]]
+figure = "die_area_um2"
+max = 162500

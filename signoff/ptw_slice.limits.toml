@@ -32,3 +32,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: 63% standard-cell utilization of the core less macros
+[[goal]]
+figure = "die_area_um2"
+max = 22000
