@@ -96,31 +96,31 @@ define eqcheck_level
 	echo "$(1): proved equal to the RTL"
 endef
 
-.PHONY: eqcheck eqcheck-slice eqcheck-top eqcheck-bad
+.PHONY: equivalence equivalence-slice equivalence-top equivalence-bad
 
-eqcheck: eqcheck-slice eqcheck-top eqcheck-bad
+equivalence: equivalence-slice equivalence-top equivalence-bad
 
 # The slice has one clock; the SRAMs, which have no function in their Liberty, are compared at their pins
-eqcheck-slice:
+equivalence-slice:
 	$(call eqcheck_level,$(SLICE),,clk,on,synth)
 
 # The top has two clocks and keeps the slice as a hardened block. With two clocks the checker
 # must run without its control rule, so glitches and crossings are left to the crossing check.
 # The spine's few scan flops pair with the RTL directly, so the top is proved in one step.
-eqcheck-top:
+equivalence-top:
 	$(call eqcheck_level,$(TOP),$(SLICE),clk reg_clk,off)
 
 # The slice's check on a copy of its netlist with one gate changed must end in a difference (exit 1)
-eqcheck-bad:
+equivalence-bad:
 	@work=$$(readlink -f $(BUILD))/$(SLICE)/eqcheck_bad; \
 	log=$$(readlink -f $(BUILD))/$(SLICE)/eqcheck_bad.log; \
-	$(MAKE) --no-print-directory eqcheck-slice EQCHECK_DIR=eqcheck_bad EQCHECK_FAULT=$(EQCHECK_SLICE_FAULT) \
+	$(MAKE) --no-print-directory equivalence-slice EQCHECK_DIR=eqcheck_bad EQCHECK_FAULT=$(EQCHECK_SLICE_FAULT) \
 	  > $$log 2>&1; status=$$?; \
-	grep -v '^make' $$log | sed 's/^/eqcheck-bad: /'; \
+	grep -v '^make' $$log | sed 's/^/equivalence-bad: /'; \
 	last=$$(tail -1 $$work/result.txt 2>/dev/null); \
 	if [ $$status -ne 0 ] && echo "$$last" | grep -q ' exit 1 in ' && \
 	  grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $$work/$${last%% *}/eqcheck.out; then \
-	  echo "eqcheck-bad: the planted fault was found, as it should be"; \
+	  echo "equivalence-bad: the planted fault was found, as it should be"; \
 	else \
-	  echo "eqcheck-bad: the planted fault was not reported as a difference ($${last:-no proof ran})"; exit 1; \
+	  echo "equivalence-bad: the planted fault was not reported as a difference ($${last:-no proof ran})"; exit 1; \
 	fi
