@@ -290,7 +290,7 @@ early-top: place-top
 
 # Continuous integration: sign-off's quick groups, then both levels through detailed routing, with their checks
 CI_CHECKS = check-results check-results-bad check-floorplan-slice check-floorplan-top check-floorplan-bad \
-            early-slice early-top eqcheck scan-shift check-gating check-vt
+            early-slice early-top equivalence scan-shift check-gating check-vt
 ci:
 	$(SIGNOFF_RUN) signoff/$(SLICE).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(SLICE).ci
 	$(SIGNOFF_RUN) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TOP).ci

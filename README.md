@@ -45,7 +45,7 @@ Excerpts of both reports are in `runs/signoff-first-pass.rst`; the figures are i
 | Scan shift through every chain | all pass | 60 of 60 (8 slice, 52 top) | own check `scan-shift`, commit 3ed1202 |
 | SRAM enables on idle cycles | none | 0 on 36 SRAMs over 3,000 cycles | own check `check-sram-idle` |
 | Unknown control outputs after reset | none | 0 in 992 cycles | own check `xcheck` |
-| Equivalence, last netlists | proved | slice in two steps (RTL to synthesis, synthesis to routed), top in one | `make eqcheck`, commit 3ed1202 |
+| Equivalence, last netlists | proved | slice in two steps (RTL to synthesis, synthesis to routed), top in one | `make equivalence`, commit 3ed1202 |
 
 Power and IR figures rest on the typical-only SRAM views and on the specification's SRAM power figures, so they are estimates. Timing of paths that touch an SRAM rests on its typical-only view and is an estimate too.
 
