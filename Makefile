@@ -171,16 +171,22 @@ final-slice: route-slice
 	  $(PNR_RUN) flow/final.tcl > $(S)/final.log 2>&1 && \
 	  $(call reports,$(SLICE_ENV),$(S)/$(SLICE).odb,$(S),$(S)/$(SLICE).spef,1,$(REPORT_CORNERS)))
 
-# One session for each corner, so no view takes another corner's delays
+# One session for each corner, so no view takes another corner's delays. The abstract's obstructions
+# then cover each layer whole, outside the pin band (pin depth and the band kept free of M4 and M6)
+# and the M6 supply pins, since a million detailed shapes a slice stalled the top's routing checks.
 VIEW_CORNERS = slow typical fast
+SLICE_PIN_EDGE = north
+SLICE_OBS_BAND = 2.0
 views-slice: S = $(SLICE_VIEWS)
 views-slice: final-slice
-	$(call stage,$(S)/.sha,$(BUILD)/$(SLICE)/final/$(SLICE).def $(BUILD)/$(SLICE)/final/$(SLICE).spef $(call sdc_of,$(SLICE)) $(FLOW_COMMON) flow/$(SLICE).tcl flow/abstract.tcl,$(SLICE) $(VIEW_CORNERS),\
+	$(call stage,$(S)/.sha,$(BUILD)/$(SLICE)/final/$(SLICE).def $(BUILD)/$(SLICE)/final/$(SLICE).spef $(call sdc_of,$(SLICE)) $(FLOW_COMMON) flow/$(SLICE).tcl flow/abstract.tcl flow/abstract_obs.py,$(SLICE) $(VIEW_CORNERS) $(SLICE_PIN_EDGE) $(SLICE_OBS_BAND),\
 	  for corner in $(VIEW_CORNERS); do \
 	    $(SLICE_ENV) STAGE_DIR=$(S) IN_DB=$(BUILD)/$(SLICE)/final/$(SLICE).odb SPEF=$(BUILD)/$(SLICE)/final/$(SLICE).spef \
 	      SIGNOFF_MODE=func SDC_SKIP_DRIVERS=1 CORNER=$$corner \
 	      $(PNR_RUN) flow/abstract.tcl > $(S)/abstract_$$corner.log 2>&1 || exit 1; \
-	  done)
+	  done && \
+	  python3 flow/abstract_obs.py --lef $(S)/$(SLICE).lef --edge $(SLICE_PIN_EDGE) --band $(SLICE_OBS_BAND) \
+	    --supply-layer M6 > $(S)/abstract_obs.log 2>&1)
 
 gds-slice: S = $(BUILD)/$(SLICE)/final
 gds-slice: final-slice
@@ -257,8 +263,8 @@ groute-top: cts-top
 
 route-top: S = $(BUILD)/$(TOP)/route
 route-top: groute-top
-	$(call stage,$(S)/.sha,$(BUILD)/$(TOP)/groute/$(TOP).def $(call sdc_of,$(TOP)) $(FLOW_COMMON) flow/$(TOP).tcl flow/detail_route.tcl $(REPORT_FILES),$(TOP) $(REPAIR_CORNERS),\
-	  $(TOP_ENV) STAGE_DIR=$(S) IN_DB=$(BUILD)/$(TOP)/groute/$(TOP).odb TIMING_CORNERS="$(REPAIR_CORNERS)" \
+	$(call stage,$(S)/.sha,$(BUILD)/$(TOP)/groute/$(TOP).def $(call sdc_of,$(TOP)) $(FLOW_COMMON) flow/$(TOP).tcl flow/detail_route.tcl flow/block_balance.tcl $(SLICE_CLOCK_REPORT) $(REPORT_FILES),$(TOP) $(REPAIR_CORNERS),\
+	  $(TOP_ENV) STAGE_DIR=$(S) IN_DB=$(BUILD)/$(TOP)/groute/$(TOP).odb TIMING_CORNERS="$(REPAIR_CORNERS)" BLOCK_CLOCK_REPORT=$(SLICE_CLOCK_REPORT) \
 	  $(PNR_RUN) flow/detail_route.tcl > $(S)/route.log 2>&1 && \
 	  $(call reports,$(TOP_ENV),$(S)/$(TOP).odb,$(S),$(S)/$(TOP).spef,1,$(REPORT_CORNERS)))
 
@@ -288,19 +294,30 @@ check-floorplan-top: route-top
 early-top: place-top
 	$(SIGNOFF_RUN) signoff/$(TOP).toml --early $(BUILD)/$(TOP)/place/$(TOP).def --out $(BUILD)/signoff/$(TOP).early
 
-# Continuous integration: sign-off's quick groups, then both levels through detailed routing, with their checks
-CI_CHECKS = check-results check-results-bad check-floorplan-slice check-floorplan-top check-floorplan-bad \
-            early-slice early-top equivalence scan-shift check-gating check-vt
+# Continuous integration: sign-off's quick groups of both levels beside the flow of both levels, then the
+# checks on the layouts, side by side. Each job keeps THREADS threads, so at most CI_JOBS of them run at once.
+CI_JOBS        ?= 4
+CI_LAYOUT      = check-floorplan-slice check-floorplan-top check-floorplan-bad early-slice early-top
+CI_NETLIST     = check-results check-results-bad equivalence-slice equivalence-top equivalence-bad scan-shift check-gating check-vt
+.PHONY: ci ci-signoff-slice ci-signoff-top ci-flow ci-netlist
 ci:
-	$(SIGNOFF_RUN) signoff/$(SLICE).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(SLICE).ci
-	$(SIGNOFF_RUN) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TOP).ci
-	$(MAKE) route-slice route-top final-slice final-top
-	@failed=""; \
-	for target in $(CI_CHECKS); do \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(CI_JOBS) -k ci-signoff-slice ci-signoff-top ci-netlist $(CI_LAYOUT); status=$$?; \
+	echo "ci: $$(( $$(date +%s) - start )) s"; \
+	if [ $$status -ne 0 ]; then echo "ci: failed, see the errors above"; exit 1; fi; \
 	echo "ci: every check passed"
+
+ci-signoff-slice:
+	$(SIGNOFF_RUN) signoff/$(SLICE).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(SLICE).ci
+
+ci-signoff-top:
+	$(SIGNOFF_RUN) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TOP).ci
+
+ci-flow: final-slice final-top
+
+# The netlist checks read the final netlists and reports, so they start once the flow has ended
+ci-netlist: ci-flow
+	$(MAKE) --no-print-directory -j $(CI_JOBS) -k $(CI_NETLIST)
 
 # Feed points of the static drop analysis, from the bumps over the top's final grid; the committed copy
 # is compared with this one by sign-off

@@ -29,10 +29,11 @@ proc driver_of {pin_name} {
   error "no driver on the net of $pin_name"
 }
 
+# Latest middle arrival at the slow corner over some pins, as the mean of the registers counts arrivals
 proc pin_arrival {names} {
   set latest 0.0
   foreach name $names {
-    set latest [expr {max($latest, [get_property [get_pins $name] arrival_max_rise])}]
+    set latest [expr {max($latest, [clock_pin_middle [get_pins $name] slow])}]
   }
   return $latest
 }

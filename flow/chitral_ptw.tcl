@@ -75,6 +75,10 @@ set max_slvt_share       0.35
 set buffer_ports         0
 set port_buffer_cell     BUFx4_ASAP7_75t_R
 set buffered_ports       {axi_* reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata* reg_rst_n rst_n scan_en test_mode}
+# The slices' scan chains pass through the top from pin to pin: buffer those ports too
+for {set chain 0} {$chain < 48} {incr chain} {
+  lappend buffered_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
 set keep_port_buffers    1
 set buffered_scan_out    1
 set place_repair_timing  1
@@ -94,6 +98,8 @@ set trunk_buffer         BUFx16f_ASAP7_75t_L
 set trunk_step           60.0
 set pad_buffer           BUFx4_ASAP7_75t_L
 set block_balance_tolerance 8.0
+# Pads that the routed balance may add, from the slowest
+set balance_buffers      {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
 set macro_clock_pin      clk
 set macro_clock_buffer   BUFx8_ASAP7_75t_L
 set cts_root_buffer      BUFx16f_ASAP7_75t_L

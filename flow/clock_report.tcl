@@ -147,3 +147,14 @@ proc report_root_enable {file} {
   }
   close $report
 }
+
+# Middle of the early and late arrival at a pin, as the mean of the registers counts it
+proc clock_pin_middle {pin corner} {
+  set head "($::clock_port ^) r "
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+    error "no arrival of $::clock_port at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}

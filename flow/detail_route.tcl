@@ -24,6 +24,18 @@ if {[catch {estimate_parasitics -global_routing}]} {
 # Route in detail and count what is left
 detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -bottom_routing_layer $route_min_layer \
   -top_routing_layer $max_signal_layer -verbose 1
+# Balance the hardened blocks' clock branches on extracted wires, and route what that changed
+if {[llength $clock_blocks]} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(STAGE_DIR)/balance.spef
+  read_spef $::env(STAGE_DIR)/balance.spef
+  source $::env(FLOW_DIR)/block_balance.tcl
+  if {$balance_changed} {
+    detailed_route -output_drc $::env(STAGE_DIR)/drc_balance.rpt -bottom_routing_layer $route_min_layer \
+      -top_routing_layer $max_signal_layer -verbose 1
+  }
+}
+
 # Repair setup and hold on the extracted routes, with the test controls free as after the tree
 foreach port $repair_free_ports {
   unset_case_analysis [get_ports $port]

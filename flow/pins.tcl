@@ -164,17 +164,50 @@ if {$floorplan_kind eq "slice"} {
   set east_stride [place_pin_row $east $pin_edge $pin_layer [expr {$clock_x + 4 * $pitch}] [expr {$die_x1 - 2.0}] $pin_depth]
   puts "Pins: $pin_clock at x = [format %.3f $clock_x], [llength $west] west every $west_stride and [llength $east] east every $east_stride free tracks of $pin_layer"
 } else {
-  # Root ports on the south edge in port order, each within its slice column
+  # Root ports on the south edge in port order, each within its slice column. The two ports of a column
+  # share the span of the slice's root-port pins, the even one ending and the odd one starting at its middle,
+  # so that no link runs far along the spine to reach its slice pin.
   set slice_obj [[ord::get_db] findMaster $slice_master]
   set slice_width [expr {[$slice_obj getWidth] / double($dbu)}]
   set column_pitch [expr {($die_x1 - 3 * $slice_width) / 2.0 + $slice_width}]
-  for {set port 0} {$port < 6} {incr port} {
-    set pins [ports_matching [string map [list @ $port] $root_port_pins]]
-    set column [expr {$port / 2}]
-    set x0 [expr {$column * $column_pitch + ($port % 2) * $slice_width / 2 + 1.0}]
-    set x1 [expr {$x0 + $slice_width / 2 - 2.0}]
-    set stride [place_pin_row $pins south $south_pin_layer $x0 $x1 $pin_depth]
-    puts "Pins: rp$port, [llength $pins] on the south edge from x = [format %.2f $x0], every $stride free tracks"
+  set slice_pin_x {}
+  foreach mterm [$slice_obj getMTerms] {
+    if {![string match rp_* [$mterm getName]]} {
+      continue
+    }
+    set box [$mterm getBBox]
+    lappend slice_pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  }
+  if {![llength $slice_pin_x]} {
+    error "no root-port pins on $slice_master"
+  }
+  set slice_pin_x [lsort -real $slice_pin_x]
+  set band_middle [expr {([lindex $slice_pin_x 0] + [lindex $slice_pin_x end]) / 2.0}]
+  set band_half [expr {([lindex $slice_pin_x end] - [lindex $slice_pin_x 0]) / 2.0}]
+  for {set column 0} {$column < 3} {incr column} {
+    set column_x [expr {$column * $column_pitch}]
+    set even [ports_matching [string map [list @ [expr {2 * $column}]] $root_port_pins]]
+    set odd [ports_matching [string map [list @ [expr {2 * $column + 1}]] $root_port_pins]]
+
+    # Widen each half until it holds two free tracks a pin
+    set even_width $band_half
+    set middle [expr {$column_x + $band_middle}]
+    while {[llength [free_tracks south $south_pin_layer [expr {$middle - $even_width}] $middle]] < 2 * [llength $even]} {
+      set even_width [expr {$even_width + 1.0}]
+    }
+    set middle [expr {max($middle, $column_x + 1.0 + $even_width)}]
+    set odd_width $band_half
+    while {[llength [free_tracks south $south_pin_layer [expr {$middle + 0.5}] [expr {$middle + 0.5 + $odd_width}]]] < 2 * [llength $odd]} {
+      set odd_width [expr {$odd_width + 1.0}]
+    }
+    if {$middle + 0.5 + $odd_width > $column_x + $slice_width - 1.0} {
+      error "the root ports of column $column do not fit under their slices"
+    }
+    foreach {pins from to port} [list $even [expr {$middle - $even_width}] $middle [expr {2 * $column}] \
+                                     $odd [expr {$middle + 0.5}] [expr {$middle + 0.5 + $odd_width}] [expr {2 * $column + 1}]] {
+      set stride [place_pin_row $pins south $south_pin_layer $from $to $pin_depth]
+      puts "Pins: rp$port, [llength $pins] on the south edge from x = [format %.2f $from] to [format %.2f $to], every $stride free tracks"
+    }
   }
 
   # AXI4 on the north edge above the read units in the middle column

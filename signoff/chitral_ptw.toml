@@ -2,8 +2,10 @@
 include = ["signoff/chitral_ptw.limits.toml", "signoff/chitral_ptw.bumps.toml"]
 design = "designs/chitral_ptw.json"
 
-# The top's routing rules take over 30 minutes on one tile
-patience = 6
+# The routing rules check took over 30 minutes a tile while the slice's abstract carried a million
+# obstruction shapes; with one rectangle a layer it takes about 5 minutes. The whole-die DRC deck takes
+# about 20, so the time-outs are doubled to leave room for it.
+patience = 2
 
 # The slice's views; an early run may point this at other ones with -D slice_views=FOLDER
 [vars]

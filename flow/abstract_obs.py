@@ -1,0 +1,119 @@
+#!/usr/bin/env python3
+# Obstructions of a partition's abstract
+
+import argparse
+import re
+import sys
+
+parser = argparse.ArgumentParser(
+    description="cover each obstructed layer of a LEF macro with one rectangle, except a band along its pin edge, "
+    "where the detailed obstructions stay so that the top can reach the pins")
+parser.add_argument("--lef", required=True, help="abstract with detailed obstructions, rewritten in place")
+parser.add_argument("--edge", choices=["north", "south"], required=True, help="edge of the macro that holds the pins")
+parser.add_argument("--band", type=float, required=True, help="depth of the band along the pin edge, in microns")
+parser.add_argument("--supply-layer", action="append", default=[],
+                    help="layer whose full-width supply pins the top lands on, left out of the obstruction")
+parser.add_argument("--spacing", type=float, default=0.05, help="gap kept between an obstruction and a supply pin")
+args = parser.parse_args()
+
+with open(args.lef) as handle:
+    lines = handle.read().split("\n")
+
+# Find the macro's size and its OBS section
+size = None
+start = end = None
+for index, line in enumerate(lines):
+    found = re.match(r"\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", line)
+    if found and size is None:
+        size = (float(found.group(1)), float(found.group(2)))
+    if re.match(r"\s*OBS\s*$", line):
+        start = index
+    elif start is not None and end is None and re.match(r"\s*END\s*$", line):
+        end = index
+if size is None or start is None or end is None:
+    sys.exit(f"abstract_obs: no SIZE or OBS section in {args.lef}")
+width, height = size
+
+# Supply pins that run the whole width on the landing layers
+supply = {layer: [] for layer in args.supply_layer}
+pin = None
+layer = None
+for line in lines[:start]:
+    found = re.match(r"\s*PIN\s+(\S+)", line)
+    if found:
+        pin = found.group(1)
+        continue
+    found = re.match(r"\s*USE\s+(POWER|GROUND)\s*;", line)
+    if found and pin is not None:
+        supply.setdefault("__pins__", []).append(pin)
+    found = re.match(r"\s*LAYER\s+(\S+)\s*;", line)
+    if found:
+        layer = found.group(1)
+        continue
+    found = re.match(r"\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", line)
+    if found and pin in supply.get("__pins__", []) and layer in args.supply_layer:
+        x0, y0, x1, y1 = (float(value) for value in found.groups())
+        if min(x0, x1) <= 0.0 and max(x0, x1) >= width:
+            supply[layer].append((min(y0, y1) - args.spacing, max(y0, y1) + args.spacing))
+for layer in args.supply_layer:
+    if not supply[layer]:
+        sys.exit(f"abstract_obs: no full-width supply pin on {layer} in {args.lef}")
+if not 0 < args.band < height:
+    sys.exit(f"abstract_obs: band {args.band} um does not fit a macro {height} um tall")
+
+# Keep the shapes that reach into the band, clipped to it, and note every layer that has shapes
+if args.edge == "north":
+    band_low, band_high = height - args.band, height
+else:
+    band_low, band_high = 0.0, args.band
+layers = []
+kept = {}
+layer = None
+shapes = 0
+for line in lines[start + 1:end]:
+    found = re.match(r"\s*LAYER\s+(\S+)\s*;", line)
+    if found:
+        layer = found.group(1)
+        if layer not in layers:
+            layers.append(layer)
+            kept[layer] = []
+        continue
+    found = re.match(r"\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", line)
+    if not found:
+        if line.strip():
+            sys.exit(f"abstract_obs: unread line in OBS of {args.lef}: {line.strip()}")
+        continue
+    if layer is None:
+        sys.exit(f"abstract_obs: a RECT before any LAYER in {args.lef}")
+    x0, y0, x1, y1 = (float(value) for value in found.groups())
+    shapes += 1
+    low, high = max(min(y0, y1), band_low), min(max(y0, y1), band_high)
+    if low < high:
+        kept[layer].append((min(x0, x1), low, max(x0, x1), high))
+
+# Write one rectangle outside the band for each layer, then the band's own shapes
+body = ["  OBS"]
+written = 0
+for layer in layers:
+    body.append(f"    LAYER {layer} ;")
+    if args.edge == "north":
+        low, high = 0.0, band_low
+    else:
+        low, high = band_high, height
+    for gap_low, gap_high in sorted(supply.get(layer, [])):
+        if gap_low > low:
+            body.append(f"      RECT 0 {low:.3f} {width:g} {min(gap_low, high):.3f} ;")
+            written += 1
+        low = max(low, gap_high)
+    if low < high:
+        body.append(f"      RECT 0 {low:.3f} {width:g} {high:.3f} ;")
+        written += 1
+    for x0, y0, x1, y1 in kept[layer]:
+        body.append(f"      RECT {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f} ;")
+        written += 1
+body.append("  END")
+
+with open(args.lef, "w") as handle:
+    handle.write("\n".join(lines[:start] + body + lines[end + 1:]))
+print(f"abstract_obs: {shapes} obstruction shapes on {len(layers)} layers became {written}, "
+      f"with the band of {args.band} um along the {args.edge} edge kept in detail")
