@@ -179,7 +179,7 @@ SLICE_PIN_EDGE = north
 SLICE_OBS_BAND = 2.0
 views-slice: S = $(SLICE_VIEWS)
 views-slice: final-slice
-	$(call stage,$(S)/.sha,$(BUILD)/$(SLICE)/final/$(SLICE).def $(BUILD)/$(SLICE)/final/$(SLICE).spef $(call sdc_of,$(SLICE)) $(FLOW_COMMON) flow/$(SLICE).tcl flow/abstract.tcl flow/abstract_obs.py,$(SLICE) $(VIEW_CORNERS) $(SLICE_PIN_EDGE) $(SLICE_OBS_BAND),\
+	$(call stage,$(S)/.sha,$(BUILD)/$(SLICE)/final/$(SLICE).def $(BUILD)/$(SLICE)/final/$(SLICE).spef $(call sdc_of,$(SLICE)) $(FLOW_COMMON) flow/$(SLICE).tcl flow/abstract.tcl flow/abstract_obs.py flow/clock_report.tcl,$(SLICE) $(VIEW_CORNERS) $(SLICE_PIN_EDGE) $(SLICE_OBS_BAND),\
 	  for corner in $(VIEW_CORNERS); do \
 	    $(SLICE_ENV) STAGE_DIR=$(S) IN_DB=$(BUILD)/$(SLICE)/final/$(SLICE).odb SPEF=$(BUILD)/$(SLICE)/final/$(SLICE).spef \
 	      SIGNOFF_MODE=func SDC_SKIP_DRIVERS=1 CORNER=$$corner \
@@ -239,13 +239,13 @@ floorplan-top: synth-top views-slice
 
 place-top: S = $(BUILD)/$(TOP)/place
 place-top: floorplan-top
-	$(call stage,$(S)/.sha,$(BUILD)/$(TOP)/floorplan/$(TOP).def $(call sdc_of,$(TOP)) $(FLOW_COMMON) flow/$(TOP).tcl flow/place.tcl flow/scan_stitch.tcl $(REPORT_FILES),$(TOP),\
+	$(call stage,$(S)/.sha,$(BUILD)/$(TOP)/floorplan/$(TOP).def $(call sdc_of,$(TOP)) $(FLOW_COMMON) flow/$(TOP).tcl flow/place.tcl flow/scan_stitch.tcl flow/links.tcl $(REPORT_FILES),$(TOP),\
 	  $(TOP_ENV) STAGE_DIR=$(S) IN_DB=$(BUILD)/$(TOP)/floorplan/$(TOP).odb \
 	  $(PNR_RUN) flow/place.tcl > $(S)/place.log 2>&1 && \
 	  $(call reports,$(TOP_ENV),$(S)/$(TOP).odb,$(S),placement,0,slow))
 
-# The slices' clock branches are padded to their mean register arrival, from their final clock report
-SLICE_CLOCK_REPORT = $(BUILD)/$(SLICE)/final/clock_func_slow.rpt
+# The slices' clock branches are padded to their mean register arrival, from the clock report of the views
+SLICE_CLOCK_REPORT = $(SLICE_VIEWS)/clock_slow.rpt
 
 cts-top: S = $(BUILD)/$(TOP)/cts
 cts-top: place-top

@@ -10,5 +10,10 @@ read_spef $::env(SPEF)
 set corner [lindex $corners 0]
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_factor $abstract_bloat_factor $::env(STAGE_DIR)/$design.lef
+
+  # The registers' mean arrival with no driver at the clock pin, as at the top, where a trunk buffer
+  # drives it; the top balances its branches to this, which is 7 ps less than with the SDC's driver
+  source $::env(FLOW_DIR)/clock_report.tcl
+  report_clock_structure $::env(STAGE_DIR)/clock_$corner.rpt
 }
 write_timing_model -library_name ${design}_$corner $::env(STAGE_DIR)/${design}_$corner.lib

@@ -82,6 +82,8 @@ for {set chain 0} {$chain < 48} {incr chain} {
 set keep_port_buffers    1
 set buffered_scan_out    1
 set place_repair_timing  1
+set link_ports           {rp*}
+set link_buffer          BUFx12f_ASAP7_75t_SL
 set place_density        0.60
 
 # Clock tree: clk from the west edge along the spine to the slice pins and the spine's registers

@@ -57,6 +57,11 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# One strong buffer for each link that crosses a slice
+if {[info exists link_ports] && [llength $link_ports]} {
+  source $::env(FLOW_DIR)/links.tcl
+}
+
 # Repair slew, capacitance and fanout; ports under case analysis too, so scan_en gets its tree
 estimate_parasitics -placement
 repair_design -case_ports
