@@ -96,7 +96,8 @@ set clock_hung_macros    {}
 # padding buffers, so that a slice's registers (its pin plus its own insertion) meet the spine's mean arrival
 set clock_blocks         {ptw_slice}
 set block_clock_pin      clk
-set trunk_buffer         BUFx16f_ASAP7_75t_L
+# The trunk in SLVT: its 8 stages to the east column set the insertion of the whole die (569 ps at SS against 618 in LVT)
+set trunk_buffer         BUFx16f_ASAP7_75t_SL
 set trunk_step           60.0
 set pad_buffer           BUFx4_ASAP7_75t_L
 set block_balance_tolerance 8.0
