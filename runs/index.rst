@@ -133,6 +133,34 @@ change.
      - 0
      - 2,858 (11.8%)
 
+   * - pins with the slice pins, routed clock balance (commit af772af)
+     - chitral_ptw
+     - final
+     - +18.0
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - not recorded
+   * - one link buffer beside each slice pin (commit 9b249b3)
+     - chitral_ptw
+     - final
+     - +15.8
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - not recorded
+   * - SLVT clock trunk (commit ac7d431)
+     - chitral_ptw
+     - final
+     - +6.0
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 2,848 (11.7%)
+
 The run of commit 3ed1202 is the one that went to sign-off. The run with BUFx12f slice outputs tried two fixes for the remaining misses on root-port
 completions. A BUFx12f at each slice output (in place of BUFx4) moved the
 slice's placement, and the top then missed on the north-row slice inputs
@@ -140,4 +168,5 @@ instead (-13.9 ps). An ECO stage that upsized every buffer on the missing
 paths by two drive steps made them slower (-33.6 ps), because the first buffer
 after a slice pin then loaded the slice's output more and the rest of each
 chain was wire-bound. Both were dropped, and the top of commit 3ac5302 stands
-with its miss listed as pending.
+with its miss listed as pending. The record on root-port links and clock balance
+gives the fixes that closed those misses from commit af772af on.
