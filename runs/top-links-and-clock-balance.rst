@@ -51,7 +51,13 @@ Fixes
   report its mean arrival with no clock driver, and the tree balances to that.
 * After global placement, the placer's buffers on each root-port link are
   taken off, and the link gets one BUFx12f in the spine's first row beside the
-  slice pin (``flow/links.tcl``).
+  slice pin (``flow/links.tcl``). Repair takes most of them off again: 99 of
+  the 816 are left after placement and 62 in the final layout, and the other
+  links are buffered by repair as before. A trial that held the 816 through
+  the placement's repair (dont-touch) left the router with 307 violations at
+  the south edge, where output links then dropped to M6 over the slices to
+  reach their pins, and was not kept. The run of 9b249b3 changed this and the
+  slices' mean together, so the table does not split their gains.
 * The slice abstract keeps detailed obstructions only in a 2 um band along its
   pin edge and covers each layer with one rectangle elsewhere, leaving its M6
   supply pins open (``flow/abstract_obs.py``, 18,345 shapes).
