@@ -5,8 +5,10 @@ include tools/eqcheck.mk
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/results.mk
+include scripts/handoff.mk
 
 SHELL := /bin/bash
+.DEFAULT_GOAL := all
 
 SLICE := ptw_slice
 TOP   := chitral_ptw

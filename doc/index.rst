@@ -15,6 +15,8 @@ It is built in ASAP7 at 1.1 GHz.
   provide.
 * `Floorplan and Clocking <floorplan.html>`_ derives the physical plan and the
   port budgets.
+* `Power <power.html>`_ gives the power of both levels at full load, idle and
+  one busy slice, with the activity behind each figure.
 * `Verification Plan <verification.html>`_ lists the testbench runs and the
   checks.
 * `Design Review <design_review.html>`_ lists the faults found in the plan and

@@ -5,8 +5,303 @@ Chitral-PTW Integration Notes
 Chitral-PTW sits between the hub's six root-port groups and the memory fabric.
 It has one AXI4 read master toward the fabric, one request and completion
 interface for each root-port group, and a simple register port for software.
-These notes say what the surrounding chip must provide. The ports themselves
-are listed in the Interface document.
+These notes say what the surrounding chip must provide and what it gets. The
+ports themselves are listed in the Interface document.
+
+The figures below come from the layouts that the current commit builds (the
+top's final run of commit 3ed1202 and the slice's of commit 3ac5302), read by
+``make handoff`` and ``make power``. Timing, clock latency, power and drop will
+change with the last closure runs of both levels, so take them again from the
+hand-off folder of the delivered build.
+
+Hand-off views
+==============
+
+``make handoff`` writes one folder for each level under ``build/handoff/``,
+from the final routed layouts. Each holds the GDS, the LEF abstract, Liberty
+timing models at SS, TT and FF, the Verilog netlist, the SPEF and one SDC for
+each mode (``func`` and ``shift``). ``MANIFEST.txt`` lists every file with its
+SHA-256 checksum and its source, and ``VIEWS.txt`` sums up the timing models.
+``reports/`` holds the timing and clock reports of each level at every corner.
+You can point the outputs elsewhere with ``HANDOFF_OUT=FOLDER``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - layout with the kit's cells merged in; the top holds the slice's
+       layout too
+   * - ``LEVEL.lef``
+     - abstract. The slice's keeps its shapes, so that the top routes over it
+       on M7. The top's closes every layer from M1 to M9 over the whole die
+   * - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models at SS, TT and FF, one session for each corner, written
+       from the SDC without its driving cells
+   * - ``LEVEL.v``, ``LEVEL.spef``
+     - final netlist, and the one extraction of the routed wires that every
+       corner's model reads
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode as read on the final layout, with propagated
+       clocks, port budgets, drivers, loads and case analysis written out
+
+The top's models leave out its path exceptions that end on internal cells
+(the bounds on the register bridge's crossings), so they may time those
+paths tighter than the top's own constraints do. The writer warns of this in
+each corner's log.
+
+The kit's SRAMs (``fakeram_256x128`` and ``fakeram7_128x64``) have no layout.
+They are empty cells in both GDS files, and the manifest says so. Their views
+are the kit's LEF and its typical-only Liberty, so every figure that rests on
+an SRAM is an estimate.
+
+The slice abstract is also committed under ``views/ptw_slice/`` (see `Slice
+abstract`_).
+
+Outline and pins
+================
+
+The die is 542.592 x 285.120 um. Every signal pin is 1 um deep, and the pins
+of each group lie in bit order from west to east or from south to north.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 9 45 34
+
+   * - Edge
+     - Layer
+     - Ports
+     - Place (um from the south-west corner)
+   * - south
+     - M7
+     - ``rp0`` to ``rp5``, each group in the order valid, ready, domain,
+       page, tag, permission, completion valid, page, tag, status
+     - ``rp<i>`` in slice column ``i/2``: x 1.0 to 82.6 for ``rp0``, 90.9 to
+       171.0 for ``rp1``, 182.5 to 264.1, 273.2 to 353.2, 363.9 to 444.0 and
+       453.8 to 535.4 for ``rp2`` to ``rp5``
+   * - north
+     - M7
+     - AXI4 read address channel, then the read data channel
+     - x 182.5 to 206.0 (``axi_arvalid``, ``axi_arready``, ``axi_araddr``), 206.4 to 215.6
+       (ID, length, size, burst), 216.0 to 336.0 (read data channel)
+   * - west
+     - M6
+     - register port, ``reg_clk``, ``clk``, resets, ``scan_en``,
+       ``test_mode``, ``scan_in``, ``scan_out``
+     - y 122.0 to 151.4: ``reg_rdata`` 122.0, ``reg_ack``, ``reg_wdata``,
+       ``reg_addr``, ``reg_write``, ``reg_req``, ``reg_rst_n`` 134.5,
+       ``reg_clk`` 134.7, ``clk`` 134.8, ``rst_n`` 134.9, ``scan_en``,
+       ``test_mode``, ``scan_in`` 136.3 to 143.8, ``scan_out`` 143.9 to 151.4
+
+The east edge has no signal pins. The LEF gives the exact shape of each pin.
+
+Supplies and bumps
+==================
+
+The block has one supply, ``VDD``, and one ground, ``VSS``, at the kit's 0.7 V
+typical. Both are fed from bumps on a 50 um array centred on the die: 11
+columns from x 21.3 um and 6 rows from y 17.6 um, 66 bumps with ``VDD`` and
+``VSS`` alternating (``VDD`` where the column and row numbers, counted from 0,
+add up to an even number), 33 of each. Each bump stands on a 16 um pad over
+the M9 mesh.
+
+The top's grid is a mesh of 1.6 um M8 and M9 straps at 12.5 um pitch, which
+M7 straps (10.8 um pitch) join to the slices' M6 supply pins. Each bump feeds
+the M9 straps of its net that lie under its pad. ``signoff/chitral_ptw.bumps.toml``
+lists these connection points (three along each strap under each pad), and
+``make bumps-top`` writes them again from the final DEF with
+``scripts/bumps.py``. Sign-off's drop analysis uses exactly these points, so
+your bumps must land on them.
+
+Note that the top's LEF gives ``VDD`` and ``VSS`` only as M1, M2, M6 and M8
+stubs at the die edges, because the abstract closes every layer over the die.
+Take the bump sites from the bump map above, not from the LEF's pins.
+
+Clocks
+======
+
+``clk`` and ``reg_clk`` enter on the west edge on M6 at y 134.8 um and
+134.7 um, next to the register block and the reset synchronizers. Drive them
+from unrelated sources or treat them as asynchronous. The top's tree drives
+the spine's registers from ``clk`` and gives each column of slices a branch
+of its own, padded so that each slice's registers arrive near the spine's
+mean (Floorplan and Clocking, section Clock structure).
+
+.. list-table:: Clock insertion from the top's pins, func mode
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``clk`` tree in the top's model, min to max (ps)
+     - 542.6 to 702.9
+     - 411.9 to 502.3
+     - 336.9 to 396.9
+   * - ``clk`` at the spine's registers, mean (spread) (ps)
+     - 650.5 (640.0 to 656.4)
+     - 472.1 (461.9 to 478.2)
+     - 370.4 (359.6 to 375.7)
+   * - ``clk`` spread over all sinks with derates, slices by their
+       models (ps)
+     - 136.3
+     - 91.5
+     - 70.8
+   * - ``reg_clk`` tree in the top's model, min to max (ps)
+     - 155.7 to 188.1
+     - 115.3 to 135.3
+     - 90.9 to 106.2
+   * - least ``clk`` period in the top's model (ps)
+     - 902.8
+     - 650.2
+     - 514.8
+
+The model figures are at a clock slew of 20 ps (``VIEWS.txt``), and the
+register figures come from ``reports/clock_func_CORNER.rpt``. The least
+period at SS leaves only 6 ps on the top's own register paths, and the port
+paths miss (see `Items not signed off`_).
+
+Resets
+======
+
+``rst_n`` resets the ``clk`` logic and ``reg_rst_n`` the ``reg_clk`` logic. Both
+are active low and asynchronous at the pins, and each passes a two-flop
+synchronizer in its own domain (bypassed while ``test_mode`` is 1). Either
+reset may be asserted alone at any time, and both may be released in any
+order. Keep each low for at least its minimum length (Specification, section
+Resets):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - Minimum low time
+     - After release
+   * - ``rst_n``
+     - 8 ``clk`` cycles (7.3 ns)
+     - each slice clears its TLB and walk cache, and ``rp<i>_req_ready``
+       rises at most 300 ``clk`` cycles after ``rst_n`` rises at the pin
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles (20 ns)
+     - the register side takes a new command once the core's busy and
+       acknowledge levels are both low
+
+A normal start is: hold both resets low with both clocks running for the
+minimum lengths, release them, wait for ``rp<i>_req_ready``, program the table
+base and the other settings over the register port, and apply them with
+``CONFIG_APPLY`` before traffic starts. ``STATUS`` bit 3 shows that the
+configuration has been applied. The spine takes a core reset at the third
+``clk`` edge after ``rst_n`` falls at the pin and the slices at the fifth, so
+the root ports and the fabric must ignore the outputs in between.
+
+Port timing
+===========
+
+The block was closed against the budgets below (``constraints/chitral_ptw.sdc``
+and ``signoff/chitral_ptw.toml``). Each budget is the share of the period that
+the outside takes, counted from the clock edge at the mean arrival at the
+spine's registers. The block uses the rest, less the uncertainty. Every input
+is driven by a ``BUFx4_ASAP7_75t_R`` and every output sees 5 fF. Setup
+uncertainty is 27 ps and hold uncertainty 8 ps, and cell and wire delays carry
+5% derates on each side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Ports
+     - Clock
+     - Outside, max (ps)
+     - Notes
+   * - ``rp<i>_req_*`` in, ``rp<i>_req_ready`` and ``rp<i>_cpl_*`` out
+     - ``clk``
+     - 410
+     - min 0, in both modes
+   * - ``axi_*`` in and out
+     - ``clk``
+     - 455
+     - min 0, in both modes
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` in,
+       ``reg_ack``, ``reg_rdata`` out
+     - ``reg_clk``
+     - 2,000
+     - min 0
+   * - ``scan_in``, ``scan_out``
+     - ``clk`` (bit 51: ``reg_clk``)
+     - 30% of the period in ``shift``, 10% in ``func``
+     - chains of the spine and of every slice
+   * - ``rst_n``, ``reg_rst_n``
+     - own clock
+     - one period, no hold check
+     - asynchronous, bounded by ``set_max_delay``
+
+``scan_en`` and ``test_mode`` are held at 0 in ``func`` and at 1 in ``shift``,
+and are not timed as data. The only paths between the two clocks are the
+register bridge's crossings, each bounded by the faster clock's period with
+no hold check.
+
+Slice abstract
+==============
+
+The top places the slice six times from its abstract. The copy that the top
+is built with is ``build/ptw_slice/views/`` (``make views-slice``), and the
+same LEF and Liberty files are committed under ``views/ptw_slice/``, written
+by ``make views-commit``. Sign-off's ``rebuilt`` check holds the committed
+copies to the ones built from the final slice layout, so run ``make
+views-commit`` after every slice run that changes them.
+
+The slice's pins all lie on its north edge on M5, and its clock pin is at x
+89.9 um. Its supply pins lie on M6 over the whole slice. Each model folds the
+slice's own clock tree into its arcs, so that input setup times come out
+negative and hold times large, counted from the clock at the slice's ``clk``
+pin.
+
+.. list-table:: Slice models at a 20 ps slew (``VIEWS.txt``)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (ps)
+     - SS
+     - TT
+     - FF
+   * - clock tree inside the slice, min to max
+     - 295.3 to 364.4
+     - 219.8 to 265.8
+     - 176.2 to 215.1
+   * - mean arrival at the slice's registers, alone
+     - 323.2
+     - 238.1
+     - 190.6
+   * - root-port inputs, worst setup / hold
+     - -54.6 / 231.2
+     - -54.2 / 174.4
+     - -46.2 / 142.2
+   * - root-port outputs, clock to output
+     - 443.5 to 531.0
+     - 317.9 to 388.2
+     - 248.2 to 306.8
+   * - least period
+     - 849.4
+     - 616.2
+     - 498.0
+
+The models don't see the top's wires over the slice, nor do they share the
+top's clock tree with the slice's registers. The flat timing across the
+hierarchy (``make flat-timing``, commit 3ed1202) measured what this leaves out:
+
+* Inside the slices, flat and alone agree: +8.9 ps of hold at FF and the
+  same setup at SS.
+* Across the slice pins, the top with the models reads hold 4.6 ps better at
+  FF (27.4 ps against 22.8 ps flat) and setup 13.1 ps better at SS (-11.8 ps
+  against -24.9 ps flat).
+
+Leave at least 5 ps of hold and 15 ps of setup beyond what the top shows with
+the models on every path that crosses a slice pin, and judge the top by the
+flat timing.
 
 AXI4 fabric
 ===========
@@ -67,22 +362,7 @@ The six slice instances stand in two rows of three beside a horizontal spine.
 Slice ``u_slice<i>`` stands in column ``i/2``. Even slices stand in the south
 row in orientation R0, and odd slices in the north row mirrored about the x
 axis (MX), so that every slice's pins, which are all on one edge, face the
-spine. Root port ``i``'s pins lie on the south edge within its slice's column,
-in port order with ``rp0`` westmost. The AXI4 pins lie on the north edge above
-the spine's read units, and the register port, the scan ports, the clocks and
-the resets on the west edge. The Floorplan and Clocking document gives the
-sizes.
-
-The slice is delivered as an abstract (LEF and timing views) and placed six
-times.
-
-Clocks and resets
-=================
-
-Drive ``clk`` and ``reg_clk`` from unrelated sources or treat them as
-asynchronous, and keep ``rst_n`` and ``reg_rst_n`` low for at least the lengths
-given in the Specification, section Resets. Either reset may be asserted alone
-at any time. Both may be released in any order.
+spine. The Floorplan and Clocking document gives the sizes.
 
 Scan
 ====
@@ -93,3 +373,59 @@ spine's ``clk`` chains and bit 51 the spine's ``reg_clk`` chain. Shift at up to
 100 MHz with ``scan_en`` and ``test_mode`` both high. ``test_mode`` must stay
 high during capture as well, so that the tester controls both resets from the
 pins. Only shift is timed, so capture runs at the shift clock.
+
+Power and drop
+==============
+
+The Power document gives these figures with their activity and derivation.
+All are estimates, because the SRAM views are typical only and the SRAMs'
+power is the specification's figure. Power is at TT in ``func`` mode, from
+``make power`` on the current layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 42
+
+   * - Figure
+     - Value
+   * - standard-cell power at full load, idle, one slice busy
+     - 111.8, 8.5 (7.6%) and 26.1 mW (23.3%)
+   * - total power with the SRAMs at full load, idle, one slice busy
+     - 194.1, 12.1 and 45.3 mW
+   * - 1.25 times full load
+     - 242.7 mW, or 319.7 mW with every SRAM enabled in every cycle
+   * - full-load power in the top's sign-off run (commit 3ed1202, earlier
+       workload window)
+     - 372.3 mW
+   * - static drop inside a slice, limit 0.6%
+     - 0.47% (3.3 mV), slice sign-off run of commit 3ac5302
+   * - static drop from the bumps to the slice pins, limit 1.8%
+     - 3.39% on ``VDD`` (23.8 mV) and 2.56% on ``VSS`` (17.9 mV), top
+       sign-off run of commit 3ed1202 (open)
+
+Sign-off judges the drop at its own full-load power, which counts every SRAM
+at its full figure on top of the energy in the SRAM's Liberty file, and so
+lies above the 1.25 times full load of this table. At the typical 0.7 V the
+block draws about 0.28 A at full load, and about 0.53 A at sign-off's power.
+
+Items not signed off
+====================
+
+Neither level has passed sign-off yet. These items are open on the current
+layouts (``signoff/pending`` and the README give the details):
+
+* The top misses setup at SS in ``func`` on root-port request inputs of slice
+  5: by 2.7 ps on 3 inputs at sign-off, and by up to 11.8 ps on 20 inputs in
+  the flow's own report. Flat timing misses by 24.9 ps (TNS -201 ps) on
+  root-port completion outputs of the north-row slices and on ``axi_araddr``.
+* ``scan_out[7]`` runs from slice 0's pin to the top pin with no buffer.
+* The top's static drop is 3.39% on ``VDD`` and 2.56% on ``VSS`` against its
+  1.8% share. A trial with wider and denser M8 and M9 straps gave 2.16%, so
+  the M7 landing on the slices must widen too.
+* The top's routing-rules check had not finished after 30 minutes and runs
+  again with a longer time-out.
+* Mutants: the slice's benches catch 24 of 30 against 26, and the top's draw
+  is not judged yet. The slice's failed run keeps the top's ``levels`` check
+  open.
+* The committed slice abstract is that of the current slice layout, and will
+  be written again by ``make views-commit`` after the last slice run.

@@ -113,7 +113,13 @@ for layer in layers:
         written += 1
 body.append("  END")
 
+# Put the project's note in place of the writer's header line, so that the committed copy names no tool
+head = lines[:start]
+if head and re.match(r"#\s*generated-by:", head[0]):
+    head = head[1:]
+head = ["# Abstract of the slice, its obstructions rewritten by flow/abstract_obs.py"] + head
+
 with open(args.lef, "w") as handle:
-    handle.write("\n".join(lines[:start] + body + lines[end + 1:]))
+    handle.write("\n".join(head + body + lines[end + 1:]))
 print(f"abstract_obs: {shapes} obstruction shapes on {len(layers)} layers became {written}, "
       f"with the band of {args.band} um along the {args.edge} edge kept in detail")

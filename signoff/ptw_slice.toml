@@ -23,12 +23,13 @@ input_ns = [0.0, 0.580]
 
 [[timing.port]]
 name = ["rp_req_ready", "rp_cpl_*"]
-output_ns = [0.0, 0.580]
+output_ns = [0.0, 0.650]
 
-# The spine's arbiter gives ready late, so it only drives load enables in the slice
+# The spine's arbiter gives ready late, so it only drives load enables in the slice; inputs from the
+# spine's registers change no sooner than 15 ps after the mean (measured at the top: 25 to 44 ps at FF)
 [[timing.port]]
 name = ["rd_req_cont_ready", "rd_req_first_ready"]
-input_ns = [0.0, 0.600]
+input_ns = [0.015, 0.600]
 
 [[timing.port]]
 name = ["rd_req_cont_valid", "rd_req_cont_addr*", "rd_req_cont_walker*", "rd_req_first_valid", "rd_req_first_addr*", "rd_req_first_walker*"]
@@ -37,7 +38,7 @@ output_ns = [0.0, 0.450]
 # Registered signals from and to the spine
 [[timing.port]]
 name = ["rst_n", "rd_ret_*", "inv_req", "inv_kind*", "inv_domain*", "inv_page*", "cfg_table_base*", "cfg_bucket_bits*", "cfg_chain_limit*", "cfg_hold"]
-input_ns = [0.0, 0.300]
+input_ns = [0.015, 0.300]
 
 [[timing.port]]
 name = ["inv_done", "cfg_idle", "event_*"]
@@ -88,3 +89,12 @@ reason = "reserved bits of the table entry and of the bucket head, and the low b
 workload = "+test=workload +seed=1"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# Committed abstract of the slice, written by make views-commit; it must equal the views built from the final layout
+[[rebuilt]]
+built = "build/ptw_slice/views/ptw_slice.lef"
+committed = "views/ptw_slice/ptw_slice.lef"
+
+[[rebuilt]]
+built = "build/ptw_slice/views/ptw_slice_*.lib"
+committed = "views/ptw_slice/ptw_slice_*.lib"

@@ -14,10 +14,11 @@ module power_harness;
   string  activity = "activity.saif";
   bit     loaded = 1'b0;
 
-  // Stop the idle ports at the edge where the workload turns to full load
+  // Stop the idle ports at the edge where the workload turns to full load, which is its first
+  // generated traffic that offers misses as well as hits
   always @(negedge bench.clk) begin
     if (!loaded && ptw_tb_pkg::ports[0] != null && ptw_tb_pkg::ports[0].generate_on
-        && ptw_tb_pkg::ports[0].hit_percent == 97) begin
+        && ptw_tb_pkg::ports[0].hit_percent < 100) begin
       loaded = 1'b1;
       for (int p = 0; p < 6; p++)
         if (scenario == "idle" || (scenario == "one_busy" && p != busy_port))
@@ -44,7 +45,12 @@ module power_harness;
     void'($value$plusargs("scenario=%s", scenario));
     void'($value$plusargs("busy_port=%d", busy_port));
     void'($value$plusargs("activity=%s", activity));
-    if (!$value$plusargs("window_start_ns=%d", window_start_ns)
+
+    // A probe run records nothing and lets the workload print its own load window
+    if ($test$plusargs("probe")) begin
+      scenario = "full";
+      $display("POWER probe run, no activity recorded");
+    end else if (!$value$plusargs("window_start_ns=%d", window_start_ns)
         || !$value$plusargs("window_end_ns=%d", window_end_ns) || window_end_ns <= window_start_ns) begin
       $display("POWER ERROR no window given");
       $finish;
@@ -53,7 +59,11 @@ module power_harness;
       $display("POWER ERROR unknown scenario %s", scenario);
       $finish;
     end
+    if (!$test$plusargs("probe"))
+      record();
+  end
 
+  task automatic record();
     for (longint now = 0; now + 1000 < window_start_ns; now += 1000) begin
       #1000;
       $display("POWER PROGRESS %0d ns", longint'($realtime));
@@ -87,5 +97,5 @@ module power_harness;
     $dumpflush;
     $display("POWER window done at %0d ns", longint'($realtime));
     $finish;
-  end
+  endtask
 endmodule

@@ -1,0 +1,202 @@
+=================
+Chitral-PTW Power
+=================
+
+Chitral-PTW idles most of the time, so its budgets are set on standard-cell
+power: an idle hub may draw at most 15% of full load, and one busy slice with
+five idle ones at most 30% (Specification, section Modes, scan and clock
+gating). The static drop is judged at 1.25 times full-load power. This
+document gives these figures for the final routed netlists of both levels,
+how they are made, and the activity behind each.
+
+Every figure here is an estimate. The SRAM views are typical only, and the
+SRAMs' power is the specification's figure of 5 mW for an active
+``fakeram_256x128``, 2 mW for an active ``fakeram7_128x64`` and 0.1 mW for a
+disabled one, not a measurement.
+
+Figures
+=======
+
+The figures come from one run of ``make power`` on the layouts that commit
+e4bda5f builds (the top's final run of commit 3ed1202 and the slice's of
+commit 3ac5302). They are at the typical corner (TT) in ``func`` mode with the
+909 ps clock. The report is ``build/power/power.txt``. They will change with
+the last closure runs of both levels.
+
+.. list-table:: Standard-cell power (mW)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level
+     - Full load
+     - Idle
+     - One busy
+   * - spine (top without the slices)
+     - 5.29
+     - 3.77
+     - 4.22
+   * - one slice, busy
+     - 17.75
+     - ``-``
+     - 17.71
+   * - one slice, idle
+     - ``-``
+     - 0.79
+     - 0.83
+   * - whole block
+     - 111.76
+     - 8.48
+     - 26.08
+   * - share of full load
+     - 100%
+     - 7.6% (limit 15%)
+     - 23.3% (limit 30%)
+
+Both ratios are within their limits. In a busy slice the clock network and
+the flops draw 14.4 of the 17.75 mW, and an idle slice draws 0.79 mW, of
+which 0.32 mW is in its clock network.
+
+.. list-table:: Total power with the SRAMs (mW)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part
+     - Full load
+     - Idle
+     - One busy
+   * - standard cells
+     - 111.76
+     - 8.48
+     - 26.08
+   * - SRAMs, at their enable share
+     - 82.39
+     - 3.60
+     - 19.26
+   * - whole block
+     - 194.15
+     - 12.08
+     - 45.33
+
+At full load a slice's six SRAMs are enabled in 36.7% to 54.2% of the
+cycles on average over the six, so they draw 11.2 to 16.2 mW against the 24
+mW of all six enabled in every cycle. In the idle and one-busy
+runs no idle slice enabled an SRAM.
+
+.. list-table:: Power for the drop limits (mW)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Case
+     - Power
+   * - full load, SRAMs at their enable share
+     - 194.15
+   * - the same, times 1.25
+     - 242.68
+   * - full load, every SRAM enabled in every cycle
+     - 255.76
+   * - the same, times 1.25
+     - 319.70
+   * - full load, SRAMs counted as sign-off's ``power`` check counts them
+     - 367.10
+
+Sign-off's ``power`` check, on which its drop analysis rests, adds the
+specification's 5 mW and 2 mW to every SRAM instance on top of the energy
+that the SRAM's Liberty file gives, whatever its enables do. The last row
+counts the SRAMs that way, with the Liberty energy from the same run (18.56 mW
+for a busy slice's six SRAMs). It is close to the 372.3 mW that the top's
+sign-off run of commit 3ed1202 recorded, and the drop figures of the
+Integration Notes rest on that run. That run used the earlier load window of
+the workload, before every walker was kept busy.
+
+Activity
+========
+
+The activity comes from the workload run of the testbench (``+test=workload
++seed=1``), which the testbench of ``tests/power_tb.sv`` wraps. In that
+testbench ``u_slice0`` and the spine run on their final netlists with the
+kit's cell models, and the other five slices on their RTL, because a model
+with six slice netlists is too large to build here. Every run starts from the
+same random state (``+verilator+rand+reset+2 +verilator+seed+1``).
+
+The window is the workload's full-load window, as the workload prints it
+(``FIGURE load_start_ns`` and ``load_end_ns``). ``make power`` first runs the
+workload once on the gate-level testbench without recording, and takes the
+window that this run prints, so it follows the workload wherever its window
+moves. In this run it was 5,104 to 7,831 ns, 3,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 22 24
+
+   * - Run
+     - What the ports do from the start of full load
+     - Recorded window (ns)
+     - Activity file
+   * - full
+     - the workload unchanged (``+scenario=full``)
+     - 5,104 to 7,831
+     - ``full.saif``
+   * - idle
+     - every port stops offering requests (``+scenario=idle``)
+     - 5,194 to 7,831
+     - ``idle.saif``
+   * - one busy
+     - only root port 0 keeps offering requests (``+scenario=one_busy
+       +busy_port=0``)
+     - 5,194 to 7,831
+     - ``one_busy.saif``
+   * - idle beside a busy one
+     - only root port 1 keeps offering requests (``+busy_port=1``), so
+       ``u_slice0`` idles beside a busy slice of its column
+     - 5,194 to 7,831
+     - ``one_busy_neighbour.saif``
+
+The ports stop at the cycle in which the workload turns to full load, which
+is its first generated traffic that offers misses. The idle windows open 100
+cycles after the stopped ports have nothing in flight and end with the full
+one. The activity files are written again from committed files by every
+``make power``, under ``build/power/work/gates/``, and the part of each that
+the power analysis reads (the window alone, ``RUN_window.saif``) under
+``build/power/work/``.
+
+Derivation
+==========
+
+For each run and level, a static timing session at TT reads the level's final
+netlist, its SPEF from the flow's extraction, its SDC in ``func`` mode and the
+run's activity, and reports the power of its cells. The spine's session
+reads the slices as their TT timing models, which carry no power, so the
+spine figure holds the top's own cells only. The slice's session reads
+``u_slice0``'s activity. Standard-cell power is the sum of the sequential,
+combinational and clock groups. All but 90 of the spine's 70,449 pins and 15
+of the slice's 235,024 take their activity from the run.
+
+The whole block's standard-cell power is the spine's plus six slices. At full
+load and at idle the six slices count as six times ``u_slice0``. With one
+slice busy, the five idle slices count as ``u_slice0`` of the run in which it
+idles beside a busy slice.
+
+Each SRAM counts the active figure in the share of the window in which its
+``ce_in`` is high and 0.1 mW in the rest, read from each slice's SRAM models
+in the same run. All six slices are counted from their own SRAMs, RTL slices
+included.
+
+Limits of the method
+====================
+
+* Five slices run on their RTL, so their standard-cell power is taken from
+  ``u_slice0``. Slices see different traffic: at full load their SRAMs draw
+  from 11.2 mW (slice 4) to 16.2 mW (slice 0), so ``u_slice0`` is likely the
+  busiest slice and six times its standard-cell power an upper figure.
+* The SPEF is the flow's one extraction, not sign-off's typical one.
+* Glitches are not counted, as in sign-off.
+* The one-busy and idle figures use the full-load window's end, so they
+  cover 2,901 cycles instead of 3,000.
+
+Clock gating and SRAM enables
+=============================
+
+``make power`` also runs the own checks ``check-gating`` and
+``check-sram-idle`` on the same build. 100% of the slice's 12,078 flops and
+96.6% of the spine's 2,741 flops are behind a clock gate (limit 90%), and no
+SRAM of the 36 was enabled in 3,000 idle cycles after the post-reset clear.
