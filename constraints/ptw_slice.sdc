@@ -63,21 +63,26 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# Root-port requests and completions
+# Inputs from the spine's registers change no sooner than 15 ps after the mean at FF: measured at the
+# top, they change 25 ps (configuration) to 44 ps (read ready) after it, and a slice may stand up to
+# 10 ps late against the spine once its branch is balanced
+set spine_min 15
+
+# Root-port requests and completions, from the top's 410 ps and its measured links (see the floorplan)
 set_input_delay {*}$core -max 580 $request_in
 set_input_delay {*}$core -min 0 $request_in
-set_output_delay {*}$core -max 580 $request_out
+set_output_delay {*}$core -max 650 $request_out
 set_output_delay {*}$core -min 0 $request_out
 
 # Read requests to the spine
 set_input_delay {*}$core -max 600 $read_ready_in
-set_input_delay {*}$core -min 0 $read_ready_in
+set_input_delay {*}$core -min $spine_min $read_ready_in
 set_output_delay {*}$core -max 450 $read_request_out
 set_output_delay {*}$core -min 0 $read_request_out
 
 # Reset, read returns, invalidation, configuration and events
 set_input_delay {*}$core -max 300 $spine_in
-set_input_delay {*}$core -min 0 $spine_in
+set_input_delay {*}$core -min $spine_min $spine_in
 set_output_delay {*}$core -max 300 $spine_out
 set_output_delay {*}$core -min 0 $spine_out
 

@@ -241,13 +241,28 @@ Port budgets of the slice
 =========================
 
 The slice is timed alone with the budgets below, each counted from the mean
-clock arrival like the top's. The top's share of a root-port link is its wire
-from the south pin to the slice pin, up to 170 um on M7 with its port buffer
-for a north-row slice, which took 102 ps at SS in the routed top. A port path
-at the top also loses the 5% derates on the top's own clock tree, about
-300 ps to the slice pins, because its launch counts from the mean register
-arrival and gets no credit for the common tree. That costs about 30 ps more,
-so the slice takes 170 ps less than the top's budget on each root-port link. The AR and R registers stand in the spine below the AXI4
+clock arrival like the top's. On a root-port link the top's 410 ps, the top's
+link and the slice's own budget must add up to the period in flat timing. The
+top's share is its link from the south pin to the slice pin: up to 165 um on
+M7 over a south-row slice and the spine, with at most 20 um along the spine,
+since the two ports of a column share the span of the slice's pins. A port
+path at the top also pays the 5% derates on about 570 ps of clock insertion,
+because its launch counts from the mean register arrival and gets no credit
+for the common tree; in flat timing that cost came to about 20 to 40 ps.
+
+Measured on the routed top of commit ac7d431 at SS (late arrival from pin to
+pin, port driver excluded), the input links take 102 to 129 ps and the output
+links 169 to 213 ps, the longer ones where repair added hold buffers on the
+completions of the north-row slices. Hence:
+
+* inputs: 410 + 129 + 40 = 579 ps, so the slice takes 580 ps and keeps
+  909 - 580 = 329 ps for its own path to the capture register;
+* outputs: 410 + 213 + 27 = 650 ps, so the slice's clock-to-pin path gets
+  909 - 650 = 259 ps. Alone it measured 247 ps (81.8 ps of slack against the
+  earlier 580 ps budget).
+
+Flat timing of that layout left +17.8 ps of setup on these links at SS and
++8.9 ps of hold at FF. The AR and R registers stand in the spine below the AXI4
 pins with only wire between, so the 455 ps AXI4 budget leaves 427 ps for
 that wire (about 110 ps over the north-row slice, estimate) and the
 register's own delay. The slice's read channels are therefore one spine stage
@@ -262,11 +277,11 @@ away from the pins, and their budgets come from that stage.
      - Derivation
    * - ``rp_req_*`` inputs
      - 580 ps
-     - top's 410 ps plus 140 ps of top wiring and 30 ps of the top tree's
+     - top's 410 ps plus up to 129 ps of link and 40 ps of the top tree's
        derates, which leaves 302 ps inside the slice before uncertainty
    * - ``rp_req_ready``, ``rp_cpl_*`` outputs
-     - 580 ps
-     - the same split on the way out
+     - 650 ps
+     - top's 410 ps plus up to 213 ps of link and 27 ps of derates
    * - ``rd_req_*_valid``, ``_addr``, ``_walker`` outputs
      - 450 ps
      - the top needs up to 170 um of wire to the arbiter, the arbitration

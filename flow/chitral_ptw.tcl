@@ -123,7 +123,8 @@ set setup_margin         10
 set hold_repair_before_route 0
 set hold_margin          8
 set routed_setup_margin  5
-set routed_hold_margin   5
+# Flat timing reads hold across the slice pins about 5 ps worse at FF than the slice views do
+set routed_hold_margin   12
 
 # Routing: clock trunks from M4 up, the platform's capacity adjustment
 set clock_min_layer      M4
