@@ -168,28 +168,134 @@ add.
 
    * - Level
      - Share
-     - Reason
+     - Grid
    * - top
      - 1.8%
-     - Bumps stand on a 50 um array with VDD and VSS alternating, so each
-       rail's bumps are 71 um apart on the diagonal and current spreads up to
-       about 35 um through the mesh from each bump. The top needs a dense M8
-       and M9 mesh (1.6 um straps at 12.5 um pitch) fed across each bump's
-       pad, with M7 straps at 10.8 um pitch landing on the slices' M6 pins.
+     - An M8 and M9 mesh of 2.0 um straps at 6.0 um pitch, fed at the bumps,
+       and M7 straps of 0.544 um at 4.32 um pitch that land on the slices' M6
+       pins.
    * - slice
      - 0.6%
-     - The slice's supply pins are spread over the whole slice on M6, so
-       current travels at most half an M7 strap pitch on M6 and M5 before it
-       reaches the M2 rails. The grid has M1 and M2 rails, M5 and M6 straps
-       at 5.4 um pitch, and denser M5 straps (2.16 um pitch) over the SRAMs'
-       M4 supply pins.
+     - M1 and M2 rails, M5 and M6 straps at 5.4 um pitch, and denser M5 straps
+       (2.16 um pitch) over the SRAMs' M4 supply pins. The M6 straps are the
+       slice's supply pins, 23 a net across the full width.
 
-Full load is every slice at one lookup per cycle with every walker busy. At
-the plan's 2.5 W/mm2 over the slices, a slice draws about 44 mW, of which
-about 24 mW is SRAM at the model's 5 mW and 2 mW per active macro. The die
-draws about 280 mW with the spine, about 400 mA at the typical corner's 0.7 V.
-These are estimates. The drop is measured by sign-off's ``ir`` check at both
-levels, first on the top grid before routing with the SRAM currents included.
+Current
+-------
+
+Full load is every slice at one lookup per cycle with every walker busy. Over
+the workload's load window the slice's sign-off power is 60.1 mW, of which
+42.6 mW is SRAM at the specification's figures, so it is an estimate. At the
+typical corner's 0.7 V a slice draws 86 mA on each rail. The spine adds about
+7 mW, so the die draws about 368 mW, or 525 mA a rail. Each rail has 33 bumps, about 16 mA
+each, and the current of a slice comes mostly from the four or five bumps of
+its rail above it.
+
+Feed points
+-----------
+
+Bumps stand on a 50 um array centred on the die, with VDD and VSS
+alternating, so each rail's bumps are 71 um apart on the diagonal. A bump's
+16 um round pad feeds every M9 strap of its net that lies wholly under it, at
+points 2 um apart along the strap. At 6.0 um pitch that is two or three straps
+of each net under every pad. ``make bumps-top`` writes these points from the
+final DEF, and sign-off compares them with the committed copy.
+
+Resistance from M9 to the slice pins
+------------------------------------
+
+Sign-off takes 0.401 ohm a square for M7 to M9, 8.2 ohm a cut for V6 and V7,
+and 6.3 ohm a cut for V8. M6 is 0.38 ohm a square.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Element
+     - Geometry
+     - Resistance
+   * - M8 and M9 mesh
+     - 2.0 um straps, one net a third of each layer
+     - 1.2 ohm a square for each net and direction
+   * - V8 at each M8 and M9 crossing
+     - 17 x 18 cuts
+     - 0.02 ohm
+   * - V7 at each M7 and M8 crossing
+     - 26 x 7 cuts
+     - 0.05 ohm
+   * - M7 strap
+     - 0.544 um
+     - 0.74 ohm/um
+   * - V6 at each M7 crossing of an M6 pin
+     - 4 x 7 cuts
+     - 0.29 ohm
+   * - slice M6 pin
+     - 0.288 um
+     - 1.32 ohm/um
+
+Sign-off's drop analysis joins a slice's current to its M6 pins at the middle
+and at the two ends of each pin, not along them. From those points the current
+runs along the pin to the nearest M7 strap of its net, so the M6 length between
+them sets the landing's resistance. The M7 pitch divides the 181.44 um column
+pitch, so that every slice sees the same landing, and the offset puts a VSS
+and a VDD strap 0.37 um either side of each slice's middle. No point of a pin
+is then more than 2.2 um of M6 (2.9 ohm) from an M7 strap of its net. M7 allows no width
+above 0.544 um, so the landing can only be made denser.
+
+Measured drop
+-------------
+
+The table gives the worst drop, which is at a slice's pins in every row. The
+first four rows are trial grids, rebuilt on the previous routed top and
+measured by sign-off's ``ir`` check with 61 mW for each slice. The first of
+them is the previous grid. The trials with 2 um feed points took every strap
+whose centre line lies under the pad. The flow's feed points take only the
+straps wholly under it and keep each feed square within the pad, so there are
+fewer of them (417 and 438 against 600 and 579). The last row is sign-off's
+``ir`` check on the flow run of this grid, with the slice's own 60.1 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Grid
+     - VDD
+     - VSS
+     - Worst slice, VDD and VSS
+   * - M8, M9 1.6 um at 12.5 um, three points a strap, M7 at 10.8 um
+     - 3.40%
+     - 2.56%
+     - 4, 4
+   * - M8, M9 2.0 um at 6.0 um, points 2 um apart, M7 at 10.8 um
+     - 1.83%
+     - 1.28%
+     - 4, 4
+   * - as above, M7 at 4.32 um, first strap at 1.0 um
+     - 0.97%
+     - 0.96%
+     - 4, 1
+   * - as above, M7 at 4.32 um, first strap at 2.816 um
+     - 0.99%
+     - 1.08%
+     - 4, 5
+   * - this grid (first M7 strap at 3.088 um), flow run
+     - 1.09%
+     - 1.08%
+     - 4, 1
+
+Widening the mesh and feeding every strap under the pad took 8 to 11 mV off
+the drop at every slice. The rest of the first grid's excess was the landing
+on slice 4. With M7 at 10.8 um pitch, the nearest VDD strap was 3.6 um of M6
+(4.8 ohm) from the middle of slice 4's pins, against about 1 um at the other
+slices, so slice 4 stayed about 5 mV worse than the rest on VDD. The 4.32 um
+pitch took 6 mV off slice 4's VDD drop and about 2 mV off the others. The
+offset of the M7 straps moves the drop by up to 0.12 point. In the flow run
+the spine's worst cell drops 4.7 mV on VDD and 4.4 mV on VSS, and the slices
+7.6 and 7.5 mV.
+
+The M7 power straps block about a third of M7's tracks, against a seventh at
+10.8 um pitch. The root-port and AXI4 links over the slices need about a tenth
+of them, and the routed top has no router violations.
 
 Clock structure
 ===============

@@ -265,6 +265,106 @@ timing across the hierarchy, a scan shift simulation through every chain, and
 a four-state simulation in which no control output is unknown after reset. A
 mutant that survives gets a better test.
 
+Whole-die DRC
+=============
+
+Sign-off runs the flow's KLayout deck for ASAP7 on sampled windows of 10 um
+only. ``make drc-full`` runs the same deck on the whole merged GDS of each
+level, the slice first and then the top, and ``make drc-full-slice`` or
+``make drc-full-top`` runs one level. Each writes a run copy of the deck under
+``$(CHECKS)/work/drc/<level>``, in which the input and report are given as the
+deck's ``in_gds`` and ``report_file`` variables, deep mode is taken out, the
+thread count is set to ``THREADS`` and the die is cut into tiles of
+``DRC_TILE`` (60 um) with a border of at least ``DRC_BORDER`` (5 um). A rule
+that sizes or measures by 10 um or more runs in tiles of 1 mm instead. Its
+tile border is that distance, so small tiles would each load most of the die
+again. You can run the deck hierarchically instead with ``DRC_MODE=deep``.
+
+In tiled mode every marker is counted on every instance. In deep mode a
+marker inside a cell is counted once for the cell, so the counts of the two
+modes can't be compared, but the rules that they mark can.
+
+The check passes when every marker belongs to a rule that the deck also marks
+on a stock layout. The stock set is kept in ``scripts/drc_full_stock.txt``
+and is written by ``make drc-stock``, which builds the flow's own ``gcd``
+example for ASAP7 to GDS with the flow as installed and runs the check on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Stock rule
+     - Markers on gcd
+     - Rule
+   * - ``GATE.S.1``
+     - 22
+     - Exact gate pitch of 54 nm
+   * - ``LIG.S.4-5``
+     - 35
+     - LIG spacing of 31 nm between edges of 24 nm or less
+   * - ``M1.S.2``
+     - 9
+     - M1 spacing next to a long edge (the deck writes it under a blank
+       category name, and the check names it from its description)
+   * - ``V1.S.4``
+     - 36
+     - V1 corner-to-corner spacing of 27 nm where one via has an M2 end-cap
+   * - ``V2.M3.AUX.2``, ``V4.M5.AUX.2``, ``V5.M6.AUX.2``
+     - 56, 112, 16
+     - Via as wide as the metal above it, across that metal
+
+The check fails on any marker of another rule. It can't pass when the GDS is
+missing, when KLayout exits with an error, is killed or runs past
+``DRC_TIMEOUT``, when the report is missing or older than the run, or when
+the report holds a category, item or element that the check does not read.
+The report gives a ``RULE`` line for each rule marked, an ``UNCHECKED`` line
+for each rule left out, a ``RESULT`` line and two ``FIGURE`` lines (markers
+outside and inside the stock set). ``make drc-full-bad`` runs the check on a
+GDS that ``tests/cases/drc_bad.py`` draws, two M2 wires 10 nm apart, and
+passes only when the check fails on it with a marker of ``M2.S.1``.
+
+What the check does not cover:
+
+* The SRAM macros have no layout, so nothing inside them is checked, only the
+  shapes around them.
+* The deck is the flow's deck for the predictive ASAP7 kit, not a foundry
+  deck. Several rules are not coded in it, and its grid section is off.
+* ``ACTIVE.LUP.1`` (latch-up, taps within 30 um) is left out of the
+  whole-die run (``DRC_LEAVE_OUT``). It sizes each of the slice's 110,562
+  device regions by 30 um and merges them, which had not finished after 15
+  minutes in deep mode and 12 minutes in tiled mode when the runs were stopped.
+  Only sign-off's sampled windows run it.
+* Tiles clip shapes. A rule that selects shapes by bounding box or by
+  interaction may mark or miss at a tile edge, and this has not been compared
+  with a deep run on a whole level.
+
+No whole-level run has finished yet. On the layouts of run exp6 every run so
+far was ended, by the kernel when a shared machine ran out of memory or by
+hand at the latch-up rule:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Level
+     - Mode, threads
+     - How far it got
+   * - ``ptw_slice``
+     - tiled, 4
+     - With the latch-up rule, the FEOL rules up to it took about 9 minutes
+       and the rule itself over 12. Without it, four runs were ended for lack
+       of memory after 37 s, 74 s, 165 s and 1,044 s at under 3 GB. The
+       longest reached the LIG and LISD rules, under half of the deck.
+   * - ``ptw_slice``
+     - deep, 4
+     - The latch-up rule ran for 15 minutes at up to 7 GB.
+   * - ``chitral_ptw``
+     - deep, 2
+     - Ended for lack of memory after 699 s at 8.8 GB, in the FEOL rules.
+
+The flat tiled run holds far less memory than the deep one (under 3 GB on the
+slice against 7 GB), but it does the six slices of the top six times over.
+
 Murphi models
 =============
 

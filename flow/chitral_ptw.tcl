@@ -56,9 +56,16 @@ set grid_pin_layers      {}
 set rail_width           0.018
 set m5_strap             {width 0.120 spacing 0.072 pitch 5.184 offset 0.300}
 set m6_strap             {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
-set m7_strap             {width 0.544 spacing 0.192 pitch 10.800 offset 2.000}
-set m8_strap             {width 1.600 spacing 1.000 pitch 12.500 offset 3.000}
-set m9_strap             {width 1.600 spacing 1.000 pitch 12.500 offset 3.000}
+
+# M7 takes the widest width that its width table allows. The pitch divides the 181.44 um column
+# pitch, so that every slice gets the same landing, and the offset puts a VSS and VDD pair either
+# side of the slices' middle. The first strap of a pair is VSS, and the offset is its centre line.
+set m7_strap             {width 0.544 spacing 0.192 pitch 4.320 offset 3.088}
+
+# M8 and M9 at their 2.0 um maximum width and 1.0 um spacing, so each net covers a third of the layer.
+# The outer straps stay 0.5 um inside the die, because at its edge the M8 to M9 vias' enclosure crossed it.
+set m8_strap             {width 2.000 spacing 1.000 pitch 6.000 offset 1.500}
+set m9_strap             {width 2.000 spacing 1.000 pitch 6.000 offset 1.500}
 set m6_m7_cut_pitch      {0.078 0.078}
 set m8_m9_cut_pitch      {0.114 0.114}
 set slice_halo           0.0
@@ -96,8 +103,10 @@ set clock_hung_macros    {}
 # padding buffers, so that a slice's registers (its pin plus its own insertion) meet the spine's mean arrival
 set clock_blocks         {ptw_slice}
 set block_clock_pin      clk
-# The trunk in SLVT: its 8 stages to the east column set the insertion of the whole die (569 ps at SS against 618 in LVT)
-set trunk_buffer         BUFx16f_ASAP7_75t_SL
+# The trunk in LVT, like the pads and the slices' own trees. In SLVT it cut the insertion at SS by 49 ps,
+# but the east columns, whose branches are mostly trunk, then came 20 to 32 ps late at FF against the
+# spine once balanced at SS, and the spine's outputs lost that much hold in flat timing.
+set trunk_buffer         BUFx16f_ASAP7_75t_L
 set trunk_step           60.0
 set pad_buffer           BUFx4_ASAP7_75t_L
 set block_balance_tolerance 8.0
