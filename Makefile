@@ -6,6 +6,7 @@ include scripts/checks.mk
 include scripts/flat.mk
 include scripts/results.mk
 include scripts/handoff.mk
+include scripts/drc.mk
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
