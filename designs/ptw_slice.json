@@ -65,7 +65,8 @@
       "+test=config +seed=7",
       "+test=random +seed=8",
       "+test=random +seed=9",
-      "+test=sets +seed=10"
+      "+test=sets +seed=10",
+      "+test=entries +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -205,11 +205,24 @@ module chitral_ptw_tb;
     end
   end
 
-  always @(posedge clk)
+  // Start checking for unknown values once the first reset has reached every flop, and write the log out
+  // as the run goes, so that a run stopped from outside leaves its progress
+  always @(posedge clk) begin
     cycle = cycle + 1;
+    if (cycle == 10)
+      x_checks = 1'b1;
+    if (cycle % 1024 == 0)
+      $fflush();
+  end
 
   always @(posedge reg_clk)
     register_cycle = register_cycle + 1;
+
+  // Every reset pulse lasts at least the minimum low time of the Specification, section Resets, so that
+  // the slices' reset spans several edges of every flop it reaches
+  localparam real CORE_RESET_MIN_CYCLES = 8.0;
+  localparam real REGISTER_RESET_MIN_CYCLES = 4.0;
+  realtime register_fall_time = 0.0;
 
   always @(rst_n) begin
     if (rst_n === 1'b0 && core_pin) begin
@@ -220,6 +233,9 @@ module chitral_ptw_tb;
     end else if (rst_n === 1'b1 && !core_pin) begin
       core_pin = 1'b1;
       core_rise_cycle = cycle;
+      if ($realtime - core_fall_time < CORE_RESET_MIN_CYCLES * clk_period - 0.001)
+        fail($sformatf("rst_n low for %0.3f ns, shorter than %0.0f clk cycles", $realtime - core_fall_time,
+                       CORE_RESET_MIN_CYCLES));
     end
   end
 
@@ -227,18 +243,17 @@ module chitral_ptw_tb;
     if (reg_rst_n === 1'b0 && register_pin) begin
       register_pin = 1'b0;
       register_fall_cycle = register_cycle;
+      register_fall_time = $realtime;
     end else if (reg_rst_n === 1'b1 && !register_pin) begin
       register_pin = 1'b1;
       register_rise_cycle = register_cycle;
+      if ($realtime - register_fall_time < REGISTER_RESET_MIN_CYCLES * reg_period - 0.001)
+        fail($sformatf("reg_rst_n low for %0.3f ns, shorter than %0.0f reg_clk cycles",
+                       $realtime - register_fall_time, REGISTER_RESET_MIN_CYCLES));
     end
   end
 
-  // Start checking for unknown values once the first reset has reached every flop
   bit register_x_checks = 1'b0;
-
-  always @(posedge clk)
-    if (cycle == 10)
-      x_checks = 1'b1;
 
   always @(posedge reg_clk)
     if (register_cycle == 4)
@@ -272,6 +287,16 @@ module chitral_ptw_tb;
             fail($sformatf("port %0d not ready 300 cycles after the core reset ended", p));
     end
   end
+
+  // Count the cycles in which a root port is not ready
+  bit ready_watch = 1'b0;
+  int ready_low[PORTS];
+
+  always @(negedge clk)
+    if (ready_watch)
+      foreach (ready_low[p])
+        if (req_ready[p] !== 1'b1)
+          ready_low[p]++;
 
   // Flag requests that have waited too long
   always @(negedge clk) begin
@@ -563,11 +588,13 @@ module chitral_ptw_tb;
   // A key whose bucket is still empty in a table
   function automatic key_t lonely_key(ptw_tb_table table_version, int set, bit [15:0] domain);
     key_t key;
-    forever begin
+    for (int tries = 0; tries < 20000; tries++) begin
       key = fresh_key(set, domain);
       if (table_version.head(table_version.bucket(key)) == 0)
         return key;
     end
+    fail("no empty bucket left in the table");
+    return key;
   endfunction
 
   function automatic bit [39:0] fresh_physical();
@@ -679,9 +706,16 @@ module chitral_ptw_tb;
     return 1'b1;
   endfunction
 
+  // The test steps a quarter cycle after the falling edge, once the agents have acted on that edge, so that
+  // the order in which the simulator runs them changes nothing that the test sees or does
+  task automatic tick();
+    @(negedge clk);
+    #(clk_period / 4.0);
+  endtask
+
   task automatic wait_cycles(int count);
     repeat (count)
-      @(negedge clk);
+      tick();
   endtask
 
   task automatic drain(int limit = 40000);
@@ -689,7 +723,7 @@ module chitral_ptw_tb;
     int shown;
     waited = 0;
     while (!quiet()) begin
-      @(negedge clk);
+      tick();
       waited++;
       if (waited > limit) begin
         fail($sformatf("%0d requests and %0d reads still outstanding after %0d cycles", board.count(),
@@ -715,7 +749,7 @@ module chitral_ptw_tb;
       seen[p] = 1'b0;
     waited = 0;
     forever begin
-      @(negedge clk);
+      tick();
       all = 1'b1;
       foreach (seen[p]) begin
         if (req_ready[p] === 1'b1)
@@ -742,7 +776,7 @@ module chitral_ptw_tb;
     int waited;
     waited = 0;
     while (!ar_count.exists(line) || ar_count[line] < count) begin
-      @(negedge clk);
+      tick();
       waited++;
       if (waited > limit) begin
         fail($sformatf("no read of line %012h after %0d cycles", line, limit));
@@ -821,6 +855,9 @@ module chitral_ptw_tb;
     trace = $test$plusargs("trace");
     seed_value = longint'(seed);
     rng = new(64'(seed_value) * 64'h2545_F491_4F6C_DD1D + 64'h1);
+    foreach (port_rng[p])
+      port_rng[p] = new(64'(seed_value) * 64'hBF58_476D_1CE4_E5B9 + 64'(p + 2));
+    memory_rng = new(64'(seed_value) * 64'h94D0_49BB_1331_11EB + 64'h9);
     model = new(rng);
     board = new(model);
     foreach (ports[p])
@@ -836,6 +873,7 @@ module chitral_ptw_tb;
       "config":     test_config();
       "random":     test_random();
       "sets":       test_sets();
+      "entries":    test_entries();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
@@ -846,7 +884,6 @@ module chitral_ptw_tb;
   // ---------------------------------------------------------------------------------------------
   // sustained workload
 
-  localparam int MISS_SPARE = 2;
   localparam int RAMP_LIMIT = 8000;
   localparam int STARVED_PERCENT = 5;
 
@@ -877,6 +914,7 @@ module chitral_ptw_tb;
   task automatic test_workload();
     longint accepted_before[PORTS];
     longint reads_held[PORTS];
+    longint walks_before[PORTS];
     int starved[PORTS];
     longint lowest;
     longint reads_before;
@@ -910,19 +948,20 @@ module chitral_ptw_tb;
     if (reads_total != reads_before)
       fail($sformatf("%0d table reads during the hit window", reads_total - reads_before));
 
-    // every slice offered a request every cycle, every walker busy
+    // every slice offered a request every cycle, with a new missing key as soon as a walk ends and hits
+    // in every other cycle
     $display("cycle %0d: full load", cycle);
     set_latency(300, 400);
     walker_seen.delete();
     foreach (ports[p]) begin
-      ports[p].keep_misses(WALKERS + MISS_SPARE);
-      traffic(p, 100, 97, 10);
+      ports[p].keep_misses(WALKERS);
+      traffic(p, 100, 100);
     end
 
     // open the window once every walker has read and every slice has finished a walk per walker
     ramp = 0;
     while (fewest_walkers(walkers) < WALKERS || fewest_walks_closed() < WALKERS) begin
-      @(negedge clk);
+      tick();
       ramp++;
       if (ramp >= RAMP_LIMIT) begin
         foreach (walkers[p])
@@ -941,25 +980,42 @@ module chitral_ptw_tb;
     $display("FIGURE load_start_ns %0d", longint'($realtime));
     foreach (ports[p]) begin
       accepted_before[p] = ports[p].accepted;
+      walks_before[p] = ports[p].misses_closed;
       reads_held[p] = 0;
       starved[p] = 0;
+      ready_low[p] = 0;
     end
     walker_seen.delete();
     window = 3000;
+    ready_watch = 1'b1;
     repeat (window) begin
-      @(negedge clk);
+      tick();
       foreach (ports[p]) begin
         reads_held[p] += slice_reads[p];
         if (ports[p].misses_open() < WALKERS)
           starved[p]++;
       end
     end
+    ready_watch = 1'b0;
     $display("FIGURE load_end_ns %0d", longint'($realtime));
     lowest = longint'(window) * 2;
     foreach (ports[p])
       if (ports[p].accepted - accepted_before[p] < lowest)
         lowest = ports[p].accepted - accepted_before[p];
     $display("FIGURE load_lookups_per_kcycle %0d", lowest * 1000 / window);
+
+    // share of walker cycles with a table read outstanding, in the slice with the fewest
+    lowest = reads_held[0];
+    foreach (reads_held[p])
+      if (reads_held[p] < lowest)
+        lowest = reads_held[p];
+    $display("FIGURE load_walker_occupancy_percent %0d", lowest * 100 / (longint'(window) * WALKERS));
+    $display("walks finished per slice in the load window: %0d %0d %0d %0d %0d %0d", ports[0].misses_closed - walks_before[0],
+             ports[1].misses_closed - walks_before[1], ports[2].misses_closed - walks_before[2],
+             ports[3].misses_closed - walks_before[3], ports[4].misses_closed - walks_before[4],
+             ports[5].misses_closed - walks_before[5]);
+    $display("cycles not ready per port in the load window: %0d %0d %0d %0d %0d %0d", ready_low[0], ready_low[1],
+             ready_low[2], ready_low[3], ready_low[4], ready_low[5]);
     void'(fewest_walkers(walkers));
     $display("walkers reading in the load window: %0d %0d %0d %0d %0d %0d (highest walker index %0d)", walkers[0],
              walkers[1], walkers[2], walkers[3], walkers[4], walkers[5], walker_max);
@@ -1016,7 +1072,7 @@ module chitral_ptw_tb;
       traffic(p, 100, 70, 10);
     waited = 0;
     while (reads_outstanding < 24 && waited < 3000) begin
-      @(negedge clk);
+      tick();
       waited++;
     end
     $display("cycle %0d: core reset with %0d reads outstanding", cycle, reads_outstanding);
@@ -1294,7 +1350,7 @@ module chitral_ptw_tb;
       wait_cycles(32);
       hold_line.delete(line);
       while (!r_edge.exists(line))
-        @(negedge clk);
+        tick();
       wait_cycles(offset);
       send_good(4, key);
       drain();
@@ -1309,34 +1365,36 @@ module chitral_ptw_tb;
     bit [31:0] parity_after;
     bit [46:0] line;
     int reads;
-    $display("cycle %0d: M2 parity error in a TLB way, then two lookups", cycle);
-    key = ports[5].hit(0);
-    send_good(5, key);
-    drain();
-    read_counter(5, EVENT_PARITY, parity_before);
-    line = entry_line(model.current(), key);
-    reads = reads_of(line);
-    ptw_tb_fault_pkg::tlb_fault_address = key[7:0];
-    ptw_tb_fault_pkg::tlb_fault_select = 128'h1;
-    ptw_tb_fault_pkg::tlb_fault_mask = 128'h1 << 70;
-    ptw_tb_fault_pkg::tlb_fault_applied = 0;
-    ptw_tb_fault_pkg::tlb_fault_remaining = 1;
-    board.forget(5, key);
-    send_good(5, key);
-    drain();
-    ptw_tb_fault_pkg::tlb_fault_remaining = 0;
-    if (ptw_tb_fault_pkg::tlb_fault_applied != 1)
-      fail($sformatf("M2: the TLB SRAM model applied %0d parity faults, expected 1 (fault hook missing?)",
-                     ptw_tb_fault_pkg::tlb_fault_applied));
-    send_good(5, key);
-    drain();
-    send_good(5, key);
-    drain();
-    read_counter(5, EVENT_PARITY, parity_after);
-    if (parity_after - parity_before != 1)
-      fail($sformatf("M2: parity counter rose by %0d, expected 1", parity_after - parity_before));
-    if (reads_of(line) != reads + 1)
-      fail($sformatf("M2: entry read %0d times, expected once", reads_of(line) - reads));
+    for (int p = 0; p < PORTS; p++) begin
+      $display("cycle %0d: M2 parity error in a TLB way of slice %0d, then two lookups", cycle, p);
+      key = ports[p].hit(0);
+      send_good(p, key);
+      drain();
+      read_counter(p, EVENT_PARITY, parity_before);
+      line = entry_line(model.current(), key);
+      reads = reads_of(line);
+      ptw_tb_fault_pkg::tlb_fault_address = key[7:0];
+      ptw_tb_fault_pkg::tlb_fault_select = 128'h1;
+      ptw_tb_fault_pkg::tlb_fault_mask = 128'h1 << 70;
+      ptw_tb_fault_pkg::tlb_fault_applied = 0;
+      ptw_tb_fault_pkg::tlb_fault_remaining = 1;
+      board.forget(p, key);
+      send_good(p, key);
+      drain();
+      ptw_tb_fault_pkg::tlb_fault_remaining = 0;
+      if (ptw_tb_fault_pkg::tlb_fault_applied != 1)
+        fail($sformatf("M2: the TLB SRAM model applied %0d parity faults in slice %0d, expected 1 (fault hook missing?)",
+                       ptw_tb_fault_pkg::tlb_fault_applied, p));
+      send_good(p, key);
+      drain();
+      send_good(p, key);
+      drain();
+      read_counter(p, EVENT_PARITY, parity_after);
+      if (parity_after - parity_before != 1)
+        fail($sformatf("M2: slice %0d parity counter rose by %0d, expected 1", p, parity_after - parity_before));
+      if (reads_of(line) != reads + 1)
+        fail($sformatf("M2: slice %0d entry read %0d times, expected once", p, reads_of(line) - reads));
+    end
   endtask
 
   task automatic review_fills();
@@ -2001,16 +2059,6 @@ module chitral_ptw_tb;
   // ---------------------------------------------------------------------------------------------
   // TLB sets, walk-cache sets and walker state
 
-  // Count the cycles in which a root port is not ready
-  bit ready_watch = 1'b0;
-  int ready_low[PORTS];
-
-  always @(negedge clk)
-    if (ready_watch)
-      foreach (ready_low[p])
-        if (req_ready[p] !== 1'b1)
-          ready_low[p]++;
-
   // A key of a domain whose bucket, under the reset bucket bits, is a given one
   function automatic key_t bucket_key(bit [9:0] bucket_index, bit [15:0] domain);
     key_t key;
@@ -2283,7 +2331,7 @@ module chitral_ptw_tb;
       // a walk may also wait on a held entry ahead of its own in the chain
       waited = 0;
       while (reads_outstanding < PORTS * WALKERS && waited < 4000) begin
-        @(negedge clk);
+        tick();
         waited++;
       end
       if (reads_outstanding < PORTS * WALKERS)
@@ -2345,7 +2393,7 @@ module chitral_ptw_tb;
           send_good(i / WALKERS, keys[i]);
       waited = 0;
       while (reads_outstanding < PORTS * WALKERS && waited < 4000) begin
-        @(negedge clk);
+        tick();
         waited++;
       end
       wait_cycles(latency_max + 20);
@@ -2397,6 +2445,413 @@ module chitral_ptw_tb;
     sets_refetch_count();
     sets_buffered_ready();
     sets_held_completions();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // single miss-buffer entries, completion-queue entries and walker indices
+
+  // Fourth requests of full walks wait in miss-buffer entries 0 to 5, entries 0 to 3 leave, and walker 0
+  // goes idle, so that entries 4 and 5 wait alone behind held walkers 7 and 2
+  task automatic entries_buffered();
+    ptw_tb_table table_version;
+    key_t keys[PORTS][WALKERS];
+    bit [46:0] lines[PORTS][WALKERS];
+    int order[6] = '{8, 9, 10, 11, 7, 2};
+    int freed[5] = '{8, 9, 10, 11, 0};
+    int waited;
+    $display("cycle %0d: misses in miss-buffer entries 4 and 5 behind held walkers 7 and 2", cycle);
+    set_latency(10, 20);
+    table_version = model.change();
+    foreach (ports[p])
+      for (int w = 0; w < WALKERS; w++) begin
+        keys[p][w] = lonely_key(table_version, 128 + int'(rng.below(128)), domains[p % 4]);
+        add_key(table_version, keys[p][w], 0);
+        lines[p][w] = entry_line(table_version, keys[p][w]);
+        hold_line[lines[p][w]] = 1'b1;
+      end
+
+    // fill both waiting slots of every walker
+    foreach (ports[p])
+      for (int w = 0; w < WALKERS; w++)
+        repeat (3)
+          send_good(p, keys[p][w]);
+    waited = 0;
+    while (reads_outstanding < PORTS * WALKERS && waited < 4000) begin
+      tick();
+      waited++;
+    end
+    if (reads_outstanding < PORTS * WALKERS)
+      fail($sformatf("only %0d of %0d walks have a read outstanding", reads_outstanding, PORTS * WALKERS));
+    wait_cycles(latency_max + 20);
+
+    // buffer one more request for each chosen walker, in this order
+    foreach (ports[p])
+      foreach (order[i])
+        send_good(p, keys[p][order[i]]);
+    wait_cycles(60);
+    foreach (ports[p])
+      foreach (freed[i])
+        hold_line.delete(lines[p][freed[i]]);
+    wait_cycles(200);
+
+    // watch ready while only hits are offered
+    foreach (ports[p])
+      traffic(p, 100, 100);
+    wait_cycles(20);
+    foreach (ready_low[p])
+      ready_low[p] = 0;
+    ready_watch = 1'b1;
+    wait_cycles(200);
+    ready_watch = 1'b0;
+    $display("cycle %0d: cycles not ready per port: %0d %0d %0d %0d %0d %0d", cycle, ready_low[0], ready_low[1],
+             ready_low[2], ready_low[3], ready_low[4], ready_low[5]);
+    foreach (ready_low[p])
+      if (ready_low[p] != 0)
+        fail($sformatf("port %0d not ready in %0d of 200 cycles with misses buffered behind held walkers 7 and 2", p,
+                       ready_low[p]));
+    stop_traffic();
+    foreach (ports[p])
+      for (int w = 0; w < WALKERS; w++)
+        hold_line.delete(lines[p][w]);
+    drain();
+  endtask
+
+  // First reads of all 32 walkers of slice 0, held back at the AR channel, leave in round-robin order
+  task automatic entries_first_order();
+    ptw_tb_table table_version;
+    key_t keys[$];
+    int walkers[$];
+    int descents;
+    $display("cycle %0d: first reads of 32 walkers released together from a held AR channel", cycle);
+    set_latency(300, 300);
+    table_version = model.change();
+    for (int w = 0; w < WALKERS; w++) begin
+      keys.push_back(lonely_key(table_version, 128 + int'(rng.below(128)), domains[0]));
+      add_key(table_version, keys[w], 0);
+    end
+    ar_block = 1'b1;
+    foreach (keys[i])
+      send_good(0, keys[i]);
+    wait_cycles(150);
+
+    // record the head reads, which all leave before the first one returns
+    ar_order.delete();
+    ar_record = 1'b1;
+    ar_block = 1'b0;
+    wait_cycles(100);
+    ar_record = 1'b0;
+    foreach (ar_order[i])
+      if (ar_order[i][7:5] == 3'd0)
+        walkers.push_back(int'(ar_order[i][4:0]));
+    if (walkers.size() != WALKERS)
+      fail($sformatf("%0d first reads from slice 0 after the AR channel opened, %0d expected", walkers.size(), WALKERS));
+    descents = 0;
+    foreach (walkers[i])
+      if (walkers[i] < walkers[i == 0 ? walkers.size() - 1 : i - 1])
+        descents++;
+    if (descents > 1) begin
+      $write("first-read walker order:");
+      foreach (walkers[i])
+        $write(" %0d", walkers[i]);
+      $write("\n");
+      fail("first reads of slice 0 did not leave in round-robin order of walker index");
+    end
+    drain();
+  endtask
+
+  // A walk held at its head read across an invalidation's apply edge completes into queue entry 15 behind
+  // twelve completions of later walks, and the invalidation is acknowledged only after that completion has
+  // left. Its key and the later ones are absent from the table, so the walks end in translation faults.
+  task automatic entries_queue_last();
+    localparam int LATER_WALKS = 4;
+    ptw_tb_table table_version;
+    key_t held_key;
+    key_t later[$];
+    key_t key;
+    bit [46:0] held_head;
+    bit head_used[bit [46:0]];
+    bit [12:0] accepted_earlier[$];
+    key_t scope;
+    int later_reads[$];
+    int pushes;
+    int head_reads;
+    $display("cycle %0d: a held walk completes into completion-queue entry 15 across an invalidation", cycle);
+
+    // start from queue entry 0, then count walk completions into the queue
+    core_reset(8);
+    wait_ready();
+    set_latency(3, 8);
+    warm(0);
+    drain();
+    pushes = ports[0].hits();
+
+    // keep the held walk's head out of the walk cache, so that it reads the head
+    table_version = model.current();
+    for (int i = 0; i < ports[0].hits(); i++)
+      head_used[table_version.head_line(table_version.bucket(ports[0].hit(i)))] = 1'b1;
+    do
+      held_key = fresh_key(128 + int'(rng.below(128)), domains[0]);
+    while (head_used.exists(table_version.head_line(table_version.bucket(held_key))));
+    held_head = table_version.head_line(table_version.bucket(held_key));
+    head_used[held_head] = 1'b1;
+    while (later.size() < LATER_WALKS) begin
+      key = fresh_key(128 + int'(rng.below(128)), domains[0]);
+      if (!head_used.exists(table_version.head_line(table_version.bucket(key)))) begin
+        head_used[table_version.head_line(table_version.bucket(key))] = 1'b1;
+        later.push_back(key);
+      end
+    end
+    repeat (((15 - pushes - 3 * LATER_WALKS) % 16 + 16) % 16) begin
+      do
+        key = fresh_key(128 + int'(rng.below(128)), domains[0]);
+      while (head_used.exists(table_version.head_line(table_version.bucket(key))));
+      send_good(0, key);
+    end
+    drain();
+
+    // hold the walk at its head read, then keep the queue from draining with hits
+    hold_line[held_head] = 1'b1;
+    head_reads = reads_of(held_head);
+    send_good(0, held_key);
+    wait_read(held_head, head_reads + 1);
+    traffic(0, 100, 100);
+    wait_cycles(20);
+    accepted_earlier.delete();
+    foreach (board.outstanding[index])
+      accepted_earlier.push_back(index);
+
+    foreach (later[i])
+      later_reads.push_back(reads_of(table_version.head_line(table_version.bucket(later[i]))));
+    scope = fresh_key(0, 16'hFFFF ^ domains[0]);
+    invalidate_prepare(scope);
+    fork
+      invalidate_checked(INVALIDATE_PAGE, scope);
+      begin
+        wait (reg_req === 1'b1 && reg_addr === REG_INV_COMMAND);
+        wait_cycles(APPLY_MARGIN + 20);
+        foreach (later[i])
+          repeat (3)
+            send_good(0, later[i]);
+        foreach (later[i])
+          wait_read(table_version.head_line(table_version.bucket(later[i])), later_reads[i] + 1);
+        wait_cycles(latency_max + 30);
+        hold_line.delete(held_head);
+      end
+      begin
+        wait (reg_req === 1'b1 && reg_addr === REG_INV_COMMAND);
+        @(negedge reg_clk);
+        while (reg_ack !== 1'b1)
+          @(negedge reg_clk);
+        foreach (accepted_earlier[i])
+          if (board.outstanding.exists(accepted_earlier[i]))
+            fail($sformatf("port %0d tag %0d accepted before the invalidation completed after its acknowledge",
+                           accepted_earlier[i][12:10], accepted_earlier[i][9:0]));
+        $display("cycle %0d: invalidation acknowledged", cycle);
+      end
+    join
+    stop_traffic();
+    drain();
+  endtask
+
+  // Every walker of every slice holds a read when an invalidation is applied, and the table has changed
+  // meanwhile. The stale walks may fill nothing, so requests accepted after the acknowledge get the new
+  // translations.
+  task automatic entries_stale_walks();
+    ptw_tb_table table_version;
+    key_t keys[$];
+    bit [46:0] lines[$];
+    key_t scope;
+    bit [15:0] other;
+    int waited;
+    set_latency(10, 20);
+    for (int round = 0; round < 2; round++) begin
+      if (round == 0)
+        $display("cycle %0d: every walker in flight across an invalidation of all entries", cycle);
+      else
+        $display("cycle %0d: every walker in flight across an invalidation of one domain", cycle);
+      table_version = model.change();
+      keys.delete();
+      lines.delete();
+      foreach (ports[p])
+        for (int w = 0; w < WALKERS; w++) begin
+          keys.push_back(lonely_key(table_version, 128 + int'(rng.below(128)), domains[round == 0 ? p % 4 : 0]));
+          add_key(table_version, keys[keys.size() - 1], 0);
+          lines.push_back(entry_line(table_version, keys[keys.size() - 1]));
+          hold_line[lines[lines.size() - 1]] = 1'b1;
+        end
+      foreach (keys[i])
+        send_good(i / WALKERS, keys[i]);
+      waited = 0;
+      while (reads_outstanding < PORTS * WALKERS && waited < 4000) begin
+        tick();
+        waited++;
+      end
+      if (reads_outstanding < PORTS * WALKERS)
+        fail($sformatf("only %0d of %0d walks have a read outstanding", reads_outstanding, PORTS * WALKERS));
+
+      // the held reads carry the old translations; the table now maps every key elsewhere
+      table_version = model.change();
+      foreach (keys[i]) begin
+        model.remove_key(table_version, keys[i]);
+        add_key(table_version, keys[i], 0);
+      end
+      do
+        other = 16'(rng.next());
+      while (other == domains[0] || other == domains[1] || other == domains[2] || other == domains[3]);
+      scope = fresh_key(0, round == 0 ? other : domains[0]);
+      invalidate_prepare(scope);
+      fork
+        invalidate_checked(round == 0 ? INVALIDATE_ALL : INVALIDATE_DOMAIN, scope);
+        begin
+          wait (reg_req === 1'b1 && reg_addr === REG_INV_COMMAND);
+          wait_cycles(APPLY_MARGIN + 20);
+          foreach (lines[i])
+            hold_line.delete(lines[i]);
+        end
+      join
+      drain();
+      foreach (keys[i])
+        send_good(i / WALKERS, keys[i]);
+      drain();
+    end
+  endtask
+
+  // Three fills in turn into every TLB set of every slice keep all three keys, while fills into half of the
+  // other sets run alongside. Any pseudo-LRU bit that a fill fails to update sends the third fill over the
+  // first key.
+  task automatic entries_every_set();
+    ptw_tb_table table_version;
+    key_t keys[PORTS][256][3];
+    bit [46:0] lines[PORTS][256][3];
+    int reads[PORTS][256][3];
+    $display("cycle %0d: three fills in turn into every TLB set of every slice", cycle);
+    set_latency(5, 15);
+    table_version = model.change();
+    foreach (ports[p])
+      for (int set = 0; set < 256; set++)
+        for (int k = 0; k < 3; k++) begin
+          keys[p][set][k] = fresh_key(set, domains[p % 4]);
+          add_key(table_version, keys[p][set][k], 0);
+        end
+    foreach (ports[p])
+      for (int set = 0; set < 256; set++)
+        for (int k = 0; k < 3; k++)
+          lines[p][set][k] = entry_line(table_version, keys[p][set][k]);
+    // sets whose indices differ in one bit are filled in different halves
+    for (int half = 0; half < 2; half++)
+      for (int k = 0; k < 3; k++) begin
+        foreach (ports[p])
+          for (int set = 0; set < 256; set++)
+            if ((^8'(set)) == half[0])
+              send_good(p, keys[p][set][k]);
+        drain();
+      end
+
+    // both keys of each set are still resident
+    foreach (ports[p])
+      for (int set = 0; set < 256; set++)
+        for (int k = 0; k < 3; k++)
+          reads[p][set][k] = reads_of(lines[p][set][k]);
+    foreach (ports[p])
+      for (int set = 0; set < 256; set++)
+        for (int k = 0; k < 3; k++)
+          send_good(p, keys[p][set][k]);
+    drain();
+    foreach (ports[p])
+      for (int set = 0; set < 256; set++)
+        for (int k = 0; k < 3; k++)
+          expect_reads(lines[p][set][k], reads[p][set][k],
+                       $sformatf("slice %0d set %0d key %0d of three filled in turn", p, set, k));
+  endtask
+
+  // A walk-cache set holding a good head in way 0 and a head with bad parity in way 1 takes the next head
+  // into way 1, so the good head stays cached
+  task automatic entries_cache_parity();
+    localparam int SETS = 8;
+    ptw_tb_table table_version;
+    key_t first[PORTS][SETS];
+    key_t second[PORTS][SETS];
+    key_t spoiled[PORTS][SETS];
+    key_t newer[PORTS][SETS];
+    bit [46:0] kept_lines[$];
+    int kept_reads[$];
+    bit [19:0] bucket_index;
+    bit [51:0] head;
+    bit [62:0] word;
+    int armed;
+    $display("cycle %0d: a head with bad parity in the walk cache, then a new head for its set", cycle);
+    invalidate_checked(INVALIDATE_ALL, '0);
+    set_latency(5, 15);
+    table_version = model.change();
+    foreach (ports[p])
+      for (int i = 0; i < SETS; i++) begin
+        first[p][i] = bucket_key({3'd5, 7'(8 * p + i)}, domains[p % 4]);
+        second[p][i] = bucket_mate(first[p][i]);
+        spoiled[p][i] = bucket_key({3'd6, 7'(8 * p + i)}, domains[p % 4]);
+        newer[p][i] = bucket_key({3'd7, 7'(8 * p + i)}, domains[p % 4]);
+        add_key(table_version, first[p][i], 0);
+        add_key(table_version, second[p][i], -1);
+        add_key(table_version, spoiled[p][i], 0);
+        add_key(table_version, newer[p][i], 0);
+      end
+
+    // cache the good head in way 0 and the one to spoil in way 1
+    foreach (ports[p])
+      for (int i = 0; i < SETS; i++)
+        send_good(p, first[p][i]);
+    drain();
+    foreach (ports[p])
+      for (int i = 0; i < SETS; i++)
+        send_good(p, spoiled[p][i]);
+    drain();
+
+    // spoil the parity of the second head at the next lookup of its set, which brings a new head
+    ptw_tb_fault_pkg::cache_fault_applied = 0;
+    armed = 0;
+    foreach (ports[p])
+      for (int i = 0; i < SETS; i++) begin
+        bucket_index = table_version.bucket(spoiled[p][i]);
+        head = table_version.head(bucket_index);
+        word = {2'b00, head[51:5], bucket_index[19:7], 1'b1};
+        ptw_tb_fault_pkg::cache_fault_words[{^word, word}] = 1'b1;
+        armed++;
+      end
+    foreach (ports[p])
+      for (int i = 0; i < SETS; i++)
+        send_good(p, newer[p][i]);
+    drain();
+    if (ptw_tb_fault_pkg::cache_fault_applied != armed)
+      fail($sformatf("the walk-cache SRAM model spoiled %0d heads, expected %0d", ptw_tb_fault_pkg::cache_fault_applied,
+                     armed));
+    ptw_tb_fault_pkg::cache_fault_words.delete();
+
+    // a walk of the good head's bucket still finds the head cached
+    foreach (ports[p])
+      for (int i = 0; i < SETS; i++) begin
+        kept_lines.push_back(table_version.head_line(table_version.bucket(first[p][i])));
+        kept_reads.push_back(reads_of(kept_lines[kept_lines.size() - 1]));
+      end
+    foreach (ports[p])
+      for (int i = 0; i < SETS; i++)
+        send_good(p, second[p][i]);
+    drain();
+    foreach (kept_lines[i])
+      expect_reads(kept_lines[i], kept_reads[i], $sformatf("port %0d set %0d head kept beside a spoiled one",
+                                                           i / SETS, 8 * (i / SETS) + i % SETS));
+  endtask
+
+  task automatic test_entries();
+    build_table(8, 4, 0);
+    start();
+    foreach (ports[p])
+      warm(p);
+    drain();
+    entries_buffered();
+    entries_first_order();
+    entries_stale_walks();
+    entries_every_set();
+    entries_cache_parity();
+    entries_queue_last();
   endtask
 
 endmodule

@@ -9,4 +9,8 @@ package ptw_tb_fault_pkg;
   int         tlb_fault_remaining = 0;
   int         tlb_fault_applied = 0;
 
+  // A read of fakeram7_128x64 whose stored word is listed here first inverts the word's parity bit, once
+  bit         cache_fault_words[bit [63:0]];
+  int         cache_fault_applied = 0;
+
 endpackage

@@ -337,8 +337,11 @@ package ptw_tb_pkg;
     endfunction
   endclass
 
-  // shared state
+  // shared state; each agent draws from its own generator, so that the order in which the agents run at a
+  // clock edge changes no random value
   ptw_tb_random     rng;
+  ptw_tb_random     port_rng[PORTS];
+  ptw_tb_random     memory_rng;
   ptw_tb_model      model;
   ptw_tb_scoreboard board;
   ptw_tb_port       ports[PORTS];
@@ -378,10 +381,14 @@ package ptw_tb_pkg;
   longint chain_gaps_stalled = 0;
   int walker_max = -1;
   bit walker_seen[bit [7:0]];
+  bit ar_block = 1'b0;
+  bit ar_record = 1'b0;
+  bit [7:0] ar_order[$];
 
   function automatic void fail(string message);
     errors++;
     $display("ERROR cycle %0d (%0.3f ns): %s", cycle, $realtime, message);
+    $fflush();
     if (errors >= error_limit) begin
       $display("stopping after %0d errors", errors);
       $display("BENCH FAIL");

@@ -105,16 +105,18 @@ module ptw_tb_read_memory (
     read_t read;
     read.id = arid;
     read.line = araddr[51:5];
-    read.due = at_edge + longint'(rng.range(latency_min, latency_max));
+    read.due = at_edge + longint'(memory_rng.range(latency_min, latency_max));
     read.resp = 2'b00;
     read.data = model.current().read(read.line);
     if (model.current().error_line.exists(read.line)) begin
-      read.resp = error_resp_kind == 0 ? 2'(rng.range(2, 3)) : 2'(error_resp_kind);
-      read.data = rng.wide();
+      read.resp = error_resp_kind == 0 ? 2'(memory_rng.range(2, 3)) : 2'(error_resp_kind);
+      read.data = memory_rng.wide();
     end
     if (id_busy[arid])
       fail($sformatf("ARID %02h issued again while its read is outstanding", arid));
     id_busy[arid] = 1'b1;
+    if (ar_record)
+      ar_order.push_back(arid);
     if (!walker_seen.exists(arid))
       walker_seen[arid] = 1'b1;
     if (int'(arid[4:0]) > walker_max)
@@ -138,7 +140,7 @@ module ptw_tb_read_memory (
         candidates.push_back(i);
     if (candidates.size() == 0)
       return 1'b0;
-    index = rng.chance(50) ? candidates[0] : candidates[rng.below(candidates.size())];
+    index = memory_rng.chance(50) ? candidates[0] : candidates[memory_rng.below(candidates.size())];
     beat = pending[index];
     pending.delete(index);
     return 1'b1;
@@ -182,10 +184,10 @@ module ptw_tb_read_memory (
       flush();
       arready = 1'b0;
       rvalid = 1'b0;
-      rdata = rng.wide();
+      rdata = memory_rng.wide();
     end else begin
       // address channel
-      ready = !rng.chance(ar_stall_percent);
+      ready = !memory_rng.chance(ar_stall_percent) && !ar_block;
       if (arvalid === 1'b1) begin
         if (ar_holding && (araddr !== ar_address || arid !== ar_id))
           fail("AR address or ID changed before its handshake");
@@ -207,7 +209,7 @@ module ptw_tb_read_memory (
       arready = ready;
 
       // read data channel
-      if (!beat_valid && !rng.chance(r_gap_percent))
+      if (!beat_valid && !memory_rng.chance(r_gap_percent))
         beat_valid = choose(cycle + 1);
       rvalid = beat_valid;
       rlast = 1'b1;
@@ -220,9 +222,9 @@ module ptw_tb_read_memory (
           beat_valid = 1'b0;
         end
       end else begin
-        rid = 8'(rng.next());
-        rdata = rng.wide();
-        rresp = 2'(rng.next());
+        rid = 8'(memory_rng.next());
+        rdata = memory_rng.wide();
+        rresp = 2'(memory_rng.next());
       end
     end
   end

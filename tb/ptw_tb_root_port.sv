@@ -70,7 +70,7 @@ module ptw_tb_root_port #(
     end
 
     // present the next request and hold it until it is taken
-    if (!holding && ports[PORT].next(current, model, rng)) begin
+    if (!holding && ports[PORT].next(current, model, port_rng[PORT])) begin
       holding = 1'b1;
       current.tag = free_tag();
     end
@@ -82,10 +82,10 @@ module ptw_tb_root_port #(
       req_perm = current.perm;
       ports[PORT].offered_cycles++;
     end else begin
-      req_domain = 16'(rng.next());
-      req_page = 52'(rng.next());
-      req_tag = 10'(rng.next());
-      req_perm = 3'(rng.next());
+      req_domain = 16'(port_rng[PORT].next());
+      req_page = 52'(port_rng[PORT].next());
+      req_tag = 10'(port_rng[PORT].next());
+      req_perm = 3'(port_rng[PORT].next());
     end
     if (holding && req_ready === 1'b1) begin
       if (state < 2)

@@ -12,10 +12,15 @@ module fakeram7_128x64 (
   logic [63:0] mem [0:127];
 
   // Write replaces the word, read returns the old contents
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
+      end else if (ptw_tb_fault_pkg::cache_fault_words.exists(mem[addr_in])) begin
+        // Spoil the stored word's parity before this read, for the parity tests
+        ptw_tb_fault_pkg::cache_fault_words.delete(mem[addr_in]);
+        mem[addr_in] = mem[addr_in] ^ (64'h1 << 63);
+        ptw_tb_fault_pkg::cache_fault_applied = ptw_tb_fault_pkg::cache_fault_applied + 1;
       end
       rd_out <= mem[addr_in];
     end else begin
