@@ -61,8 +61,11 @@ Fixes
 * The slice abstract keeps detailed obstructions only in a 2 um band along its
   pin edge and covers each layer with one rectangle elsewhere, leaving its M6
   supply pins open (``flow/abstract_obs.py``, 18,345 shapes).
-* The clock trunk on the spine is built from SLVT buffers, which lowered the
-  insertion of the whole die by 49 ps.
+* The clock trunk on the spine was built from SLVT buffers for a while, which
+  lowered the insertion of the whole die by 49 ps at SS. It went back to LVT at
+  commit a6ac18d: balanced at SS, the east columns, whose branches are mostly
+  trunk, came 20 to 32 ps late at FF against the spine's LVT tree, and flat
+  hold on the spine's outputs fell to -1.3 ps.
 
 The slices' pass-through scan ports also get port buffers, which closes the
 electrical miss on ``scan_out[7]``.
@@ -108,5 +111,8 @@ layout of af772af, where it had not finished one tile in 30 minutes before. The
 flow's own setup figure at ac7d431 (+6.0 ps on ``rp3_cpl_page[20]``) is read
 through the slice's views; flat timing of the same layout gives +17.8 ps.
 
-Not done: the whole die was not run through sign-off at these commits, and the
-static drop at the top is unchanged by them.
+Later commits moved these figures: the slice's derived budgets (f2d0b67)
+raised its own insertion from 323 to 375 ps, and with the LVT trunk and the
+denser grid (a6ac18d) the top's flow reads +35.0 ps setup and +13.4 ps hold,
+and flat timing +13.4 ps setup at SS and +7.0 ps hold at FF. The whole runs of
+both levels on that layout are in the final sign-off record.
