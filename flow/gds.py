@@ -1,5 +1,6 @@
 # GDS merge of a routed level
 
+import os
 import re
 import sys
 
@@ -10,14 +11,19 @@ technology = pya.Technology()
 technology.load(globals()["tech"])
 options = technology.load_layout_options
 lefdef = options.lefdef_config
-lefdef.lef_files = globals()["lefs"].split()
+# KLayout takes relative LEF paths from the DEF's folder, so give it absolute ones; a relative path
+# that it misses leaves an empty macro of no size, which places mirrored blocks wrongly
+lefdef.lef_files = [os.path.abspath(path) for path in globals()["lefs"].split()]
+missing = [path for path in lefdef.lef_files if not os.path.isfile(path)]
+if missing:
+    sys.exit(f"gds: no LEF file {missing[0]}")
 lefdef.read_lef_with_def = False
 lefdef.macro_resolution_mode = 2
 print(f"gds: reading {globals()['def']} with {len(lefdef.lef_files)} LEF files")
 
 # Read the routed DEF; cells stay empty until their layouts are merged in
 layout = pya.Layout()
-layout.read(globals()["def"], options)
+layout.read(os.path.abspath(globals()["def"]), options)
 
 # Merge the cell layouts, each replacing the empty cell of its name
 merge = pya.LoadLayoutOptions()
