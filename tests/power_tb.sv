@@ -15,10 +15,10 @@ module power_harness;
   bit     loaded = 1'b0;
 
   // Stop the idle ports at the edge where the workload turns to full load, which is its first
-  // generated traffic that offers misses as well as hits
+  // generated traffic that offers misses as well as hits, or that keeps misses outstanding
   always @(negedge bench.clk) begin
     if (!loaded && ptw_tb_pkg::ports[0] != null && ptw_tb_pkg::ports[0].generate_on
-        && ptw_tb_pkg::ports[0].hit_percent < 100) begin
+        && (ptw_tb_pkg::ports[0].hit_percent < 100 || ptw_tb_pkg::ports[0].miss_floor > 0)) begin
       loaded = 1'b1;
       for (int p = 0; p < 6; p++)
         if (scenario == "idle" || (scenario == "one_busy" && p != busy_port))
