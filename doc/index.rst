@@ -21,3 +21,5 @@ It is built in ASAP7 at 1.1 GHz.
   checks.
 * `Design Review <design_review.html>`_ lists the faults found in the plan and
   how each is covered.
+* `Release 1.0 Notes <release-1.0.html>`_ give the state of the tagged
+  release.

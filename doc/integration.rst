@@ -8,11 +8,11 @@ interface for each root-port group, and a simple register port for software.
 These notes say what the surrounding chip must provide and what it gets. The
 ports themselves are listed in the Interface document.
 
-The figures below come from the layouts that the current commit builds (the
-top's final run of commit 3ed1202 and the slice's of commit 3ac5302), read by
-``make handoff`` and ``make power``. Timing, clock latency, power and drop will
-change with the last closure runs of both levels, so take them again from the
-hand-off folder of the delivered build.
+The clock figures below come from ``make handoff`` on the layouts of commit
+a6ac18d, which the last sign-off runs judged; the drop figures come from those
+runs. The power figures come from an earlier ``make power`` on the layouts of
+commit 3ed1202 and are marked so. Take them again from the hand-off folder of
+the delivered build.
 
 Hand-off views
 ==============
@@ -107,10 +107,11 @@ columns from x 21.3 um and 6 rows from y 17.6 um, 66 bumps with ``VDD`` and
 add up to an even number), 33 of each. Each bump stands on a 16 um pad over
 the M9 mesh.
 
-The top's grid is a mesh of 1.6 um M8 and M9 straps at 12.5 um pitch, which
-M7 straps (10.8 um pitch) join to the slices' M6 supply pins. Each bump feeds
-the M9 straps of its net that lie under its pad. ``signoff/chitral_ptw.bumps.toml``
-lists these connection points (three along each strap under each pad), and
+The top's grid is a mesh of 2.0 um M8 and M9 straps at 6.0 um pitch, which
+M7 straps (0.544 um at 4.32 um pitch) join to the slices' M6 supply pins. Each
+bump feeds every M9 strap of its net that lies wholly under its round pad.
+``signoff/chitral_ptw.bumps.toml`` lists these connection points (2 um apart
+along each strap under each pad, 417 for ``VDD`` and 438 for ``VSS``), and
 ``make bumps-top`` writes them again from the final DEF with
 ``scripts/bumps.py``. Sign-off's drop analysis uses exactly these points, so
 your bumps must land on them.
@@ -138,31 +139,31 @@ mean (Floorplan and Clocking, section Clock structure).
      - TT
      - FF
    * - ``clk`` tree in the top's model, min to max (ps)
-     - 542.6 to 702.9
-     - 411.9 to 502.3
-     - 336.9 to 396.9
+     - 602.3 to 743.1
+     - 449.4 to 541.0
+     - 358.8 to 435.6
    * - ``clk`` at the spine's registers, mean (spread) (ps)
-     - 650.5 (640.0 to 656.4)
-     - 472.1 (461.9 to 478.2)
-     - 370.4 (359.6 to 375.7)
+     - 676.7 (667.3 to 685.6)
+     - 491.5 (484.6 to 501.1)
+     - 385.8 (379.9 to 395.2)
    * - ``clk`` spread over all sinks with derates, slices by their
        models (ps)
-     - 136.3
-     - 91.5
-     - 70.8
+     - 113.2
+     - 96.0
+     - 90.4
    * - ``reg_clk`` tree in the top's model, min to max (ps)
-     - 155.7 to 188.1
-     - 115.3 to 135.3
-     - 90.9 to 106.2
+     - 172.0 to 210.7
+     - 128.7 to 152.1
+     - 102.4 to 120.7
    * - least ``clk`` period in the top's model (ps)
-     - 902.8
-     - 650.2
-     - 514.8
+     - 856.2
+     - 623.7
+     - 502.7
 
 The model figures are at a clock slew of 20 ps (``VIEWS.txt``), and the
 register figures come from ``reports/clock_func_CORNER.rpt``. The least
-period at SS leaves only 6 ps on the top's own register paths, and the port
-paths miss (see `Items not signed off`_).
+period at SS leaves 53 ps on the top's own register paths. The port registers
+lie within 9.6 ps of the spine's mean at every corner.
 
 Resets
 ======
@@ -380,7 +381,7 @@ Power and drop
 The Power document gives these figures with their activity and derivation.
 All are estimates, because the SRAM views are typical only and the SRAMs'
 power is the specification's figure. Power is at TT in ``func`` mode, from
-``make power`` on the current layouts.
+``make power`` on the layouts of commit 3ed1202, with the earlier load window.
 
 .. list-table::
    :header-rows: 1
@@ -394,14 +395,14 @@ power is the specification's figure. Power is at TT in ``func`` mode, from
      - 194.1, 12.1 and 45.3 mW
    * - 1.25 times full load
      - 242.7 mW, or 319.7 mW with every SRAM enabled in every cycle
-   * - full-load power in the top's sign-off run (commit 3ed1202, earlier
-       workload window)
-     - 372.3 mW
+   * - full-load power in the top's last sign-off run (layouts of commit
+       2c7eb31)
+     - 375.5 mW, of which 368.8 mW in the six slices
    * - static drop inside a slice, limit 0.6%
-     - 0.47% (3.3 mV), slice sign-off run of commit 3ac5302
+     - 0.456% (3.19 mV), slice's last sign-off run
    * - static drop from the bumps to the slice pins, limit 1.8%
-     - 3.39% on ``VDD`` (23.8 mV) and 2.56% on ``VSS`` (17.9 mV), top
-       sign-off run of commit 3ed1202 (open)
+     - 1.11% on ``VDD`` (7.79 mV) and 1.10% on ``VSS`` (7.70 mV), top's last
+       sign-off run
 
 Sign-off judges the drop at its own full-load power, which counts every SRAM
 at its full figure on top of the energy in the SRAM's Liberty file, and so
@@ -411,21 +412,17 @@ block draws about 0.28 A at full load, and about 0.53 A at sign-off's power.
 Items not signed off
 ====================
 
-Neither level has passed sign-off yet. These items are open on the current
-layouts (``signoff/pending`` and the README give the details):
+The slice is signed off. The top is not; these items are open (``signoff/pending``
+and the README give the details):
 
-* The top misses setup at SS in ``func`` on root-port request inputs of slice
-  5: by 2.7 ps on 3 inputs at sign-off, and by up to 11.8 ps on 20 inputs in
-  the flow's own report. Flat timing misses by 24.9 ps (TNS -201 ps) on
-  root-port completion outputs of the north-row slices and on ``axi_araddr``.
-* ``scan_out[7]`` runs from slice 0's pin to the top pin with no buffer.
-* The top's static drop is 3.39% on ``VDD`` and 2.56% on ``VSS`` against its
-  1.8% share. A trial with wider and denser M8 and M9 straps gave 2.16%, so
-  the M7 landing on the slices must widen too.
-* The top's routing-rules check had not finished after 30 minutes and runs
-  again with a longer time-out.
-* Mutants: the slice's benches catch 24 of 30 against 26, and the top's draw
-  is not judged yet. The slice's failed run keeps the top's ``levels`` check
-  open.
-* The committed slice abstract is that of the current slice layout, and will
-  be written again by ``make views-commit`` after the last slice run.
+* The top's mutants: 25 of 30 caught against 26, and 12 of 20 in the control
+  set against 14.
+* The top's last whole run failed LVS and DRC on a GDS in which the merge had
+  placed the three mirrored slices too low. The merge is mended, and LVS
+  passes on the mended GDS in a run of its own; DRC on it had not ended at
+  landing, and the top has had no whole run since.
+* Sign-off's DRC samples windows of a large die, and the project's whole-die
+  DRC has not finished a level.
+* The walk cache chooses its victim with one toggle for the whole cache, where
+  the specification asks for the way not used last in each set (read from the
+  RTL, not tested; the RTL is frozen).

@@ -161,7 +161,28 @@ change.
      - 0
      - 2,848 (11.7%)
 
-The run of commit 3ed1202 is the one that went to sign-off. The run with BUFx12f slice outputs tried two fixes for the remaining misses on root-port
+   * - derived slice budgets (commit f2d0b67)
+     - ptw_slice
+     - final
+     - +10.1
+     - 0
+     - +7.6
+     - 0 (30 edges over the adjusted capacity)
+     - 0
+     - 9,431 (61.2%)
+   * - dense grid, LVT trunk (commit a6ac18d)
+     - chitral_ptw
+     - final
+     - +35.0
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 2,921 (12.0%)
+
+The runs of commits f2d0b67 (slice) and a6ac18d (top) are the ones that went
+to the last whole sign-off (record of the last whole sign-off run); the run of
+commit 3ed1202 went to the first. The run with BUFx12f slice outputs tried two fixes for the remaining misses on root-port
 completions. A BUFx12f at each slice output (in place of BUFx4) moved the
 slice's placement, and the top then missed on the north-row slice inputs
 instead (-13.9 ps). An ECO stage that upsized every buffer on the missing

@@ -1,62 +1,68 @@
 # Chitral-PTW
 
-Chitral-PTW is the hashed page-table walker and translation cache of a server I/O hub, in ASAP7 at 1.1 GHz. Six slices (`ptw_slice`, one partition hardened once and placed six times, each with a 4-way 1,024-entry TLB, a two-way walk cache and 32 walkers) sit in two rows of three beside a spine (`chitral_ptw`) that arbitrates table reads onto one AXI4 read master, returns read data, broadcasts invalidations and holds the registers. Both levels are taken to GDS and through the sign-off command. The design is not signed off: the open items are listed below and in `signoff/pending`.
+Chitral-PTW is the hashed page-table walker and translation cache of a server I/O hub, in ASAP7 at 1.1 GHz. Six slices (`ptw_slice`, one partition hardened once and placed six times, each with a 4-way 1,024-entry TLB, a two-way walk cache and 32 walkers) sit in two rows of three beside a spine (`chitral_ptw`) that arbitrates table reads onto one AXI4 read master, returns read data, broadcasts invalidations and holds the registers. Both levels are taken to GDS and through the sign-off command. The slice is signed off (SIGNOFF PASS). The top is not: its last whole run failed DRC and LVS on a GDS whose three mirrored slices the merge had misplaced (mended; LVS passed again on the mended GDS, and its DRC run had not ended at landing), and its mutants are open. See the open items below.
 
 ![Routed top](runs/chitral_ptw.png)
 
-The RTL is frozen at commit cc559bc (see the specification, "RTL freeze").
+The RTL is frozen at commit cc559bc (see the specification, "RTL freeze"); no RTL has changed since.
 
 ## Sign-off
 
-The sign-off command `signoff` is a tool that the project needs; only its SIGNOFF PASS is a sign-off. Each level had one whole run on the layout of commit 3ed1202 (the slice's layout is identical to that of commit 3ac5302, on which its run was made).
+The sign-off command `signoff` is a tool that the project needs; only its SIGNOFF PASS is a sign-off. The last whole run of each level was made on the layouts that commit 2c7eb31 builds, the slice first, since the top takes each slice's power from the slice's run.
 
 | Level | Verdict | Failing checks |
 |---|---|---|
-| `ptw_slice` | SIGNOFF FAIL | mutants (function): 20 of 30 caught with the bench of that run; 24 of 30 with the bench of commit f5d3905, against 26 |
-| `chitral_ptw` | SIGNOFF FAIL | slack (timing): setup -2.7 ps at SS on three root-port inputs of slice 5; electrical (timing): `scan_out[7]` without a buffer; ir (layout): 3.39% on VDD and 2.56% on VSS against 1.8%; routing (layout): the rules check ran out of time on one tile; levels (project): the slice's run failed; mutants open (not judged) |
+| `ptw_slice` | SIGNOFF PASS | none (29 checks passed; frozen, antenna, levels, faults and record not applicable) |
+| `chitral_ptw` | SIGNOFF FAIL in the whole run; OPEN on the mended GDS | whole run: lvs and drc (the GDS merge had placed the three mirrored slices 120.96 um too low; mended in commit cdd0f1d, after which `--only lvs,levels` passes on the same layout; the `--only drc` run had not ended at landing); mutants open (pending): 25 of 30 against 26, 12 of 20 in control against 14 |
 
-Excerpts of both reports are in `runs/signoff-first-pass.rst`; the figures are in `runs/signoff.csv`.
+Excerpts of both reports are in `runs/signoff-final.rst`, and the figures in `runs/signoff.csv`, which these runs wrote. Release 1.0 is not signed off: sign-off's `--release` refuses `--record`, the record had to be written first, and no release run followed in this session; the top's mutants are open in any case.
 
 ## Targets and measured results
 
+Sources: "slice run" and "top run" are the whole sign-off runs above (layouts of commit 2c7eb31); "own check" is the project's check of the same name on those layouts.
+
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Hit lookups per kcycle | at least 1000 | 1000 | sign-off bench, `+test=workload`, slice run on commit 3ac5302 |
-| Hit latency | at most 8 cycles | 5 | sign-off bench, same run |
-| Chain read gap | at most 7 cycles | 5 in the workload, 7 worst over the runs | sign-off bench, same run |
-| Load lookups per kcycle | recorded | 644 | sign-off bench, same run |
-| Coverage, lines and branches | at least 90% | slice 99.6% and 99.3%, top 99.7% and 99.2% | sign-off coverage, bench of commit f5d3905 |
-| Mutants | 85% of 30, 70% of 20 in control | slice 24 of 30 (open), control set passes; top not judged (open) | sign-off mutants, bench of commit f5d3905 |
-| Slice standard-cell utilization | 63% | 62.1% (sign-off `utilisation_pct` with macros 73.2%) | own floorplan check and slice sign-off, commit 3ac5302 |
-| Slice outline | sized for 63% | 179.712 x 120.960 um | slice sign-off, commit 3ac5302 |
-| Die | about 2:1 | 542.592 x 285.120 um, 154,704 um2 | top sign-off, commit 3ed1202 |
-| Slice setup / hold, sign-off | 0 ps or more | +10.9 ps (func SS) / +8.9 ps (FF) | slice sign-off, commit 3ac5302 |
-| Top setup / hold, sign-off | 0 ps or more | -2.7 ps (func SS, 3 endpoints, open) / +11.7 ps (FF) | top sign-off, commit 3ed1202 |
-| Flat timing, setup / hold | 0 ps or more | -24.9 ps setup at func SS, TNS -201 ps (open); +7.2 ps hold at FF; shift met | own check `flat-timing`, commit 3ed1202 |
-| Static IR drop, slice | at most 0.6% | 0.47% | slice sign-off `ir`, commit 3ac5302 (estimate, SRAM power by the specification's figures) |
-| Static IR drop, top | at most 1.8% | 3.39% VDD, 2.56% VSS (open) | top sign-off `ir`, commit 3ed1202 (estimate) |
-| DRC and LVS | clean | slice clean; top DRC clean on the windows the deck ran, LVS clean | sign-off `drc` and `lvs` |
-| Router violations | 0 | 0 at both levels | flow route stage, commit 3ed1202 |
-| SLVT share | at most 35% of cells | 7.6% slice, 19.4% top | own check `check-vt`, commit 3ed1202 |
-| Flops behind clock gates | at least 90% | 100% slice, 96.6% spine | own check `check-gating`, commit 3ed1202 |
-| Clock-tree slew | SDC or Liberty limit | 85.3 ps worst at SS against the Liberty limit of 320 ps (no SDC limit); sign-off `clocks` passes at both levels (28 ps top, 29.5 ps slice, typical) | own check `clock-slew`, commit 3ed1202 |
-| Idle power over full load (estimate) | at most 15% | 7.6% | own check `check-power`, commit 3ed1202 |
-| One busy, five idle over full load (estimate) | at most 30% | 23.3% | own check `check-power`, commit 3ed1202 |
-| Scan shift through every chain | all pass | 60 of 60 (8 slice, 52 top) | own check `scan-shift`, commit 3ed1202 |
+| Hit lookups per kcycle | at least 1000 | 1000 | slice run, bench `+test=workload` |
+| Hit latency | at most 8 cycles | 5 | slice run, bench |
+| Chain read gap | at most 7 cycles | 5 | slice run, bench |
+| Load lookups per kcycle, walker occupancy | recorded | 968, 96% (window 5,154 to 7,881 ns) | slice run, bench |
+| Coverage, lines and branches | at least 90% | slice 99.6% and 99.3%; top 99.7% and 99.2% | slice run, top run |
+| Mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 and 16 of 20 (pass); top 25 of 30 and 12 of 20 (open, listed as pending) | slice run, top run |
+| Slice standard-cell utilization | 63% | 61.2% (72.6% with macros) | flow report, commit f2d0b67 |
+| Slice outline | at most 22,000 um2 | 179.712 x 120.960 um, 21,738 um2 | slice run, goal `die_area_um2` |
+| Die | at most 162,500 um2 | 542.592 x 285.120 um, 154,704 um2 | top run |
+| Slice setup / hold | 0 ps or more | +19.2 ps (func SS) / +7.1 ps (FF) | slice run |
+| Top setup / hold | 0 ps or more | +36.7 ps (func SS) / +10.1 ps (FF); clock latency 680.7 ps, skew 22.5 ps, port skew 11.9 ps at sign-off | top run |
+| Flat timing setup / hold | aim +10 ps / +5 ps | +13.4 ps (func SS) / +7.0 ps (FF); shift met | own check `flat-timing` |
+| Clock insertion at the spine's registers, SS / TT / FF | recorded | 676.7 / 491.5 / 385.8 ps; port registers within 9.6 ps of the mean | `make handoff` reports, commit a6ac18d |
+| Static IR drop, slice | at most 0.6% | 0.456% VDD, 0.449% VSS | slice run (estimate) |
+| Static IR drop, top | at most 1.8% | 1.11% VDD (7.79 mV), 1.10% VSS, at the slices' own power (368.8 mW of 375.5 mW) | top run (estimate) |
+| DRC and LVS | clean | slice: DRC on 47 of 234 windows and LVS clean; top: LVS clean and DRC on the mended GDS still running at landing (the whole run's DRC, on the misplaced GDS, failed); the project's whole-die DRC (`make drc-full`) has not finished a level | slice run, top run |
+| Router violations | 0 | 0 at both levels | flow route stage |
+| SLVT share | at most 35% of cells | 5.1% slice, 13.1% top | own check `check-vt` |
+| Flops behind clock gates | at least 90% | 100% slice, 96.6% spine | own check `check-gating` |
+| Clock-tree slew | SDC or Liberty limit | 82.4 ps worst against the Liberty limit of 320 ps | own check `clock-slew` |
+| Idle power over full load (estimate) | at most 15% | 5.6% (standard cells, whole block) | own check `check-power` |
+| One busy, five idle over full load (estimate) | at most 30% | 21.5% (standard cells, whole block) | own check `check-power` |
+| Scan shift through every chain | all pass | 60 of 60 (8 slice, 52 top) | own check `scan-shift` |
 | SRAM enables on idle cycles | none | 0 on 36 SRAMs over 3,000 cycles | own check `check-sram-idle` |
 | Unknown control outputs after reset | none | 0 in 992 cycles | own check `xcheck` |
-| Equivalence, last netlists | proved | slice in two steps (RTL to synthesis, synthesis to routed), top in one | `make equivalence`, commit 3ed1202 |
+| Equivalence, last netlists | proved | slice in two steps, top in one | `make equivalence` in CI at commit 2c7eb31 |
+| CI from a clean clone, empty HOME | aim 30 minutes, under 60 | 1,297 s (21.6 minutes), beside the slice's whole sign-off run | `.ci/run` at commit 2c7eb31 |
 
-Power and IR figures rest on the typical-only SRAM views and on the specification's SRAM power figures, so they are estimates. Timing of paths that touch an SRAM rests on its typical-only view and is an estimate too.
+Power and IR figures rest on the typical-only SRAM views and on the specification's SRAM power figures, so they are estimates. Timing of paths that touch an SRAM rests on its typical-only view and is an estimate too. The full power table, with its activity, is in the power document.
 
 ## Open items
 
-- The top misses setup on three to twenty root-port request inputs of slice 5 (north-east): by 2.7 ps at sign-off and 11.8 ps in the flow's own routed report. The links cross slice 4 and the spine on M7, and port paths lose the derates of the top's clock tree (`runs/top-root-port-links.rst`).
-- `scan_out[7]` has no buffer between slice 0's pin and the top pin.
-- Mutants: the slice catches 24 of 30; the top's draw is not judged, because its no-mutant workload run fails on the RTL as the mutant flow reads it.
-- The slice's whole run failed mutants, so the top's `levels` check cannot pass.
-- Flat timing across the hierarchy misses setup by 24.9 ps (TNS -201 ps) on the same root-port links and on `axi_araddr`. The top's static drop is 3.4% against its 1.8% share: the M8 and M9 mesh needs wider or denser straps. The top's routing-rules check timed out after 30 minutes and runs again with `patience = 6`. A clean-checkout CI run took about an hour on this machine beside other runs, against an aim of 30 minutes, most of it in the mutants of both levels. The workload test changed after the whole runs (commit 25cecd6), so `runs/signoff.csv` holds the figures of the earlier window (644 load lookups per kcycle, now 521).
+- The top's mutants: 25 of 30 caught against 26, and 12 of 20 in the control set against 14. Mutant 19 (configuration busy flag) was caught only while a STATUS read fell inside an update by chance; 2, 11, 15 and 20 sit on a line no run covers, on 65,536 parity events, on a clock gate's test pin and on the test-mode reset bypass; the control survivors were not proved harmless, because their equivalence proofs ran out of memory. Listed in `signoff/pending`.
+- The top's last whole run failed DRC and LVS on the misplaced GDS. The merge is mended (commit cdd0f1d); LVS passes again on the mended GDS in a run of its own, and the DRC run had not ended at landing, but no whole run of the top was made after the fix.
+- Release 1.0 is not signed off: no `--release` run was made (it refuses `--record`, and the record came first), and the top's mutants are open. The release notes are in the documents, and the tag `v1.0` marks the commit of these runs.
+- Sign-off's DRC samples windows of a large die (47 of the slice's 234). The project's whole-die check (`make drc-full`) runs the flow's deck on the whole GDS, but no level has finished it here: its latch-up rule did not end in 15 minutes and is left out, and tiled runs of the slice ran out of memory beside other work.
+- Read by reasoning, not tested: the walk cache chooses its victim with one toggle for the whole cache (`rtl/ptw_walk_cache.sv`, lines 230 to 246), where the specification asks for the way not used last in that set. A test would fail on the frozen RTL; it is not written, and the RTL is not changed.
+- `make signoff` was not run from a clean checkout in one piece: the whole runs were made by hand on the build that the flow had made from the committed files, and the own checks by their targets. A clean-clone CI run at commit 2c7eb31 passed in 1,297 s.
+- Power figures rest on one slice on its netlist and five on their RTL, and the SRAMs at the specification's figures, so they are estimates.
 
 ## Use
 
-`make all` builds both levels to GDS from committed files, `make signoff` runs the sign-off command on each level and then the project's own checks, `make ci` is the test command (also run by `.ci/run`), and `make model` runs the protocol models (needs the Debian package rumur). `build/` should be a link to a folder outside the checkout. Tool versions and which tool runs each step are in `tools/README.rst`; the specification, interface, floorplan and verification documents are in `doc/`, and the runs and their records in `runs/`.
+`make all` builds both levels to GDS from committed files, and `make signoff` runs the sign-off command on each level and then the project's own checks. `make ci` is the test command (also run by `.ci/run`); it runs sign-off's quick groups of both levels beside the flow of both levels, then the checks on the layouts and netlists, side by side (`CI_JOBS` jobs of `THREADS` threads each). `make handoff` writes the hand-off views of both levels with a manifest, `make power` the power figures, `make views-commit` the committed slice abstract under `views/`, `make drc-full` the whole-die DRC, and `make model` runs the protocol models (needs the Debian package rumur). `build/` should be a link to a folder outside the checkout. The sign-off command `signoff` must be installed. Tool versions and which tool runs each step are in `tools/README.rst`; the specification, interface, floorplan, power, integration and verification documents are in `doc/`, and the runs and their records in `runs/`.
