@@ -57,7 +57,7 @@ Power and IR figures rest on the typical-only SRAM views and on the specificatio
 
 - The top's mutants: 25 of 30 caught against 26, and 12 of 20 in the control set against 14. Mutant 19 (configuration busy flag) was caught only while a STATUS read fell inside an update by chance; 2, 11, 15 and 20 sit on a line no run covers, on 65,536 parity events, on a clock gate's test pin and on the test-mode reset bypass; the control survivors were not proved harmless, because their equivalence proofs ran out of memory. Listed in `signoff/pending`.
 - The top's last whole run failed DRC and LVS on the misplaced GDS. The merge is mended (commit cdd0f1d); LVS passes again on the mended GDS in a run of its own, and the DRC run had not ended at landing, but no whole run of the top was made after the fix.
-- Release 1.0 is not signed off: no `--release` run was made (it refuses `--record`, and the record came first), and the top's mutants are open. The release notes are in the documents, and the tag `v1.0` marks the commit of these runs.
+- Release 1.0 is not signed off: no `--release` run was made (it refuses `--record`, and the record came first), and the top's mutants are open. The release notes are in the documents, and the tag `v1.0` marks the landing commit, whose layouts are those of these runs.
 - Sign-off's DRC samples windows of a large die (47 of the slice's 234). The project's whole-die check (`make drc-full`) runs the flow's deck on the whole GDS, but no level has finished it here: its latch-up rule did not end in 15 minutes and is left out, and tiled runs of the slice ran out of memory beside other work.
 - Read by reasoning, not tested: the walk cache chooses its victim with one toggle for the whole cache (`rtl/ptw_walk_cache.sv`, lines 230 to 246), where the specification asks for the way not used last in that set. A test would fail on the frozen RTL; it is not written, and the RTL is not changed.
 - `make signoff` was not run from a clean checkout in one piece: the whole runs were made by hand on the build that the flow had made from the committed files, and the own checks by their targets. A clean-clone CI run at commit 2c7eb31 passed in 1,297 s.
