@@ -419,8 +419,8 @@ and the README give the details):
   set against 14.
 * The top's last whole run failed LVS and DRC on a GDS in which the merge had
   placed the three mirrored slices too low. The merge is mended, and LVS
-  passes on the mended GDS in a run of its own; DRC on it had not ended at
-  landing, and the top has had no whole run since.
+  and DRC pass on the mended GDS in runs of their own, but the top has had no
+  whole run since.
 * Sign-off's DRC samples windows of a large die, and the project's whole-die
   DRC has not finished a level.
 * The walk cache chooses its victim with one toggle for the whole cache, where

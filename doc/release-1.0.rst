@@ -27,8 +27,8 @@ later commit mends the GDS merge, and leaves the routed layouts as they were.
        30 and 16 of 20
    * - ``chitral_ptw``
      - SIGNOFF FAIL
-     - LVS and DRC failed on the misplaced GDS; LVS passes on the mended one,
-       and its DRC run had not ended at landing; mutants open (25 of 30 and 12 of 20); setup
+     - LVS and DRC failed on the misplaced GDS and pass on the mended one in
+       runs of their own; mutants open (25 of 30 and 12 of 20); setup
        +36.7 ps at SS, hold +10.1 ps at FF, drop 1.11%
 
 Flat timing across the hierarchy gives +13.4 ps of setup at SS and +7.0 ps of

@@ -61,7 +61,8 @@ mended top GDS:
 
    PASS  lvs          7 of 7 items passed, 346 s
    PASS  levels       1 of 1 items passed, 0 s
-   (the DRC run on the mended GDS, --only drc, had not ended at landing)
+   PASS  drc          3 of 3 items passed, 2765 s
+         note: the deck ran on 319 of the die's 1595 windows; --seed draws others
 
 Setup slack is +36.7 ps at SS and hold +10.1 ps at FF, with 680.7 ps of clock
 latency, 22.5 ps of skew and 11.9 ps of port-register skew. The static drop

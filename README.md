@@ -1,6 +1,6 @@
 # Chitral-PTW
 
-Chitral-PTW is the hashed page-table walker and translation cache of a server I/O hub, in ASAP7 at 1.1 GHz. Six slices (`ptw_slice`, one partition hardened once and placed six times, each with a 4-way 1,024-entry TLB, a two-way walk cache and 32 walkers) sit in two rows of three beside a spine (`chitral_ptw`) that arbitrates table reads onto one AXI4 read master, returns read data, broadcasts invalidations and holds the registers. Both levels are taken to GDS and through the sign-off command. The slice is signed off (SIGNOFF PASS). The top is not: its last whole run failed DRC and LVS on a GDS whose three mirrored slices the merge had misplaced (mended; LVS passed again on the mended GDS, and its DRC run had not ended at landing), and its mutants are open. See the open items below.
+Chitral-PTW is the hashed page-table walker and translation cache of a server I/O hub, in ASAP7 at 1.1 GHz. Six slices (`ptw_slice`, one partition hardened once and placed six times, each with a 4-way 1,024-entry TLB, a two-way walk cache and 32 walkers) sit in two rows of three beside a spine (`chitral_ptw`) that arbitrates table reads onto one AXI4 read master, returns read data, broadcasts invalidations and holds the registers. Both levels are taken to GDS and through the sign-off command. The slice is signed off (SIGNOFF PASS). The top is not: its last whole run failed DRC and LVS on a GDS whose three mirrored slices the merge had misplaced (mended; LVS and DRC passed on the mended GDS in runs of their own), and its mutants are open. See the open items below.
 
 ![Routed top](runs/chitral_ptw.png)
 
@@ -13,7 +13,7 @@ The sign-off command `signoff` is a tool that the project needs; only its SIGNOF
 | Level | Verdict | Failing checks |
 |---|---|---|
 | `ptw_slice` | SIGNOFF PASS | none (29 checks passed; frozen, antenna, levels, faults and record not applicable) |
-| `chitral_ptw` | SIGNOFF FAIL in the whole run; OPEN on the mended GDS | whole run: lvs and drc (the GDS merge had placed the three mirrored slices 120.96 um too low; mended in commit cdd0f1d, after which `--only lvs,levels` passes on the same layout; the `--only drc` run had not ended at landing); mutants open (pending): 25 of 30 against 26, 12 of 20 in control against 14 |
+| `chitral_ptw` | SIGNOFF FAIL in the whole run; OPEN on the mended GDS | whole run: lvs and drc (the GDS merge had placed the three mirrored slices 120.96 um too low; mended in commit cdd0f1d, after which `--only lvs,levels` and `--only drc` pass on the same layout); mutants open (pending): 25 of 30 against 26, 12 of 20 in control against 14 |
 
 Excerpts of both reports are in `runs/signoff-final.rst`, and the figures in `runs/signoff.csv`, which these runs wrote. Release 1.0 is not signed off: sign-off's `--release` refuses `--record`, the record had to be written first, and no release run followed in this session; the top's mutants are open in any case.
 
@@ -38,7 +38,7 @@ Sources: "slice run" and "top run" are the whole sign-off runs above (layouts of
 | Clock insertion at the spine's registers, SS / TT / FF | recorded | 676.7 / 491.5 / 385.8 ps; port registers within 9.6 ps of the mean | `make handoff` reports, commit a6ac18d |
 | Static IR drop, slice | at most 0.6% | 0.456% VDD, 0.449% VSS | slice run (estimate) |
 | Static IR drop, top | at most 1.8% | 1.11% VDD (7.79 mV), 1.10% VSS, at the slices' own power (368.8 mW of 375.5 mW) | top run (estimate) |
-| DRC and LVS | clean | slice: DRC on 47 of 234 windows and LVS clean; top: LVS clean and DRC on the mended GDS still running at landing (the whole run's DRC, on the misplaced GDS, failed); the project's whole-die DRC (`make drc-full`) has not finished a level | slice run, top run |
+| DRC and LVS | clean | slice: DRC on 47 of 234 windows and LVS clean; top: LVS clean and DRC clean on 319 of the die's 1,595 windows, on the mended GDS; the project's whole-die DRC (`make drc-full`) has not finished a level | slice run, top run |
 | Router violations | 0 | 0 at both levels | flow route stage |
 | SLVT share | at most 35% of cells | 5.1% slice, 13.1% top | own check `check-vt` |
 | Flops behind clock gates | at least 90% | 100% slice, 96.6% spine | own check `check-gating` |
@@ -56,9 +56,9 @@ Power and IR figures rest on the typical-only SRAM views and on the specificatio
 ## Open items
 
 - The top's mutants: 25 of 30 caught against 26, and 12 of 20 in the control set against 14. Mutant 19 (configuration busy flag) was caught only while a STATUS read fell inside an update by chance; 2, 11, 15 and 20 sit on a line no run covers, on 65,536 parity events, on a clock gate's test pin and on the test-mode reset bypass; the control survivors were not proved harmless, because their equivalence proofs ran out of memory. Listed in `signoff/pending`.
-- The top's last whole run failed DRC and LVS on the misplaced GDS. The merge is mended (commit cdd0f1d); LVS passes again on the mended GDS in a run of its own, and the DRC run had not ended at landing, but no whole run of the top was made after the fix.
+- The top's last whole run failed DRC and LVS on the misplaced GDS. The merge is mended (commit cdd0f1d); LVS and DRC pass on the mended GDS in runs of their own, but no whole run of the top was made after the fix.
 - Release 1.0 is not signed off: no `--release` run was made (it refuses `--record`, and the record came first), and the top's mutants are open. The release notes are in the documents, and the tag `v1.0` marks the landing commit, whose layouts are those of these runs.
-- Sign-off's DRC samples windows of a large die (47 of the slice's 234). The project's whole-die check (`make drc-full`) runs the flow's deck on the whole GDS, but no level has finished it here: its latch-up rule did not end in 15 minutes and is left out, and tiled runs of the slice ran out of memory beside other work.
+- Sign-off's DRC samples windows of a large die (47 of the slice's 234 windows, 319 of the top's 1,595). The project's whole-die check (`make drc-full`) runs the flow's deck on the whole GDS, but no level has finished it here: its latch-up rule did not end in 15 minutes and is left out, and tiled runs of the slice ran out of memory beside other work.
 - Read by reasoning, not tested: the walk cache chooses its victim with one toggle for the whole cache (`rtl/ptw_walk_cache.sv`, lines 230 to 246), where the specification asks for the way not used last in that set. A test would fail on the frozen RTL; it is not written, and the RTL is not changed.
 - `make signoff` was not run from a clean checkout in one piece: the whole runs were made by hand on the build that the flow had made from the committed files, and the own checks by their targets. A clean-clone CI run at commit 2c7eb31 passed in 1,297 s.
 - Power figures rest on one slice on its netlist and five on their RTL, and the SRAMs at the specification's figures, so they are estimates.
