@@ -327,17 +327,35 @@ ci-netlist: ci-flow
 bumps-top: final-top
 	python3 scripts/bumps.py --def $(BUILD)/$(TOP)/final/$(TOP).def --out $(BUILD)/$(TOP)/final/bumps.toml
 
-# Sign-off: both levels to GDS, the sign-off command on each, one after the other, then the own checks
+# Sign-off: both levels to GDS, the sign-off command on each, one after the other, then the own checks.
+# Each run writes its figures to runs/signoff.csv; SIGNOFF_RECORD= leaves the record alone.
 SIGNOFF_CHECKS = own-checks flat-checks check-results check-floorplan-slice check-floorplan-top
+SIGNOFF_RECORD ?= --record
 signoff: all bumps-top
 	@failed=""; \
-	$(SIGNOFF_RUN) signoff/$(SLICE).toml --out $(BUILD)/signoff/$(SLICE) || failed="$$failed $(SLICE)"; \
-	$(SIGNOFF_RUN) signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) || failed="$$failed $(TOP)"; \
+	for level in $(SLICE) $(TOP); do \
+	  start=$$(date +%s); \
+	  $(SIGNOFF_RUN) signoff/$$level.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; \
+	  echo "signoff: $$level took $$(( $$(date +%s) - start )) s"; \
+	done; \
 	for target in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every run and check passed or is pending"
+
+# Release: the sign-off command with the release bars on each level, on the layouts that sign-off judged.
+# Nothing may be open, and the runs write no record.
+.PHONY: release
+release:
+	@failed=""; \
+	for level in $(SLICE) $(TOP); do \
+	  start=$$(date +%s); \
+	  $(SIGNOFF_RUN) signoff/$$level.toml --release --out $(BUILD)/signoff/$$level.release || failed="$$failed $$level"; \
+	  echo "release: $$level took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release: failed:$$failed"; exit 1; fi; \
+	echo "release: both levels passed the release bars"
 
 # Protocol models
 model:

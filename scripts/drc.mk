@@ -8,13 +8,16 @@ DRC_BORDER  ?= 5
 DRC_TIMEOUT ?= 10800
 DRC_MODE    ?= tiled
 
-# The latch-up rule sizes every device region by 30 um and merges the result. On a whole slice that
-# ran for over 12 minutes tiled and 15 deep without an end, so the rule is left out and reported as unchecked.
-DRC_LEAVE_OUT ?= ACTIVE.LUP.1
+# The latch-up rule grows every device region by 30 um and merges the result. Grown at once, the overlaps
+# of a whole slice ran for over 12 minutes tiled and 15 deep without an end. Grown by 1 um first, which
+# merges neighbouring devices, and then by 29 um, it gives the same region from a few large polygons.
+DRC_LEAVE_OUT     ?=
+DRC_GROW_IN_STEPS ?= ACTIVE.LUP.1=1
 
 DRC_RUN     = python3 scripts/drc_full --deck $(DRC_DECK) --stock $(DRC_STOCK) --klayout $(KLAYOUT) \
                 --mode $(DRC_MODE) --threads $(THREADS) --tile $(DRC_TILE) --border $(DRC_BORDER) \
-                --timeout $(DRC_TIMEOUT) $(foreach rule,$(DRC_LEAVE_OUT),--leave-out $(rule))
+                --timeout $(DRC_TIMEOUT) $(foreach rule,$(DRC_LEAVE_OUT),--leave-out $(rule)) \
+                $(foreach rule,$(DRC_GROW_IN_STEPS),--grow-in-steps $(rule))
 
 .PHONY: drc-full drc-full-slice drc-full-top drc-full-bad drc-stock
 
@@ -38,7 +41,8 @@ drc-full-top:
 	$(call own_check,drc-full-top,$(DRC_RUN) --name drc-full-top --level $(TOP)=$(BUILD)/$(TOP)/final/$(TOP).gds \
 	  --work $(DRC_WORK) --out $(CHECKS)/drc-full-top.txt)
 
-# Bad input: two M2 wires closer than the spacing rule, which must be reported as a marker outside the stock set
+# Bad input: two M2 wires closer than the spacing rule and a transistor without a tap, each of which must be
+# reported as a marker outside the stock set
 drc-full-bad:
 	@mkdir -p $(CHECK_WORK)/bad/drc
 	@python3 tests/cases/drc_bad.py --out $(CHECK_WORK)/bad/drc/drc_bad.gds
@@ -46,6 +50,8 @@ drc-full-bad:
 	  --work $(CHECK_WORK)/bad/drc --out $(CHECKS)/bad/drc-full.txt)
 	@grep -q '^RULE drc_bad new [0-9]* M2\.S\.1$$' $(CHECKS)/bad/drc-full.txt || \
 	  { echo "drc-full: the bad input's M2 spacing was not marked"; exit 1; }
+	@grep -q '^RULE drc_bad new [0-9]* ACTIVE\.LUP\.1$$' $(CHECKS)/bad/drc-full.txt || \
+	  { echo "drc-full: the bad input's transistor without a tap was not marked"; exit 1; }
 
 # Stock set: the flow's own example design for the kit, built to GDS with the flow as installed, then checked.
 # The flow runs in a clean environment, because this Makefile exports variables that its settings also read.
