@@ -19,7 +19,8 @@ export PNR_HOOKS
 OPENROAD     := openroad
 OPENROAD_RUN  = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS)
 SIGNOFF      := signoff
-SIGNOFF_RUN   = $(SIGNOFF) run -j $(THREADS)
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_RUN   = $(SIGNOFF) run -j $(SIGNOFF_JOBS)
 
 # Helper that the constraints source for port budgets
 SDC_HELPER_DIR := /opt/signoff
