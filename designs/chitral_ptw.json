@@ -77,7 +77,8 @@
       "+test=random +seed=8",
       "+test=random +seed=9",
       "+test=sets +seed=10",
-      "+test=entries +seed=11"
+      "+test=entries +seed=11",
+      "+test=modes +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

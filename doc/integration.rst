@@ -196,8 +196,9 @@ minimum lengths, release them, wait for ``rp<i>_req_ready``, program the table
 base and the other settings over the register port, and apply them with
 ``CONFIG_APPLY`` before traffic starts. ``STATUS`` bit 3 shows that the
 configuration has been applied. The spine takes a core reset at the third
-``clk`` edge after ``rst_n`` falls at the pin and the slices at the fifth, so
-the root ports and the fabric must ignore the outputs in between.
+``clk`` edge after ``rst_n`` falls at the pin and the slices at the fifth, or
+at the first and the third while ``test_mode`` is 1, so the root ports and the
+fabric must ignore the outputs in between.
 
 Port timing
 ===========

@@ -44,7 +44,9 @@ straight to slice ``u_slice<i>`` with no register at the top.
    * - ``test_mode``
      - in
      - 1
-     - bypasses the reset synchronizers
+     - bypasses the reset synchronizers, so that ``rst_n`` reaches the spine at
+       the first ``clk`` edge and the slices at the third, and ``reg_rst_n``
+       reaches the register block at the first ``reg_clk`` edge
    * - ``scan_in``
      - in
      - 52

@@ -525,6 +525,12 @@ configuration, held in the spine and changed only through this handshake:
 #. When every ``cfg_idle`` is low, the spine acknowledges the register access
    and sets the applied flag in ``STATUS``.
 
+The configuration busy flag in ``STATUS`` is set at the ``clk`` edge at which
+the spine raises ``cfg_hold``. It is cleared at the edge at which the spine
+first sees every ``cfg_idle`` low, one edge after the last idle slice raises
+``rp_req_ready`` again. It stays set when a register reset cuts the access
+short, because the core finishes the update.
+
 Requests accepted before ``rp_req_ready`` falls complete under the old values
 before the new ones are loaded. Requests accepted afterwards use the new ones
 and find empty caches. After a core reset the spine's configuration returns to
@@ -578,7 +584,9 @@ the same way. Each side lowers its level only after it has seen the other
 side's level, and the register side starts a new command only after it has
 seen the acknowledge low. Status levels (invalidation busy, configuration
 busy, core in reset, configuration applied) cross into ``reg_clk`` through
-synchronizers.
+two-flop synchronizers. A ``STATUS`` read therefore returns each level as the
+first synchronizer flop sampled it two ``reg_clk`` edges before the edge that
+raises ``reg_ack``.
 
 Clocks
 ======
@@ -616,6 +624,29 @@ reset or none, because no ASAP7 scan flop has an asynchronous one. No flop of
 a synchronizer has a reset, so a synchronizer keeps following the other
 domain across a reset of its own.
 
+Each reset reaches its logic at a fixed edge of its own clock, counted from
+the pin, with the first edge after the pin changes as edge 1. The count is
+the same when the reset falls and when it rises. The bypass removes the two
+synchronizer flops but not the two reset pipeline flops to the slices, so in
+test mode every reset arrives two edges earlier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Logic
+     - ``test_mode`` = 0
+     - ``test_mode`` = 1
+   * - spine registers (``clk``)
+     - edge 3
+     - edge 1
+   * - slice registers (``clk``)
+     - edge 5
+     - edge 3
+   * - register block (``reg_clk``)
+     - edge 3
+     - edge 1
+
 A synchronous reset acts only on an edge that reaches the flop. The slice's
 reset is therefore part of the enable of its root clock gate and of every
 leaf gate that feeds a flop with a reset, and the gates stay open until the
@@ -636,12 +667,11 @@ Notes). The spine's configuration, the event counters and the core side of the
 register bridge return to their reset values.
 
 While the slices are in reset ``rp<i>_req_ready`` is low, and while the spine
-is in reset ``axi_arvalid`` and ``axi_rready`` are low. Because the reset
-passes through the synchronizer, the spine's registers take it at the third
-``clk`` edge after ``rst_n`` falls at the pin and the slices' registers at the
-fifth. Until then these outputs can keep their last values. A request accepted
-in that window is lost with the rest, and the fabric, which is reset from the
-pin, must ignore ``axi_arvalid`` meanwhile.
+is in reset ``axi_arvalid`` and ``axi_rready`` are low. Until the spine and
+the slices take the reset, at the edges given above, these outputs can keep
+their last values. A request accepted in that window is lost with the rest,
+and the fabric, which is reset from the pin, must ignore ``axi_arvalid``
+meanwhile.
 
 When the reset ends, each slice clears its TLB valid state and its walk cache,
 because the SRAMs power up with random contents. The clear writes the 256 TLB
@@ -716,7 +746,9 @@ the floorplan and stitched by placement after global placement, so the RTL
 ties the scan outputs to zero.
 
 Clock gates take ``scan_en`` on their test enable, so all gates are open
-during shift. At least 90% of all flops are behind a clock gate, and no SRAM
+during shift. With ``test_mode`` = 1 and ``scan_en`` = 0 every gate follows
+its enable, and the design works as in ``func`` apart from the reset timing
+given in Resets. At least 90% of all flops are behind a clock gate, and no SRAM
 is enabled in an idle cycle. In standard-cell power, an idle hub draws at most
 15% of full load, and one busy slice with five idle ones at most 30%.
 

@@ -110,6 +110,13 @@ reached its load window 49 cycles apart in the two.
        walkers of a slice leaving together, every walker stale at an
        invalidation, three fills into every TLB set of every slice, and a
        walk-cache head with bad parity.
+   * - ``+test=modes``
+     - Test mode with ``scan_en`` low and a short shift with ``scan_en``
+       high: the edge at which each reset reaches the spine, the slices and
+       the register block in both modes, the configuration busy flag read
+       back to back through an update, traffic with a configuration update
+       and an invalidation in test mode, and every clock gate against its
+       enable and ``scan_en``.
 
 Bounds checked in every run
 ===========================
@@ -261,6 +268,78 @@ chance. It fails when:
 The run counts queue entries from the walk completions that it causes, so it
 depends on the queue taking exactly one entry for each request that missed.
 
+Test mode, clock gates and the configuration busy flag
+======================================================
+
+``+test=modes`` starts in functional mode, takes each reset and a cut-short
+configuration update there, then sets ``test_mode`` to 1 with both resets
+high and repeats them before it sends traffic. It ends with 16 cycles of
+shift and a short check of every port in test mode and again in functional
+mode. It fails when:
+
+* ``axi_rready`` or a root port's ``rp<i>_req_ready`` changes at another edge
+  after ``rst_n`` falls or rises than the table in the Specification, section
+  Resets, gives for the spine and the slices. The root ports must also become
+  ready exactly two edges earlier after a reset in test mode than in
+  functional mode,
+* ``reg_ack`` for a read of ``ID``, held through a register reset, is seen at
+  or after the edge at which the reset reaches the register block, or first
+  rises after the reset at another edge than that one,
+* the configuration busy bit of ``STATUS`` reads wrong. The run starts an
+  update while every slice has reads outstanding at a latency of 400 to 500
+  cycles, cuts its register access short with a register reset once the core
+  has taken it, and reads ``STATUS`` every other ``reg_clk`` cycle, as fast as
+  the register port allows, until the flag has read clear six times. A read
+  must show the flag set when the first synchronizer flop sampled it more than
+  one ``clk`` period before the edge at which the flag falls, which is one
+  edge after the last root port is ready again, and clear when it sampled it
+  more than one period after that edge. The first read after the reset must
+  show it set,
+* a completion is wrong while traffic, a configuration update and an
+  invalidation run in test mode with ``scan_en`` low,
+* the test enable of an ICG cell differs from ``scan_en``, or its gated clock
+  does not follow the enable that its latch held while the clock was low, at
+  any edge from the end of the first reset to the end of the run. During 16
+  ``clk`` cycles with ``scan_en`` high and both resets held, every gate must
+  be open at every edge.
+
+The gate check is bound to the ICG cell rather than to the RTL's hierarchy,
+so it also runs on sign-off's flattened mutant netlist. It is switched on in
+this run only.
+
+In a netlist the scan chains really shift while ``scan_en`` is high, so the
+outputs then carry scan data. The checks of ``axi_arvalid``, ``axi_rready``,
+``rp<i>_req_ready``, completions and ``reg_ack`` against the reset state are
+left out from the rise of ``scan_en`` until 8 ``clk`` cycles and 4 ``reg_clk``
+edges after its fall, by which time the held resets have reached every flop
+again. Without that window, sign-off's ``gatesim`` failed this run on the
+final netlist from all four start states; with it, ``gatesim`` passed all 24
+items at the top on the final netlist that the flow builds from this commit.
+
+The run was seen to fail on seven single changes to a copy of the RTL, each
+simulated on its own: the busy flag never set (``ptw_config.sv`` line 115),
+the busy flag cleared on entering the resume state without waiting for the
+slices (line 116), the test enable inverted at the read-return beat gate and
+at the column gates, ``test_mode`` tied to 0 at the register and at the core
+reset synchronizer, and the register reset synchronizer's bypass taking the
+synchronized reset in test mode as well as the pin (``ptw_reset_sync.sv``
+line 29, in ``u_reg_reset_sync`` only). In sign-off's mutants check at the
+top, this run catches the three mutants of that draw that survived before it:
+the inverted test enable of a read-return column gate, the busy flag never
+set, and that bypass.
+
+Three things are left unchecked. The register port is held by the
+``CONFIG_APPLY`` access until the register reset, so the run sees the busy
+flag only after the update has begun and cannot time its rise. A read whose
+sample falls within one ``clk`` period of the expected fall may show either
+value, so a flag that falls one edge early or late passes. The applied
+flag of ``STATUS`` rises when the spine loads its configuration, about 250
+``clk`` cycles before the busy flag falls, while the Specification, section
+Configuration update, sets it in the last step. In sign-off's bench run of
+``+test=modes +seed=12``, 23 reads in functional mode and 24 in test mode
+showed both flags set. No run checks when the applied flag rises, because
+that check would fail on the RTL as it stands.
+
 Load window
 ===========
 
@@ -294,9 +373,11 @@ and IR checks count.
 Coverage and mutants
 ====================
 
-Sign-off's ``coverage`` and ``mutants`` checks run all eleven runs at each
-level. The figures below come from ``signoff run --only
-bench,coverage,mutants`` at each level with the testbench described here.
+Sign-off's ``coverage`` and ``mutants`` checks run every run in a level's
+list, eleven at the slice and twelve at the top, where ``+test=modes`` is
+added. The figures below come from ``signoff run --only
+bench,coverage,mutants`` at each level. The top's row comes from a run that
+includes ``+test=modes``, and the slice's row from the run before it.
 
 .. list-table::
    :header-rows: 1
@@ -315,7 +396,7 @@ bench,coverage,mutants`` at each level with the testbench described here.
    * - ``chitral_ptw``
      - 99.7 % (1,436 of 1,440)
      - 99.2 % (611 of 616)
-     - 25 of 30
+     - 28 of 30
      - 12 of 20
 
 The uncovered lines are the two cases in which an invalidation write meets a
@@ -357,23 +438,15 @@ walkers (walker 31 never marked, walker 24 not marked at allocation by a
 marked request), a hit's pseudo-LRU update on one set, and a walker's head
 flag after its first read.
 
-The top level misses both bars, by one mutant of the whole draw and two of the
-control draw. Its proofs of equivalence did not run, because the machine
-ended the prover for lack of memory, so no survivor there is proved
-equivalent. The survivors of the whole draw are:
+The top level meets the bar of the whole draw and misses the control bar by
+two mutants. Its proofs of equivalence did not run, because the machine ended
+the prover for lack of memory, so no survivor there is proved equivalent. The
+survivors of the whole draw are:
 
 * an invalidation write's mask that leaves out way 1 of a fill one stage
   ahead (``ptw_lookup.sv`` line 200), on the uncovered lines above,
 * the carry into the upper bytes of slice 1's parity counter, which shows
-  only after 65,536 parity events,
-* a clock gate's test enable inverted, which opens a read-return gate in
-  every cycle and changes no output that was seen,
-* the configuration busy flag (``ptw_config.sv`` line 115). The configuration
-  run caught it before the testbench's stimulus changed, through a ``STATUS``
-  read that happened to fall inside an update, and no run reads ``STATUS`` at
-  a fixed point of an update now,
-* the register reset synchronizer's test-mode bypass, which no run uses,
-  because every run holds ``test_mode`` at 0.
+  only after 65,536 parity events.
 
 The surviving control mutants at the top are the preferred-way flags of two
 walkers (a fill over a way with bad parity), the pseudo-LRU updates of three

@@ -332,7 +332,7 @@ module chitral_ptw_tb;
   always @(negedge reg_clk) begin
     if (register_x_checks && $isunknown(reg_ack))
       fail("unknown value on reg_ack");
-    if (reg_ack === 1'b1) begin
+    if (reg_ack === 1'b1 && !shift_window) begin
       if (ack_before)
         fail("reg_ack high for two cycles");
       // a requester drops its access when the register reset falls, before the logic sees the reset
@@ -874,6 +874,7 @@ module chitral_ptw_tb;
       "random":     test_random();
       "sets":       test_sets();
       "entries":    test_entries();
+      "modes":      test_modes();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
@@ -2853,5 +2854,367 @@ module chitral_ptw_tb;
     entries_cache_parity();
     entries_queue_last();
   endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // test mode, scan enable and the configuration busy flag
+
+  localparam int TEST_SLICE_RESET_EDGE = 3;
+  localparam int TEST_SPINE_RESET_EDGE = 1;
+  localparam int TEST_REGISTER_RESET_EDGE = 1;
+
+  // Every clock gate cell carries a checker, switched on by gate_checks
+  bind ICGx1_ASAP7_75t_R ptw_tb_gate_check u_gate_check (
+    .CLK  (CLK),
+    .ENA  (ENA),
+    .SE   (SE),
+    .GCLK (GCLK)
+  );
+
+  always @(scan_en)
+    gate_scan_en = scan_en;
+
+  // Time of the last falling edge at which a root port was not ready
+  bit      ready_track = 1'b0;
+  realtime ready_low_time = 0.0;
+
+  always @(negedge clk)
+    if (ready_track)
+      foreach (req_ready[p])
+        if (req_ready[p] !== 1'b1)
+          ready_low_time = $realtime;
+
+  task automatic enter_test_mode(bit on);
+    test_mode = on;
+    slice_reset_edge = on ? TEST_SLICE_RESET_EDGE : SLICE_RESET_EDGE;
+    spine_reset_edge = on ? TEST_SPINE_RESET_EDGE : SPINE_RESET_EDGE;
+    register_reset_edge = on ? TEST_REGISTER_RESET_EDGE : REGISTER_RESET_EDGE;
+    $display("cycle %0d: test_mode %0d", cycle, on);
+  endtask
+
+  // Count the clk edges from each end of a core reset at the pin to the change of axi_rready and of the
+  // root ports' ready, as the falling edges after them see it
+  task automatic core_reset_edges(string mode, output int ready_rise);
+    int rready_fall;
+    int rready_rise;
+    int ready_fall[PORTS];
+    bit all_ready;
+    rready_fall = -1;
+    rready_rise = -1;
+    ready_rise = -1;
+    foreach (ready_fall[p])
+      ready_fall[p] = -1;
+    fork
+      core_reset(8);
+      begin
+        wait (rst_n === 1'b0);
+        forever begin
+          @(negedge clk);
+          if (rst_n === 1'b0) begin
+            if (rready_fall < 0 && axi_rready === 1'b0)
+              rready_fall = int'(cycle - core_fall_cycle);
+            foreach (ready_fall[p])
+              if (ready_fall[p] < 0 && req_ready[p] === 1'b0)
+                ready_fall[p] = int'(cycle - core_fall_cycle);
+          end else begin
+            if (rready_rise < 0 && axi_rready === 1'b1)
+              rready_rise = int'(cycle - core_rise_cycle);
+            all_ready = 1'b1;
+            foreach (req_ready[p])
+              all_ready &= req_ready[p] === 1'b1;
+            if (all_ready)
+              ready_rise = int'(cycle - core_rise_cycle);
+            if (all_ready || cycle - core_rise_cycle >= 600)
+              break;
+          end
+        end
+      end
+    join
+    $display("cycle %0d: %s core reset, axi_rready falls at edge %0d and rises at edge %0d, ready falls at edge %0d and rises at edge %0d",
+             cycle, mode, rready_fall, rready_rise, ready_fall[0], ready_rise);
+    if (rready_fall != spine_reset_edge)
+      fail($sformatf("%s: axi_rready fell at edge %0d after rst_n, expected %0d", mode, rready_fall, spine_reset_edge));
+    if (rready_rise != spine_reset_edge)
+      fail($sformatf("%s: axi_rready rose at edge %0d after rst_n, expected %0d", mode, rready_rise, spine_reset_edge));
+    foreach (ready_fall[p])
+      if (ready_fall[p] != slice_reset_edge)
+        fail($sformatf("%s: port %0d ready fell at edge %0d after rst_n, expected %0d", mode, p, ready_fall[p],
+                       slice_reset_edge));
+    if (ready_rise < 0)
+      fail($sformatf("%s: root ports not ready 600 cycles after rst_n rose", mode));
+  endtask
+
+  // Hold a read of ID through a register reset and count the reg_clk edges from each end of the reset to
+  // reg_ack
+  task automatic register_reset_edges(string mode);
+    int last_ack;
+    int first_ack;
+    @(negedge reg_clk);
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = REG_ID;
+    last_ack = 0;
+    first_ack = -1;
+    fork
+      register_reset(4);
+      begin
+        wait (reg_rst_n === 1'b0);
+        forever begin
+          @(negedge reg_clk);
+          if (reg_rst_n === 1'b0) begin
+            if (reg_ack === 1'b1)
+              last_ack = int'(register_cycle - register_fall_cycle);
+          end else begin
+            if (reg_ack === 1'b1) begin
+              first_ack = int'(register_cycle - register_rise_cycle);
+              if (reg_rdata !== ID_VALUE)
+                fail($sformatf("%s: ID reads %08h after a register reset", mode, reg_rdata));
+            end
+            if (first_ack >= 0 || register_cycle - register_rise_cycle >= 8)
+              break;
+          end
+        end
+      end
+    join
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    $display("cycle %0d: %s register reset, last reg_ack at edge %0d, first at edge %0d after reg_rst_n", cycle,
+             mode, last_ack, first_ack);
+    if (last_ack >= register_reset_edge)
+      fail($sformatf("%s: reg_ack at edge %0d after reg_rst_n fell, the reset acts at edge %0d", mode, last_ack,
+                     register_reset_edge));
+    if (first_ack != register_reset_edge)
+      fail($sformatf("%s: first reg_ack at edge %0d after reg_rst_n rose, expected %0d", mode, first_ack,
+                     register_reset_edge));
+  endtask
+
+  // Start a configuration update that leaves the configuration as it is, cut its access short with a
+  // register reset and read STATUS back to back while the core finishes it. The configuration busy flag
+  // falls one clk edge after the last slice is ready again, and a read returns the flag as it was two
+  // reg_clk edges before the edge that loads reg_rdata.
+  task automatic config_busy_reads(string mode, bit [51:0] base, int bits, int limit);
+    bit [31:0] value;
+    bit done;
+    realtime sampled[$];
+    bit busy_read[$];
+    realtime low_phase;
+    realtime busy_fall;
+    realtime margin;
+    realtime last_busy;
+    realtime first_clear;
+    int clear_run;
+    int busy_reads;
+    int both;
+    int late;
+    int early;
+
+    set_latency(400, 500);
+    foreach (ports[p])
+      for (int i = 0; i < 4; i++)
+        send_good(p, ports[p].random_miss(rng));
+    wait_cycles(40);
+    reg_expect(REG_STATUS, 32'h7, 32'h0);
+    fork
+      apply_config(base, bits, limit, done);
+      begin
+        wait (reg_req === 1'b1 && reg_addr === REG_CONFIG_APPLY);
+        repeat (8)
+          @(negedge reg_clk);
+        ready_track = 1'b1;
+        register_reset(4);
+      end
+    join
+    if (done)
+      fail($sformatf("%s: configuration update acknowledged before the register reset", mode));
+
+    // read until the flag has been clear for six reads
+    clear_run = 0;
+    busy_reads = 0;
+    both = 0;
+    while (clear_run < 6 && sampled.size() < 500) begin
+      reg_read_word(REG_STATUS, value, 1'b1);
+      sampled.push_back($realtime - 3.5 * reg_period);
+      busy_read.push_back(value[1]);
+      clear_run = value[1] ? 0 : clear_run + 1;
+      busy_reads += int'(value[1]);
+      if (value[0] || value[2])
+        fail($sformatf("%s: STATUS reads %08h during a configuration update", mode, value));
+      if (value[3] && value[1])
+        both++;
+    end
+    register_chain = 1'b0;
+    reg_req = 1'b0;
+    ready_track = 1'b0;
+
+    // the update cleared the caches after the walks that it drained had filled them
+    board.clear_all();
+
+    // expect the fall at the second rising edge after the last falling edge with a port not ready
+    low_phase = clk_period - real'(longint'(clk_period * 500.0)) / 1000.0;
+    busy_fall = ready_low_time + low_phase + clk_period;
+    margin = clk_period;
+    late = 0;
+    early = 0;
+    last_busy = 0.0;
+    first_clear = 0.0;
+    foreach (sampled[i]) begin
+      if (sampled[i] < busy_fall - margin && !busy_read[i])
+        early++;
+      if (sampled[i] > busy_fall + margin && busy_read[i])
+        late++;
+      if (busy_read[i])
+        last_busy = sampled[i];
+      else if (first_clear == 0.0)
+        first_clear = sampled[i];
+    end
+    $display("cycle %0d: %s: %0d STATUS reads, busy in %0d, %0d with applied and busy both set", cycle, mode,
+             sampled.size(), busy_reads, both);
+    $display("cycle %0d: %s: flag expected to fall at %0.3f ns, last seen set %0.3f ns before and first seen clear %0.3f ns after",
+             cycle, mode, busy_fall, busy_fall - last_busy, first_clear - busy_fall);
+    if (!busy_read[0])
+      fail($sformatf("%s: configuration busy flag clear in the first read after the register reset", mode));
+    if (early != 0)
+      fail($sformatf("%s: configuration busy flag clear in %0d reads before the update was applied", mode, early));
+    if (late != 0)
+      fail($sformatf("%s: configuration busy flag still set in %0d reads after the update was applied", mode, late));
+    if (clear_run < 6)
+      fail($sformatf("%s: configuration busy flag did not clear in %0d reads", mode, sampled.size()));
+    drain();
+    reg_expect(REG_STATUS, 32'h7, 32'h0);
+  endtask
+
+  task automatic modes_traffic(string mode, bit [51:0] base, int bits, int limit);
+    key_t key;
+    $display("cycle %0d: %s traffic", cycle, mode);
+    set_latency(20, 60);
+    foreach (ports[p])
+      traffic(p, 100, 70, 10);
+    wait_cycles(400);
+    apply_config_checked(base, bits, limit);
+    wait_cycles(300);
+    key = ports[2].hit(0);
+    invalidate_checked(INVALIDATE_PAGE, key);
+    send_good(2, key);
+    wait_cycles(300);
+    stop_traffic();
+    drain();
+    check_fault_counters();
+  endtask
+
+  // Shift with both resets held: every gate must pulse at every edge of its clock
+  task automatic modes_shift();
+    longint closed_before;
+    longint open_before;
+    $display("cycle %0d: scan_en high with both resets held", cycle);
+    fork
+      core_reset(40);
+      register_reset(10);
+      begin
+        wait (rst_n === 1'b0 && reg_rst_n === 1'b0);
+        wait_cycles(2);
+        closed_before = gate_closed_edges;
+        open_before = gate_open_edges;
+        shift_window = 1'b1;
+        scan_en = 1'b1;
+        wait_cycles(16);
+        scan_en = 1'b0;
+        if (gate_closed_edges != closed_before)
+          fail($sformatf("%0d gate edges closed while scan_en was high", gate_closed_edges - closed_before));
+        $display("cycle %0d: %0d gated edges while scan_en was high", cycle, gate_open_edges - open_before);
+        if (gate_open_edges == open_before)
+          fail("no gated edge while scan_en was high");
+
+        // let the held resets reach every flop again before the reset checks resume
+        fork
+          wait_cycles(8);
+          repeat (4) @(posedge reg_clk);
+        join
+        shift_window = 1'b0;
+      end
+    join
+    wait_ready();
+  endtask
+
+  task automatic test_modes();
+    bit [51:0] second_base;
+    int functional_ready;
+    int test_ready;
+
+    build_table(16, 150, 8);
+    start();
+    gate_checks = 1'b1;
+    foreach (ports[p])
+      warm(p);
+    drain();
+    second_base = 52'h0_0045_6780_0000;
+    stage_table(second_base, 11, 10);
+
+    // functional mode
+    core_reset_edges("functional mode", functional_ready);
+    register_reset_edges("functional mode");
+    config_busy_reads("functional mode", 52'h0, 10, 16);
+
+    // test mode with scan_en low
+    enter_test_mode(1'b1);
+    core_reset_edges("test mode", test_ready);
+    if (test_ready != functional_ready - (SLICE_RESET_EDGE - TEST_SLICE_RESET_EDGE))
+      fail($sformatf("root ports ready at edge %0d after rst_n in test mode and at edge %0d in functional mode",
+                     test_ready, functional_ready));
+    register_reset_edges("test mode");
+    config_busy_reads("test mode", 52'h0, 10, 16);
+    set_latency(20, 60);
+    foreach (ports[p])
+      warm(p);
+    drain();
+    modes_traffic("test mode", second_base, 11, 10);
+
+    // shift, then test mode and functional mode again
+    modes_shift();
+    foreach (ports[p])
+      recovery_check(p);
+    enter_test_mode(1'b0);
+    foreach (ports[p])
+      recovery_check(p);
+    $display("cycle %0d: %0d gated edges open and %0d closed", cycle, gate_open_edges, gate_closed_edges);
+    if (gate_closed_edges == 0)
+      fail("no gate was seen closed");
+    gate_checks = 1'b0;
+  endtask
+
+endmodule
+
+// Clock gate check, bound to the ICG cell
+module ptw_tb_gate_check (
+  input wire CLK,
+  input wire ENA,
+  input wire SE,
+  input wire GCLK
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+  import ptw_tb_pkg::*;
+
+  logic open_next = 1'b0;
+
+  // Follow the cell's latch, which is open while the clock is low
+  always @(CLK or ENA or SE)
+    if (CLK === 1'b0)
+      open_next = ENA | SE;
+
+  // Look at the gated clock shortly after the edge, once the cell has passed it on
+  always @(posedge CLK) begin
+    logic open;
+    if (gate_checks) begin
+      open = open_next;
+      #0.1;
+      if (SE !== gate_scan_en)
+        fail($sformatf("%m: test enable %b while scan_en is %b", SE, gate_scan_en));
+      if (GCLK !== open)
+        fail($sformatf("%m: gated clock %b at an edge where the latch held %b", GCLK, open));
+      if (open)
+        gate_open_edges++;
+      else
+        gate_closed_edges++;
+    end
+  end
 
 endmodule

@@ -364,6 +364,21 @@ package ptw_tb_pkg;
   longint register_fall_cycle = 0;
   longint register_rise_cycle = 0;
 
+  // edges from a reset pin to the logic that it resets, shorter in test mode
+  int slice_reset_edge = SLICE_RESET_EDGE;
+  int spine_reset_edge = SPINE_RESET_EDGE;
+  int register_reset_edge = REGISTER_RESET_EDGE;
+
+  // clock gate checks and the scan_en level that every test enable must follow
+  bit gate_checks = 1'b0;
+  bit gate_scan_en = 1'b0;
+  longint gate_open_edges = 0;
+  longint gate_closed_edges = 0;
+
+  // set while scan_en is high and for a few edges after it: in a netlist the chains then shift, so the
+  // outputs carry scan data and the reset checks do not apply
+  bit shift_window = 1'b0;
+
   // memory knobs
   int latency_min = 10;
   int latency_max = 30;
@@ -406,11 +421,11 @@ package ptw_tb_pkg;
   endfunction
 
   function automatic int core_state();
-    return reset_state(SLICE_RESET_EDGE);
+    return reset_state(slice_reset_edge);
   endfunction
 
   function automatic int spine_state();
-    return reset_state(SPINE_RESET_EDGE);
+    return reset_state(spine_reset_edge);
   endfunction
 
   function automatic bit core_settled();
@@ -434,8 +449,8 @@ package ptw_tb_pkg;
 
   function automatic bit register_in_reset();
     if (!register_pin)
-      return register_cycle - register_fall_cycle >= REGISTER_RESET_EDGE;
-    return register_cycle - register_rise_cycle < REGISTER_RESET_EDGE;
+      return register_cycle - register_fall_cycle >= register_reset_edge;
+    return register_cycle - register_rise_cycle < register_reset_edge;
   endfunction
 
 endpackage

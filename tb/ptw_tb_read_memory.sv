@@ -172,9 +172,9 @@ module ptw_tb_read_memory (
     // check control outputs
     if (x_checks && ($isunknown(arvalid) || $isunknown(rready)))
       fail("unknown value on axi_arvalid or axi_rready");
-    if (state >= 2 && arvalid !== 1'b0)
+    if (state >= 2 && !shift_window && arvalid !== 1'b0)
       fail("axi_arvalid high while the core is in reset");
-    if (state >= 2 && rready !== 1'b0)
+    if (state >= 2 && !shift_window && rready !== 1'b0)
       fail("axi_rready high while the core is in reset");
     if (core_settled() && rready !== 1'b1)
       fail("axi_rready low while the core is out of reset");

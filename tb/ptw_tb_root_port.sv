@@ -51,11 +51,11 @@ module ptw_tb_root_port #(
     // check control outputs
     if (x_checks && ($isunknown(req_ready) || $isunknown(cpl_valid)))
       fail($sformatf("port %0d: unknown value on rp_req_ready or rp_cpl_valid", PORT));
-    if (state >= 2 && req_ready !== 1'b0)
+    if (state >= 2 && !shift_window && req_ready !== 1'b0)
       fail($sformatf("port %0d: rp_req_ready high while the core is in reset", PORT));
 
     // check a completion, once the first reset has reached the slice
-    if (cpl_valid === 1'b1 && core_reset_seen) begin
+    if (cpl_valid === 1'b1 && core_reset_seen && !shift_window) begin
       if (x_checks && ($isunknown(cpl_tag) || $isunknown(cpl_status) || $isunknown(cpl_page)))
         fail($sformatf("port %0d: unknown completion fields", PORT));
       if (state >= 2) begin
