@@ -78,7 +78,11 @@
       "+test=random +seed=9",
       "+test=sets +seed=10",
       "+test=entries +seed=11",
-      "+test=modes +seed=12"
+      "+test=modes +seed=12",
+      "+test=walkers +seed=12",
+      "+test=lru +seed=15 +lru_part=0",
+      "+test=lru +seed=16 +lru_part=1",
+      "+test=overlap +seed=14"
     ]
   },
   "spec": "doc/specification.rst",

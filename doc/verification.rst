@@ -117,6 +117,17 @@ reached its load window 49 cycles apart in the two.
        back to back through an update, traffic with a configuration update
        and an invalidation in test mode, and every clock gate against its
        enable and ``scan_en``.
+   * - ``+test=walkers``
+     - Every walker index of every slice: a parity walk in each, a burst of
+       walk ends in each slice with neighbouring walkers on disjoint
+       permissions, and a stream of requests for each walker's key across
+       its fill.
+   * - ``+test=lru``
+     - Replacement in single TLB sets, one set of each slice at a time, alone
+       and with fills into fresh sets between its own fills.
+   * - ``+test=overlap``
+     - A page invalidation whose write meets a fill into its own set, swept
+       over 24 cycles.
 
 Bounds checked in every run
 ===========================
@@ -340,6 +351,98 @@ Configuration update, sets it in the last step. In sign-off's bench run of
 showed both flags set. No run checks when the applied flag rises, because
 that check would fail on the RTL as it stands.
 
+Walkers, single sets and invalidation writes
+============================================
+
+``+test=walkers`` allocates walkers 0 to 31 of every slice in order, holding
+each walk at the read of its entry, so that each check reaches every walker
+index. It fails when:
+
+* a slice's parity counter rises by more than 32 over 32 parity walks, one in
+  each walker, followed by two lookups of every key. Each key sits alone in its
+  TLB set, and the TLB SRAM model spoils the stored copy at the key's next
+  lookup. A fill that goes to the victim way instead of the way with bad
+  parity (Specification, section TLB) leaves the bad copy behind, and the next
+  lookup counts it again. The hook serves one set at a time, so the spoiled
+  lookups are issued one by one, and the run fails if a lookup does not read
+  its set within 200 cycles,
+* a walk reads its entry a second time after its parity walk,
+* a request gets a permission fault, or a later hit gets one, when every
+  walker of a slice ends in one burst of back-to-back returns, slice after
+  slice, with even walkers on entries with permissions ``101`` and odd
+  walkers on ``010``, and each request asks for exactly its entry's
+  permissions. A walker that takes another walk's permissions while it waits
+  for its fill or its completion slot fails here. With the returns of all six
+  slices interleaved, each walker had finished before its slice's next return
+  and a walker whose permission register loads in every cycle went unseen,
+  so the holds are released one slice at a time,
+* a key is read from memory a second time after its walker's read returned
+  and the key was requested in each of the next 16 cycles, for every walker of
+  every slice. This checks the rule of section Miss check and merges that a
+  walker keeps its key until its fill has passed the compare stage.
+
+A parity walk with every walker busy can hang in two ways, and the run is
+written to avoid both. The TLB SRAM model spoils one set, once, so a wait for
+the fault that is armed for several sets together, or for a lookup that merges
+or waits in the miss buffer and never reads its set, does not end. Each wait
+here has a limit and fails at it. A 33rd miss in a slice whose 32 walkers are
+all held waits in the miss buffer until a hold is released, so a test that
+waits for its read first stops until the drain limit of 40,000 cycles. Here
+each slice holds exactly 32 walks, and every hold is released before the run
+drains.
+
+``+test=lru`` works on one TLB set in each slice at a time, so that no other
+set is accessed in step with it. It runs on twelve sets (0, 8, 24, 27, 103,
+121, 129, 139, 153, 159, 195 and 237, each in every slice), the sets whose
+pseudo-LRU logic the mutant netlist below changes in some slice. Each set is
+worked twice after an invalidation of all entries. The first time no other
+set is touched. The second time, after each of the set's own fills, the keys
+in ways 1 and 2 of a full set are hit and a fresh set is filled twice, the
+second fill going into way 2. The accesses to other sets reach the mutants
+that update one set from another set's hits or writes. In round r, slice p
+works on the set at position (p + r) mod 12 of the list. ``+lru_part=0`` runs
+rounds 0 to 5 and ``+lru_part=1`` rounds 6 to 11, so the two runs together
+take every set in every slice, and a run without the plusarg takes all
+twelve rounds. It fails when:
+
+* one of four keys filled in turn is read from memory again,
+* a key hit and then followed by two fills into its set is read again. With
+  the four-way tree pseudo-LRU, the hit points the root and its own half away
+  from the key, so the first fill goes to the other half and the second to
+  the other way of the key's half. The run checks this once for a key in the
+  upper half and once for a key in the lower half.
+
+``+test=overlap`` sweeps a page invalidation against a fill into its own set.
+The invalidation's key sits in way 1, which is the victim of a fill held at
+its entry read. The test lets the fill go 0 to 23 cycles after ``rp0_req_ready``
+falls for the invalidation (``+sweep_step`` sets the step), so that the fill
+is written ahead of the invalidation's read, between the read and the write,
+and one or two stages ahead of the write in the slot. It fails when the filled
+key is read from memory again after the invalidation.
+
+In sign-off's ``bench`` check of this testbench the four runs took these
+times, against 27,123 cycles and 4.2 s for ``+test=entries``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Run
+     - Cycles
+     - CPU time
+   * - ``+test=walkers +seed=12``
+     - 4,728
+     - 0.8 s
+   * - ``+test=lru +seed=15 +lru_part=0``
+     - 15,850
+     - 2.8 s
+   * - ``+test=lru +seed=16 +lru_part=1``
+     - 15,902
+     - 3.0 s
+   * - ``+test=overlap +seed=14``
+     - 12,053
+     - 2.1 s
+
 Load window
 ===========
 
@@ -374,10 +477,11 @@ Coverage and mutants
 ====================
 
 Sign-off's ``coverage`` and ``mutants`` checks run every run in a level's
-list, eleven at the slice and twelve at the top, where ``+test=modes`` is
-added. The figures below come from ``signoff run --only
-bench,coverage,mutants`` at each level. The top's row comes from a run that
-includes ``+test=modes``, and the slice's row from the run before it.
+list: the eleven runs up to ``+test=entries`` at the slice, and all sixteen at
+the top, where ``+test=modes``, ``+test=walkers``, ``+test=overlap`` and two
+``+test=lru`` runs (``+lru_part=0`` and ``+lru_part=1``, each taking half of
+its sets) are added. The figures below come from ``signoff run --only
+bench,coverage,mutants`` at each level.
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +508,15 @@ fill into its own set one or two stages ahead, which need a fill and the write
 in the same cycle. The uncovered branches are those two, an invalidation
 marker kept waiting for its slot, an event-counter byte clocked with no
 event and no clear, and a read beat without ``RLAST``, which the fabric never
-sends. No exclusion is used.
+sends. No exclusion is used. ``+test=overlap`` was added to reach the two
+invalidation lines, and the figures above were taken without it.
+
+A later ``signoff run --only bench,coverage,mutants`` of the top with all
+fifteen runs passed ``bench`` and ``coverage`` and caught 26 of 30 mutants of
+the whole draw and 18 of 20 of the control draw. Its list of uncovered items
+holds only three branches: the event-counter byte clocked with no event, the
+invalidation marker kept waiting for its slot, and the read beat without
+``RLAST``.
 
 The four slice mutants that survive change nothing that an input of the
 Specification can show:
@@ -443,10 +555,10 @@ two mutants. Its proofs of equivalence did not run, because the machine ended
 the prover for lack of memory, so no survivor there is proved equivalent. The
 survivors of the whole draw are:
 
-* an invalidation write's mask that leaves out way 1 of a fill one stage
+* an invalidation write's mask that leaves out way 1 of a fill two stages
   ahead (``ptw_lookup.sv`` line 200), on the uncovered lines above,
-* the carry into the upper bytes of slice 1's parity counter, which shows
-  only after 65,536 parity events.
+* the carry into the top byte of slice 1's parity counter, which shows
+  only after 16,777,216 parity events (see below).
 
 The surviving control mutants at the top are the preferred-way flags of two
 walkers (a fill over a way with bad parity), the pseudo-LRU updates of three
@@ -455,10 +567,79 @@ set that every write updates, and a set whose hits update nothing), the
 result permission register loaded in every cycle, a walker that releases its
 key before its fill has passed the compare stage, and a walker's head flag.
 The three-fill check of every set catches a set whose own fills update
-nothing, but not these three, whose bits are disturbed by the writes to other
-sets. A four-fill check with a hit on the least recently used key, as in
-``+test=sets``, would reach them, at about twice the run time of the present
-one.
+nothing, but not these three, whose bits are disturbed by the accesses to
+other sets.
+
+The runs from ``+test=walkers`` on were run by hand against the mutant
+netlist of a later sign-off mutants check of the eleven runs, each mutant
+chosen by its select plusarg, in the four-state simulator. Each passes with no
+mutant selected. That check left the same survivors as the one above, and
+the new runs catch these of them. The seven were run again in the same way
+against the mutant build of a later sign-off check that includes the new runs,
+in its own simulator and with its random start state, and fail there too:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 36
+
+   * - Mutant
+     - Draw
+     - Run and check
+   * - walker 14 of slice 1 dropping its preferred way at every edge
+       (``ptw_walker.sv`` line 158)
+     - control
+     - ``walkers``, parity counter
+   * - walker 16 of slice 0 never loading its preferred way
+       (``ptw_walker.sv`` line 144)
+     - control
+     - ``walkers``, parity counter and entry reads
+   * - walker 17 of slice 1 never setting its fill-sent flag
+       (``ptw_walker.sv`` line 270)
+     - control
+     - ``walkers``, key read again across its fill
+   * - bit 2 of set 103 in slice 4 updated by every write but its own
+       (``ptw_lookup.sv`` line 558)
+     - control
+     - ``lru`` part 0
+   * - bit 2 of set 121 in slice 5 not updated by hits
+       (``ptw_lookup.sv`` line 560)
+     - control
+     - ``lru`` part 0
+   * - bit 2 of set 159 in slice 5 updated by every write
+       (``ptw_lookup.sv`` line 558)
+     - control
+     - ``lru`` part 0
+   * - way 1 of a fill two stages ahead left out of an invalidation write's
+       mask in slice 0 (``ptw_lookup.sv`` line 200)
+     - whole
+     - ``overlap``
+
+Two control survivors change nothing at the pins:
+
+* The result permission register of the walker pool loaded in every cycle
+  instead of on a read return. A walker takes that register only in the cycle
+  after a return, and the register then holds the returned entry's
+  permissions in both versions, because it loads from the return register at
+  the edge that ends the return's cycle either way.
+* A walker's head flag cleared at every read return instead of only at the
+  first-read step. The flag differs only after a walk has ended on its head
+  read (an empty bucket or a read error), and a walker issues no read until it
+  is allocated again and its walk-cache result sets the flag anew.
+
+These two were read from the netlist and reasoned, not proved. Both pass
+``+test=walkers`` in both simulators. A change at the walker instead, its own
+permission register loaded in every cycle, was applied by hand to walker 13
+and to walker 31 of a copy of the RTL, and the permission check of
+``+test=walkers`` catches both.
+
+The carry into the top byte of slice 1's parity counter
+(``ptw_event_counters.sv`` line 49) steps that byte on an event when the low
+byte is not full. The upper bytes are clocked only on the low byte's carry,
+so the mutant shows first at the event that should carry into the top byte,
+the 16,777,216th. A slice makes at most one parity event a cycle, so a run
+that reached it would take at least 16.8 million cycles, about 50 minutes of
+CPU time at the 4,500 to 6,000 cycles per second of the present runs in the
+sign-off build. No such run was added.
 
 The walk cache's victim choice differs from the Specification, section Walk
 cache, which asks for the way not used last in the set. The RTL flips one toggle for the whole cache at every lookup

@@ -875,6 +875,9 @@ module chitral_ptw_tb;
       "sets":       test_sets();
       "entries":    test_entries();
       "modes":      test_modes();
+      "walkers":    test_walkers();
+      "lru":        test_lru();
+      "overlap":    test_overlap();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
@@ -3180,6 +3183,455 @@ module chitral_ptw_tb;
     gate_checks = 1'b0;
   endtask
 
+  // walker flags and single-set replacement
+
+  // Loop bounds of this part are variables, so that the C++ compiler of the Verilator build gets loops
+  // instead of 192 unrolled copies of each body
+  int port_bound = PORTS;
+  int walker_bound = WALKERS;
+
+  // Wait until every walker of every slice has a read outstanding, and check that each walker index issued
+  // one of the reads recorded since ar_record was set
+  task automatic expect_every_walker(string what);
+    bit seen[bit [7:0]];
+    int waited;
+    waited = 0;
+    while (reads_outstanding < PORTS * WALKERS && waited < 4000) begin
+      tick();
+      waited++;
+    end
+    ar_record = 1'b0;
+    if (reads_outstanding < PORTS * WALKERS)
+      fail($sformatf("%s: only %0d of %0d walks have a read outstanding", what, reads_outstanding, PORTS * WALKERS));
+    foreach (ar_order[i])
+      seen[ar_order[i]] = 1'b1;
+    for (int p = 0; p < port_bound; p++)
+      for (int w = 0; w < walker_bound; w++)
+        if (!seen.exists({3'(p), 5'(w)}))
+          fail($sformatf("%s: walker %0d of slice %0d issued no read", what, w, p));
+  endtask
+
+  // Spoil the stored copy of a resident key at its next lookup, and wait until the lookup has read it
+  task automatic spoil_lookup(int port, key_t key, string what);
+    int applied;
+    int waited;
+    applied = ptw_tb_fault_pkg::tlb_fault_applied;
+    ptw_tb_fault_pkg::tlb_fault_address = key[7:0];
+    ptw_tb_fault_pkg::tlb_fault_select = 128'h1;
+    ptw_tb_fault_pkg::tlb_fault_mask = 128'h1 << 70;
+    ptw_tb_fault_pkg::tlb_fault_remaining = 1;
+    board.forget(port, key);
+    send_good(port, key);
+    waited = 0;
+    while (ptw_tb_fault_pkg::tlb_fault_applied == applied && waited < 200) begin
+      tick();
+      waited++;
+    end
+    ptw_tb_fault_pkg::tlb_fault_remaining = 0;
+    if (ptw_tb_fault_pkg::tlb_fault_applied == applied)
+      fail($sformatf("%s: no lookup of port %0d read set %0d within 200 cycles", what, port, key[7:0]));
+  endtask
+
+  // Every walker of every slice walks a key whose TLB copy has bad parity, and its fill must replace that
+  // copy. Each key sits alone in its set, so a fill into the victim way instead leaves the bad copy, which
+  // the next lookup counts as a second parity error. The walks are allocated in order while the earlier
+  // ones are held at their entry reads, so that key w lands in walker w.
+  task automatic walkers_parity();
+    ptw_tb_table table_version;
+    key_t keys[PORTS][WALKERS];
+    bit [46:0] lines[PORTS][WALKERS];
+    int reads[PORTS][WALKERS];
+    bit [31:0] parity_before[PORTS];
+    bit [31:0] parity_after[PORTS];
+    $display("cycle %0d: a parity walk in every walker of every slice", cycle);
+    set_latency(5, 15);
+    table_version = model.change();
+    for (int p = 0; p < port_bound; p++)
+      for (int w = 0; w < walker_bound; w++) begin
+        keys[p][w] = lonely_key(table_version, 16 + WALKERS * p + w, domains[p % 4]);
+        add_key(table_version, keys[p][w], 0);
+        lines[p][w] = entry_line(table_version, keys[p][w]);
+      end
+
+    // make each key resident alone in its set
+    for (int p = 0; p < port_bound; p++)
+      for (int w = 0; w < walker_bound; w++)
+        send_good(p, keys[p][w]);
+    drain();
+    for (int p = 0; p < port_bound; p++) begin
+      read_counter(p, EVENT_PARITY, parity_before[p]);
+      for (int w = 0; w < walker_bound; w++) begin
+        reads[p][w] = reads_of(lines[p][w]);
+        hold_line[lines[p][w]] = 1'b1;
+      end
+    end
+
+    // one spoiled lookup at a time, since the fault hook serves one set
+    ar_order.delete();
+    ar_record = 1'b1;
+    for (int w = 0; w < walker_bound; w++)
+      for (int p = 0; p < port_bound; p++)
+        spoil_lookup(p, keys[p][w], "parity walk");
+    expect_every_walker("parity walks");
+
+    // let every walk end together, then look every key up twice
+    for (int p = 0; p < port_bound; p++)
+      for (int w = 0; w < walker_bound; w++)
+        hold_line.delete(lines[p][w]);
+    drain();
+    for (int p = 0; p < port_bound; p++)
+      for (int w = 0; w < walker_bound; w++)
+        expect_reads(lines[p][w], reads[p][w] + 1, $sformatf("slice %0d walker %0d parity walk", p, w));
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < port_bound; p++)
+        for (int w = 0; w < walker_bound; w++)
+          send_good(p, keys[p][w]);
+      drain();
+    end
+    for (int p = 0; p < port_bound; p++) begin
+      read_counter(p, EVENT_PARITY, parity_after[p]);
+      for (int w = 0; w < walker_bound; w++)
+        expect_reads(lines[p][w], reads[p][w] + 1, $sformatf("slice %0d walker %0d key after its parity walk", p, w));
+      if (parity_after[p] - parity_before[p] != WALKERS)
+        fail($sformatf("slice %0d parity counter rose by %0d over %0d parity walks, so a fill left a bad copy",
+                       p, parity_after[p] - parity_before[p], WALKERS));
+    end
+  endtask
+
+  // Allocate walkers 0 to 31 of every slice in order, each held at the read of its entry
+  task automatic hold_every_walker(key_t keys[PORTS][WALKERS], bit [46:0] lines[PORTS][WALKERS],
+                                   bit [2:0] perms[WALKERS], string what);
+    for (int p = 0; p < port_bound; p++)
+      for (int w = 0; w < walker_bound; w++)
+        hold_line[lines[p][w]] = 1'b1;
+    ar_order.delete();
+    ar_record = 1'b1;
+    for (int w = 0; w < walker_bound; w++)
+      for (int p = 0; p < port_bound; p++)
+        send(p, keys[p][w], perms[w]);
+    expect_every_walker(what);
+  endtask
+
+  // Neighbouring walkers end on entries with disjoint permissions, in one burst of returns for each slice,
+  // and each request asks for exactly the permissions of its entry. A walker that takes another walk's
+  // permissions while it waits for its fill or its completion slot reports a permission fault or fills it.
+  task automatic walkers_permissions();
+    ptw_tb_table table_version;
+    key_t keys[PORTS][WALKERS];
+    bit [46:0] lines[PORTS][WALKERS];
+    bit [2:0] perms[WALKERS];
+    $display("cycle %0d: every walker of a slice ends in one burst with its neighbours' permissions disjoint", cycle);
+    set_latency(4, 8);
+    table_version = model.change();
+    foreach (perms[w])
+      perms[w] = w % 2 == 0 ? 3'b101 : 3'b010;
+    for (int p = 0; p < port_bound; p++)
+      for (int w = 0; w < walker_bound; w++) begin
+        keys[p][w] = lonely_key(table_version, 128 + int'(rng.below(128)), domains[p % 4]);
+        void'(model.add_entry(table_version, keys[p][w], fresh_physical(), perms[w], 0));
+        lines[p][w] = entry_line(table_version, keys[p][w]);
+      end
+    hold_every_walker(keys, lines, perms, "permissions");
+
+    // one slice at a time, so that its returns come in back to back
+    for (int p = 0; p < port_bound; p++) begin
+      for (int w = 0; w < walker_bound; w++)
+        hold_line.delete(lines[p][w]);
+      wait_cycles(80);
+    end
+    drain();
+
+    // the fills must carry each entry's own permissions
+    for (int p = 0; p < port_bound; p++)
+      for (int w = 0; w < walker_bound; w++)
+        send(p, keys[p][w], perms[w]);
+    drain();
+  endtask
+
+  // After each walker's read returns, its key is requested in every cycle for 16 cycles, across the fill.
+  // A walker that lets its key go before the fill has passed the compare stage lets one of these requests
+  // start a second walk.
+  task automatic walkers_release();
+    ptw_tb_table table_version;
+    key_t keys[PORTS][WALKERS];
+    bit [46:0] lines[PORTS][WALKERS];
+    int reads[PORTS][WALKERS];
+    bit [2:0] perms[WALKERS];
+    bit streamed[PORTS];
+    int waited;
+    $display("cycle %0d: a stream of requests for each walker's key across its fill", cycle);
+    set_latency(10, 10);
+    table_version = model.change();
+    for (int p = 0; p < port_bound; p++)
+      for (int w = 0; w < walker_bound; w++) begin
+        keys[p][w] = lonely_key(table_version, 128 + int'(rng.below(128)), domains[p % 4]);
+        add_key(table_version, keys[p][w], 0);
+        lines[p][w] = entry_line(table_version, keys[p][w]);
+      end
+    foreach (perms[w])
+      perms[w] = 3'b000;
+    hold_every_walker(keys, lines, perms, "release");
+    for (int p = 0; p < port_bound; p++)
+      for (int w = 0; w < walker_bound; w++)
+        reads[p][w] = reads_of(lines[p][w]);
+
+    // free one walker of each slice at a time
+    for (int w = 0; w < walker_bound; w++) begin
+      for (int p = 0; p < port_bound; p++)
+        hold_line.delete(lines[p][w]);
+      foreach (streamed[p])
+        streamed[p] = 1'b0;
+      waited = 0;
+      while (streamed.sum() with (int'(item)) < PORTS && waited < 400) begin
+        tick();
+        waited++;
+        for (int p = 0; p < port_bound; p++)
+          if (!streamed[p] && r_edge.exists(lines[p][w])) begin
+            repeat (16)
+              send_good(p, keys[p][w]);
+            streamed[p] = 1'b1;
+          end
+      end
+      if (waited >= 400)
+        fail($sformatf("release: the reads of walker %0d did not return", w));
+      wait_cycles(30);
+    end
+    drain();
+    for (int p = 0; p < port_bound; p++)
+      for (int w = 0; w < walker_bound; w++)
+        expect_reads(lines[p][w], reads[p][w], $sformatf("slice %0d walker %0d key requested across its fill", p, w));
+  endtask
+
+  // Replacement in single TLB sets, first with no other set touched, then with hits on ways 1 and 2 of a
+  // full set and two fills into a fresh set, the second into way 2, after each of the set's own fills. Each
+  // slice works on one set at a time, so that no access to another set repeats the set's own. The sets are
+  // those whose pseudo-LRU logic the mutant draw changed in some slice.
+  localparam int LRU_SETS = 12;
+  localparam int LRU_SET[LRU_SETS] = '{0, 8, 24, 27, 103, 121, 129, 139, 153, 159, 195, 237};
+
+  task automatic lru_single(int round, bit disturb);
+    ptw_tb_table table_version;
+    key_t keys[PORTS][8];
+    key_t fresh[PORTS][4][2];
+    key_t full[PORTS][4];
+    bit [46:0] lines[PORTS][8];
+    int reads[PORTS][8];
+    int sets[PORTS];
+    string what;
+    what = disturb ? "with other sets hit and filled after each fill" : "alone";
+    foreach (sets[p])
+      sets[p] = LRU_SET[(p + round) % LRU_SETS];
+    $display("cycle %0d: four fills and two hits, each before two fills, into one set of each slice %s (set %0d in slice 0)",
+             cycle, what, sets[0]);
+    invalidate_checked(INVALIDATE_ALL, '0);
+    set_latency(5, 15);
+    table_version = model.change();
+    for (int p = 0; p < port_bound; p++)
+      for (int k = 0; k < 4; k++) begin
+        full[p][k] = fresh_key((sets[p] + 185) % 256, domains[p % 4]);
+        add_key(table_version, full[p][k], 0);
+        for (int i = 0; i < 2; i++) begin
+          fresh[p][k][i] = fresh_key((sets[p] + 37 * (k + 1)) % 256, domains[p % 4]);
+          add_key(table_version, fresh[p][k][i], 0);
+        end
+      end
+    // put keys walked later ahead in their chains, so that no walk reads a checked key's entry
+    for (int k = 0; k < 8; k++)
+      for (int p = 0; p < port_bound; p++) begin
+        keys[p][k] = fresh_key(sets[p], domains[p % 4]);
+        add_key(table_version, keys[p][k], 0);
+      end
+    for (int p = 0; p < port_bound; p++)
+      for (int k = 0; k < 8; k++)
+        lines[p][k] = entry_line(table_version, keys[p][k]);
+
+    // fill the full set in turn, into ways 0, 2, 1 and 3
+    if (disturb)
+      for (int k = 0; k < 4; k++) begin
+        for (int p = 0; p < port_bound; p++)
+          send_good(p, full[p][k]);
+        drain();
+      end
+
+    // four fills in turn keep four keys
+    for (int k = 0; k < 4; k++) begin
+      for (int p = 0; p < port_bound; p++)
+        send_good(p, keys[p][k]);
+      drain();
+      if (disturb) begin
+        for (int p = 0; p < port_bound; p++) begin
+          send_good(p, full[p][2]);
+          send_good(p, full[p][1]);
+        end
+        drain();
+        for (int i = 0; i < 2; i++) begin
+          for (int p = 0; p < port_bound; p++)
+            send_good(p, fresh[p][k][i]);
+          drain();
+        end
+      end
+    end
+    for (int p = 0; p < port_bound; p++)
+      for (int k = 0; k < 4; k++)
+        reads[p][k] = reads_of(lines[p][k]);
+    for (int k = 0; k < 4; k++)
+      for (int p = 0; p < port_bound; p++)
+        send_good(p, keys[p][k]);
+    drain();
+    for (int p = 0; p < port_bound; p++)
+      for (int k = 0; k < 4; k++)
+        expect_reads(lines[p][k], reads[p][k], $sformatf("slice %0d set %0d key %0d of four filled %s", p, sets[p], k,
+                                                         what));
+
+    // a key hit and then followed by two fills stays, first in the upper half of the tree, then in the lower
+    for (int i = 0; i < 2; i++) begin
+      for (int p = 0; p < port_bound; p++)
+        send_good(p, keys[p][1 + i]);
+      drain();
+      for (int p = 0; p < port_bound; p++)
+        reads[p][1 + i] = reads_of(lines[p][1 + i]);
+      for (int k = 4 + 2 * i; k < 6 + 2 * i; k++) begin
+        for (int p = 0; p < port_bound; p++)
+          send_good(p, keys[p][k]);
+        drain();
+      end
+      for (int p = 0; p < port_bound; p++)
+        send_good(p, keys[p][1 + i]);
+      drain();
+      for (int p = 0; p < port_bound; p++)
+        expect_reads(lines[p][1 + i], reads[p][1 + i], $sformatf("slice %0d set %0d key %0d hit before two fills %s", p,
+                                                                 sets[p], 1 + i, what));
+    end
+  endtask
+
+  // +lru_part=0 or 1 takes half of the rounds, so that each run stays short
+  task automatic test_lru();
+    int part = -1;
+    void'($value$plusargs("lru_part=%d", part));
+    build_table(8, 4, 0);
+    start();
+    for (int p = 0; p < port_bound; p++)
+      warm(p);
+    drain();
+    for (int round = 0; round < LRU_SETS; round++) begin
+      if (part >= 0 && round / (LRU_SETS / 2) != part)
+        continue;
+      lru_single(round, 1'b0);
+      lru_single(round, 1'b1);
+    end
+  endtask
+
+  // A page invalidation finds its key in way 1 of a set, which is also the victim of a fill held at its
+  // entry read. The fill is let go a given number of cycles after the root ports' ready falls for the
+  // invalidation, so that over the sweep it is written ahead of the invalidation's read, between the read
+  // and the write, and beside the write in the slot. The invalidation write must leave the fill in place.
+  task automatic overlap_fill_write();
+    localparam int STEPS = 24;
+    ptw_tb_table table_version;
+    key_t older[PORTS][2];
+    key_t filled[PORTS];
+    key_t scope;
+    bit [46:0] lines[PORTS];
+    int reads[PORTS];
+    int set;
+    int waited;
+    for (int step = 0; step < STEPS; step += sweep_step) begin
+      set = 16 + step;
+      $display("cycle %0d: page invalidation in set %0d with a fill let go %0d cycles after ready fell", cycle, set,
+               step);
+      set_latency(5, 5);
+      table_version = model.change();
+      scope = fresh_key(set, domains[0]);
+      add_key(table_version, scope, 0);
+      for (int p = 0; p < port_bound; p++) begin
+        older[p][0] = fresh_key(set, domains[p % 4]);
+        older[p][1] = fresh_key(set, domains[p % 4]);
+        filled[p] = lonely_key(table_version, set, domains[p % 4]);
+        add_key(table_version, older[p][0], 0);
+        add_key(table_version, older[p][1], 0);
+        add_key(table_version, filled[p], 0);
+      end
+      for (int p = 0; p < port_bound; p++)
+        lines[p] = entry_line(table_version, filled[p]);
+
+      // ways 0, 2 and 1 in fill order, then hits on ways 0 and 2 make way 1 the victim
+      for (int p = 0; p < port_bound; p++)
+        send_good(p, older[p][0]);
+      drain();
+      for (int p = 0; p < port_bound; p++)
+        send_good(p, older[p][1]);
+      drain();
+      for (int p = 0; p < port_bound; p++)
+        send_good(p, scope);
+      drain();
+      for (int p = 0; p < port_bound; p++)
+        send_good(p, older[p][0]);
+      drain();
+      for (int p = 0; p < port_bound; p++)
+        send_good(p, older[p][1]);
+      drain();
+
+      // hold the fill's walk at its entry read
+      for (int p = 0; p < port_bound; p++) begin
+        hold_line[lines[p]] = 1'b1;
+        reads[p] = reads_of(lines[p]);
+        send_good(p, filled[p]);
+      end
+      for (int p = 0; p < port_bound; p++)
+        wait_read(lines[p], reads[p] + 1);
+      wait_cycles(10);
+
+      invalidate_prepare(scope);
+      fork
+        invalidate_checked(INVALIDATE_PAGE, scope);
+        begin
+          wait (reg_req === 1'b1 && reg_addr === REG_INV_COMMAND);
+          waited = 0;
+          while (req_ready[0] === 1'b1 && waited < 2000) begin
+            @(posedge clk);
+            waited++;
+          end
+          if (waited >= 2000)
+            fail("root port 0 stayed ready after the invalidation command");
+          repeat (step)
+            @(posedge clk);
+          #(clk_period / 4.0);
+          foreach (lines[p])
+            hold_line.delete(lines[p]);
+        end
+      join
+      drain();
+
+      // the fill survived the invalidation write
+      for (int p = 0; p < port_bound; p++)
+        send_good(p, filled[p]);
+      drain();
+      for (int p = 0; p < port_bound; p++)
+        expect_reads(lines[p], reads[p] + 1, $sformatf("slice %0d set %0d fill let go %0d cycles after ready fell",
+                                                       p, set, step));
+    end
+  endtask
+
+  task automatic test_overlap();
+    build_table(8, 4, 0);
+    start();
+    for (int p = 0; p < port_bound; p++)
+      warm(p);
+    drain();
+    overlap_fill_write();
+  endtask
+
+  task automatic test_walkers();
+    build_table(8, 4, 0);
+    start();
+    for (int p = 0; p < port_bound; p++)
+      warm(p);
+    drain();
+    walkers_parity();
+    walkers_permissions();
+    walkers_release();
+  endtask
+
 endmodule
 
 // Clock gate check, bound to the ICG cell
@@ -3216,5 +3668,4 @@ module ptw_tb_gate_check (
         gate_closed_edges++;
     end
   end
-
 endmodule
