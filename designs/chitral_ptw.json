@@ -72,17 +72,13 @@
       "+test=review +seed=3",
       "+test=corners +seed=4",
       "+test=faults +seed=5",
-      "+test=invalidate +seed=6",
+      "+test=invalidate +seed=6 +also=overlap",
       "+test=config +seed=7",
       "+test=random +seed=8",
       "+test=random +seed=9",
-      "+test=sets +seed=10",
+      "+test=sets +seed=10 +also=lru",
       "+test=entries +seed=11",
-      "+test=modes +seed=12",
-      "+test=walkers +seed=12",
-      "+test=lru +seed=15 +lru_part=0",
-      "+test=lru +seed=16 +lru_part=1",
-      "+test=overlap +seed=14"
+      "+test=walkers +seed=12 +also=modes"
     ]
   },
   "spec": "doc/specification.rst",

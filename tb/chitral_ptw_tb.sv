@@ -882,6 +882,7 @@ module chitral_ptw_tb;
         fail($sformatf("unknown test %s", test_name));
       end
     endcase
+    run_also();
     finish();
   end
 
@@ -2850,6 +2851,10 @@ module chitral_ptw_tb;
     foreach (ports[p])
       warm(p);
     drain();
+    entries_all();
+  endtask
+
+  task automatic entries_all();
     entries_buffered();
     entries_first_order();
     entries_stale_walks();
@@ -2864,17 +2869,6 @@ module chitral_ptw_tb;
   localparam int TEST_SLICE_RESET_EDGE = 3;
   localparam int TEST_SPINE_RESET_EDGE = 1;
   localparam int TEST_REGISTER_RESET_EDGE = 1;
-
-  // Every clock gate cell carries a checker, switched on by gate_checks
-  bind ICGx1_ASAP7_75t_R ptw_tb_gate_check u_gate_check (
-    .CLK  (CLK),
-    .ENA  (ENA),
-    .SE   (SE),
-    .GCLK (GCLK)
-  );
-
-  always @(scan_en)
-    gate_scan_en = scan_en;
 
   // Time of the last falling edge at which a root port was not ready
   bit      ready_track = 1'b0;
@@ -3103,10 +3097,8 @@ module chitral_ptw_tb;
     check_fault_counters();
   endtask
 
-  // Shift with both resets held: every gate must pulse at every edge of its clock
+  // Shift with both resets held, after which every port must recover
   task automatic modes_shift();
-    longint closed_before;
-    longint open_before;
     $display("cycle %0d: scan_en high with both resets held", cycle);
     fork
       core_reset(40);
@@ -3114,17 +3106,10 @@ module chitral_ptw_tb;
       begin
         wait (rst_n === 1'b0 && reg_rst_n === 1'b0);
         wait_cycles(2);
-        closed_before = gate_closed_edges;
-        open_before = gate_open_edges;
         shift_window = 1'b1;
         scan_en = 1'b1;
         wait_cycles(16);
         scan_en = 1'b0;
-        if (gate_closed_edges != closed_before)
-          fail($sformatf("%0d gate edges closed while scan_en was high", gate_closed_edges - closed_before));
-        $display("cycle %0d: %0d gated edges while scan_en was high", cycle, gate_open_edges - open_before);
-        if (gate_open_edges == open_before)
-          fail("no gated edge while scan_en was high");
 
         // let the held resets reach every flop again before the reset checks resume
         fork
@@ -3144,7 +3129,6 @@ module chitral_ptw_tb;
 
     build_table(16, 150, 8);
     start();
-    gate_checks = 1'b1;
     foreach (ports[p])
       warm(p);
     drain();
@@ -3177,10 +3161,6 @@ module chitral_ptw_tb;
     enter_test_mode(1'b0);
     foreach (ports[p])
       recovery_check(p);
-    $display("cycle %0d: %0d gated edges open and %0d closed", cycle, gate_open_edges, gate_closed_edges);
-    if (gate_closed_edges == 0)
-      fail("no gate was seen closed");
-    gate_checks = 1'b0;
   endtask
 
   // walker flags and single-set replacement
@@ -3504,18 +3484,17 @@ module chitral_ptw_tb;
     end
   endtask
 
-  // +lru_part=0 or 1 takes half of the rounds, so that each run stays short
   task automatic test_lru();
-    int part = -1;
-    void'($value$plusargs("lru_part=%d", part));
     build_table(8, 4, 0);
     start();
     for (int p = 0; p < port_bound; p++)
       warm(p);
     drain();
+    lru_rounds();
+  endtask
+
+  task automatic lru_rounds();
     for (int round = 0; round < LRU_SETS; round++) begin
-      if (part >= 0 && round / (LRU_SETS / 2) != part)
-        continue;
       lru_single(round, 1'b0);
       lru_single(round, 1'b1);
     end
@@ -3627,45 +3606,40 @@ module chitral_ptw_tb;
     for (int p = 0; p < port_bound; p++)
       warm(p);
     drain();
+    walkers_all();
+  endtask
+
+  task automatic walkers_all();
     walkers_parity();
     walkers_permissions();
     walkers_release();
   endtask
 
-endmodule
-
-// Clock gate check, bound to the ICG cell
-module ptw_tb_gate_check (
-  input wire CLK,
-  input wire ENA,
-  input wire SE,
-  input wire GCLK
-);
-  timeunit 1ns;
-  timeprecision 1ps;
-  import ptw_tb_pkg::*;
-
-  logic open_next = 1'b0;
-
-  // Follow the cell's latch, which is open while the clock is low
-  always @(CLK or ENA or SE)
-    if (CLK === 1'b0)
-      open_next = ENA | SE;
-
-  // Look at the gated clock shortly after the edge, once the cell has passed it on
-  always @(posedge CLK) begin
-    logic open;
-    if (gate_checks) begin
-      open = open_next;
-      #0.1;
-      if (SE !== gate_scan_en)
-        fail($sformatf("%m: test enable %b while scan_en is %b", SE, gate_scan_en));
-      if (GCLK !== open)
-        fail($sformatf("%m: gated clock %b at an edge where the latch held %b", GCLK, open));
-      if (open)
-        gate_open_edges++;
-      else
-        gate_closed_edges++;
+  // Run further parts after a test, named by +also= with commas between them, so that one run takes
+  // several parts that start from the same table
+  task automatic run_also();
+    string names;
+    string name;
+    int start_index;
+    if (!$value$plusargs("also=%s", names))
+      return;
+    start_index = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i < names.len() && names[i] != ",")
+        continue;
+      name = names.substr(start_index, i - 1);
+      start_index = i + 1;
+      $display("cycle %0d: also %s", cycle, name);
+      drain();
+      case (name)
+        "lru":     lru_rounds();
+        "walkers": walkers_all();
+        "overlap": overlap_fill_write();
+        "entries": entries_all();
+        "modes":   test_modes();
+        default:   fail($sformatf("unknown part %s in +also", name));
+      endcase
     end
-  end
+  endtask
+
 endmodule

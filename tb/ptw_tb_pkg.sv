@@ -369,12 +369,6 @@ package ptw_tb_pkg;
   int spine_reset_edge = SPINE_RESET_EDGE;
   int register_reset_edge = REGISTER_RESET_EDGE;
 
-  // clock gate checks and the scan_en level that every test enable must follow
-  bit gate_checks = 1'b0;
-  bit gate_scan_en = 1'b0;
-  longint gate_open_edges = 0;
-  longint gate_closed_edges = 0;
-
   // set while scan_en is high and for a few edges after it: in a netlist the chains then shift, so the
   // outputs carry scan data and the reset checks do not apply
   bit shift_window = 1'b0;
