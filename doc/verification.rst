@@ -110,24 +110,27 @@ reached its load window 49 cycles apart in the two.
        walkers of a slice leaving together, every walker stale at an
        invalidation, three fills into every TLB set of every slice, and a
        walk-cache head with bad parity.
-   * - ``+test=modes``
-     - Test mode with ``scan_en`` low and a short shift with ``scan_en``
-       high: the edge at which each reset reaches the spine, the slices and
-       the register block in both modes, the configuration busy flag read
-       back to back through an update, traffic with a configuration update
-       and an invalidation in test mode, and every clock gate against its
-       enable and ``scan_en``.
-   * - ``+test=walkers``
+   * - ``+test=walkers +also=modes``
      - Every walker index of every slice: a parity walk in each, a burst of
        walk ends in each slice with neighbouring walkers on disjoint
        permissions, and a stream of requests for each walker's key across
-       its fill.
-   * - ``+test=lru``
-     - Replacement in single TLB sets, one set of each slice at a time, alone
-       and with fills into fresh sets between its own fills.
-   * - ``+test=overlap``
-     - A page invalidation whose write meets a fill into its own set, swept
-       over 24 cycles.
+       its fill. Then test mode with ``scan_en`` low and a short shift with
+       ``scan_en`` high: the edge at which each reset reaches the spine, the
+       slices and the register block in both modes, the configuration busy
+       flag read back to back through an update, traffic with a
+       configuration update and an invalidation in test mode, and the
+       recovery of every port after the shift.
+
+``+also=`` names further parts, with commas between them, that a run takes
+after its test without a new table: ``overlap``, ``lru``, ``walkers``,
+``entries`` and ``modes``. Sign-off's design check allows twelve runs, so the
+top's list runs ``+test=invalidate +also=overlap`` (a page invalidation whose
+write meets a fill into its own set, swept over 24 cycles) and ``+test=sets
++also=lru`` (replacement in twelve single TLB sets of every slice, alone and
+among other sets' accesses). Each part also runs alone as ``+test=NAME``.
+Walkers need empty buckets of a fresh table, so ``walkers`` after
+``entries``, ``workload``, ``lru``, ``corners``, ``review`` or ``modes`` ran
+out of them, and it runs first here.
 
 Bounds checked in every run
 ===========================
@@ -285,8 +288,8 @@ Test mode, clock gates and the configuration busy flag
 ``+test=modes`` starts in functional mode, takes each reset and a cut-short
 configuration update there, then sets ``test_mode`` to 1 with both resets
 high and repeats them before it sends traffic. It ends with 16 cycles of
-shift and a short check of every port in test mode and again in functional
-mode. It fails when:
+shift with both resets held and a short check of every port in test mode and
+again in functional mode. It fails when:
 
 * ``axi_rready`` or a root port's ``rp<i>_req_ready`` changes at another edge
   after ``rst_n`` falls or rises than the table in the Specification, section
@@ -308,15 +311,14 @@ mode. It fails when:
   show it set,
 * a completion is wrong while traffic, a configuration update and an
   invalidation run in test mode with ``scan_en`` low,
-* the test enable of an ICG cell differs from ``scan_en``, or its gated clock
-  does not follow the enable that its latch held while the clock was low, at
-  any edge from the end of the first reset to the end of the run. During 16
-  ``clk`` cycles with ``scan_en`` high and both resets held, every gate must
-  be open at every edge.
+* a port does not recover after the shift.
 
-The gate check is bound to the ICG cell rather than to the RTL's hierarchy,
-so it also runs on sign-off's flattened mutant netlist. It is switched on in
-this run only.
+A check bound to every ICG cell, which compared its test enable with
+``scan_en`` and its gated clock with its latched enable, caught the inverted
+test enable of a read-return column gate. Sign-off's design check allows a
+testbench no reach into the design, so that check was taken out, and no run
+sees a clock gate's test enable now: with ``scan_en`` low an inverted test
+enable only opens the gate, which no port shows.
 
 In a netlist the scan chains really shift while ``scan_en`` is high, so the
 outputs then carry scan data. The checks of ``axi_arvalid``, ``axi_rready``,
@@ -327,17 +329,15 @@ again. Without that window, sign-off's ``gatesim`` failed this run on the
 final netlist from all four start states; with it, ``gatesim`` passed all 24
 items at the top on the final netlist that the flow builds from this commit.
 
-The run was seen to fail on seven single changes to a copy of the RTL, each
-simulated on its own: the busy flag never set (``ptw_config.sv`` line 115),
-the busy flag cleared on entering the resume state without waiting for the
-slices (line 116), the test enable inverted at the read-return beat gate and
-at the column gates, ``test_mode`` tied to 0 at the register and at the core
-reset synchronizer, and the register reset synchronizer's bypass taking the
-synchronized reset in test mode as well as the pin (``ptw_reset_sync.sv``
-line 29, in ``u_reg_reset_sync`` only). In sign-off's mutants check at the
-top, this run catches the three mutants of that draw that survived before it:
-the inverted test enable of a read-return column gate, the busy flag never
-set, and that bypass.
+With the gate check in, the run was seen to fail on seven single changes to a
+copy of the RTL, each simulated on its own: the busy flag never set
+(``ptw_config.sv`` line 115), the busy flag cleared on entering the resume
+state without waiting for the slices (line 116), the test enable inverted at
+the read-return beat gate and at the column gates, ``test_mode`` tied to 0 at
+the register and at the core reset synchronizer, and the register reset
+synchronizer's bypass taking the synchronized reset in test mode as well as
+the pin (``ptw_reset_sync.sv`` line 29, in ``u_reg_reset_sync`` only). The
+two test-enable changes relied on the gate check, which is gone.
 
 Three things are left unchecked. The register port is held by the
 ``CONFIG_APPLY`` access until the register reset, so the run sees the busy
@@ -400,10 +400,8 @@ set is touched. The second time, after each of the set's own fills, the keys
 in ways 1 and 2 of a full set are hit and a fresh set is filled twice, the
 second fill going into way 2. The accesses to other sets reach the mutants
 that update one set from another set's hits or writes. In round r, slice p
-works on the set at position (p + r) mod 12 of the list. ``+lru_part=0`` runs
-rounds 0 to 5 and ``+lru_part=1`` rounds 6 to 11, so the two runs together
-take every set in every slice, and a run without the plusarg takes all
-twelve rounds. It fails when:
+works on the set at position (p + r) mod 12 of the list, so the twelve
+rounds take every set in every slice. It fails when:
 
 * one of four keys filled in turn is read from memory again,
 * a key hit and then followed by two fills into its set is read again. With
@@ -420,28 +418,8 @@ is written ahead of the invalidation's read, between the read and the write,
 and one or two stages ahead of the write in the slot. It fails when the filled
 key is read from memory again after the invalidation.
 
-In sign-off's ``bench`` check of this testbench the four runs took these
-times, against 27,123 cycles and 4.2 s for ``+test=entries``:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 46 27 27
-
-   * - Run
-     - Cycles
-     - CPU time
-   * - ``+test=walkers +seed=12``
-     - 4,728
-     - 0.8 s
-   * - ``+test=lru +seed=15 +lru_part=0``
-     - 15,850
-     - 2.8 s
-   * - ``+test=lru +seed=16 +lru_part=1``
-     - 15,902
-     - 3.0 s
-   * - ``+test=overlap +seed=14``
-     - 12,053
-     - 2.1 s
+The CPU times of the runs, as sign-off's ``bench`` check gives them, are in
+the record of each level's last whole run (see the README).
 
 Load window
 ===========
@@ -477,11 +455,10 @@ Coverage and mutants
 ====================
 
 Sign-off's ``coverage`` and ``mutants`` checks run every run in a level's
-list: the eleven runs up to ``+test=entries`` at the slice, and all sixteen at
-the top, where ``+test=modes``, ``+test=walkers``, ``+test=overlap`` and two
-``+test=lru`` runs (``+lru_part=0`` and ``+lru_part=1``, each taking half of
-its sets) are added. The figures below come from ``signoff run --only
-bench,coverage,mutants`` at each level.
+list: the eleven runs up to ``+test=entries`` at the slice, and twelve at the
+top, where ``+test=walkers +also=modes`` is added and the invalidate and sets
+runs take ``overlap`` and ``lru`` as well. The figures below come from the
+whole sign-off run of each level named in the README.
 
 .. list-table::
    :header-rows: 1
@@ -498,25 +475,18 @@ bench,coverage,mutants`` at each level.
      - 26 of 30
      - 16 of 20
    * - ``chitral_ptw``
-     - 99.7 % (1,436 of 1,440)
-     - 99.2 % (611 of 616)
-     - 28 of 30
-     - 12 of 20
+     - 100 % (1,440 of 1,440)
+     - 99.5 % (613 of 616)
+     - 27 of 30
+     - 18 of 20
 
-The uncovered lines are the two cases in which an invalidation write meets a
-fill into its own set one or two stages ahead, which need a fill and the write
-in the same cycle. The uncovered branches are those two, an invalidation
-marker kept waiting for its slot, an event-counter byte clocked with no
-event and no clear, and a read beat without ``RLAST``, which the fabric never
-sends. No exclusion is used. ``+test=overlap`` was added to reach the two
-invalidation lines, and the figures above were taken without it.
-
-A later ``signoff run --only bench,coverage,mutants`` of the top with all
-fifteen runs passed ``bench`` and ``coverage`` and caught 26 of 30 mutants of
-the whole draw and 18 of 20 of the control draw. Its list of uncovered items
-holds only three branches: the event-counter byte clocked with no event, the
-invalidation marker kept waiting for its slot, and the read beat without
-``RLAST``.
+At the top the uncovered branches are an event-counter byte clocked with no
+event and no clear (``ptw_event_counters.sv`` line 74), an invalidation
+marker kept waiting for its slot (``ptw_invalidate.sv`` line 107) and a read
+beat without ``RLAST`` (``ptw_read_return.sv`` line 55), which the fabric
+never sends. The slice's runs do not include ``overlap``, so its uncovered
+lines are still the two cases in which an invalidation write meets a fill
+into its own set one or two stages ahead. No exclusion is used.
 
 The four slice mutants that survive change nothing that an input of the
 Specification can show:
@@ -550,25 +520,32 @@ walkers (walker 31 never marked, walker 24 not marked at allocation by a
 marked request), a hit's pseudo-LRU update on one set, and a walker's head
 flag after its first read.
 
-The top level meets the bar of the whole draw and misses the control bar by
-two mutants. Its proofs of equivalence did not run, because the machine ended
-the prover for lack of memory, so no survivor there is proved equivalent. The
-survivors of the whole draw are:
+The top level meets both bars. Its proofs of equivalence did not run,
+because the machine ended the prover for lack of memory, so no survivor there
+is proved equivalent. The survivors of the whole draw are:
 
 * an invalidation write's mask that leaves out way 1 of a fill two stages
-  ahead (``ptw_lookup.sv`` line 200), on the uncovered lines above,
+  ahead (``ptw_lookup.sv`` line 200). ``+test=overlap`` run alone catches
+  it, by hand and in a mutants check of the top with fifteen runs, in which
+  it was a run of its own. Run as a part after ``+test=invalidate``, which the
+  twelve-run limit calls for, it does not. Why was not traced. This is a
+  known gap of the list,
 * the carry into the top byte of slice 1's parity counter, which shows
-  only after 16,777,216 parity events (see below).
+  only after 16,777,216 parity events (see below),
+* the inverted test enable of read-return column gate 0, which opens that
+  gate in every cycle with ``scan_en`` low and changes no port. The gate
+  check that caught it reached into the design and was taken out.
 
-The surviving control mutants at the top are the preferred-way flags of two
-walkers (a fill over a way with bad parity), the pseudo-LRU updates of three
+Before the walker and single-set runs, the surviving control mutants at the
+top were the preferred-way flags of two walkers (a fill over a way with bad parity), the pseudo-LRU updates of three
 single sets in slices 4 and 5 (a bit that every write but its own updates, a
 set that every write updates, and a set whose hits update nothing), the
 result permission register loaded in every cycle, a walker that releases its
 key before its fill has passed the compare stage, and a walker's head flag.
 The three-fill check of every set catches a set whose own fills update
 nothing, but not these three, whose bits are disturbed by the accesses to
-other sets.
+other sets. The new runs catch six of the eight. The result permission
+register and the head flag survive (see below).
 
 The runs from ``+test=walkers`` on were run by hand against the mutant
 netlist of a later sign-off mutants check of the eleven runs, each mutant
