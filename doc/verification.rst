@@ -698,10 +698,14 @@ missing, when KLayout exits with an error, is killed or runs past
 ``DRC_TIMEOUT``, when the report is missing or older than the run, or when
 the report holds a category, item or element that the check does not read.
 The report gives a ``RULE`` line for each rule marked, an ``UNCHECKED`` line
-for each rule left out, a ``RESULT`` line and two ``FIGURE`` lines (markers
-outside and inside the stock set). ``make drc-full-bad`` runs the check on a
-GDS that ``tests/cases/drc_bad.py`` draws, two M2 wires 10 nm apart, and
-passes only when the check fails on it with a marker of ``M2.S.1``.
+for each rule left out, a ``STEPPED`` line for each rule grown in steps, a
+``RESULT`` line and two ``FIGURE`` lines (markers outside and inside the stock
+set). ``make drc-full-bad`` runs the check on a GDS that
+``tests/cases/drc_bad.py`` draws, two M2 wires 10 nm apart and an NMOS
+transistor with no substrate tap, and passes only when the check fails on it
+with markers of ``M2.S.1`` and ``ACTIVE.LUP.1``. The stock set was written
+again with the latch-up rule in, and the stock layout marks no latch-up
+marker.
 
 What the check does not cover:
 
@@ -709,18 +713,22 @@ What the check does not cover:
   shapes around them.
 * The deck is the flow's deck for the predictive ASAP7 kit, not a foundry
   deck. Several rules are not coded in it, and its grid section is off.
-* ``ACTIVE.LUP.1`` (latch-up, taps within 30 um) is left out of the
-  whole-die run (``DRC_LEAVE_OUT``). It sizes each of the slice's 110,562
-  device regions by 30 um and merges them, which had not finished after 15
-  minutes in deep mode and 12 minutes in tiled mode when the runs were stopped.
-  Only sign-off's sampled windows run it.
+* ``ACTIVE.LUP.1`` (latch-up, taps within 30 um) grows each device region by
+  30 um and merges the result. Grown at once, that had not finished after 15
+  minutes in deep mode and 12 in tiled mode on the slice. The run copy now
+  grows by 1 um and then by 29 um (``DRC_GROW_IN_STEPS``), which gives the
+  same merged region, equal in area on a random test, from a few large
+  polygons. Each of its two lines then took 8 s on the whole slice. The rule
+  is in the check, and ``make drc-full-bad`` must mark a transistor that has
+  no tap as well as the two M2 wires.
 * Tiles clip shapes. A rule that selects shapes by bounding box or by
   interaction may mark or miss at a tile edge, and this has not been compared
   with a deep run on a whole level.
 
-No whole-level run has finished yet. On the layouts of run exp6 every run so
-far was ended, by the kernel when a shared machine ran out of memory or by
-hand at the latch-up rule:
+No whole-level run has finished. Every run so far was ended by the kernel
+when sign-off's equivalence prover, in a mutants check or a whole run beside
+it, filled the machine's 48 GB, which the check gives way to by design
+(``oom_score_adj`` 1000), or by hand:
 
 .. list-table::
    :header-rows: 1
@@ -730,20 +738,23 @@ hand at the latch-up rule:
      - Mode, threads
      - How far it got
    * - ``ptw_slice``
-     - tiled, 4
-     - With the latch-up rule, the FEOL rules up to it took about 9 minutes
-       and the rule itself over 12. Without it, four runs were ended for lack
-       of memory after 37 s, 74 s, 165 s and 1,044 s at under 3 GB. The
-       longest reached the LIG and LISD rules, under half of the deck.
+     - tiled, 3
+     - Line 272 of the run copy's 569 in 2,971 s at under 4 GB, past the
+       latch-up rule, when the kernel ended it.
    * - ``ptw_slice``
-     - deep, 4
-     - The latch-up rule ran for 15 minutes at up to 7 GB.
+     - tiled, 5
+     - Ended by the kernel after 1,029 s.
+   * - ``ptw_slice``
+     - deep, 3
+     - Line 196 of 561 after 59 minutes on one core most of the time; ended
+       by hand, since it ran slower than the tiled run.
    * - ``chitral_ptw``
-     - deep, 2
-     - Ended for lack of memory after 699 s at 8.8 GB, in the FEOL rules.
+     - deep, 3
+     - Ended by the kernel after 306 s.
 
-The flat tiled run holds far less memory than the deep one (under 3 GB on the
-slice against 7 GB), but it does the six slices of the top six times over.
+At the tiled run's pace the slice needs about 100 minutes at three threads,
+and the top, whose six slices the flat run checks six times over, about seven
+times that. Neither fits beside the whole sign-off runs on this machine.
 
 Murphi models
 =============
