@@ -1,68 +1,84 @@
 # Chitral-PTW
 
-Chitral-PTW is the hashed page-table walker and translation cache of a server I/O hub, in ASAP7 at 1.1 GHz. Six slices (`ptw_slice`, one partition hardened once and placed six times, each with a 4-way 1,024-entry TLB, a two-way walk cache and 32 walkers) sit in two rows of three beside a spine (`chitral_ptw`) that arbitrates table reads onto one AXI4 read master, returns read data, broadcasts invalidations and holds the registers. Both levels are taken to GDS and through the sign-off command. The slice is signed off (SIGNOFF PASS). The top is not: its last whole run failed DRC and LVS on a GDS whose three mirrored slices the merge had misplaced (mended; LVS and DRC passed on the mended GDS in runs of their own), and its mutants are open. See the open items below.
+Chitral-PTW is the hashed page-table walker and translation cache of a server I/O hub, in ASAP7 at 1.1 GHz. Six slices (`ptw_slice`, one partition hardened once and placed six times, each with a 4-way 1,024-entry TLB, a two-way walk cache and 32 walkers) sit in two rows of three beside a spine (`chitral_ptw`) that arbitrates table reads onto one AXI4 read master, returns read data, broadcasts invalidations and holds the registers. Both levels are taken to GDS and through the sign-off command. Both are signed off: `make signoff`, run from a clean clone of commit 4d3a9da, gave SIGNOFF PASS at the slice and at the top. The project's own checks and the release runs with `--release` were still running when this was written.
 
 ![Routed top](runs/chitral_ptw.png)
 
-The RTL is frozen at commit cc559bc (see the specification, "RTL freeze"); no RTL has changed since.
+The RTL is frozen at commit cc559bc (see the specification, "RTL freeze"); no RTL has changed since. Two known deviations from the specification are listed below.
 
 ## Sign-off
 
-The sign-off command `signoff` is a tool that the project needs; only its SIGNOFF PASS is a sign-off. The last whole run of each level was made on the layouts that commit 2c7eb31 builds, the slice first, since the top takes each slice's power from the slice's run.
+The sign-off command `signoff` is a tool that the project needs; only its SIGNOFF PASS is a sign-off. The verdicts below come from `make all` and then `make signoff`, run as one command from a clean clone of commit 4d3a9da with `build/` linked to an empty folder, the flow at `THREADS=4` and the sign-off runs at `SIGNOFF_JOBS=8`. `make signoff` runs the slice first, since the top takes each slice's power from the slice's run, writes each level's figures to `runs/signoff.csv` (`--record`), and then runs the project's own checks.
 
-| Level | Verdict | Failing checks |
+| Level | `make signoff`, commit 4d3a9da | Release run (`--release`), commit 4d3a9da |
 |---|---|---|
-| `ptw_slice` | SIGNOFF PASS | none (29 checks passed; frozen, antenna, levels, faults and record not applicable) |
-| `chitral_ptw` | SIGNOFF FAIL in the whole run; OPEN on the mended GDS | whole run: lvs and drc (the GDS merge had placed the three mirrored slices 120.96 um too low; mended in commit cdd0f1d, after which `--only lvs,levels` and `--only drc` pass on the same layout); mutants open (pending): 25 of 30 against 26, 12 of 20 in control against 14 |
+| `ptw_slice` | SIGNOFF PASS (29 checks passed; frozen, antenna, levels, faults and record not applicable) | running |
+| `chitral_ptw` | SIGNOFF PASS (30 checks passed; frozen, antenna, faults and record not applicable) | not started |
+| Own checks | check-vt, check-gating, scan-shift, xcheck and check-sram-idle passed; check-power, flat-timing, clock-slew, check-results and the floorplan checks had not ended when this was written | not part of the release bars |
 
-Excerpts of both reports are in `runs/signoff-final.rst`, and the figures in `runs/signoff.csv`, which these runs wrote. Release 1.0 is not signed off: sign-off's `--release` refuses `--record`, the record had to be written first, and no release run followed in this session; the top's mutants are open in any case.
+| Part of the clean run | Wall time | Result |
+|---|---|---|
+| `make all` (both levels to GDS) | 1,059 s | exit 0 |
+| `ptw_slice` whole sign-off | 4,238 s | SIGNOFF PASS |
+| `chitral_ptw` whole sign-off | 3,766 s | SIGNOFF PASS |
+| own checks | running | check-vt, check-gating, scan-shift, xcheck and check-sram-idle passed; check-power, flat-timing, clock-slew, check-results and the floorplan checks had not ended when this was written |
+| `make release`, slice and top | running | started in the same checkout after the top's run |
+| `make handoff` | 81 s | exit 0, manifest written |
+| `make power` | running | running |
+
+The release runs (`make release`, sign-off with `--release` on both levels) run in the same checkout on the same layouts; their verdicts will be added here. Excerpts of the reports are in `runs/signoff-final.rst`.
 
 ## Targets and measured results
 
-Sources: "slice run" and "top run" are the whole sign-off runs above (layouts of commit 2c7eb31); "own check" is the project's check of the same name on those layouts.
+Sources: "slice run" and "top run" are the whole sign-off runs of `make signoff` above (commit 4d3a9da); "own check" is the project's check of the same name, run by the same `make signoff`; "handoff" and "power" are `make handoff` and `make power` in the same clean checkout after it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Hit lookups per kcycle | at least 1000 | 1000 | slice run, bench `+test=workload` |
-| Hit latency | at most 8 cycles | 5 | slice run, bench |
-| Chain read gap | at most 7 cycles | 5 | slice run, bench |
-| Load lookups per kcycle, walker occupancy | recorded | 968, 96% (window 5,154 to 7,881 ns) | slice run, bench |
-| Coverage, lines and branches | at least 90% | slice 99.6% and 99.3%; top 99.7% and 99.2% | slice run, top run |
-| Mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 and 16 of 20 (pass); top 25 of 30 and 12 of 20 (open, listed as pending) | slice run, top run |
-| Slice standard-cell utilization | 63% | 61.2% (72.6% with macros) | flow report, commit f2d0b67 |
-| Slice outline | at most 22,000 um2 | 179.712 x 120.960 um, 21,738 um2 | slice run, goal `die_area_um2` |
-| Die | at most 162,500 um2 | 542.592 x 285.120 um, 154,704 um2 | top run |
+| Hit lookups per kcycle | at least 1000 | 1000 | slice run and top run, bench `+test=workload` |
+| Hit latency | at most 8 cycles | 5 | slice run and top run, bench |
+| Chain read gap | at most 7 cycles | 5 | slice run and top run, bench |
+| Load lookups per kcycle, walker occupancy | recorded | 968, 96% (window 5,154 to 7,881 ns) | slice run and top run, bench |
+| Coverage, lines and branches | at least 90% | slice 99.6% and 99.3%; top 100% and 99.5% | slice run, top run |
+| Mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 and 16 of 20; top 27 of 30 and 18 of 20 | slice run, top run |
+| Slice standard-cell utilization | 63% | 61.2% (72.6% with macros) | `check-floorplan-slice` in `make all` |
+| Slice outline | at most 22,000 um2 | 179.712 x 120.960 um, 21,738 um2 | slice run |
+| Die | at most 162,500 um2 | 542.592 x 285.120 um, 154,704 um2 | top run, goal `die_area_um2` |
 | Slice setup / hold | 0 ps or more | +19.2 ps (func SS) / +7.1 ps (FF) | slice run |
-| Top setup / hold | 0 ps or more | +36.7 ps (func SS) / +10.1 ps (FF); clock latency 680.7 ps, skew 22.5 ps, port skew 11.9 ps at sign-off | top run |
-| Flat timing setup / hold | aim +10 ps / +5 ps | +13.4 ps (func SS) / +7.0 ps (FF); shift met | own check `flat-timing` |
-| Clock insertion at the spine's registers, SS / TT / FF | recorded | 676.7 / 491.5 / 385.8 ps; port registers within 9.6 ps of the mean | `make handoff` reports, commit a6ac18d |
-| Static IR drop, slice | at most 0.6% | 0.456% VDD, 0.449% VSS | slice run (estimate) |
-| Static IR drop, top | at most 1.8% | 1.11% VDD (7.79 mV), 1.10% VSS, at the slices' own power (368.8 mW of 375.5 mW) | top run (estimate) |
-| DRC and LVS | clean | slice: DRC on 47 of 234 windows and LVS clean; top: LVS clean and DRC clean on 319 of the die's 1,595 windows, on the mended GDS; the project's whole-die DRC (`make drc-full`) has not finished a level | slice run, top run |
-| Router violations | 0 | 0 at both levels | flow route stage |
+| Top setup / hold | 0 ps or more | +36.7 ps (func SS) / +10.1 ps (FF); clock skew 22.5 ps, port-register skew 11.9 ps | top run |
+| Flat timing setup / hold | aim +10 ps / +5 ps | running in `make signoff`; the last figures, on the same layouts, were +13.4 ps (func SS) / +7.0 ps (FF) | own check `flat-timing` |
+| Clock arrival at the spine's registers, SS / TT / FF | recorded | 680.7 / 494.6 / 388.3 ps | top run |
+| Static IR drop, slice | at most 0.6% | 0.456% VDD (3.19 mV), 0.449% VSS | slice run (estimate) |
+| Static IR drop, top | at most 1.8% | 1.11% VDD (7.79 mV), 1.10% VSS, at 375.5 mW of which the slices draw 368.8 mW at their own run's power | top run (estimate) |
+| DRC and LVS | clean | LVS clean at both levels; DRC clean on the windows that sign-off samples, 47 of the slice's 234 and 319 of the top's 1,595; the project's whole-die DRC has not finished a level (see below) | slice run, top run |
+| Router violations | 0 | 0 at both levels | slice run, top run |
 | SLVT share | at most 35% of cells | 5.1% slice, 13.1% top | own check `check-vt` |
 | Flops behind clock gates | at least 90% | 100% slice, 96.6% spine | own check `check-gating` |
-| Clock-tree slew | SDC or Liberty limit | 82.4 ps worst against the Liberty limit of 320 ps | own check `clock-slew` |
-| Idle power over full load (estimate) | at most 15% | 5.6% (standard cells, whole block) | own check `check-power` |
-| One busy, five idle over full load (estimate) | at most 30% | 21.5% (standard cells, whole block) | own check `check-power` |
+| Clock-tree slew | SDC or Liberty limit | running in `make signoff`; the last figure, on the same layouts, was 82.4 ps worst against the Liberty limit of 320 ps | own check `clock-slew` |
+| Idle power over full load (estimate) | at most 15% | running in `make signoff`; the last figure, on the same layouts, was 5.6% | own check `check-power` |
+| One busy, five idle over full load (estimate) | at most 30% | running in `make signoff`; the last figure, on the same layouts, was 21.5% | own check `check-power` |
 | Scan shift through every chain | all pass | 60 of 60 (8 slice, 52 top) | own check `scan-shift` |
 | SRAM enables on idle cycles | none | 0 on 36 SRAMs over 3,000 cycles | own check `check-sram-idle` |
 | Unknown control outputs after reset | none | 0 in 992 cycles | own check `xcheck` |
-| Equivalence, last netlists | proved | slice in two steps, top in one | `make equivalence` in CI at commit 2c7eb31 |
-| CI from a clean clone, empty HOME | aim 30 minutes, under 60 | 1,297 s (21.6 minutes), beside the slice's whole sign-off run | `.ci/run` at commit 2c7eb31 |
+| Equivalence, last netlists | proved | sign-off's `equiv`, 6 of 6 items at each level | slice run, top run |
+| CI from a clean clone, empty HOME | aim 30 minutes, under 60 | 1,371 s at commit f7d9dcd; not run again after the bench changes of this release | CI of the earlier landing |
 
 Power and IR figures rest on the typical-only SRAM views and on the specification's SRAM power figures, so they are estimates. Timing of paths that touch an SRAM rests on its typical-only view and is an estimate too. The full power table, with its activity, is in the power document.
 
-## Open items
+## Known deviations from the specification
 
-- The top's mutants: 25 of 30 caught against 26, and 12 of 20 in the control set against 14. Mutant 19 (configuration busy flag) was caught only while a STATUS read fell inside an update by chance; 2, 11, 15 and 20 sit on a line no run covers, on 65,536 parity events, on a clock gate's test pin and on the test-mode reset bypass; the control survivors were not proved harmless, because their equivalence proofs ran out of memory. Listed in `signoff/pending`.
-- The top's last whole run failed DRC and LVS on the misplaced GDS. The merge is mended (commit cdd0f1d); LVS and DRC pass on the mended GDS in runs of their own, but no whole run of the top was made after the fix.
-- Release 1.0 is not signed off: no `--release` run was made (it refuses `--record`, and the record came first), and the top's mutants are open. The release notes are in the documents, and the tag `v1.0` marks the landing commit, whose layouts are those of these runs.
-- Sign-off's DRC samples windows of a large die (47 of the slice's 234 windows, 319 of the top's 1,595). The project's whole-die check (`make drc-full`) runs the flow's deck on the whole GDS, but no level has finished it here: its latch-up rule did not end in 15 minutes and is left out, and tiled runs of the slice ran out of memory beside other work.
-- Read by reasoning, not tested: the walk cache chooses its victim with one toggle for the whole cache (`rtl/ptw_walk_cache.sv`, lines 230 to 246), where the specification asks for the way not used last in that set. A test would fail on the frozen RTL; it is not written, and the RTL is not changed.
-- `make signoff` was not run from a clean checkout in one piece: the whole runs were made by hand on the build that the flow had made from the committed files, and the own checks by their targets. A clean-clone CI run at commit 2c7eb31 passed in 1,297 s.
+Both were found in the RTL, which is frozen for release 1.0, and are not changed:
+
+- The walk cache chooses its victim with one toggle for the whole cache (`rtl/ptw_walk_cache.sv`, lines 230 to 246), where the specification, section Walk cache, asks for the way not used last in that set. Read from the RTL by reasoning; no run checks the rule, because a run that did would fail on the RTL as it stands.
+- The applied flag of `STATUS` rises when the spine loads its configuration, about 250 `clk` cycles before the busy flag falls, where the specification, section Configuration update, sets it in the last step. In the bench run `+test=walkers +seed=12 +also=modes`, 23 `STATUS` reads in functional mode and 24 in test mode showed both flags set. No run checks when the applied flag rises.
+
+## Open items and known gaps
+
+- The project's whole-die DRC (`make drc-full`) has not finished a level. The latch-up rule `ACTIVE.LUP.1` is now in it, grown in two steps that give the same region (8 s a line on the whole slice, where one 30 um growth had not ended in 12 minutes), and the bad input must show a transistor without a tap. But a tiled run of the slice needs about 100 minutes at three threads, the top about seven times that, and every run beside a whole sign-off was ended by the kernel when sign-off's equivalence prover filled the memory (the check gives way by design). The furthest reached line 272 of the deck's 569 on the slice. Sign-off's DRC, which samples windows (47 of the slice's 234, 319 of the top's 1,595), is clean; the rest of each die is covered by no DRC run.
+- Mutants that survive at the top, with the bars met: in the whole draw, 2 (an invalidation write's mask; `+test=overlap` alone catches it, but not as a part after `+test=invalidate`, which the twelve-run limit of sign-off's design check calls for), 11 (the carry into the top byte of an event counter, which shows only at the 16,777,216th parity event, about 50 minutes of simulation) and 15 (a read-return column gate's inverted test enable, which only opens the gate with `scan_en` low; the clock-gate check that caught it reached into the design, which the design check forbids). In the control draw, 101 (the walker pool's result permission register loaded in every cycle) and 108 (a walker's head flag cleared at every return), which change nothing at the pins by reasoning. The prover that would try them for equivalence ran out of memory, so none is proved. The slice's four and four survivors are as before. Details are in the verification document.
+- The configuration busy flag is checked only around its fall: the register port is held by the `CONFIG_APPLY` access, so no run times its rise, and a read within one `clk` period of the fall may show either value.
+- CI was not run again after this release's bench changes. Its sign-off groups (lock, design, bench, coverage, mutants) passed at both levels inside the whole runs above.
 - Power figures rest on one slice on its netlist and five on their RTL, and the SRAMs at the specification's figures, so they are estimates.
 
 ## Use
 
-`make all` builds both levels to GDS from committed files, and `make signoff` runs the sign-off command on each level and then the project's own checks. `make ci` is the test command (also run by `.ci/run`); it runs sign-off's quick groups of both levels beside the flow of both levels, then the checks on the layouts and netlists, side by side (`CI_JOBS` jobs of `THREADS` threads each). `make handoff` writes the hand-off views of both levels with a manifest, `make power` the power figures, `make views-commit` the committed slice abstract under `views/`, `make drc-full` the whole-die DRC, and `make model` runs the protocol models (needs the Debian package rumur). `build/` should be a link to a folder outside the checkout. The sign-off command `signoff` must be installed. Tool versions and which tool runs each step are in `tools/README.rst`; the specification, interface, floorplan, power, integration and verification documents are in `doc/`, and the runs and their records in `runs/`.
+`make all` builds both levels to GDS from committed files, and `make signoff` runs the sign-off command on each level with `--record` (`SIGNOFF_RECORD=` leaves the record alone) and then the project's own checks. `make release` runs the sign-off command with the release bars on both levels, on the layouts that `make signoff` judged. `THREADS` sets the flow's threads and `SIGNOFF_JOBS` the sign-off command's cores. `make ci` is the test command (also run by `.ci/run`); it runs sign-off's quick groups of both levels beside the flow of both levels, then the checks on the layouts and netlists, side by side (`CI_JOBS` jobs of `THREADS` threads each). `make handoff` writes the hand-off views of both levels with a manifest, `make power` the power figures, `make views-commit` the committed slice abstract under `views/`, `make drc-full` the whole-die DRC, and `make model` runs the protocol models (needs the Debian package rumur). `build/` should be a link to a folder outside the checkout. The sign-off command `signoff` must be installed. Tool versions and which tool runs each step are in `tools/README.rst`; the specification, interface, floorplan, power, integration and verification documents are in `doc/`, and the runs and their records in `runs/`.
