@@ -30,8 +30,8 @@ layouts and the same commit.
      - 3,766 s
      - SIGNOFF PASS
    * - own checks
-     - running
-     - five of ten passed, the rest running when this was written
+     - 4,484 s
+     - all passed: check-vt, check-gating, scan-shift, xcheck, check-sram-idle, check-power, flat-timing, clock-slew, check-results and both floorplan checks (check-power took 3,379 s of it, beside the release run)
 
 The whole-die DRC of the project (``make drc-full``) ran beside these and was
 ended by the kernel each time sign-off's equivalence prover filled the
@@ -95,4 +95,13 @@ the verification document.
 Release runs
 ============
 
-``make release`` was running in the same checkout when this was written.
+``make release`` ran in the same checkout after ``make signoff``. The slice's
+run passed the release bars in 3,582 s, with ``record`` passing all 22 of its
+items against ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS ptw_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The top's release run was still going when this was written.

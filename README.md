@@ -1,6 +1,6 @@
 # Chitral-PTW
 
-Chitral-PTW is the hashed page-table walker and translation cache of a server I/O hub, in ASAP7 at 1.1 GHz. Six slices (`ptw_slice`, one partition hardened once and placed six times, each with a 4-way 1,024-entry TLB, a two-way walk cache and 32 walkers) sit in two rows of three beside a spine (`chitral_ptw`) that arbitrates table reads onto one AXI4 read master, returns read data, broadcasts invalidations and holds the registers. Both levels are taken to GDS and through the sign-off command. Both are signed off: `make signoff`, run from a clean clone of commit 4d3a9da, gave SIGNOFF PASS at the slice and at the top. The project's own checks and the release runs with `--release` were still running when this was written.
+Chitral-PTW is the hashed page-table walker and translation cache of a server I/O hub, in ASAP7 at 1.1 GHz. Six slices (`ptw_slice`, one partition hardened once and placed six times, each with a 4-way 1,024-entry TLB, a two-way walk cache and 32 walkers) sit in two rows of three beside a spine (`chitral_ptw`) that arbitrates table reads onto one AXI4 read master, returns read data, broadcasts invalidations and holds the registers. Both levels are taken to GDS and through the sign-off command. Both are signed off: `make signoff`, run from a clean clone of commit 4d3a9da, gave SIGNOFF PASS at the slice and at the top, and every own check passed. The slice's release run passed; the top's was still running when this was written.
 
 ![Routed top](runs/chitral_ptw.png)
 
@@ -12,21 +12,21 @@ The sign-off command `signoff` is a tool that the project needs; only its SIGNOF
 
 | Level | `make signoff`, commit 4d3a9da | Release run (`--release`), commit 4d3a9da |
 |---|---|---|
-| `ptw_slice` | SIGNOFF PASS (29 checks passed; frozen, antenna, levels, faults and record not applicable) | running |
-| `chitral_ptw` | SIGNOFF PASS (30 checks passed; frozen, antenna, faults and record not applicable) | not started |
-| Own checks | check-vt, check-gating, scan-shift, xcheck and check-sram-idle passed; check-power, flat-timing, clock-slew, check-results and the floorplan checks had not ended when this was written | not part of the release bars |
+| `ptw_slice` | SIGNOFF PASS (29 checks passed; frozen, antenna, levels, faults and record not applicable) | SIGNOFF PASS (30 checks passed, record among them; frozen, antenna, levels and faults not applicable), 3,582 s |
+| `chitral_ptw` | SIGNOFF PASS (30 checks passed; frozen, antenna, faults and record not applicable) | running when this was written |
+| Own checks | all passed: check-vt, check-gating, scan-shift, xcheck, check-sram-idle, check-power, flat-timing, clock-slew, check-results and both floorplan checks | not part of the release bars |
 
 | Part of the clean run | Wall time | Result |
 |---|---|---|
 | `make all` (both levels to GDS) | 1,059 s | exit 0 |
 | `ptw_slice` whole sign-off | 4,238 s | SIGNOFF PASS |
 | `chitral_ptw` whole sign-off | 3,766 s | SIGNOFF PASS |
-| own checks | running | check-vt, check-gating, scan-shift, xcheck and check-sram-idle passed; check-power, flat-timing, clock-slew, check-results and the floorplan checks had not ended when this was written |
-| `make release`, slice and top | running | started in the same checkout after the top's run |
-| `make handoff` | 81 s | exit 0, manifest written |
+| own checks | 4,484 s | all passed: check-vt, check-gating, scan-shift, xcheck, check-sram-idle, check-power, flat-timing, clock-slew, check-results and both floorplan checks (check-power took 3,379 s of it, beside the release run) |
+| `make release`, slice and top | slice 3,582 s; top running | slice SIGNOFF PASS; top running |
+| `make handoff` | 81 s | exit 0, views of both levels with a manifest |
 | `make power` | running | running |
 
-The release runs (`make release`, sign-off with `--release` on both levels) run in the same checkout on the same layouts; their verdicts will be added here. Excerpts of the reports are in `runs/signoff-final.rst`.
+`make release` (sign-off with `--release` on both levels) ran in the same checkout on the same commit and layouts after `make signoff`. The slice passed the release bars; the top's release run was still going when this was written. Excerpts of the reports are in `runs/signoff-final.rst`.
 
 ## Targets and measured results
 
@@ -45,7 +45,7 @@ Sources: "slice run" and "top run" are the whole sign-off runs of `make signoff`
 | Die | at most 162,500 um2 | 542.592 x 285.120 um, 154,704 um2 | top run, goal `die_area_um2` |
 | Slice setup / hold | 0 ps or more | +19.2 ps (func SS) / +7.1 ps (FF) | slice run |
 | Top setup / hold | 0 ps or more | +36.7 ps (func SS) / +10.1 ps (FF); clock skew 22.5 ps, port-register skew 11.9 ps | top run |
-| Flat timing setup / hold | aim +10 ps / +5 ps | running in `make signoff`; the last figures, on the same layouts, were +13.4 ps (func SS) / +7.0 ps (FF) | own check `flat-timing` |
+| Flat timing setup / hold | aim +10 ps / +5 ps | +13.4 ps (func SS) / +7.0 ps (FF); shift met | own check `flat-timing` |
 | Clock arrival at the spine's registers, SS / TT / FF | recorded | 680.7 / 494.6 / 388.3 ps | top run |
 | Static IR drop, slice | at most 0.6% | 0.456% VDD (3.19 mV), 0.449% VSS | slice run (estimate) |
 | Static IR drop, top | at most 1.8% | 1.11% VDD (7.79 mV), 1.10% VSS, at 375.5 mW of which the slices draw 368.8 mW at their own run's power | top run (estimate) |
@@ -53,9 +53,9 @@ Sources: "slice run" and "top run" are the whole sign-off runs of `make signoff`
 | Router violations | 0 | 0 at both levels | slice run, top run |
 | SLVT share | at most 35% of cells | 5.1% slice, 13.1% top | own check `check-vt` |
 | Flops behind clock gates | at least 90% | 100% slice, 96.6% spine | own check `check-gating` |
-| Clock-tree slew | SDC or Liberty limit | running in `make signoff`; the last figure, on the same layouts, was 82.4 ps worst against the Liberty limit of 320 ps | own check `clock-slew` |
-| Idle power over full load (estimate) | at most 15% | running in `make signoff`; the last figure, on the same layouts, was 5.6% | own check `check-power` |
-| One busy, five idle over full load (estimate) | at most 30% | running in `make signoff`; the last figure, on the same layouts, was 21.5% | own check `check-power` |
+| Clock-tree slew | SDC or Liberty limit | 82.4 ps worst against the Liberty limit of 320 ps | own check `clock-slew` |
+| Idle power over full load (estimate) | at most 15% | 5.6% (standard cells, whole block) | own check `check-power` |
+| One busy, five idle over full load (estimate) | at most 30% | 21.5% (standard cells, whole block) | own check `check-power` |
 | Scan shift through every chain | all pass | 60 of 60 (8 slice, 52 top) | own check `scan-shift` |
 | SRAM enables on idle cycles | none | 0 on 36 SRAMs over 3,000 cycles | own check `check-sram-idle` |
 | Unknown control outputs after reset | none | 0 in 992 cycles | own check `xcheck` |
