@@ -8,11 +8,11 @@ interface for each root-port group, and a simple register port for software.
 These notes say what the surrounding chip must provide and what it gets. The
 ports themselves are listed in the Interface document.
 
-The clock figures below come from ``make handoff`` on the layouts of commit
-a6ac18d, which the last sign-off runs judged; the drop figures come from those
-runs. The power figures come from an earlier ``make power`` on the layouts of
-commit 3ed1202 and are marked so. Take them again from the hand-off folder of
-the delivered build.
+The clock and model figures below come from ``make handoff``, and the power
+figures from the ``check-power`` run of ``make signoff``, both in the clean
+checkout of release 1.0 (commit 4d3a9da); the drop figures come from the
+sign-off run of each level in that ``make signoff``. Take them again from the hand-off folder of the
+delivered build.
 
 Hand-off views
 ==============
@@ -271,37 +271,38 @@ pin.
      - TT
      - FF
    * - clock tree inside the slice, min to max
-     - 295.3 to 364.4
-     - 219.8 to 265.8
-     - 176.2 to 215.1
+     - 344.0 to 434.1
+     - 255.6 to 309.9
+     - 203.4 to 245.5
    * - mean arrival at the slice's registers, alone
-     - 323.2
-     - 238.1
-     - 190.6
+     - 375.4
+     - 275.9
+     - 219.8
    * - root-port inputs, worst setup / hold
-     - -54.6 / 231.2
-     - -54.2 / 174.4
-     - -46.2 / 142.2
+     - -118.1 / 301.9
+     - -103.0 / 227.1
+     - -83.6 / 183.1
    * - root-port outputs, clock to output
-     - 443.5 to 531.0
-     - 317.9 to 388.2
-     - 248.2 to 306.8
+     - 458.4 to 560.6
+     - 339.2 to 402.4
+     - 266.9 to 313.5
    * - least period
-     - 849.4
-     - 616.2
-     - 498.0
+     - 879.0
+     - 641.9
+     - 512.1
 
 The models don't see the top's wires over the slice, nor do they share the
 top's clock tree with the slice's registers. The flat timing across the
-hierarchy (``make flat-timing``, commit 3ed1202) measured what this leaves out:
+hierarchy (``make flat-timing``, run by ``make signoff`` of release 1.0)
+measured what this leaves out:
 
-* Inside the slices, flat and alone agree: +8.9 ps of hold at FF and the
-  same setup at SS.
-* Across the slice pins, the top with the models reads hold 4.6 ps better at
-  FF (27.4 ps against 22.8 ps flat) and setup 13.1 ps better at SS (-11.8 ps
-  against -24.9 ps flat).
+* Inside the slices, flat and alone agree: +7.6 ps of hold at FF and +30.0 ps
+  of setup at SS.
+* Across the slice pins, the top with the models reads hold 6.4 ps better at
+  FF (13.4 ps against 7.0 ps flat) and setup 0.6 ps better at SS (35.0 ps
+  against 34.4 ps flat).
 
-Leave at least 5 ps of hold and 15 ps of setup beyond what the top shows with
+Leave at least 7 ps of hold and 15 ps of setup beyond what the top shows with
 the models on every path that crosses a slice pin, and judge the top by the
 flat timing.
 
@@ -381,8 +382,9 @@ Power and drop
 
 The Power document gives these figures with their activity and derivation.
 All are estimates, because the SRAM views are typical only and the SRAMs'
-power is the specification's figure. Power is at TT in ``func`` mode, from
-``make power`` on the layouts of commit 3ed1202, with the earlier load window.
+power is the specification's figure. Power is at TT in ``func`` mode, from the
+``check-power`` run of ``make signoff`` of release 1.0, which runs the script
+of ``make power`` on the released layouts.
 
 .. list-table::
    :header-rows: 1
@@ -391,39 +393,35 @@ power is the specification's figure. Power is at TT in ``func`` mode, from
    * - Figure
      - Value
    * - standard-cell power at full load, idle, one slice busy
-     - 111.8, 8.5 (7.6%) and 26.1 mW (23.3%)
+     - 120.6, 6.8 (5.6%) and 25.9 mW (21.5%)
    * - total power with the SRAMs at full load, idle, one slice busy
-     - 194.1, 12.1 and 45.3 mW
+     - 240.4, 10.4 and 48.8 mW
    * - 1.25 times full load
-     - 242.7 mW, or 319.7 mW with every SRAM enabled in every cycle
-   * - full-load power in the top's last sign-off run (layouts of commit
-       2c7eb31)
+     - 300.5 mW, or 330.7 mW with every SRAM enabled in every cycle
+   * - full-load power in the top's sign-off run of release 1.0
      - 375.5 mW, of which 368.8 mW in the six slices
    * - static drop inside a slice, limit 0.6%
-     - 0.456% (3.19 mV), slice's last sign-off run
+     - 0.456% (3.19 mV), slice's sign-off run of release 1.0
    * - static drop from the bumps to the slice pins, limit 1.8%
-     - 1.11% on ``VDD`` (7.79 mV) and 1.10% on ``VSS`` (7.70 mV), top's last
-       sign-off run
+     - 1.11% on ``VDD`` (7.79 mV) and 1.10% on ``VSS`` (7.70 mV), top's
+       sign-off run of release 1.0
 
 Sign-off judges the drop at its own full-load power, which counts every SRAM
 at its full figure on top of the energy in the SRAM's Liberty file, and so
 lies above the 1.25 times full load of this table. At the typical 0.7 V the
-block draws about 0.28 A at full load, and about 0.53 A at sign-off's power.
+block draws about 0.34 A at full load, and about 0.54 A at sign-off's power.
 
-Items not signed off
-====================
+Known deviations and gaps
+=========================
 
-The slice is signed off. The top is not; these items are open (``signoff/pending``
-and the README give the details):
+Both levels are signed off (SIGNOFF PASS in the whole runs of release 1.0).
+You should still know these:
 
-* The top's mutants: 25 of 30 caught against 26, and 12 of 20 in the control
-  set against 14.
-* The top's last whole run failed LVS and DRC on a GDS in which the merge had
-  placed the three mirrored slices too low. The merge is mended, and LVS
-  and DRC pass on the mended GDS in runs of their own, but the top has had no
-  whole run since.
-* Sign-off's DRC samples windows of a large die, and the project's whole-die
-  DRC has not finished a level.
 * The walk cache chooses its victim with one toggle for the whole cache, where
   the specification asks for the way not used last in each set (read from the
   RTL, not tested; the RTL is frozen).
+* The applied flag of ``STATUS`` rises about 250 ``clk`` cycles before the
+  configuration busy flag falls, so software that polls ``STATUS`` must wait
+  for the busy flag to clear, not for the applied flag to rise.
+* Sign-off's DRC samples windows of a large die, and the project's whole-die
+  DRC has not finished a level.

@@ -17,11 +17,11 @@ disabled one, not a measurement.
 Figures
 =======
 
-The figures come from one run of ``make power`` on the layouts that commit
-e4bda5f builds (the top's final run of commit 3ed1202 and the slice's of
-commit 3ac5302). They are at the typical corner (TT) in ``func`` mode with the
-909 ps clock. The report is ``build/power/power.txt``. They will change with
-the last closure runs of both levels.
+The figures come from the ``check-power`` run of ``make signoff`` in the
+clean checkout of release 1.0 (commit 4d3a9da), on the released layouts. That
+check runs the same script as ``make power`` and writes the same report, as
+``build/checks/check-power.txt``. They are at the typical corner (TT) in
+``func`` mode with the 909 ps clock.
 
 .. list-table:: Standard-cell power (mW)
    :header-rows: 1
@@ -32,29 +32,29 @@ the last closure runs of both levels.
      - Idle
      - One busy
    * - spine (top without the slices)
-     - 5.29
-     - 3.77
-     - 4.22
+     - 5.10
+     - 2.49
+     - 2.96
    * - one slice, busy
-     - 17.75
+     - 19.24
      - ``-``
-     - 17.71
+     - 19.22
    * - one slice, idle
      - ``-``
-     - 0.79
-     - 0.83
+     - 0.72
+     - 0.75
    * - whole block
-     - 111.76
-     - 8.48
-     - 26.08
+     - 120.56
+     - 6.79
+     - 25.92
    * - share of full load
      - 100%
-     - 7.6% (limit 15%)
-     - 23.3% (limit 30%)
+     - 5.6% (limit 15%)
+     - 21.5% (limit 30%)
 
 Both ratios are within their limits. In a busy slice the clock network and
-the flops draw 14.4 of the 17.75 mW, and an idle slice draws 0.79 mW, of
-which 0.32 mW is in its clock network.
+the flops draw 15.8 of the 19.24 mW, and an idle slice draws 0.72 mW, of
+which 0.28 mW is in its clock network.
 
 .. list-table:: Total power with the SRAMs (mW)
    :header-rows: 1
@@ -65,22 +65,22 @@ which 0.32 mW is in its clock network.
      - Idle
      - One busy
    * - standard cells
-     - 111.76
-     - 8.48
-     - 26.08
+     - 120.56
+     - 6.79
+     - 25.92
    * - SRAMs, at their enable share
-     - 82.39
+     - 119.85
      - 3.60
-     - 19.26
+     - 22.90
    * - whole block
-     - 194.15
-     - 12.08
-     - 45.33
+     - 240.41
+     - 10.39
+     - 48.82
 
-At full load a slice's six SRAMs are enabled in 36.7% to 54.2% of the
-cycles on average over the six, so they draw 11.2 to 16.2 mW against the 24
-mW of all six enabled in every cycle. In the idle and one-busy
-runs no idle slice enabled an SRAM.
+At full load a slice's six SRAMs are enabled in 66.6% to 66.7% of the
+cycles on average over the six, so they draw 19.9 to 20.0 mW against the 24
+mW of all six enabled in every cycle. In the idle and one-busy runs no idle
+slice enabled an SRAM.
 
 .. list-table:: Power for the drop limits (mW)
    :header-rows: 1
@@ -89,24 +89,23 @@ runs no idle slice enabled an SRAM.
    * - Case
      - Power
    * - full load, SRAMs at their enable share
-     - 194.15
+     - 240.41
    * - the same, times 1.25
-     - 242.68
+     - 300.52
    * - full load, every SRAM enabled in every cycle
-     - 255.76
+     - 264.56
    * - the same, times 1.25
-     - 319.70
+     - 330.70
    * - full load, SRAMs counted as sign-off's ``power`` check counts them
-     - 367.10
+     - 375.81
 
 Sign-off's ``power`` check, on which its drop analysis rests, adds the
 specification's 5 mW and 2 mW to every SRAM instance on top of the energy
 that the SRAM's Liberty file gives, whatever its enables do. The last row
-counts the SRAMs that way, with the Liberty energy from the same run (18.56 mW
-for a busy slice's six SRAMs). It is close to the 372.3 mW that the top's
-sign-off run of commit 3ed1202 recorded, and the drop figures of the
-Integration Notes rest on that run. That run used the earlier load window of
-the workload, before every walker was kept busy.
+counts the SRAMs that way, with the Liberty energy from the same run (18.54 mW
+for a busy slice's six SRAMs). It is close to the 375.5 mW that the top's
+sign-off run of the same ``make signoff`` recorded, on which the drop figures
+of the Integration Notes rest.
 
 Activity
 ========
@@ -122,7 +121,7 @@ The window is the workload's full-load window, as the workload prints it
 (``FIGURE load_start_ns`` and ``load_end_ns``). ``make power`` first runs the
 workload once on the gate-level testbench without recording, and takes the
 window that this run prints, so it follows the workload wherever its window
-moves. In this run it was 5,104 to 7,831 ns, 3,000 cycles.
+moves. In this run it was 5,154 to 7,881 ns, 3,000 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -134,21 +133,21 @@ moves. In this run it was 5,104 to 7,831 ns, 3,000 cycles.
      - Activity file
    * - full
      - the workload unchanged (``+scenario=full``)
-     - 5,104 to 7,831
+     - 5,154 to 7,881
      - ``full.saif``
    * - idle
      - every port stops offering requests (``+scenario=idle``)
-     - 5,194 to 7,831
+     - 5,244 to 7,881
      - ``idle.saif``
    * - one busy
      - only root port 0 keeps offering requests (``+scenario=one_busy
        +busy_port=0``)
-     - 5,194 to 7,831
+     - 5,244 to 7,881
      - ``one_busy.saif``
    * - idle beside a busy one
      - only root port 1 keeps offering requests (``+busy_port=1``), so
        ``u_slice0`` idles beside a busy slice of its column
-     - 5,194 to 7,831
+     - 5,244 to 7,881
      - ``one_busy_neighbour.saif``
 
 The ports stop at the cycle in which the workload turns to full load, which
@@ -185,13 +184,14 @@ Limits of the method
 ====================
 
 * Five slices run on their RTL, so their standard-cell power is taken from
-  ``u_slice0``. Slices see different traffic: at full load their SRAMs draw
-  from 11.2 mW (slice 4) to 16.2 mW (slice 0), so ``u_slice0`` is likely the
-  busiest slice and six times its standard-cell power an upper figure.
+  ``u_slice0``. With every walker kept busy the slices see nearly the same
+  traffic: at full load their SRAMs draw from 19.91 mW (slice 0) to 20.04 mW
+  (slice 5), so six times ``u_slice0``'s standard-cell power is likely close to the
+  whole, not an upper figure.
 * The SPEF is the flow's one extraction, not sign-off's typical one.
 * Glitches are not counted, as in sign-off.
 * The one-busy and idle figures use the full-load window's end, so they
-  cover 2,901 cycles instead of 3,000.
+  cover 2,901 cycles instead of 3,000 (5,244 to 7,881 ns).
 
 Clock gating and SRAM enables
 =============================
