@@ -2,8 +2,7 @@
 Release 1.0 Notes
 =====================
 
-Release 1.0 of Chitral-PTW is commit 4d3a9da. The tag ``v1.0`` is set on it
-once both release runs have passed.
+Release 1.0 of Chitral-PTW is commit 4d3a9da, which the tag ``v1.0`` marks.
 It holds the RTL frozen at commit cc559bc, the testbench, the constraints of
 both modes, the flow that builds both levels to GDS, the committed slice
 abstract and the hand-off targets. Later commits add only the records of the
@@ -31,18 +30,19 @@ layouts.
        30 and 16 of 20
    * - ``chitral_ptw``
      - SIGNOFF PASS
-     - running when this was written
+     - SIGNOFF PASS (31 checks passed, record among them; frozen, antenna and faults not applicable), 3,446 s
      - setup +36.7 ps at SS, hold +10.1 ps at FF, drop 1.11%, mutants 27 of
        30 and 18 of 20
 
-The verdict lines of the release runs that have ended:
+The verdict lines of the release runs:
 
 .. code-block:: text
 
    SIGNOFF PASS ptw_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS chitral_ptw: 31 passed; not applicable: frozen, antenna, faults
 
-Flat timing across the hierarchy gives +13.4 ps of setup at SS and
-+7.0 ps of hold at FF. The records are in ``runs/signoff-final.rst`` and
+Flat timing across the hierarchy, in the same ``make signoff``, gives +13.4 ps
+of setup at SS and +7.0 ps of hold at FF. The records are in ``runs/signoff-final.rst`` and
 ``runs/signoff.csv``.
 
 What you get

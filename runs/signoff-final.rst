@@ -95,13 +95,15 @@ the verification document.
 Release runs
 ============
 
-``make release`` ran in the same checkout after ``make signoff``. The slice's
-run passed the release bars in 3,582 s, with ``record`` passing all 22 of its
-items against ``runs/signoff.csv``:
+``make release`` ran in the same checkout on the same commit, once the top's
+whole run of ``make signoff`` had ended. Both levels passed the release bars,
+with ``record`` passing against ``runs/signoff.csv``:
 
 .. code-block:: text
 
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS ptw_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS chitral_ptw: 31 passed; not applicable: frozen, antenna, faults
 
-The top's release run was still going when this was written.
+The slice's run took 3,582 s and the top's 3,446 s.

@@ -1,6 +1,6 @@
 # Chitral-PTW
 
-Chitral-PTW is the hashed page-table walker and translation cache of a server I/O hub, in ASAP7 at 1.1 GHz. Six slices (`ptw_slice`, one partition hardened once and placed six times, each with a 4-way 1,024-entry TLB, a two-way walk cache and 32 walkers) sit in two rows of three beside a spine (`chitral_ptw`) that arbitrates table reads onto one AXI4 read master, returns read data, broadcasts invalidations and holds the registers. Both levels are taken to GDS and through the sign-off command. Both are signed off: `make signoff`, run from a clean clone of commit 4d3a9da, gave SIGNOFF PASS at the slice and at the top, and every own check passed. The slice's release run passed; the top's was still running when this was written.
+Chitral-PTW is the hashed page-table walker and translation cache of a server I/O hub, in ASAP7 at 1.1 GHz. Six slices (`ptw_slice`, one partition hardened once and placed six times, each with a 4-way 1,024-entry TLB, a two-way walk cache and 32 walkers) sit in two rows of three beside a spine (`chitral_ptw`) that arbitrates table reads onto one AXI4 read master, returns read data, broadcasts invalidations and holds the registers. Both levels are taken to GDS and through the sign-off command. Both are signed off: `make signoff`, run from a clean clone of commit 4d3a9da, gave SIGNOFF PASS at the slice and at the top, and every own check passed. Both release runs (`--release`) passed on the same commit, which the tag `v1.0` marks.
 
 ![Routed top](runs/chitral_ptw.png)
 
@@ -13,7 +13,7 @@ The sign-off command `signoff` is a tool that the project needs; only its SIGNOF
 | Level | `make signoff`, commit 4d3a9da | Release run (`--release`), commit 4d3a9da |
 |---|---|---|
 | `ptw_slice` | SIGNOFF PASS (29 checks passed; frozen, antenna, levels, faults and record not applicable) | SIGNOFF PASS (30 checks passed, record among them; frozen, antenna, levels and faults not applicable), 3,582 s |
-| `chitral_ptw` | SIGNOFF PASS (30 checks passed; frozen, antenna, faults and record not applicable) | running when this was written |
+| `chitral_ptw` | SIGNOFF PASS (30 checks passed; frozen, antenna, faults and record not applicable) | SIGNOFF PASS (31 checks passed, record among them; frozen, antenna and faults not applicable), 3,446 s |
 | Own checks | all passed: check-vt, check-gating, scan-shift, xcheck, check-sram-idle, check-power, flat-timing, clock-slew, check-results and both floorplan checks | not part of the release bars |
 
 | Part of the clean run | Wall time | Result |
@@ -22,11 +22,11 @@ The sign-off command `signoff` is a tool that the project needs; only its SIGNOF
 | `ptw_slice` whole sign-off | 4,238 s | SIGNOFF PASS |
 | `chitral_ptw` whole sign-off | 3,766 s | SIGNOFF PASS |
 | own checks | 4,484 s | all passed: check-vt, check-gating, scan-shift, xcheck, check-sram-idle, check-power, flat-timing, clock-slew, check-results and both floorplan checks (check-power took 3,379 s of it, beside the release run) |
-| `make release`, slice and top | slice 3,582 s; top running | slice SIGNOFF PASS; top running |
+| `make release`, slice and top | slice 3,582 s, top 3,446 s | SIGNOFF PASS at both levels with the release bars |
 | `make handoff` | 81 s | exit 0, views of both levels with a manifest |
-| `make power` | running | running |
+| `make power` | 2,575 s, then running again | the first run was ended when the kernel ran out of memory beside the top's release run (its compiler was killed); the second was still building its gate-level testbench when this was written. The power figures come from the same script in `check-power` of `make signoff` |
 
-`make release` (sign-off with `--release` on both levels) ran in the same checkout on the same commit and layouts after `make signoff`. The slice passed the release bars; the top's release run was still going when this was written. Excerpts of the reports are in `runs/signoff-final.rst`.
+`make release` (sign-off with `--release` on both levels, nothing open) ran in the same checkout on the same commit and layouts, once the top's whole run of `make signoff` had ended and while its own checks ran. Both levels passed the release bars, and each run's `record` check found its figures within the bars of `runs/signoff.csv`. The tag `v1.0` marks commit 4d3a9da. Excerpts of the reports are in `runs/signoff-final.rst`.
 
 ## Targets and measured results
 
