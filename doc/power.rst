@@ -20,7 +20,8 @@ Figures
 The figures come from the ``check-power`` run of ``make signoff`` in the
 clean checkout of release 1.0 (commit 4d3a9da), on the released layouts. That
 check runs the same script as ``make power`` and writes the same report, as
-``build/checks/check-power.txt``. They are at the typical corner (TT) in
+``build/checks/check-power.txt``. ``make power`` in the same checkout gave the
+same figures in ``build/power/power.txt`` (4,197 s). They are at the typical corner (TT) in
 ``func`` mode with the 909 ps clock.
 
 .. list-table:: Standard-cell power (mW)

@@ -24,7 +24,7 @@ The sign-off command `signoff` is a tool that the project needs; only its SIGNOF
 | own checks | 4,484 s | all passed: check-vt, check-gating, scan-shift, xcheck, check-sram-idle, check-power, flat-timing, clock-slew, check-results and both floorplan checks (check-power took 3,379 s of it, beside the release run) |
 | `make release`, slice and top | slice 3,582 s, top 3,446 s | SIGNOFF PASS at both levels with the release bars |
 | `make handoff` | 81 s | exit 0, views of both levels with a manifest |
-| `make power` | 2,575 s, then running again | the first run was ended when the kernel ran out of memory beside the top's release run (its compiler was killed); the second was still building its gate-level testbench when this was written. The power figures come from the same script in `check-power` of `make signoff` |
+| `make power` | 4,197 s (a second run; the first was ended at 2,575 s when the kernel killed its compiler beside the top's release run) | exit 0: the same figures as `check-power` (full load 120.56 mW of standard cells, idle 5.6%, one busy 21.5%), gating 96.6%, no SRAM enabled when idle |
 
 `make release` (sign-off with `--release` on both levels, nothing open) ran in the same checkout on the same commit and layouts, once the top's whole run of `make signoff` had ended and while its own checks ran. Both levels passed the release bars, and each run's `record` check found its figures within the bars of `runs/signoff.csv`. The tag `v1.0` marks commit 4d3a9da. Excerpts of the reports are in `runs/signoff-final.rst`.
 
