@@ -391,9 +391,22 @@ A valid way with bad parity is treated as a miss and counted as a parity
 event. Only
 a head read from memory by a walk that may fill the walk cache is written, and
 a zero head is not written. The write goes into the way that holds the
-bucket, else an invalid or bad-parity way, else the way not used last in that
-set. The walk cache is cleared whole by an invalidation of any kind, by a
-configuration update and by the post-reset clear.
+bucket, else an invalid or bad-parity way (way 0 when both are), else the way
+not used last in that set. The way is chosen when the lookup that misses reads
+the set, and the walk's fill later writes the way so chosen. The walk cache is
+cleared whole by an invalidation of any kind, by a configuration update and by
+the post-reset clear.
+
+Each of the 128 sets keeps one bit of victim state: the way used last in that
+set. A way is used when a lookup hits it or when a fill writes it. A lookup that
+misses, a refetch lookup (which never hits) and a fill that is dropped use no
+way. A clear of the walk cache sets the bit of every set to way 0; since a clear
+also leaves both ways invalid, the bit decides nothing until both ways of the
+set hold valid heads again. Uses take effect in the order in which the
+lookups, fills and clear steps pass the walk cache's SRAM access stage, one in
+each cycle, so a lookup and a fill of the same set never use it in the same
+cycle: the one that passes the access stage later decides the bit. A lookup
+reads the bit of its set after every earlier use has taken effect.
 
 Read requests and the chain-read loop
 =====================================
@@ -523,7 +536,10 @@ configuration, held in the spine and changed only through this handshake:
 #. Each slice clears its TLB and walk cache, then lowers ``cfg_idle`` and
    accepts requests again.
 #. When every ``cfg_idle`` is low, the spine acknowledges the register access
-   and sets the applied flag in ``STATUS``.
+   and sets the applied flag in ``STATUS``. The spine sets the applied flag at
+   the same ``clk`` edge at which it clears the configuration busy flag; before
+   that edge the flag keeps the value it had when ``CONFIG_APPLY`` was
+   written.
 
 The configuration busy flag in ``STATUS`` is set at the ``clk`` edge at which
 the spine raises ``cfg_hold``. It is cleared at the edge at which the spine
