@@ -73,10 +73,10 @@
       "+test=corners +seed=4",
       "+test=faults +seed=5",
       "+test=invalidate +seed=6 +also=overlap",
-      "+test=config +seed=7",
+      "+test=config +seed=7 +also=applied",
       "+test=random +seed=8",
       "+test=random +seed=9",
-      "+test=sets +seed=10 +also=lru",
+      "+test=sets +seed=10 +also=lru,victim",
       "+test=entries +seed=11",
       "+test=walkers +seed=12 +also=modes"
     ]

@@ -62,10 +62,10 @@
       "+test=corners +seed=4",
       "+test=faults +seed=5",
       "+test=invalidate +seed=6",
-      "+test=config +seed=7",
+      "+test=config +seed=7 +also=applied",
       "+test=random +seed=8",
       "+test=random +seed=9",
-      "+test=sets +seed=10",
+      "+test=sets +seed=10 +also=victim",
       "+test=entries +seed=11"
     ]
   },

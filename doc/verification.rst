@@ -123,11 +123,14 @@ reached its load window 49 cycles apart in the two.
 
 ``+also=`` names further parts, with commas between them, that a run takes
 after its test without a new table: ``overlap``, ``lru``, ``walkers``,
-``entries`` and ``modes``. Sign-off's design check allows twelve runs, so the
-top's list runs ``+test=invalidate +also=overlap`` (a page invalidation whose
-write meets a fill into its own set, swept over 24 cycles) and ``+test=sets
-+also=lru`` (replacement in twelve single TLB sets of every slice, alone and
-among other sets' accesses). Each part also runs alone as ``+test=NAME``.
+``entries``, ``modes``, ``victim`` and ``applied``. Sign-off's design check
+allows twelve runs, so the top's list runs ``+test=invalidate +also=overlap``
+(a page invalidation whose write meets a fill into its own set, swept over 24
+cycles) and ``+test=sets +also=lru,victim`` (replacement in twelve single TLB
+sets of every slice, alone and among other sets' accesses, then the walk-cache
+victim). The slice's list runs ``+test=sets +also=victim``, and both lists run
+``+test=config +also=applied`` (see Walk-cache victim and the applied flag).
+Each part also runs alone as ``+test=NAME``.
 Walkers need empty buckets of a fresh table, so ``walkers`` after
 ``entries``, ``workload``, ``lru``, ``corners``, ``review`` or ``modes`` ran
 out of them, and it runs first here.
@@ -343,13 +346,14 @@ Three things are left unchecked. The register port is held by the
 ``CONFIG_APPLY`` access until the register reset, so the run sees the busy
 flag only after the update has begun and cannot time its rise. A read whose
 sample falls within one ``clk`` period of the expected fall may show either
-value, so a flag that falls one edge early or late passes. The applied
-flag of ``STATUS`` rises when the spine loads its configuration, about 250
-``clk`` cycles before the busy flag falls, while the Specification, section
-Configuration update, sets it in the last step. In sign-off's bench run of
-``+test=modes +seed=12``, 23 reads in functional mode and 24 in test mode
-showed both flags set. No run checks when the applied flag rises, because
-that check would fail on the RTL as it stands.
+value, so a flag that falls one edge early or late passes. In release 1.0
+of the RTL the applied flag of ``STATUS`` rose when the spine loaded its
+configuration, about 250 ``clk`` cycles before the busy flag fell, while the
+Specification, section Configuration update, sets it in the last step. In
+sign-off's bench run of ``+test=modes +seed=12``, 23 reads in functional mode
+and 24 in test mode showed both flags set. This run only counts such reads,
+and the ``applied`` part checks the flag (see Walk-cache victim and the
+applied flag).
 
 Walkers, single sets and invalidation writes
 ============================================
@@ -421,6 +425,106 @@ key is read from memory again after the invalidation.
 The CPU times of the runs, as sign-off's ``bench`` check gives them, are in
 the record of each level's last whole run (see the README).
 
+Walk-cache victim and the applied flag
+======================================
+
+``victim`` checks the victim rule of the Specification, section Walk cache.
+It counts the reads of bucket-head lines, so every bucket of a round has a
+head line of its own. Each round starts with an invalidation of all entries.
+Each slice then works on eight walk-cache sets, two for each of four patterns.
+A set gets a head in each way, then the hits of its pattern, then a third
+head, and the run checks which head the third one replaced:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Uses after both heads are written
+     - Used last
+     - Replaced
+   * - none
+     - second head
+     - first head
+   * - hit on the first head
+     - first head
+     - second head
+   * - hits on the first head, then the second
+     - second head
+     - first head
+   * - hits on the second head, then the first
+     - first head
+     - second head
+
+The third heads of a slice are written one set after another. In round 0 they
+follow each other directly. In round 1 a walk-cache hit in a spacer set comes
+between each two of them, which moves the parity of any lookup count by one.
+Two patterns replace the first head and two the second, so a single victim
+bit for the whole walk cache that flips on lookups, on fills or on both
+replaces the head used last in some set of each round, whatever its start
+value. The part fails when:
+
+* a head of the first, second or third fills, or the spacer's, is not read
+  from memory exactly once, or a hit of a pattern or of the spacer reads its
+  head,
+* a lookup of the kept head or of the third head reads its head, or a lookup of
+  the replaced head does not.
+
+Each set that fails prints a line naming the slice, the set, the pattern and
+the buckets, and the round ends with one error.
+
+``applied`` checks the applied flag of ``STATUS`` against the configuration
+busy flag. It takes a core reset, checks that ``STATUS`` reads 0, and runs two
+updates that keep the configuration, the first while every slice has walks in
+flight at a read latency of 300 to 400 cycles and the second at 100 to 200.
+As in ``+test=modes``, a register reset cuts each ``CONFIG_APPLY`` access
+short once the core has taken it, and ``STATUS`` is then read back to back
+until the busy flag has read clear six times. Both flags cross into
+``reg_clk`` through two-flop synchronizers of the same kind, and the spine
+sets the applied flag one ``clk`` edge before it clears the busy flag, so only
+the last read with the busy flag set may also show the applied flag. The part
+fails when:
+
+* the first read after the register reset shows the busy flag clear, or the
+  flag does not clear within 500 reads,
+* in the first update after the core reset the applied flag reads 1 in a read
+  with the busy flag set other than the last one, or 0 in the read in which
+  the busy flag is first clear or later,
+* in the second update the applied flag reads 0 in any read.
+
+The register port is held by ``CONFIG_APPLY`` until the register reset, so
+neither flag is seen in the first 20 or so ``reg_clk`` cycles of an update.
+
+Both parts failed on release 1.0 of the RTL in both simulators, in the runs
+``+test=sets +seed=10 +also=lru,victim``, ``+test=sets +seed=10
++also=victim`` and ``+test=config +seed=7 +also=applied``. ``victim`` found
+the head used last replaced in 24 of the 48 sets of each round: one set of
+each pair in round 0, and in round 1 every set of the two patterns that should
+replace one of the heads. The four-state simulator printed, among 24 such
+lines in each round::
+
+   victim round 0: slice 0 set 0 (hit on the first head): the third head replaced bucket 080, the head used last, and kept bucket 100
+   ERROR cycle 54834 (49844.333 ns): victim round 0: the third head replaced the head used last in 24 of 48 walk-cache sets
+   ERROR cycle 57697 (52446.800 ns): victim round 1: the third head replaced the head used last in 24 of 48 walk-cache sets
+
+The Verilator build found the other set of each pair in round 0 and the other
+two patterns in round 1, as a toggle that reaches the round with the other
+value does.
+
+``applied`` found the flag set 24 reads, about 260 ``clk`` cycles, before the
+busy flag cleared in the first update, and passed the second::
+
+   cycle 14345: applied, first update after a core reset: 153 STATUS reads, busy in 147, applied in 30, busy first read clear in read 148
+   ERROR cycle 14345 (13040.000 ns): applied, first update after a core reset: applied flag 1 in 24 of the 147 reads with the busy flag still set, first in read 124 (STATUS 0000000a)
+
+With ``ptw_walk_cache.sv``, ``ptw_config.sv`` and ``ptw_slice.sv`` of release
+1.1, both parts pass, and so does every run of both levels' lists in the
+Verilator build. In the four-state simulator every run passes except
+``+test=random`` with seeds 8 and 9, which fail on a chain-read gap of 8 to 10
+cycles with the release 1.0 RTL and testbench as well. The two simulators do
+not give these runs the same stimulus (seed 8 ends at cycle 33,177 in one and
+24,035 in the other), which was not traced. ``victim`` adds about 5,100
+``clk`` cycles to its run and ``applied`` about 3,500.
+
 Load window
 ===========
 
@@ -458,7 +562,8 @@ Sign-off's ``coverage`` and ``mutants`` checks run every run in a level's
 list: the eleven runs up to ``+test=entries`` at the slice, and twelve at the
 top, where ``+test=walkers +also=modes`` is added and the invalidate and sets
 runs take ``overlap`` and ``lru`` as well. The figures below come from the
-whole sign-off run of each level named in the README.
+whole sign-off run of each level named in the README, which was made before
+the config and sets runs took ``applied`` and ``victim``.
 
 .. list-table::
    :header-rows: 1
@@ -618,10 +723,11 @@ that reached it would take at least 16.8 million cycles, about 50 minutes of
 CPU time at the 4,500 to 6,000 cycles per second of the present runs in the
 sign-off build. No such run was added.
 
-The walk cache's victim choice differs from the Specification, section Walk
-cache, which asks for the way not used last in the set. The RTL flips one toggle for the whole cache at every lookup
-(``ptw_walk_cache.sv`` lines 230 to 246). No run checks this rule, because a
-run that did would fail on the RTL as it stands.
+In release 1.0 of the RTL the walk cache's victim choice differs from the
+Specification, section Walk cache, which asks for the way not used last in the
+set. That RTL flips one toggle for the whole cache at every lookup
+(``ptw_walk_cache.sv`` lines 230 to 246). The ``victim`` part checks the rule
+(see Walk-cache victim and the applied flag).
 
 An earlier top-level mutants check left an empty log for its repeat of
 ``+test=random +seed=9``. Run by hand through the same wrapper, with the same
@@ -759,10 +865,11 @@ times that. Neither fits beside the whole sign-off runs on this machine.
 Murphi models
 =============
 
-Two models, run by ``make model`` outside CI, check the protocol at the
+Three models, run by ``make model`` outside CI, check the protocol at the
 smallest size at which requests collide: two keys that share one bucket and
 one TLB set, two walkers and one waiting slot each, a two-entry miss buffer
-and a short completion queue.
+and a short completion queue, and for the walk cache three buckets for the two
+ways of each of two sets.
 
 The message model describes requests, walk-cache lookups and fills, table
 reads and their returns, TLB fills, invalidations and completions as messages
@@ -770,7 +877,8 @@ between the slice's units, the spine and memory. A message that its receiver's
 state doesn't expect is an error. It checks that no two walks hold one key,
 that each request gets one completion and no more, that no request accepted after
 an invalidation is reported done receives a translation or a bucket head read
-before it, that no configuration change meets a busy walker, and that the
+before it, that no configuration change meets a busy walker, that the applied
+flag of ``STATUS`` keeps its value until the busy flag clears, and that the
 system can't deadlock.
 
 The pipeline model follows the lookup pipeline and the walker pool cycle by
@@ -781,6 +889,14 @@ allocated one slot ahead, the reserved slots and the walker reservation). It
 checks that a set never holds one key twice, that no hit is lost to a fill in
 flight, that no completion or buffered miss waits without bound, and that the
 miss buffer never overflows.
+
+The walk-cache model follows the ways of two sets and the victim bit of each
+through lookups, fills, refreshes after a fault and clears. It checks that a
+fill never evicts the way used last in its set while the other way is valid,
+unless that way was used after the fill's lookup chose it. Without that
+exception the check fails, and one bucket can be held in both ways, because
+the Specification chooses the way at the lookup. Both traces are given with
+the models' results.
 
 Each counterexample that a model finds becomes a directed case in
 ``+test=review``, and what the models leave out is listed with their results.

@@ -107,9 +107,15 @@ var
   invDomain: Domain;
   invKey: Key;
 
-  -- configuration handshake
+  -- configuration handshake and the STATUS flags that it drives
   cfgHold: boolean;
   cfgIdle: boolean;
+  cfgBusy: boolean;
+  -- The applied flag is kept only while the busy flag is set, so that it does
+  -- not double the states between updates.
+  applied: boolean;
+  -- applied flag when CONFIG_APPLY was written, kept for the check
+  appliedAtWrite: boolean;
 
 function EntryKey(e: Entry): Key;
 begin
@@ -264,6 +270,9 @@ begin
 
   cfgHold := false;
   cfgIdle := false;
+  cfgBusy := false;
+  undefine applied;
+  undefine appliedAtWrite;
 end;
 
 -- Root port
@@ -543,7 +552,7 @@ end;
 -- invalidation and a configuration update never overlap.
 ruleset kind: InvKind; d: Domain; k: Key do
   rule "slice applies an invalidation"
-    !invActive & !cfgHold & !cfgIdle
+    !invActive & !cfgBusy
     & (kind = InvAll -> (d = 0 & k = 0))
     & (kind = InvDomain -> (d = 1 & k = 1))
     & (kind = InvPage -> (d = 0 & k = 0))
@@ -628,11 +637,18 @@ end;
 
 -- Configuration update
 
-rule "spine holds the slice for a configuration update"
-  !cfgHold & !cfgIdle & !invActive
-==>
-begin
-  cfgHold := true;
+-- The applied flag can be either value when CONFIG_APPLY is written: 0 after a
+-- core reset, else 1.
+ruleset before: boolean do
+  rule "spine holds the slice for a configuration update"
+    !cfgBusy & !invActive
+  ==>
+  begin
+    cfgHold := true;
+    cfgBusy := true;
+    applied := before;
+    appliedAtWrite := before;
+  end;
 end;
 
 rule "slice reports idle"
@@ -646,11 +662,11 @@ begin
   cfgIdle := true;
 end;
 
-rule "spine loads the configuration and the slice resumes"
+rule "spine loads the configuration"
   cfgHold & cfgIdle
 ==>
 begin
-  -- mark what the old configuration left, then clear it
+  -- mark what the old configuration left for the slice to clear
   for k: Key do
     if tlb[k].valid then
       tlb[k].oldConfig := true;
@@ -659,14 +675,34 @@ begin
   if cache.valid then
     cache.oldConfig := true;
   end;
+  cfgHold := false;
+end;
 
+rule "slice clears the TLB and the walk cache and resumes"
+  !cfgHold & cfgIdle
+==>
+begin
   for k: Key do
     undefine tlb[k];
     tlb[k].valid := false;
   end;
   ClearCache();
-  cfgHold := false;
   cfgIdle := false;
+end;
+
+-- The spine clears the busy flag and sets the applied flag at one edge, once
+-- the slice has lowered its idle. Requests are taken again from the edge
+-- before.
+rule "spine ends the configuration update"
+  cfgBusy & !cfgHold & !cfgIdle
+==>
+begin
+  applied := true;
+  cfgBusy := false;
+
+  -- leave the update's flags behind
+  undefine applied;
+  undefine appliedAtWrite;
 end;
 
 -- Properties
@@ -678,6 +714,9 @@ invariant "two walkers never hold one key"
 
 invariant "a walker holds at most the starter and its merge slots"
   forall w: WalkerId do Held(w) <= MERGE_SLOTS + 1 end;
+
+invariant "the applied flag keeps its value until the busy flag clears"
+  cfgBusy -> applied = appliedAtWrite;
 
 liveness "every request completes"
   forall t: Tag do !port[t].outstanding end;

@@ -17,7 +17,7 @@ done
 mkdir -p "$work_dir" || exit 2
 
 failed=0
-for name in ptw_messages ptw_pipeline; do
+for name in ptw_messages ptw_pipeline ptw_walk_cache; do
   echo "model: $name: generating the verifier"
   if ! rumur --threads "$threads" --pack-state off --output "$work_dir/$name.c" "$model_dir/$name.m" \
       > "$work_dir/$name.rumur.log" 2>&1; then

@@ -878,6 +878,8 @@ module chitral_ptw_tb;
       "walkers":    test_walkers();
       "lru":        test_lru();
       "overlap":    test_overlap();
+      "victim":     test_victim();
+      "applied":    test_applied();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
@@ -3615,6 +3617,361 @@ module chitral_ptw_tb;
     walkers_release();
   endtask
 
+  // ---------------------------------------------------------------------------------------------
+  // walk-cache victim of each set
+
+  // Each slice works on eight walk-cache sets, two for each pattern, and on a spacer set. A set gets a
+  // head in each way, then the hits of its pattern, then a third head, which must replace the head not
+  // used last in that set. The third heads of a slice are written one set after another. Two patterns
+  // replace the first head and two the second, so a victim bit shared by the whole walk cache that flips
+  // on lookups, on fills or on both picks the wrong head in some set of each round, whatever its start
+  // value. In round 1 a walk-cache hit in the spacer set comes between the third heads, which moves the
+  // parity of any lookup count by one.
+  localparam int VICTIM_SETS = 8;
+  localparam int VICTIM_ROUNDS = 2;
+
+  bit [19:0] victim_buckets[PORTS][VICTIM_SETS + 1][3];
+  bit [46:0] victim_lines[PORTS][VICTIM_SETS + 1][3];
+  int        victim_before[PORTS][VICTIM_SETS + 1][3];
+  int        victim_added[PORTS][VICTIM_SETS + 1][3];
+
+  // head hit by a pattern at a step: 0 the first, 1 the second, -1 none
+  function automatic int victim_hit(int pattern, int step);
+    case (pattern)
+      0: return step == 0 ? 0 : -1;
+      2: return step;
+      3: return 1 - step;
+      default: return -1;
+    endcase
+  endfunction
+
+  // head that the third one replaces
+  function automatic int victim_replaced(int pattern);
+    return (pattern == 0 || pattern == 3) ? 1 : 0;
+  endfunction
+
+  function automatic string victim_uses(int pattern);
+    case (pattern)
+      0: return "hit on the first head";
+      1: return "no hit";
+      2: return "hits on the first head, then the second";
+      default: return "hits on the second head, then the first";
+    endcase
+  endfunction
+
+  function automatic int victim_heads(int set_slot);
+    return set_slot < VICTIM_SETS ? 3 : 1;
+  endfunction
+
+  function automatic void victim_snapshot();
+    for (int p = 0; p < port_bound; p++)
+      for (int s = 0; s <= VICTIM_SETS; s++)
+        for (int h = 0; h < 3; h++) begin
+          victim_before[p][s][h] = reads_of(victim_lines[p][s][h]);
+          victim_added[p][s][h] = 0;
+        end
+  endfunction
+
+  // Count and show the buckets whose head reads since the snapshot differ from those expected
+  function automatic int victim_compare(int round, string step);
+    int wrong;
+    int seen;
+    wrong = 0;
+    for (int p = 0; p < port_bound; p++)
+      for (int s = 0; s <= VICTIM_SETS; s++)
+        for (int h = 0; h < victim_heads(s); h++) begin
+          seen = reads_of(victim_lines[p][s][h]) - victim_before[p][s][h];
+          if (seen != victim_added[p][s][h]) begin
+            wrong++;
+            $display("victim round %0d, %s: slice %0d set %0d bucket %03h head read %0d times, expected %0d", round,
+                     step, p, victim_buckets[p][s][h][6:0], victim_buckets[p][s][h][9:0], seen,
+                     victim_added[p][s][h]);
+          end
+        end
+    return wrong;
+  endfunction
+
+  task automatic victim_round(int round);
+    ptw_tb_table table_version;
+    key_t keys[PORTS][VICTIM_SETS + 1][3][VICTIM_SETS];
+    int slot;
+    int line_index;
+    int group;
+    int head;
+    int kept;
+    int lost;
+    int seen[3];
+    int kept_reads[PORTS][VICTIM_SETS][3];
+    int wrong;
+    int misplaced;
+    string spacing;
+    if (round == 0)
+      spacing = "back to back";
+    else
+      spacing = "with a spacer hit between them";
+    $display("cycle %0d: victim round %0d: a third head into %0d walk-cache sets of every slice, %s", cycle, round,
+             VICTIM_SETS, spacing);
+    invalidate_checked(INVALIDATE_ALL, '0);
+    set_latency(5, 15);
+    table_version = model.change();
+    if (table_version.effective_bits() != 10) begin
+      fail($sformatf("victim round %0d: needs bucket bits 10, the configuration has %0d", round,
+                     table_version.effective_bits()));
+      return;
+    end
+
+    // Two sets share each head-line index and take disjoint tags, so that every bucket has a line of its own
+    for (int p = 0; p < port_bound; p++)
+      for (int s = 0; s <= VICTIM_SETS; s++) begin
+        slot = (VICTIM_SETS + 1) * p + s;
+        line_index = (slot / 2 + 3 * round) % 32;
+        group = slot % 2;
+        for (int h = 0; h < 3; h++) begin
+          victim_buckets[p][s][h] = {10'h0, 3'(3 * group + h + 1), 5'(line_index), 2'(group)};
+          victim_lines[p][s][h] = table_version.head_line(victim_buckets[p][s][h]);
+        end
+        for (int h = 0; h < victim_heads(s); h++)
+          for (int k = 0; k < (s < VICTIM_SETS ? 3 : VICTIM_SETS); k++) begin
+            keys[p][s][h][k] = bucket_key(victim_buckets[p][s][h][9:0], domains[p % 4]);
+            add_key(table_version, keys[p][s][h][k], 0);
+          end
+      end
+
+    // first heads, the spacer's with them, then second heads
+    wrong = 0;
+    victim_snapshot();
+    for (int p = 0; p < port_bound; p++)
+      for (int s = 0; s <= VICTIM_SETS; s++) begin
+        send_good(p, keys[p][s][0][0]);
+        victim_added[p][s][0] = 1;
+      end
+    drain();
+    wrong += victim_compare(round, "first heads");
+    victim_snapshot();
+    for (int p = 0; p < port_bound; p++)
+      for (int s = 0; s < VICTIM_SETS; s++) begin
+        send_good(p, keys[p][s][1][0]);
+        victim_added[p][s][1] = 1;
+      end
+    drain();
+    wrong += victim_compare(round, "second heads");
+
+    // hits of each pattern, one step at a time
+    for (int step = 0; step < 2; step++) begin
+      victim_snapshot();
+      for (int p = 0; p < port_bound; p++)
+        for (int s = 0; s < VICTIM_SETS; s++) begin
+          head = victim_hit(s / 2, step);
+          if (head >= 0)
+            send_good(p, keys[p][s][head][1]);
+        end
+      drain();
+      wrong += victim_compare(round, "hits");
+    end
+
+    // third heads, one set of each slice at a time
+    for (int s = 0; s < VICTIM_SETS; s++) begin
+      victim_snapshot();
+      for (int p = 0; p < port_bound; p++) begin
+        send_good(p, keys[p][s][2][0]);
+        victim_added[p][s][2] = 1;
+      end
+      drain();
+      wrong += victim_compare(round, "third heads");
+      if (round == 1 && s < VICTIM_SETS - 1) begin
+        victim_snapshot();
+        for (int p = 0; p < port_bound; p++)
+          send_good(p, keys[p][VICTIM_SETS][0][1 + s]);
+        drain();
+        wrong += victim_compare(round, "spacer hit");
+      end
+    end
+    if (wrong != 0)
+      fail($sformatf("victim round %0d: %0d head reads differ from the expected ones before the check", round,
+                     wrong));
+
+    // the kept head and the third head hit, then the replaced head is read again
+    victim_snapshot();
+    for (int p = 0; p < port_bound; p++)
+      for (int s = 0; s < VICTIM_SETS; s++) begin
+        send_good(p, keys[p][s][1 - victim_replaced(s / 2)][2]);
+        send_good(p, keys[p][s][2][1]);
+      end
+    drain();
+    for (int p = 0; p < port_bound; p++)
+      for (int s = 0; s < VICTIM_SETS; s++)
+        for (int h = 0; h < 3; h++)
+          kept_reads[p][s][h] = reads_of(victim_lines[p][s][h]) - victim_before[p][s][h];
+    for (int p = 0; p < port_bound; p++)
+      for (int s = 0; s < VICTIM_SETS; s++)
+        send_good(p, keys[p][s][victim_replaced(s / 2)][2]);
+    drain();
+    misplaced = 0;
+    for (int p = 0; p < port_bound; p++)
+      for (int s = 0; s < VICTIM_SETS; s++) begin
+        lost = victim_replaced(s / 2);
+        kept = 1 - lost;
+        for (int h = 0; h < 3; h++)
+          seen[h] = reads_of(victim_lines[p][s][h]) - victim_before[p][s][h];
+        if (kept_reads[p][s][kept] == 0 && kept_reads[p][s][2] == 0 && seen[lost] == 1)
+          continue;
+        misplaced++;
+        if (kept_reads[p][s][kept] != 0 && kept_reads[p][s][lost] == 0 && kept_reads[p][s][2] == 0)
+          $display("victim round %0d: slice %0d set %0d (%s): the third head replaced bucket %03h, the head used last, and kept bucket %03h",
+                   round, p, victim_buckets[p][s][0][6:0], victim_uses(s / 2), victim_buckets[p][s][kept][9:0],
+                   victim_buckets[p][s][lost][9:0]);
+        else
+          $display("victim round %0d: slice %0d set %0d (%s): heads of buckets %03h, %03h and %03h read %0d, %0d and %0d times by the hits on the kept heads and %0d, %0d and %0d times in all, expected %0d, %0d and 0 in all",
+                   round, p, victim_buckets[p][s][0][6:0], victim_uses(s / 2), victim_buckets[p][s][0][9:0],
+                   victim_buckets[p][s][1][9:0], victim_buckets[p][s][2][9:0], kept_reads[p][s][0],
+                   kept_reads[p][s][1], kept_reads[p][s][2], seen[0], seen[1], seen[2], int'(lost == 0),
+                   int'(lost == 1));
+      end
+    if (misplaced != 0)
+      fail($sformatf("victim round %0d: the third head replaced the head used last in %0d of %0d walk-cache sets",
+                     round, misplaced, PORTS * VICTIM_SETS));
+    else
+      $display("cycle %0d: victim round %0d: the third head replaced the head not used last in all %0d sets", cycle,
+               round, PORTS * VICTIM_SETS);
+  endtask
+
+  task automatic victim_rounds();
+    for (int round = 0; round < VICTIM_ROUNDS; round++)
+      victim_round(round);
+  endtask
+
+  task automatic test_victim();
+    build_table(8, 4, 0);
+    start();
+    for (int p = 0; p < port_bound; p++)
+      warm(p);
+    drain();
+    victim_rounds();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // applied flag of STATUS
+
+  // Start a configuration update that keeps the configuration, cut its access short with a register reset
+  // once the core has taken it, and read STATUS back to back until the busy flag has read clear six times.
+  // The applied flag must keep its value from the CONFIG_APPLY write until the read in which the busy flag
+  // is first clear, and read 1 from there on. The spine sets applied one clk edge before it clears busy,
+  // and both cross to reg_clk through two-flop synchronizers of the same kind, so only the last read with
+  // busy set may also show applied set.
+  task automatic applied_update(string what, bit applied_before, int latency);
+    bit [31:0] value;
+    bit [31:0] early_value;
+    bit [31:0] late_value;
+    bit done;
+    bit expected;
+    int reads;
+    int busy_reads;
+    int applied_reads;
+    int clear_run;
+    int first_clear;
+    int first_busy;
+    int early;
+    int first_early;
+    int late;
+    int first_late;
+
+    // walks in flight keep the slices from going idle for a while
+    set_latency(latency, latency + 100);
+    foreach (ports[p])
+      for (int i = 0; i < 4; i++)
+        send_good(p, ports[p].random_miss(rng));
+    wait_cycles(40);
+    reg_expect(REG_STATUS, 32'hF, applied_before ? 32'h8 : 32'h0);
+    fork
+      apply_config(52'h0, 10, 16, done);
+      begin
+        wait (reg_req === 1'b1 && reg_addr === REG_CONFIG_APPLY);
+        repeat (8)
+          @(negedge reg_clk);
+        register_reset(4);
+      end
+    join
+    if (done)
+      fail($sformatf("applied, %s: configuration update acknowledged before the register reset", what));
+
+    reads = 0;
+    busy_reads = 0;
+    applied_reads = 0;
+    clear_run = 0;
+    first_clear = 0;
+    first_busy = 0;
+    early = 0;
+    first_early = 0;
+    early_value = 32'h0;
+    late = 0;
+    first_late = 0;
+    late_value = 32'h0;
+    while (clear_run < 6 && reads < 500) begin
+      reg_read_word(REG_STATUS, value, 1'b1);
+      reads++;
+      if (reads == 1)
+        first_busy = int'(value[1]);
+      if (!value[1] && first_clear == 0)
+        first_clear = reads;
+      clear_run = value[1] ? 0 : clear_run + 1;
+      busy_reads += int'(value[1]);
+      applied_reads += int'(value[3]);
+      expected = first_clear == 0 ? applied_before : 1'b1;
+      if (value[3] != expected) begin
+        if (first_clear == 0) begin
+          if (early == 0) begin
+            first_early = reads;
+            early_value = value;
+          end
+          early++;
+        end else begin
+          if (late == 0) begin
+            first_late = reads;
+            late_value = value;
+          end
+          late++;
+        end
+      end
+    end
+    register_chain = 1'b0;
+    reg_req = 1'b0;
+
+    // the update cleared the caches after the walks that it drained had filled them
+    board.clear_all();
+
+    $display("cycle %0d: applied, %s: %0d STATUS reads, busy in %0d, applied in %0d, busy first read clear in read %0d",
+             cycle, what, reads, busy_reads, applied_reads, first_clear);
+    if (!first_busy)
+      fail($sformatf("applied, %s: configuration busy flag clear in the first read after the register reset", what));
+    if (first_clear == 0)
+      fail($sformatf("applied, %s: configuration busy flag still set after %0d reads", what, reads));
+    if (early > 1 || (early == 1 && first_early != first_clear - 1))
+      fail($sformatf("applied, %s: applied flag %0d in %0d of the %0d reads with the busy flag still set, first in read %0d (STATUS %08h)",
+                     what, !applied_before, early, first_clear == 0 ? reads : first_clear - 1, first_early,
+                     early_value));
+    if (late != 0)
+      fail($sformatf("applied, %s: applied flag 0 in %0d reads from read %0d, the first with the busy flag clear, first in read %0d (STATUS %08h)",
+                     what, late, first_clear, first_late, late_value));
+    drain();
+    reg_expect(REG_STATUS, 32'hF, 32'h8);
+  endtask
+
+  task automatic applied_updates();
+    $display("cycle %0d: applied flag through the first configuration update after a core reset and a second one",
+             cycle);
+    core_reset(8);
+    wait_ready();
+    reg_expect(REG_STATUS, 32'hF, 32'h0);
+    applied_update("first update after a core reset", 1'b0, 300);
+    applied_update("second update", 1'b1, 100);
+  endtask
+
+  task automatic test_applied();
+    build_table(16, 150, 8);
+    start();
+    applied_updates();
+  endtask
+
   // Run further parts after a test, named by +also= with commas between them, so that one run takes
   // several parts that start from the same table
   task automatic run_also();
@@ -3637,6 +3994,8 @@ module chitral_ptw_tb;
         "overlap": overlap_fill_write();
         "entries": entries_all();
         "modes":   test_modes();
+        "victim":  victim_rounds();
+        "applied": applied_updates();
         default:   fail($sformatf("unknown part %s in +also", name));
       endcase
     end
