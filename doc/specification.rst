@@ -387,26 +387,32 @@ SRAM. The set is ``bucket[6:0]`` and the tag ``bucket[19:7]``.
      - even parity, equal to the XOR of bits 62:0
 
 A lookup hits when a way is valid, its tag matches and its parity is correct.
-A valid way with bad parity is treated as a miss and counted as a parity
-event. Only
-a head read from memory by a walk that may fill the walk cache is written, and
-a zero head is not written. The write goes into the way that holds the
-bucket, else an invalid or bad-parity way (way 0 when both are), else the way
-not used last in that set. The way is chosen when the lookup that misses reads
-the set, and the walk's fill later writes the way so chosen. The walk cache is
-cleared whole by an invalidation of any kind, by a configuration update and by
-the post-reset clear.
+When both ways hold the bucket with correct parity, the lookup takes way 0. A
+valid way with bad parity is treated as a miss and counted as a parity event.
+Only a head read from memory by a walk that may fill the walk cache is written.
+A zero head is written only by the refresh of a refetch walk (see `Walkers`_),
+as an invalid entry. Every write goes into the way chosen when the walk's
+lookup missed: the way that holds the bucket, else an invalid or bad-parity
+way (way 0 when both are), else the way not used last in that set. The refresh
+of a refetch walk whose bucket is no longer cached therefore writes into a way
+that may hold another bucket, whose head is lost and read again on its next
+walk. The walk cache is cleared whole by an invalidation of any kind, by a
+configuration update and by the post-reset clear.
 
-Each of the 128 sets keeps one bit of victim state: the way used last in that
-set. A way is used when a lookup hits it or when a fill writes it. A lookup that
-misses, a refetch lookup (which never hits) and a fill that is dropped use no
-way. A clear of the walk cache sets the bit of every set to way 0; since a clear
-also leaves both ways invalid, the bit decides nothing until both ways of the
-set hold valid heads again. Uses take effect in the order in which the
-lookups, fills and clear steps pass the walk cache's SRAM access stage, one in
-each cycle, so a lookup and a fill of the same set never use it in the same
-cycle: the one that passes the access stage later decides the bit. A lookup
-reads the bit of its set after every earlier use has taken effect.
+Each of the 128 sets keeps one bit of victim state, the way used last in that
+set. A way is used when a lookup hits it and when a write (a fill or a refresh)
+goes into it. A lookup that misses, a refetch lookup (which never hits) and a
+fill that is not written use no way. A clear of the walk cache sets the bit of
+every set to way 0. The bit decides only between two ways that are both valid
+with correct parity and do not hold the bucket, so after a clear it decides
+nothing until both ways of the set have been written again.
+
+The walk cache's SRAM access stage takes one operation in each cycle: a clear
+step first, then a waiting fill, then a lookup. Uses take effect in the order
+in which operations pass that stage, so of a lookup and a fill of the same set
+the one that passes it later decides the bit, and a lookup reads the bit of
+its set after every earlier use has taken effect. A fill that arrives while
+another waits is dropped and not written; lookups wait while a fill waits.
 
 Read requests and the chain-read loop
 =====================================
@@ -537,21 +543,24 @@ configuration, held in the spine and changed only through this handshake:
    accepts requests again.
 #. When every ``cfg_idle`` is low, the spine acknowledges the register access
    and sets the applied flag in ``STATUS``. The spine sets the applied flag at
-   the same ``clk`` edge at which it clears the configuration busy flag; before
-   that edge the flag keeps the value it had when ``CONFIG_APPLY`` was
-   written.
+   the ``clk`` edge at which it first sees every ``cfg_idle`` low, and clears
+   the configuration busy flag one ``clk`` edge later.
 
 The configuration busy flag in ``STATUS`` is set at the ``clk`` edge at which
-the spine raises ``cfg_hold``. It is cleared at the edge at which the spine
-first sees every ``cfg_idle`` low, one edge after the last idle slice raises
-``rp_req_ready`` again. It stays set when a register reset cuts the access
+the spine raises ``cfg_hold``. It is cleared one edge after the spine first
+sees every ``cfg_idle`` low, two edges after the last idle slice raises
+``rp_req_ready`` again. The two flags reach ``reg_clk`` through separate
+synchronizer bits, so busy falls one ``clk`` cycle after applied rises: a
+``STATUS`` read that shows busy clear after an update then also shows applied
+set, while a read in that one cycle may show both set. It stays set when a register reset cuts the access
 short, because the core finishes the update.
 
 Requests accepted before ``rp_req_ready`` falls complete under the old values
 before the new ones are loaded. Requests accepted afterwards use the new ones
 and find empty caches. After a core reset the spine's configuration returns to
 table base 0, bucket bits 10 and chain limit 16, and the applied flag reads 0
-until the next ``CONFIG_APPLY``.
+until an update completes in the core. That may be an update that the register
+bridge runs again after the core reset, because the reset cut its access short.
 
 Spine
 =====

@@ -32,6 +32,9 @@ module ptw_config (
   logic       load;
   logic       load_enable;
   logic       load_clk;
+  logic       finish;
+  logic       applied_enable;
+  logic       applied_clk;
 
   // Register the slice idle levels
   always_ff @(posedge clk) begin
@@ -83,7 +86,7 @@ module ptw_config (
     end
   end
 
-  // Configuration registers and the applied flag, clocked in reset and on the load
+  // Configuration registers, clocked in reset and on the load
   assign load_enable = ~rst_n | load;
 
   ptw_clock_gate u_load_gate (
@@ -98,22 +101,41 @@ module ptw_config (
       cfg_table_base <= '0;
       cfg_bucket_bits <= 5'd10;
       cfg_chain_limit <= 8'd16;
-      applied <= 1'b0;
     end else begin
       cfg_table_base <= start_table_base;
       cfg_bucket_bits <= start_bucket_bits;
       cfg_chain_limit <= start_chain_limit;
+    end
+  end
+
+  // Set the applied flag as busy clears, at the end of the update
+  assign finish = (state == RESUME) & ~|slice_idle;
+  assign applied_enable = ~rst_n | finish;
+
+  ptw_clock_gate u_applied_gate (
+    .clk         (clk),
+    .enable      (applied_enable),
+    .test_enable (scan_en),
+    .gated_clk   (applied_clk)
+  );
+
+  always_ff @(posedge applied_clk) begin
+    if (!rst_n) begin
+      applied <= 1'b0;
+    end else begin
       applied <= 1'b1;
     end
   end
 
-  // Keep busy in a flop, because it crosses to the register clock
+  // Keep busy in a flop, because it crosses to the register clock. It falls one edge after the applied
+  // flag rises: the two cross on separate synchronizer bits, and a read must not see busy clear before
+  // applied is set.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
     end else if (start & (state == IDLE)) begin
       busy <= 1'b1;
-    end else if ((state == RESUME) & ~|slice_idle) begin
+    end else if (done) begin
       busy <= 1'b0;
     end
   end
@@ -122,7 +144,7 @@ module ptw_config (
     if (!rst_n) begin
       done <= 1'b0;
     end else begin
-      done <= (state == RESUME) & ~|slice_idle;
+      done <= finish;
     end
   end
 

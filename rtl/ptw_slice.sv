@@ -571,6 +571,7 @@ module ptw_slice
   ptw_walk_cache u_walk_cache (
     .clk             (root_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .table_base      (table_base),
     .clear_start     (config_clear),
     .apply_now       (apply_now),

@@ -5,6 +5,7 @@ module ptw_walk_cache
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Configuration
   input  logic [46:0] table_base,
@@ -183,6 +184,38 @@ module ptw_walk_cache
     end
   end
 
+  // Carry each access's set, and the way a fill writes or a clear resets, to the compare stage
+  logic        read_write;
+  logic        read_write_way;
+  logic [6:0]  read_set;
+  logic        data_write;
+  logic        data_write_way;
+  logic [6:0]  data_set;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_write <= 1'b0;
+      data_write <= 1'b0;
+    end else begin
+      read_write <= sram_write;
+      data_write <= read_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_valid) begin
+      read_set <= access_set;
+      read_write_way <= (access_op == CACHE_FILL) & access_way;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid | read_write) begin
+      data_set <= read_set;
+      data_write_way <= read_write_way;
+    end
+  end
+
   // Lookup stage 2: way data
   logic        data_valid;
   logic [4:0]  data_walker;
@@ -216,7 +249,8 @@ module ptw_walk_cache
   logic [1:0] way_usable;
   logic       hit;
   logic       chosen_way;
-  logic       victim_toggle;
+  logic       hit_way;
+  logic       last_used;
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
@@ -227,6 +261,7 @@ module ptw_walk_cache
   end
 
   assign hit = ((tag_match & way_good) != 2'b00) & ~data_refetch;
+  assign hit_way = ~(tag_match[0] & way_good[0]);
 
   always_comb begin
     if (tag_match != 2'b00) begin
@@ -234,16 +269,52 @@ module ptw_walk_cache
     end else if (way_usable != 2'b00) begin
       chosen_way = way_usable[1] & ~way_usable[0];
     end else begin
-      chosen_way = victim_toggle;
+      chosen_way = ~last_used;
     end
   end
 
+  // Way used last in each set, written by hits, fills and clear steps in access order. Each group of
+  // sixteen sets has its own clock gate, opened by any access at the compare stage, because the hit
+  // comes too late for a gate's enable.
+  logic         use_valid;
+  logic         use_way;
+  logic [127:0] used_way;
+  logic [7:0]   use_group;
+  logic [7:0]   group_clk;
+
+  assign use_valid = (data_valid & hit) | data_write;
+  assign use_way = data_write ? data_write_way : hit_way;
+
+  // Read a lookup's bit a stage early, and take the use that the compare stage writes in the same cycle
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      victim_toggle <= 1'b0;
-    end else if (data_valid) begin
-      victim_toggle <= ~victim_toggle;
+    if (read_valid) begin
+      if (use_valid & (data_set == read_set)) begin
+        last_used <= use_way;
+      end else begin
+        last_used <= used_way[read_set];
+      end
     end
+  end
+
+  for (genvar g = 0; g < 8; g++) begin : g_used
+    assign use_group[g] = (data_valid | data_write) & (data_set[6:4] == g);
+
+    ptw_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (use_group[g]),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk[g])
+    );
+
+    logic [15:0] used;
+
+    always_ff @(posedge group_clk[g]) begin
+      if (use_valid) begin
+        used[data_set[3:0]] <= use_way;
+      end
+    end
+
+    assign used_way[16*g +: 16] = used;
   end
 
   always_ff @(posedge clk) begin
