@@ -16,6 +16,15 @@ TOP   := chitral_ptw
 BUILD := build
 MODE  ?= func
 
+# Release 1.1 patches release 1.0's routed layouts (see the ECO stages); BASE=1 builds the 1.0 flow
+BASE            ?= 0
+BASE_BUILD       = $(BUILD)/release-1.0
+BASE_RTL_DIR     = $(BASE_BUILD)/rtl
+BASE_DIFF        = rtl/release-1.0.diff
+BASE_COMMIT      = 4d3a9da
+ROUTED           = $(if $(filter 1,$(BASE)),route,eco)
+base_rtl_of      = $(addprefix $(BASE_RTL_DIR)/,$(notdir $(1)))
+
 # Platform
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR       = $(PLATFORM_DIR)/lib/NLDM
@@ -117,7 +126,7 @@ REPORT_FILES = flow/report.tcl flow/clock_report.tcl
 .PHONY: check-floorplan-slice check-floorplan-top check-floorplan-bad early-slice early-top
 
 all: slice top
-slice: gds-slice views-slice picture-slice check-floorplan-slice
+slice: gds-slice views-slice picture-slice check-floorplan-slice check-eco-lef
 top: gds-top picture-top bumps-top check-floorplan-top
 
 # Slice
@@ -168,9 +177,9 @@ route-slice: groute-slice
 	  $(call reports,$(SLICE_ENV),$(S)/$(SLICE).odb,$(S),$(S)/$(SLICE).spef,1,$(REPORT_CORNERS)))
 
 final-slice: S = $(BUILD)/$(SLICE)/final
-final-slice: route-slice
-	$(call stage,$(S)/.sha,$(BUILD)/$(SLICE)/route/$(SLICE).def $(call sdc_of,$(SLICE)) $(FLOW_COMMON) flow/$(SLICE).tcl flow/final.tcl $(REPORT_FILES),$(SLICE) $(REPORT_CORNERS),\
-	  $(SLICE_ENV) STAGE_DIR=$(S) IN_DB=$(BUILD)/$(SLICE)/route/$(SLICE).odb \
+final-slice: $(ROUTED)-slice
+	$(call stage,$(S)/.sha,$(BUILD)/$(SLICE)/$(ROUTED)/$(SLICE).def $(call sdc_of,$(SLICE)) $(FLOW_COMMON) flow/$(SLICE).tcl flow/final.tcl $(REPORT_FILES),$(SLICE) $(REPORT_CORNERS),\
+	  $(SLICE_ENV) STAGE_DIR=$(S) IN_DB=$(BUILD)/$(SLICE)/$(ROUTED)/$(SLICE).odb \
 	  $(PNR_RUN) flow/final.tcl > $(S)/final.log 2>&1 && \
 	  $(call reports,$(SLICE_ENV),$(S)/$(SLICE).odb,$(S),$(S)/$(SLICE).spef,1,$(REPORT_CORNERS)))
 
@@ -202,9 +211,9 @@ picture-slice: final-slice
 	DEF=$(BUILD)/$(SLICE)/final/$(SLICE).def IMAGE=$(BUILD)/$(SLICE)/final/$(SLICE).png IMAGE_WIDTH=$(IMAGE_WIDTH) \
 	  MACRO_LEFS="$(SRAM_LEFS)" $(OPENROAD_RUN) flow/picture.tcl > $(BUILD)/$(SLICE)/final/picture.log 2>&1
 
-check-floorplan-slice: route-slice
-	DESIGN=$(SLICE) DEF=$(BUILD)/$(SLICE)/route/$(SLICE).def CASE= MACRO_LEFS="$(SRAM_LEFS)" MACRO_LIBS_SLOW="$(SRAM_LIBS)" \
-	  $(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/$(SLICE)/route/check_floorplan.log; \
+check-floorplan-slice: $(ROUTED)-slice
+	DESIGN=$(SLICE) DEF=$(BUILD)/$(SLICE)/$(ROUTED)/$(SLICE).def CASE= MACRO_LEFS="$(SRAM_LEFS)" MACRO_LIBS_SLOW="$(SRAM_LIBS)" \
+	  $(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/$(SLICE)/$(ROUTED)/check_floorplan.log; \
 	  exit $${PIPESTATUS[0]}
 
 # The check must fail on a layout that breaks the floorplan, at each fault that the case makes
@@ -272,9 +281,9 @@ route-top: groute-top
 	  $(call reports,$(TOP_ENV),$(S)/$(TOP).odb,$(S),$(S)/$(TOP).spef,1,$(REPORT_CORNERS)))
 
 final-top: S = $(BUILD)/$(TOP)/final
-final-top: route-top
-	$(call stage,$(S)/.sha,$(BUILD)/$(TOP)/route/$(TOP).def $(call sdc_of,$(TOP)) $(FLOW_COMMON) flow/$(TOP).tcl flow/final.tcl $(REPORT_FILES),$(TOP) $(REPORT_CORNERS),\
-	  $(TOP_ENV) STAGE_DIR=$(S) IN_DB=$(BUILD)/$(TOP)/route/$(TOP).odb \
+final-top: $(ROUTED)-top
+	$(call stage,$(S)/.sha,$(BUILD)/$(TOP)/$(ROUTED)/$(TOP).def $(call sdc_of,$(TOP)) $(FLOW_COMMON) flow/$(TOP).tcl flow/final.tcl $(REPORT_FILES),$(TOP) $(REPORT_CORNERS),\
+	  $(TOP_ENV) STAGE_DIR=$(S) IN_DB=$(BUILD)/$(TOP)/$(ROUTED)/$(TOP).odb \
 	  $(PNR_RUN) flow/final.tcl > $(S)/final.log 2>&1 && \
 	  $(call reports,$(TOP_ENV),$(S)/$(TOP).odb,$(S),$(S)/$(TOP).spef,1,$(REPORT_CORNERS)))
 
@@ -289,9 +298,9 @@ picture-top: final-top
 	DEF=$(BUILD)/$(TOP)/final/$(TOP).def IMAGE=$(BUILD)/$(TOP)/final/$(TOP).png IMAGE_WIDTH=$(IMAGE_WIDTH) \
 	  MACRO_LEFS="$(TOP_MACRO_LEFS)" $(OPENROAD_RUN) flow/picture.tcl > $(BUILD)/$(TOP)/final/picture.log 2>&1
 
-check-floorplan-top: route-top
-	DESIGN=$(TOP) DEF=$(BUILD)/$(TOP)/route/$(TOP).def CASE= MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS_SLOW="$(TOP_MACRO_LIBS)" \
-	  $(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/$(TOP)/route/check_floorplan.log; \
+check-floorplan-top: $(ROUTED)-top
+	DESIGN=$(TOP) DEF=$(BUILD)/$(TOP)/$(ROUTED)/$(TOP).def CASE= MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS_SLOW="$(TOP_MACRO_LIBS)" \
+	  $(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/$(TOP)/$(ROUTED)/check_floorplan.log; \
 	  exit $${PIPESTATUS[0]}
 
 early-top: place-top
@@ -356,6 +365,67 @@ release:
 	done; \
 	if [ -n "$$failed" ]; then echo "release: failed:$$failed"; exit 1; fi; \
 	echo "release: both levels passed the release bars"
+
+# Release 1.0 and the functional ECO of release 1.1
+#
+# Release 1.1 is release 1.0's routed layout of each level with a functional patch. The 1.0 layouts are
+# built first, in their own folder, from the 1.0 RTL, which the checkout keeps as the difference from
+# the current RTL. Each level's ECO stage then patches the 1.0 routed database, and the final stages,
+# views and GDS of the release build read the patched one.
+
+.PHONY: base base-rtl base-diff eco-slice eco-top check-eco-lef
+
+base-rtl:
+	@rm -rf $(BASE_RTL_DIR).new && mkdir -p $(BASE_RTL_DIR).new && cp rtl/*.sv $(BASE_RTL_DIR).new/
+	@patch -s -d $(BASE_RTL_DIR).new -p2 < $(BASE_DIFF) || { echo "base-rtl: $(BASE_DIFF) does not apply"; exit 1; }
+	@rm -rf $(BASE_RTL_DIR) && mv $(BASE_RTL_DIR).new $(BASE_RTL_DIR)
+	@echo "base-rtl: release 1.0 RTL in $(BASE_RTL_DIR)"
+
+# Both 1.0 levels to their routed databases, and the 1.0 slice views that the 1.0 top was built with
+base: base-rtl
+	$(MAKE) --no-print-directory BUILD=$(BASE_BUILD) BASE=1 \
+	  SLICE_RTL="$(call base_rtl_of,$(SLICE_RTL))" TOP_RTL="$(call base_rtl_of,$(TOP_RTL))" \
+	  route-slice views-slice route-top
+
+# Regenerate the difference from the current RTL to release 1.0's (needs the repository's history)
+base-diff:
+	@{ echo "Generated by make base-diff: git diff from the current RTL to release 1.0 ($(BASE_COMMIT))."; \
+	  git diff --no-color HEAD $(BASE_COMMIT) -- 'rtl/*.sv'; } > $(BASE_DIFF)
+	@echo "base-diff: wrote $(BASE_DIFF)"
+
+# Patch of each level: the cones of the registers whose function changed, from the new netlist
+ECO_LEFS      = $(CELL_LEFS) $(SRAM_LEFS)
+eco_patch_run = python3 flow/eco_patch.py --start $(BASE_BUILD)/$(1)/synth/$(1).v --new $(BUILD)/$(1)/synth/$(1).v \
+                  --def $(BASE_BUILD)/$(1)/route/$(1).def $(foreach lef,$(ECO_LEFS) $(2),--lef $(lef)) \
+                  $(foreach lib,$(LIBS_SLOW),--liberty $(lib)) --out $(3)/patch.tcl --report $(3)/patch.rpt
+
+eco-slice: S = $(BUILD)/$(SLICE)/eco
+eco-slice: base synth-slice
+	$(call stage,$(S)/.sha,$(BASE_BUILD)/$(SLICE)/route/$(SLICE).odb $(BASE_BUILD)/$(SLICE)/synth/$(SLICE).v $(BUILD)/$(SLICE)/synth/$(SLICE).v $(call sdc_of,$(SLICE)) $(FLOW_COMMON) flow/$(SLICE).tcl flow/eco.tcl flow/eco_patch.py $(REPORT_FILES),$(SLICE) $(REPORT_CORNERS),\
+	  $(call eco_patch_run,$(SLICE),,$(S)) > $(S)/patch.log 2>&1 && \
+	  $(SLICE_ENV) STAGE_DIR=$(S) IN_DB=$(BASE_BUILD)/$(SLICE)/route/$(SLICE).odb ECO_PATCH=$(S)/patch.tcl \
+	    TIMING_CORNERS="$(REPAIR_CORNERS)" $(PNR_RUN) flow/eco.tcl > $(S)/eco.log 2>&1)
+
+# The slice's pins and outline stay, so its abstract must equal release 1.0's
+check-eco-lef: views-slice
+	@cmp $(BASE_BUILD)/$(SLICE)/views/$(SLICE).lef $(SLICE_LEF) && echo "check-eco-lef: the slice LEF equals release 1.0's" || \
+	  { echo "check-eco-lef: the slice LEF differs from release 1.0's"; exit 1; }
+
+eco-top: S = $(BUILD)/$(TOP)/eco
+eco-top: base synth-top check-eco-lef
+	$(call stage,$(S)/.sha,$(BASE_BUILD)/$(TOP)/route/$(TOP).odb $(BASE_BUILD)/$(TOP)/synth/$(TOP).v $(BUILD)/$(TOP)/synth/$(TOP).v $(SLICE_LIBS) $(call sdc_of,$(TOP)) $(FLOW_COMMON) flow/$(TOP).tcl flow/eco.tcl flow/eco_patch.py $(REPORT_FILES),$(TOP) $(REPORT_CORNERS),\
+	  $(call eco_patch_run,$(TOP),$(SLICE_LEF),$(S)) > $(S)/patch.log 2>&1 && \
+	  $(TOP_ENV) STAGE_DIR=$(S) IN_DB=$(BASE_BUILD)/$(TOP)/route/$(TOP).odb ECO_PATCH=$(S)/patch.tcl \
+	    TIMING_CORNERS="$(REPAIR_CORNERS)" $(PNR_RUN) flow/eco.tcl > $(S)/eco.log 2>&1)
+
+# Frozen-layout settings of both levels for sign-off, from the ECO reports; the files are committed
+FROZEN_REASON = release 1.1 is a functional ECO on the routed layout of release 1.0; the cells listed were removed because the new logic no longer reads them
+.PHONY: frozen-config
+frozen-config: eco-slice eco-top
+	python3 scripts/frozen_config.py --report $(BUILD)/$(SLICE)/eco/eco.rpt --start $(BASE_BUILD)/$(SLICE)/route/$(SLICE).def \
+	  --reason "$(FROZEN_REASON)" --out signoff/$(SLICE).frozen.toml
+	python3 scripts/frozen_config.py --report $(BUILD)/$(TOP)/eco/eco.rpt --start $(BASE_BUILD)/$(TOP)/route/$(TOP).def \
+	  --reason "$(FROZEN_REASON)" --out signoff/$(TOP).frozen.toml
 
 # Protocol models
 model:
