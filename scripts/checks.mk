@@ -29,10 +29,10 @@ define bad_check
 	fi
 endef
 
-.PHONY: own-checks check-bad check-vt check-gating scan-shift xcheck check-sram-idle check-power
-.PHONY: check-vt-bad check-gating-bad scan-shift-bad xcheck-bad check-sram-idle-bad check-power-bad
+.PHONY: own-checks check-bad check-vt check-gating scan-shift xcheck check-sram-idle check-status-sync check-power
+.PHONY: check-vt-bad check-gating-bad scan-shift-bad xcheck-bad check-sram-idle-bad check-status-sync-bad check-power-bad
 
-OWN_CHECKS = check-vt check-gating scan-shift xcheck check-sram-idle check-power
+OWN_CHECKS = check-vt check-gating scan-shift xcheck check-sram-idle check-status-sync check-power
 
 # Run every check, even after a miss, and fail at the end if any missed
 own-checks:
@@ -64,12 +64,16 @@ check-sram-idle:
 	$(call own_check,check-sram-idle,python3 scripts/check_sram_idle --sim "$(SIM_RUN)" \
 	  --work $(CHECK_WORK)/sram_idle --out $(CHECKS)/check-sram-idle.txt)
 
+check-status-sync:
+	$(call own_check,check-status-sync,python3 scripts/check_status_sync --sim "$(SIM_RUN)" \
+	  --work $(CHECK_WORK)/status_sync --out $(CHECKS)/check-status-sync.txt)
+
 check-power:
 	$(call own_check,check-power,python3 scripts/power --build $(BUILD) --sim "$(SIM_RUN)" \
 	  --work $(CHECK_WORK)/power --threads $(THREADS) --out $(CHECKS)/check-power.txt)
 
 # Bad inputs: each check must fail on its own
-check-bad: check-vt-bad check-gating-bad scan-shift-bad xcheck-bad check-sram-idle-bad check-power-bad flat-timing-bad clock-slew-bad
+check-bad: check-vt-bad check-gating-bad scan-shift-bad xcheck-bad check-sram-idle-bad check-status-sync-bad check-power-bad flat-timing-bad clock-slew-bad
 
 check-vt-bad:
 	$(call bad_check,check-vt,python3 scripts/check_vt.py --level vt_bad=tests/cases/vt_bad.v \
@@ -91,6 +95,17 @@ check-sram-idle-bad:
 	$(call bad_check,check-sram-idle,python3 scripts/check_sram_idle --sim "$(SIM_RUN)" \
 	  --replace rtl/ptw_sram_128x64.sv=tests/cases/sram_idle_bad_wrapper.sv \
 	  --work $(CHECK_WORK)/bad/sram_idle --out $(CHECKS)/bad/check-sram-idle.txt)
+
+# Busy clearing at the edge that sets applied, in a copy of the spine's configuration unit, must show a read
+# with busy clear and applied not set
+STATUS_SYNC_BAD = $(CHECK_WORK)/bad/status_sync_config.sv
+check-status-sync-bad:
+	@mkdir -p $(CHECK_WORK)/bad
+	@sed 's/end else if (done) begin/end else if (finish) begin/' rtl/ptw_config.sv > $(STATUS_SYNC_BAD)
+	@! cmp -s rtl/ptw_config.sv $(STATUS_SYNC_BAD) || { echo "check-status-sync-bad: the busy clear was not found"; exit 1; }
+	$(call bad_check,check-status-sync,python3 scripts/check_status_sync --sim "$(SIM_RUN)" \
+	  --replace rtl/ptw_config.sv=$(abspath $(STATUS_SYNC_BAD)) \
+	  --work $(CHECK_WORK)/bad/status_sync --out $(CHECKS)/bad/check-status-sync.txt)
 
 # The full-load activity given as the idle and one-busy activity must break both ratios
 POWER_FULL_ACTIVITY = $(CHECK_WORK)/power/gates/full.saif
