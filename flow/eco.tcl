@@ -96,6 +96,27 @@ proc pin_net {inst pin} {
   return $net
 }
 
+# An input port's own net feeds its port buffer alone; new loads go on the buffer's output, so that the
+# port's capacitance, which the level's timing views give the top, stays as it was
+proc past_port_buffers {net} {
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] != 1} {
+      return $net
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+}
+
 # Resolve a reference of the patch to a net of the database
 proc patch_net {reference} {
   set kind [lindex $reference 0]
@@ -109,7 +130,7 @@ proc patch_net {reference} {
       if {$bterm eq "NULL"} {
         set bterm [[ord::get_db_block] findBTerm [escaped [lindex $reference 1]]]
       }
-      return [$bterm getNet]
+      return [past_port_buffers [$bterm getNet]]
     }
   }
   error "ECO: unknown reference $reference"
