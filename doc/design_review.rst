@@ -7,8 +7,10 @@ concrete cases through it: area and pin counts against the floorplan, timing
 budgets across the boundaries, the clock and power plans, and the design's own
 hazards. Each fault that could be shown with a failing case is listed below
 with its fix and the test or run that covers it. Rows R1 to R10 and M1 to M4
-come from that reading of the plan, and rows S1 to S6 from a second reading
-of the specification. Testbench runs are named by their ``+test`` argument,
+come from that reading of the plan, rows S1 to S6 from a second reading
+of the specification, and rows V1 to V6 from a reading of the per-set victim
+state and the applied flag of release 1.1 against the requirements, with a
+unit bench of the walk cache against a model of the Specification. Testbench runs are named by their ``+test`` argument,
 sign-off runs by their check names.
 
 .. list-table::
@@ -194,3 +196,64 @@ sign-off runs by their check names.
        pipeline, in the completion queue or held by a walk at the apply edge
        has left the ``rp_cpl`` pins.
      - ``+test=invalidate``
+   * - V1
+     - With the applied flag set at the edge that clears the busy flag, the
+       two cross into ``reg_clk`` on separate synchronizer bits. A
+       ``reg_clk`` edge a few picoseconds after that ``clk`` edge can settle
+       busy to its new value and applied to its old one, and the next
+       ``STATUS`` read shows the update finished and not applied (0x0), the
+       read after it 0x8. A model of the synchronizer that settles either way
+       inside a 20 ps window showed it for 4 of 12 settlings at one phase.
+     - minor
+     - The spine clears the busy flag one ``clk`` edge after it sets the
+       applied flag. The Specification, section Configuration update, says
+       so.
+     - own check ``check-status-sync`` (300 ``reg_clk`` phases, four
+       settlings each; fails as ``check-status-sync-bad`` when busy clears
+       at the edge that sets applied), ``+also=applied``
+   * - V2
+     - The bench passed on release 1.0's single victim toggle, on the
+       per-set victim state and on a copy with the victim rule reversed,
+       and never checked when the applied flag rises.
+     - minor
+     - Runs that fail on release 1.0: the victim rule in two rounds of
+       opposite lookup-count parity, and ``STATUS`` read back to back through
+       two updates.
+     - ``+also=victim``, ``+also=applied`` (see the verification plan,
+       Walk-cache victim and the applied flag)
+   * - V3
+     - A bucket can be written into both ways, by two walks of one bucket
+       whose lookups missed at different times. The Specification did not say
+       which way a hit then uses, so a model that takes way 1 picks a
+       different victim for the next miss in that set than the RTL.
+     - minor
+     - The Specification, section Walk cache, says that the lookup takes way
+       0 and that way 0 is the way used. The RTL already did so.
+     - the walk-cache model (``model/ptw_walk_cache.m``) reaches a bucket in
+       both ways; no bench run does
+   * - V4
+     - The refresh of a refetch walk whose bucket was evicted meanwhile
+       writes its zero head as an invalid entry into the way chosen for it,
+       which can hold another bucket; that bucket then misses once. The
+       Specification said a zero head is not written.
+     - minor
+     - The Specification, section Walk cache, gives the RTL's behaviour: the
+       refresh writes the invalid entry, counts as a use, and can cost
+       another bucket one head read. The RTL is unchanged.
+     - not checked by a run (listed in the verification plan)
+   * - V5
+     - ``ptw_walk_cache`` used ``read_valid`` above its declaration, which the
+       language does not allow and a stricter tool may reject.
+     - minor
+     - The set and write-way pipeline is written below the declaration.
+     - the simulator's and Verilator's lint of the RTL
+   * - V6
+     - The victim text left open what the bit decides against a bad-parity
+       way, the order of the access stage, what a dropped fill is, and the
+       applied flag after an update that the register bridge runs again
+       after a core reset.
+     - note
+     - The Specification, sections Walk cache and Configuration update, now
+       states each.
+     - ``+also=victim``, ``+also=applied``
+
