@@ -422,6 +422,14 @@ is written ahead of the invalidation's read, between the read and the write,
 and one or two stages ahead of the write in the slot. It fails when the filled
 key is read from memory again after the invalidation.
 
+The part begins with an invalidation of all entries, because the way layout
+above holds only in empty sets with clear pseudo-LRU bits, and a test run
+ahead of it (``invalidate`` fills sets 0 to 31) leaves entries there. The six
+slices' fills are let go one a cycle, never together, because the memory
+returns one line a cycle and picks among due lines at random. The order
+rotates at every step, so each slice takes each delay from 0 to 23 once
+(slice p waits 6 * floor(s / 6) + (s + p) mod 6 cycles at step s).
+
 The CPU times of the runs, as sign-off's ``bench`` check gives them, are in
 the record of each level's last whole run (see the README).
 
@@ -633,8 +641,8 @@ is proved equivalent. The survivors of the whole draw are:
   ahead (``ptw_lookup.sv`` line 200). ``+test=overlap`` run alone catches
   it, by hand and in a mutants check of the top with fifteen runs, in which
   it was a run of its own. Run as a part after ``+test=invalidate``, which the
-  twelve-run limit calls for, it does not. Why was not traced. This is a
-  known gap of the list,
+  twelve-run limit calls for, it did not, for a reason in the testbench (see
+  below),
 * the carry into the top byte of slice 1's parity counter, which shows
   only after 16,777,216 parity events (see below),
 * the inverted test enable of read-return column gate 0, which opens that
@@ -695,6 +703,58 @@ in its own simulator and with its random start state, and fail there too:
        mask in slice 0 (``ptw_lookup.sv`` line 200)
      - whole
      - ``overlap``
+
+The invalidation-write mutant escaped ``overlap`` after ``invalidate``
+because the part took the TLB as ``invalidate`` left it. That test fills
+sets 0 to 31 of every slice with its hit keys, so in the sets of the first
+16 steps the invalidation's key and the fill's victim were not in way 1, and
+a mutant of way 1 alone changed nothing. The mutation was applied by hand
+to slice 0 of a copy of the RTL, with a probe that printed the slot and the
+two stages ahead of it at each invalidation write. In the Verilator build
+the key sat in way 2 of sets 16 to 31, and the fill of step 2 was in stage 1
+beside the write, as the mutant needs, but in way 2 as well:
+
+.. code-block:: text
+
+   set 18 slot_mask 0100 | p0 fill=0 set 18 mask 0100 | p1 fill=1 set 18 mask 0100 | clear 0100
+
+In the four-state simulator the key sat in way 3 (masks ``1000``) in those
+sets. Sets 32 to 39 had the right layout, but their fills come after the
+write. A second cause was the release of all six fills in one cycle. The
+memory returns one line a cycle in a random order, so each slice's fill came
+0 to 5 cycles after its step, and in the four-state simulator slice 0's fill
+was never in stage 1 at the write, even in ``+test=overlap`` alone.
+
+The part now empties the TLB first and lets the fills go one a cycle in a
+rotating order (see Walkers, single sets and invalidation writes). The probe
+then shows every slice meeting each case of the sweep (the fill ahead of the
+read, dropped from the queued mask, one stage and two stages ahead of the
+write, and after it), in the same steps in both simulators and whether the
+part runs alone or after ``invalidate``. With seed 6 and the mutation applied
+by hand, a failing run catches the mutant:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Run
+     - Old part, four-state
+     - Old part, Verilator
+     - New part, four-state
+     - New part, Verilator
+   * - ``+test=overlap``
+     - pass
+     - fail, set 18
+     - fail, set 19
+     - fail, set 19
+   * - ``+test=invalidate +also=overlap``
+     - pass
+     - pass
+     - fail, set 19
+     - fail, set 19
+
+No sign-off mutants check has been run with the new part, so the mutant
+counts at the start of this section are still those of the recorded check.
 
 Two control survivors change nothing at the pins:
 

@@ -3503,9 +3503,9 @@ module chitral_ptw_tb;
   endtask
 
   // A page invalidation finds its key in way 1 of a set, which is also the victim of a fill held at its
-  // entry read. The fill is let go a given number of cycles after the root ports' ready falls for the
-  // invalidation, so that over the sweep it is written ahead of the invalidation's read, between the read
-  // and the write, and beside the write in the slot. The invalidation write must leave the fill in place.
+  // entry read. Each slice's fill is let go a given number of cycles after the root ports' ready falls for
+  // the invalidation, so that over the sweep it is written ahead of the invalidation's read, between the
+  // read and the write, and beside the write in the slot. The invalidation write must leave the fill in place.
   task automatic overlap_fill_write();
     localparam int STEPS = 24;
     ptw_tb_table table_version;
@@ -3514,12 +3514,25 @@ module chitral_ptw_tb;
     key_t scope;
     bit [46:0] lines[PORTS];
     int reads[PORTS];
+    int delay[PORTS];
     int set;
     int waited;
+
+    // Empty the TLB first. The way layout below needs the sets to start empty with their pseudo-LRU bits
+    // clear, and a test run ahead of this part can leave entries in them.
+    invalidate_checked(INVALIDATE_ALL, '0);
+    drain();
+
     for (int step = 0; step < STEPS; step += sweep_step) begin
       set = 16 + step;
-      $display("cycle %0d: page invalidation in set %0d with a fill let go %0d cycles after ready fell", cycle, set,
-               step);
+
+      // Give each slice its own delay, one slice a cycle. The read-data channel returns one line a cycle,
+      // so fills let go together would reach their slices in the memory's random order. Rotating the order
+      // takes every slice through every delay of the sweep once.
+      for (int p = 0; p < port_bound; p++)
+        delay[p] = port_bound * (step / port_bound) + (step + p) % port_bound;
+      $display("cycle %0d: page invalidation in set %0d with slice 0's fill let go %0d cycles after ready fell", cycle,
+               set, delay[0]);
       set_latency(5, 5);
       table_version = model.change();
       scope = fresh_key(set, domains[0]);
@@ -3574,11 +3587,13 @@ module chitral_ptw_tb;
           end
           if (waited >= 2000)
             fail("root port 0 stayed ready after the invalidation command");
-          repeat (step)
+          for (int cycles = 0; cycles < port_bound * (step / port_bound + 1); cycles++) begin
+            #(clk_period / 4.0);
+            for (int p = 0; p < port_bound; p++)
+              if (delay[p] == cycles)
+                hold_line.delete(lines[p]);
             @(posedge clk);
-          #(clk_period / 4.0);
-          foreach (lines[p])
-            hold_line.delete(lines[p]);
+          end
         end
       join
       drain();
@@ -3589,7 +3604,7 @@ module chitral_ptw_tb;
       drain();
       for (int p = 0; p < port_bound; p++)
         expect_reads(lines[p], reads[p] + 1, $sformatf("slice %0d set %0d fill let go %0d cycles after ready fell",
-                                                       p, set, step));
+                                                       p, set, delay[p]));
     end
   endtask
 
