@@ -169,7 +169,7 @@ proc eco_cell {name master_name pins} {
   if {$master eq "NULL"} {
     error "ECO: no master $master_name"
   }
-  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  set inst [odb::dbInst_create [ord::get_db_block] $master [escaped $name]]
   foreach {pin reference} $pins {
     set net [patch_net $reference]
     [find_iterm $inst $pin] connect $net
@@ -335,9 +335,9 @@ foreach inst $patch_cells {
   }
 }
 
-# Hang each new clock gate and flop clock pin on a copy of the buffer of the nearest leaf of its tree, driven
-# from the same branch. Hung on a branch, the added load moved the clock of every leaf below it; hung on the
-# leaf itself, it moved the leaf's own registers by up to 10 ps, which cost hold on unchanged scan paths.
+# Hang each new clock gate on a copy of the buffer of the nearest leaf of its tree, driven from the same
+# branch. Hung on a branch, the added load moved the clock of every leaf below it; hung on the leaf itself,
+# it moved the leaf's own registers by up to 10 ps, which cost hold on unchanged scan paths.
 proc clock_leaves {net} {
   set leaves {}
   set sinks 0
@@ -417,8 +417,14 @@ foreach inst $patch_cells {
       set best_distance $distance
     }
   }
-  # Clone the leaf's buffer for the new pins, so that the leaf's own registers keep their load and clock
+  # Clone the leaf's buffer for new clock gates, so that the leaf's own registers keep their load and clock.
+  # A new flop takes the leaf itself: alone on a copy of the buffer, its clock came 73 ps before the mean
+  # of the registers at the ports, over the limit of port skew.
   set leaf_name [$best getName]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    set leaf_name [$best getName]_flops
+    dict set leaf_clones $leaf_name $best
+  }
   if {![dict exists $leaf_clones $leaf_name]} {
     foreach other [$best getITerms] {
       if {[$other isOutputSignal]} {
