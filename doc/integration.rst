@@ -414,14 +414,11 @@ block draws about 0.34 A at full load, and about 0.54 A at sign-off's power.
 Known deviations and gaps
 =========================
 
-Both levels are signed off (SIGNOFF PASS in the whole runs of release 1.0).
-You should still know these:
+Release 1.1 follows the Specification in the two places where release 1.0
+did not: the walk cache keeps its victim state per set, and the applied flag
+of ``STATUS`` rises at the end of an update. Software that polls ``STATUS``
+after ``CONFIG_APPLY`` can wait for either flag, because the busy flag falls
+one ``clk`` cycle after the applied flag rises. You should still know these:
 
-* The walk cache chooses its victim with one toggle for the whole cache, where
-  the specification asks for the way not used last in each set (read from the
-  RTL, not tested; the RTL is frozen).
-* The applied flag of ``STATUS`` rises about 250 ``clk`` cycles before the
-  configuration busy flag falls, so software that polls ``STATUS`` must wait
-  for the busy flag to clear, not for the applied flag to rise.
 * Sign-off's DRC samples windows of a large die, and the project's whole-die
   DRC has not finished a level.

@@ -2,7 +2,8 @@
 Release 1.0 Notes
 =====================
 
-Release 1.0 of Chitral-PTW is commit 4d3a9da, which the tag ``v1.0`` marks.
+Release 1.0 of Chitral-PTW is commit 4d3a9da. The repository holds no tag for
+it, so the release is named by that commit.
 It holds the RTL frozen at commit cc559bc, the testbench, the constraints of
 both modes, the flow that builds both levels to GDS, the committed slice
 abstract and the hand-off targets. Later commits add only the records of the
@@ -59,7 +60,8 @@ power figures with their activity.
 Known deviations
 ================
 
-The RTL is frozen for this release, so these stay as they are:
+The RTL is frozen for this release, so these stay as they are in it. Release
+1.1 removes both (see the Release 1.1 Notes):
 
 * The walk cache chooses its victim with one toggle for the whole cache,
   where the Specification, section Walk cache, asks for the way not used last
