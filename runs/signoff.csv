@@ -21,22 +21,22 @@ chitral_ptw,synth_cells,9873
 chitral_ptw,timed_endpoints,17424
 chitral_ptw,wire_length_um,603896
 ptw_slice,bench_chain_read_gap_max_cycles,5
-ptw_slice,bench_cycles,13713
+ptw_slice,bench_cycles,14076
 ptw_slice,bench_hit_latency_max_cycles,5
 ptw_slice,bench_hit_lookups_per_kcycle,1000
 ptw_slice,bench_load_end_ns,7881
 ptw_slice,bench_load_lookups_per_kcycle,968
 ptw_slice,bench_load_start_ns,5154
 ptw_slice,bench_load_walker_occupancy_percent,96
-ptw_slice,cell_area_um2,9339.16
+ptw_slice,cell_area_um2,9443.2
 ptw_slice,core_area_um2,21738
 ptw_slice,die_area_um2,21738
 ptw_slice,excepted_endpoints,0
 ptw_slice,exceptions,2
 ptw_slice,hold_slack_ns,0.007097
 ptw_slice,period_ns,0.909
-ptw_slice,power_mw,61.4591
-ptw_slice,setup_slack_ns,0.019229
-ptw_slice,synth_cells,42607
-ptw_slice,timed_endpoints,53634
-ptw_slice,wire_length_um,495829
+ptw_slice,power_mw,61.5516
+ptw_slice,setup_slack_ns,0.016752
+ptw_slice,synth_cells,43165
+ptw_slice,timed_endpoints,54238
+ptw_slice,wire_length_um,506175

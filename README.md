@@ -1,34 +1,35 @@
 # Chitral-PTW
 
-Chitral-PTW is the hashed page-table walker and translation cache of a server I/O hub, in ASAP7 at 1.1 GHz. Six slices (`ptw_slice`, one partition hardened once and placed six times, each with a 4-way 1,024-entry TLB, a two-way walk cache and 32 walkers) sit in two rows of three beside a spine (`chitral_ptw`) that arbitrates table reads onto one AXI4 read master, returns read data, broadcasts invalidations and holds the registers. Both levels are taken to GDS and through the sign-off command. Both are signed off: `make signoff`, run from a clean clone of commit 4d3a9da, gave SIGNOFF PASS at the slice and at the top, and every own check passed. Both release runs (`--release`) passed on the same commit, which the tag `v1.0` marks.
+Chitral-PTW is the hashed page-table walker and translation cache of a server I/O hub, in ASAP7 at 1.1 GHz. Six slices (`ptw_slice`, one partition hardened once and placed six times, each with a 4-way 1,024-entry TLB, a two-way walk cache and 32 walkers) sit in two rows of three beside a spine (`chitral_ptw`) that arbitrates table reads onto one AXI4 read master, returns read data, broadcasts invalidations and holds the registers. Both levels are taken to GDS and through the sign-off command.
+
+Release 1.0 is signed off at both levels on commit 4d3a9da. Release 1.1 is a functional ECO on release 1.0's routed layouts that removes the two deviations of 1.0: the walk cache now keeps its victim state per set, and the `STATUS` applied flag rises at the end of a configuration update (see the Release 1.1 Notes and `runs/eco-1.1.rst`). Release 1.1 is **not signed off yet**: its state is given below.
 
 ![Routed top](runs/chitral_ptw.png)
 
-The RTL is frozen at commit cc559bc (see the specification, "RTL freeze"); no RTL has changed since. Two known deviations from the specification are listed below.
+## Releases
 
-## Sign-off
+The repository holds no tags; each release is named by its commit.
 
-The sign-off command `signoff` is a tool that the project needs; only its SIGNOFF PASS is a sign-off. The verdicts below come from `make all` and then `make signoff`, run as one command from a clean clone of commit 4d3a9da with `build/` linked to an empty folder, the flow at `THREADS=4` and the sign-off runs at `SIGNOFF_JOBS=8`. `make signoff` runs the slice first, since the top takes each slice's power from the slice's run, writes each level's figures to `runs/signoff.csv` (`--record`), and then runs the project's own checks.
+| Release | Commit | Sign-off runs | Verdicts |
+|---|---|---|---|
+| 1.0 | 4d3a9da | `make signoff` from a clean clone, then `make release`, on 4d3a9da | SIGNOFF PASS at both levels in both (see `runs/signoff-final.rst`) |
+| 1.1 | not yet released | whole slice run with `--record` on the layout of commit 52fa4be | SIGNOFF FAIL, clocks only (see below); the top is not yet run |
 
-| Level | `make signoff`, commit 4d3a9da | Release run (`--release`), commit 4d3a9da |
-|---|---|---|
-| `ptw_slice` | SIGNOFF PASS (29 checks passed; frozen, antenna, levels, faults and record not applicable) | SIGNOFF PASS (30 checks passed, record among them; frozen, antenna, levels and faults not applicable), 3,582 s |
-| `chitral_ptw` | SIGNOFF PASS (30 checks passed; frozen, antenna, faults and record not applicable) | SIGNOFF PASS (31 checks passed, record among them; frozen, antenna and faults not applicable), 3,446 s |
-| Own checks | all passed: check-vt, check-gating, scan-shift, xcheck, check-sram-idle, check-power, flat-timing, clock-slew, check-results and both floorplan checks | not part of the release bars |
+To build release 1.0, check out 4d3a9da and run `make all`. To build release 1.1, run `make all` on a later commit: it first builds release 1.0's flow of both levels into `build/release-1.0` from the 1.0 RTL (`make base`, which applies `rtl/release-1.0.diff` to a copy of `rtl/`), then patches the routed 1.0 databases (`make eco-slice`, `make eco-top`) and runs the final stages, views and GDS on the patched ones.
 
-| Part of the clean run | Wall time | Result |
-|---|---|---|
-| `make all` (both levels to GDS) | 1,059 s | exit 0 |
-| `ptw_slice` whole sign-off | 4,238 s | SIGNOFF PASS |
-| `chitral_ptw` whole sign-off | 3,766 s | SIGNOFF PASS |
-| own checks | 4,484 s | all passed: check-vt, check-gating, scan-shift, xcheck, check-sram-idle, check-power, flat-timing, clock-slew, check-results and both floorplan checks (check-power took 3,379 s of it, beside the release run) |
-| `make release`, slice and top | slice 3,582 s, top 3,446 s | SIGNOFF PASS at both levels with the release bars |
-| `make handoff` | 81 s | exit 0, views of both levels with a manifest |
-| `make power` | 4,197 s (a second run; the first was ended at 2,575 s when the kernel killed its compiler beside the top's release run) | exit 0: the same figures as `check-power` (full load 120.56 mW of standard cells, idle 5.6%, one busy 21.5%), gating 96.6%, no SRAM enabled when idle |
+## Sign-off of release 1.1
 
-`make release` (sign-off with `--release` on both levels, nothing open) ran in the same checkout on the same commit and layouts, once the top's whole run of `make signoff` had ended and while its own checks ran. Both levels passed the release bars, and each run's `record` check found its figures within the bars of `runs/signoff.csv`. The tag `v1.0` marks commit 4d3a9da. Excerpts of the reports are in `runs/signoff-final.rst`.
+The sign-off command `signoff` is a tool that the project needs; only its SIGNOFF PASS is a sign-off. Each level's configuration now holds a `[frozen]` table (`signoff/LEVEL.frozen.toml`, written by `make frozen-config` from the ECO report) with the 1.0 routed DEF as `start`, keeping ports, pins, pin order, outline and placement, with the removed cells listed under `except`; sign-off's `equiv` compares the patched netlist with the resynthesized 1.1 netlist.
 
-## Targets and measured results
+- Slice, whole run with `--record` on the layout of commit 52fa4be (SIGNOFF_JOBS=8, 4,716 s): SIGNOFF FAIL, 29 checks passed, `clocks` failed. The new flops' gated clocks had 100 ps of slew at TT on 39 pins (limit 60), and the new pipeline flop `u_walk_cache.read_write` was clocked 64 ps before the mean of the port registers at SS (limit 45). Every other check passed: setup +16.8 ps at SS, hold +7.1 ps at FF, frozen (598 cells added, 6 removed, 0 resized or moved, 1,432 nets rerouted), equiv 6 of 6, drop 0.456%, power 61.55 mW, mutants 26 of 30 and 15 of 20, coverage 99.6% and 99.4%, DRC, LVS and bench. The ECO now gives each new clock gate a clock buffer amid its flops and hangs new cells on the leaf of the nearest register already on the tree; that layout is being built and judged.
+- Top: not yet run on release 1.1.
+- `make signoff` from a clean clone and `make release` have not been run on release 1.1.
+
+The first whole slice run of the patch (commit 3cdd4ee's layout) failed parasitics, slack and clocks; `runs/eco-1.1.rst` gives the causes and fixes.
+
+## Targets and measured results of release 1.0
+
+The table below is release 1.0's, from the runs of commit 4d3a9da; release 1.1's figures replace it once its runs pass.
 
 Sources: "slice run" and "top run" are the whole sign-off runs of `make signoff` above (commit 4d3a9da); "own check" is the project's check of the same name, run by the same `make signoff`; "handoff" and "power" are `make handoff` and `make power` in the same clean checkout after it.
 
@@ -66,19 +67,18 @@ Power and IR figures rest on the typical-only SRAM views and on the specificatio
 
 ## Known deviations from the specification
 
-Both were found in the RTL, which is frozen for release 1.0, and are not changed:
-
-- The walk cache chooses its victim with one toggle for the whole cache (`rtl/ptw_walk_cache.sv`, lines 230 to 246), where the specification, section Walk cache, asks for the way not used last in that set. Read from the RTL by reasoning; no run checks the rule, because a run that did would fail on the RTL as it stands.
-- The applied flag of `STATUS` rises when the spine loads its configuration, about 250 `clk` cycles before the busy flag falls, where the specification, section Configuration update, sets it in the last step. In the bench run `+test=walkers +seed=12 +also=modes`, 23 `STATUS` reads in functional mode and 24 in test mode showed both flags set. No run checks when the applied flag rises.
+Release 1.1's RTL follows the specification in both places where release 1.0 did not (the per-set victim state of the walk cache and the applied flag). The directed runs `+also=victim` and `+also=applied` failed on the 1.0 RTL and pass on the 1.1 RTL, and stay in both levels' bench lists (see the verification document).
 
 ## Open items and known gaps
 
-- The project's whole-die DRC (`make drc-full`) has not finished a level. The latch-up rule `ACTIVE.LUP.1` is now in it, grown in two steps that give the same region (8 s a line on the whole slice, where one 30 um growth had not ended in 12 minutes), and the bad input must show a transistor without a tap. But a tiled run of the slice needs about 100 minutes at three threads, the top about seven times that, and every run beside a whole sign-off was ended by the kernel when sign-off's equivalence prover filled the memory (the check gives way by design). The furthest reached line 272 of the deck's 569 on the slice. Sign-off's DRC, which samples windows (47 of the slice's 234, 319 of the top's 1,595), is clean; the rest of each die is covered by no DRC run.
-- Mutants that survive at the top, with the bars met: in the whole draw, 2 (an invalidation write's mask; `+test=overlap` alone catches it, but not as a part after `+test=invalidate`, which the twelve-run limit of sign-off's design check calls for), 11 (the carry into the top byte of an event counter, which shows only at the 16,777,216th parity event, about 50 minutes of simulation) and 15 (a read-return column gate's inverted test enable, which only opens the gate with `scan_en` low; the clock-gate check that caught it reached into the design, which the design check forbids). In the control draw, 101 (the walker pool's result permission register loaded in every cycle) and 108 (a walker's head flag cleared at every return), which change nothing at the pins by reasoning. The prover that would try them for equivalence ran out of memory, so none is proved. The slice's four and four survivors are as before. Details are in the verification document.
-- The configuration busy flag is checked only around its fall: the register port is held by the `CONFIG_APPLY` access, so no run times its rise, and a read within one `clk` period of the fall may show either value.
-- CI was not run again after this release's bench changes. Its sign-off groups (lock, design, bench, coverage, mutants) passed at both levels inside the whole runs above.
+- Release 1.1 is not signed off (see above).
+- The project's whole-die DRC (`make drc-full`) has not finished a level of release 1.1. It is being made resumable, split into parts whose results are saved. Sign-off's DRC, which samples windows, passed on the slice's 1.1 layout.
+- Flat timing across the hierarchy (own check `flat-timing`) on the 1.1 layouts of commit 52fa4be misses hold by 2.4 ps at FF on the output `axi_rready`: the path is unchanged (launch at 371.1 ps, arrival 450.2 ps), but the port budget's reference register, which sign-off's helper picks at the mean clock arrival, is now one in slice 4 at 444.5 ps, where the 1.0 flat run's reference arrived at 357.3 ps. Not traced further.
+- `check-power` and `make power` have not been run on release 1.1; sign-off's power check gives the slice's figure.
+- CI was not run again after the release 1.1 changes.
+- Under the four-state simulator, `+test=random` with seeds 8 and 9 fails the chain-read gap (8 to 10 cycles against 7) on both releases' RTL; sign-off's Verilator build passes them. Not traced.
 - Power figures rest on one slice on its netlist and five on their RTL, and the SRAMs at the specification's figures, so they are estimates.
 
 ## Use
 
-`make all` builds both levels to GDS from committed files, and `make signoff` runs the sign-off command on each level with `--record` (`SIGNOFF_RECORD=` leaves the record alone) and then the project's own checks. `make release` runs the sign-off command with the release bars on both levels, on the layouts that `make signoff` judged. `THREADS` sets the flow's threads and `SIGNOFF_JOBS` the sign-off command's cores. `make ci` is the test command (also run by `.ci/run`); it runs sign-off's quick groups of both levels beside the flow of both levels, then the checks on the layouts and netlists, side by side (`CI_JOBS` jobs of `THREADS` threads each). `make handoff` writes the hand-off views of both levels with a manifest, `make power` the power figures, `make views-commit` the committed slice abstract under `views/`, `make drc-full` the whole-die DRC, and `make model` runs the protocol models (needs the Debian package rumur). `build/` should be a link to a folder outside the checkout. The sign-off command `signoff` must be installed. Tool versions and which tool runs each step are in `tools/README.rst`; the specification, interface, floorplan, power, integration and verification documents are in `doc/`, and the runs and their records in `runs/`.
+`make all` builds both levels to GDS from committed files (release 1.0's layouts first, then the ECO of release 1.1), and `make signoff` runs the sign-off command on each level with `--record` (`SIGNOFF_RECORD=` leaves the record alone) and then the project's own checks. `make release` runs the sign-off command with the release bars on both levels, on the layouts that `make signoff` judged. `THREADS` sets the flow's threads and `SIGNOFF_JOBS` the sign-off command's cores. `make ci` is the test command (also run by `.ci/run`); it runs sign-off's quick groups of both levels beside the flow of both levels, then the checks on the layouts and netlists, side by side (`CI_JOBS` jobs of `THREADS` threads each). `make handoff` writes the hand-off views of both levels with a manifest, `make power` the power figures, `make views-commit` the committed slice abstract under `views/`, `make drc-full` the whole-die DRC, and `make model` runs the protocol models (needs the Debian package rumur). `build/` should be a link to a folder outside the checkout. The sign-off command `signoff` must be installed. Tool versions and which tool runs each step are in `tools/README.rst`; the specification, interface, floorplan, power, integration and verification documents are in `doc/`, and the runs and their records in `runs/`.
