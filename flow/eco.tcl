@@ -152,7 +152,7 @@ set patch_cells {}
 set patch_flops {}
 set removed_cells {}
 set scan_enable [[$block findBTerm scan_en] getNet]
-set clock_buffer_cell BUFx4_ASAP7_75t_R
+set clock_buffer_cell BUFx8_ASAP7_75t_L
 set hold_buffer_cell BUFx2_ASAP7_75t_R
 
 proc eco_net {name} {
@@ -339,6 +339,7 @@ foreach inst $patch_cells {
 # branch. Hung on a branch, the added load moved the clock of every leaf below it; hung on the leaf itself,
 # it moved the leaf's own registers by up to 10 ps, which cost hold on unchanged scan paths.
 proc clock_leaves {net} {
+  global start_status
   set leaves {}
   set sinks 0
   foreach iterm [$net getITerms] {
@@ -346,6 +347,9 @@ proc clock_leaves {net} {
       continue
     }
     set inst [$iterm getInst]
+    if {![dict exists $start_status [$inst getName]]} {
+      continue
+    }
     set cell [[$inst getMaster] getName]
     if {[regexp {^(BUF|CKINV|INV|HB)} $cell] && [[$iterm getMTerm] getName] eq "A"} {
       set leaves [concat $leaves [clock_leaves [[$inst findITerm Y] getNet]]]
@@ -371,6 +375,19 @@ proc net_driver_centre {net} {
   }
   error "ECO: clock net [$net getName] has no driver"
 }
+
+# Mean clock arrival of the start layout's registers
+set arrivals 0.0
+set registers 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [dict exists $start_status [$inst getName]] &&
+      ![catch {get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise} arrival]} {
+    set arrivals [expr {$arrivals + $arrival}]
+    incr registers
+  }
+}
+set mean_arrival [expr {$arrivals / $registers}]
+puts "ECO: mean clock arrival of $registers start registers [format %.1f $mean_arrival] ps"
 
 set clock_hooks 0
 set leaf_clones {}
@@ -409,13 +426,61 @@ foreach inst $patch_cells {
     }
     dict set leaves_of [$net getName] $candidates
   }
+  # Take the leaf of the nearest register or gate already on the tree, whose clock the new cell then
+  # shares. A new flop takes, of the leaves with a register within 20 um, the one whose clock arrives
+  # nearest the mean of the start registers', else the nearest: the nearest leaf gave a port register a
+  # clock 64 ps early.
+  set is_gate [string match ICG* [[$inst getMaster] getName]]
+  set best_error 0
+  set closest ""
+  set closest_distance 0
   foreach leaf [dict get $leaves_of [$net getName]] {
-    lassign [net_driver_centre $leaf] lx ly
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+    set nearest ""
+    foreach sink [$leaf getITerms] {
+      if {![$sink isInputSignal] || ![dict exists $start_status [[$sink getInst] getName]]} {
+        continue
+      }
+      lassign [inst_centre [$sink getInst]] lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $sink
+        set nearest_distance $distance
+      }
     }
+    if {$nearest eq ""} {
+      continue
+    }
+    if {$closest eq "" || $nearest_distance < $closest_distance} {
+      set closest $leaf
+      set closest_distance $nearest_distance
+    }
+    if {$is_gate} {
+      set better [expr {$best eq "" || $nearest_distance < $best_distance}]
+    } else {
+      if {$nearest_distance > 20 * $dbu} {
+        continue
+      }
+      set pin_name "[[$nearest getInst] getName]/[[$nearest getMTerm] getName]"
+      if {[catch {get_property [get_pins $pin_name] arrival_max_rise} arrival]} {
+        continue
+      }
+      set error [expr {abs($arrival - $mean_arrival)}]
+      set better [expr {$best eq "" || $error < $best_error}]
+    }
+    if {$better} {
+      set best $leaf
+      set best_distance $nearest_distance
+      if {!$is_gate} {
+        set best_error $error
+      }
+    }
+  }
+  if {$best eq ""} {
+    set best $closest
+    set best_distance $closest_distance
+  }
+  if {$best eq ""} {
+    error "ECO: no leaf of [$net getName] has a register on it"
   }
   # Clone the leaf's buffer for new clock gates, so that the leaf's own registers keep their load and clock.
   # A new flop takes the leaf itself: alone on a copy of the buffer, its clock came 73 ps before the mean
@@ -452,17 +517,29 @@ foreach inst $patch_cells {
     $iterm connect $best
   }
   incr clock_hooks
-  puts "ECO: [$inst getName] clocked from [$best getName], [expr {$best_distance / double($dbu)}] um from the leaf"
+  puts "ECO: [$inst getName] clocked from [$best getName], [expr {$best_distance / double($dbu)}] um from a register on it"
 }
 
-# Give each new clock gate with more than eight registers a clock buffer, for the slew at its far registers
+# Give each new clock gate a clock buffer amid its registers: the patch spreads them over up to 30 um, and a
+# gate alone drove them with 100 ps of slew at TT, over the limit of 60
 set clock_buffers 0
 foreach inst $patch_cells {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
   set gated [[$inst findITerm GCLK] getNet]
-  if {[llength [$gated getITerms]] <= 9} {
+  set sx 0
+  set sy 0
+  set sinks 0
+  foreach sink [$gated getITerms] {
+    if {[$sink isInputSignal]} {
+      lassign [inst_centre [$sink getInst]] lx ly
+      set sx [expr {$sx + $lx}]
+      set sy [expr {$sy + $ly}]
+      incr sinks
+    }
+  }
+  if {$sinks < 2} {
     continue
   }
   set buffer [odb::dbInst_create $block [$db findMaster $clock_buffer_cell] [$inst getName]_clock_buffer]
@@ -471,8 +548,7 @@ foreach inst $patch_cells {
   [$inst findITerm GCLK] connect $input
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $gated
-  lassign [inst_centre $inst] x y
-  $buffer setLocation $x $y
+  $buffer setLocation [expr {$sx / $sinks}] [expr {$sy / $sinks}]
   $buffer setPlacementStatus PLACED
   $input setSigType CLOCK
   lappend patch_cells $buffer
