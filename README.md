@@ -21,8 +21,9 @@ To build release 1.0, check out 4d3a9da and run `make all`. To build release 1.1
 
 The sign-off command `signoff` is a tool that the project needs; only its SIGNOFF PASS is a sign-off. Each level's configuration now holds a `[frozen]` table (`signoff/LEVEL.frozen.toml`, written by `make frozen-config` from the ECO report) with the 1.0 routed DEF as `start`, keeping ports, pins, pin order, outline and placement, with the removed cells listed under `except`; sign-off's `equiv` compares the patched netlist with the resynthesized 1.1 netlist.
 
-- Slice, whole run with `--record` on the layout of commit 52fa4be (SIGNOFF_JOBS=8, 4,716 s): SIGNOFF FAIL, 29 checks passed, `clocks` failed. The new flops' gated clocks had 100 ps of slew at TT on 39 pins (limit 60), and the new pipeline flop `u_walk_cache.read_write` was clocked 64 ps before the mean of the port registers at SS (limit 45). Every other check passed: setup +16.8 ps at SS, hold +7.1 ps at FF, frozen (598 cells added, 6 removed, 0 resized or moved, 1,432 nets rerouted), equiv 6 of 6, drop 0.456%, power 61.55 mW, mutants 26 of 30 and 15 of 20, coverage 99.6% and 99.4%, DRC, LVS and bench. The ECO now gives each new clock gate a clock buffer amid its flops and hangs new cells on the leaf of the nearest register already on the tree; that layout is being built and judged.
-- Top: not yet run on release 1.1.
+- Slice, whole run with `--record` on the layout of commit 52fa4be (SIGNOFF_JOBS=8, 4,716 s): SIGNOFF FAIL, 29 checks passed, `clocks` failed. The new flops' gated clocks had 100 ps of slew at TT on 39 pins (limit 60), and the new pipeline flop `u_walk_cache.read_write` was clocked 64 ps before the mean of the port registers at SS (limit 45). Every other check passed: setup +16.8 ps at SS, hold +7.1 ps at FF, frozen (598 cells added, 6 removed, 0 resized or moved, 1,432 nets rerouted), equiv 6 of 6, drop 0.456%, power 61.55 mW, mutants 26 of 30 and 15 of 20, coverage 99.6% and 99.4%, DRC, LVS and bench.
+- Commit 9b395d0 gives each new clock gate a BUFx8 amid its flops and clocks new flops from the leaf whose registers' clock arrives nearest the mean. On that layout, sign-off's `electrical`, `parasitics` and `slack` groups passed (`--only`, 464 s); its `clocks` check was still running when this was written.
+- Top: the whole run with `--record` on the layout of commit 9b395d0 was started and had not ended when this was written.
 - `make signoff` from a clean clone and `make release` have not been run on release 1.1.
 
 The first whole slice run of the patch (commit 3cdd4ee's layout) failed parasitics, slack and clocks; `runs/eco-1.1.rst` gives the causes and fixes.
