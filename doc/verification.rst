@@ -439,7 +439,8 @@ Walk-cache victim and the applied flag
 ``victim`` checks the victim rule of the Specification, section Walk cache.
 It counts the reads of bucket-head lines, so every bucket of a round has a
 head line of its own. Each round starts with an invalidation of all entries.
-Each slice then works on eight walk-cache sets, two for each of four patterns.
+In rounds 0 and 1 each slice then works on eight walk-cache sets, two for each
+of four patterns.
 A set gets a head in each way, then the hits of its pattern, then a third
 head, and the run checks which head the third one replaced:
 
@@ -469,11 +470,24 @@ between each two of them, which moves the parity of any lookup count by one.
 Two patterns replace the first head and two the second, so a single victim
 bit for the whole walk cache that flips on lookups, on fills or on both
 replaces the head used last in some set of each round, whatever its start
-value. The part fails when:
+value.
+
+Round 2 checks that a lookup that misses uses no way. Each slice works on one
+set in each group of sixteen sets (sets 2 and 3 of each group for slices 0
+and 1, then 6 and 7, then 10 and 11), because each group writes its victim
+bits on a clock gate of its own. Every set takes a pattern that leaves the
+first head used last: the hit on the first head in even groups, and the hits
+on the second head, then the first, in odd groups. The round empties a fourth
+bucket of each set in the table, and after the hits a lookup of that bucket
+misses, reads a zero head and ends in a translation fault. The third head must
+still replace the second head. If the miss marked way 1 as used, the first
+head would be replaced instead. In ``+test=sets +seed=10 +also=victim`` round
+2 takes 2,210 of the run's 29,024 cycles. The part fails when:
 
 * a head of the first, second or third fills, or the spacer's, is not read
   from memory exactly once, or a hit of a pattern or of the spacer reads its
   head,
+* the zero head of an emptied bucket is not read exactly once by its miss,
 * a lookup of the kept head or of the third head reads its head, or a lookup of
   the replaced head does not.
 
@@ -517,6 +531,20 @@ lines in each round::
 The Verilator build found the other set of each pair in round 0 and the other
 two patterns in round 1, as a toggle that reaches the round with the other
 value does.
+
+Round 2 was added later and run in the four-state simulator only, in
+``+test=sets +seed=10 +also=lru,victim`` and ``+test=sets +seed=10
++also=victim``. It passes on release 1.1. On release 1.0 it fails in 24 of
+the 48 sets, four in each slice. It also fails when the victim bits of sets
+48 to 63 are written by every access at the compare stage, a miss included:
+in the group-3 set of every slice when the change is made in every slice (both
+runs), and in slice 0 alone when it is made in slice 0 only (run
+``+test=sets +seed=10 +also=victim``)::
+
+   victim round 2: slice 0 set 50 (hits on the second head, then the first): the third head replaced bucket 032, the head used last, and kept bucket 0b2
+   ERROR cycle 29031 (26389.406 ns): victim round 2: the third head replaced the head used last in 1 of 48 walk-cache sets
+
+Rounds 0 and 1 pass with that change.
 
 ``applied`` found the flag set 24 reads, about 260 ``clk`` cycles, before the
 busy flag cleared in the first update, and passed the second::

@@ -3642,13 +3642,26 @@ module chitral_ptw_tb;
   // on lookups, on fills or on both picks the wrong head in some set of each round, whatever its start
   // value. In round 1 a walk-cache hit in the spacer set comes between the third heads, which moves the
   // parity of any lookup count by one.
+  //
+  // Round 2 has no spacer. Its eight sets of a slice lie one in each group of sixteen sets, since each
+  // group writes its victim bits on a clock of its own, and every set ends its hits with the first head
+  // used last. A lookup of an empty bucket of the same set then misses before the third head. That miss
+  // must leave the bit alone, so a miss that marks way 1 used makes the third head replace the first head.
   localparam int VICTIM_SETS = 8;
-  localparam int VICTIM_ROUNDS = 2;
+  localparam int VICTIM_ROUNDS = 3;
+  localparam int VICTIM_MISS_ROUND = 2;
 
-  bit [19:0] victim_buckets[PORTS][VICTIM_SETS + 1][3];
-  bit [46:0] victim_lines[PORTS][VICTIM_SETS + 1][3];
-  int        victim_before[PORTS][VICTIM_SETS + 1][3];
-  int        victim_added[PORTS][VICTIM_SETS + 1][3];
+  // buckets 0 to 2 of a set are its heads, bucket 3 the empty one of the miss round
+  bit [19:0] victim_buckets[PORTS][VICTIM_SETS + 1][4];
+  bit [46:0] victim_lines[PORTS][VICTIM_SETS + 1][4];
+  int        victim_before[PORTS][VICTIM_SETS + 1][4];
+  int        victim_added[PORTS][VICTIM_SETS + 1][4];
+
+  function automatic int victim_pattern(int round, int set_slot);
+    if (round == VICTIM_MISS_ROUND)
+      return set_slot % 2 == 0 ? 0 : 3;
+    return set_slot / 2;
+  endfunction
 
   // head hit by a pattern at a step: 0 the first, 1 the second, -1 none
   function automatic int victim_hit(int pattern, int step);
@@ -3674,14 +3687,17 @@ module chitral_ptw_tb;
     endcase
   endfunction
 
-  function automatic int victim_heads(int set_slot);
+  // buckets of a set slot whose head reads are counted
+  function automatic int victim_heads(int round, int set_slot);
+    if (round == VICTIM_MISS_ROUND)
+      return set_slot < VICTIM_SETS ? 4 : 0;
     return set_slot < VICTIM_SETS ? 3 : 1;
   endfunction
 
   function automatic void victim_snapshot();
     for (int p = 0; p < port_bound; p++)
       for (int s = 0; s <= VICTIM_SETS; s++)
-        for (int h = 0; h < 3; h++) begin
+        for (int h = 0; h < 4; h++) begin
           victim_before[p][s][h] = reads_of(victim_lines[p][s][h]);
           victim_added[p][s][h] = 0;
         end
@@ -3694,7 +3710,7 @@ module chitral_ptw_tb;
     wrong = 0;
     for (int p = 0; p < port_bound; p++)
       for (int s = 0; s <= VICTIM_SETS; s++)
-        for (int h = 0; h < victim_heads(s); h++) begin
+        for (int h = 0; h < victim_heads(round, s); h++) begin
           seen = reads_of(victim_lines[p][s][h]) - victim_before[p][s][h];
           if (seen != victim_added[p][s][h]) begin
             wrong++;
@@ -3708,7 +3724,9 @@ module chitral_ptw_tb;
 
   task automatic victim_round(int round);
     ptw_tb_table table_version;
-    key_t keys[PORTS][VICTIM_SETS + 1][3][VICTIM_SETS];
+    key_t keys[PORTS][VICTIM_SETS + 1][4][VICTIM_SETS];
+    bit [51:0] no_entries[$];
+    int pattern;
     int slot;
     int line_index;
     int group;
@@ -3722,8 +3740,10 @@ module chitral_ptw_tb;
     string spacing;
     if (round == 0)
       spacing = "back to back";
-    else
+    else if (round == 1)
       spacing = "with a spacer hit between them";
+    else
+      spacing = "one set in each group, after a miss on an empty bucket of the set";
     $display("cycle %0d: victim round %0d: a third head into %0d walk-cache sets of every slice, %s", cycle, round,
              VICTIM_SETS, spacing);
     invalidate_checked(INVALIDATE_ALL, '0);
@@ -3738,18 +3758,30 @@ module chitral_ptw_tb;
     // Two sets share each head-line index and take disjoint tags, so that every bucket has a line of its own
     for (int p = 0; p < port_bound; p++)
       for (int s = 0; s <= VICTIM_SETS; s++) begin
-        slot = (VICTIM_SETS + 1) * p + s;
-        line_index = (slot / 2 + 3 * round) % 32;
-        group = slot % 2;
-        for (int h = 0; h < 3; h++) begin
-          victim_buckets[p][s][h] = {10'h0, 3'(3 * group + h + 1), 5'(line_index), 2'(group)};
-          victim_lines[p][s][h] = table_version.head_line(victim_buckets[p][s][h]);
+        if (round != VICTIM_MISS_ROUND) begin
+          slot = (VICTIM_SETS + 1) * p + s;
+          line_index = (slot / 2 + 3 * round) % 32;
+          group = slot % 2;
+          for (int h = 0; h < 3; h++)
+            victim_buckets[p][s][h] = {10'h0, 3'(3 * group + h + 1), 5'(line_index), 2'(group)};
+        end else if (s < VICTIM_SETS) begin
+          // Place set s of a slice in group s, and empty the fourth bucket. Earlier parts leave few buckets
+          // without keys, and the invalidation above has already cleared every cached head.
+          for (int h = 0; h < 4; h++)
+            victim_buckets[p][s][h] = {10'h0, 3'(4 * (p % 2) + h), 3'(s), 2'(p / 2), 2'(2 + p % 2)};
+          model.link(table_version, victim_buckets[p][s][3], no_entries);
         end
-        for (int h = 0; h < victim_heads(s); h++)
+        for (int h = 0; h < victim_heads(round, s); h++) begin
+          victim_lines[p][s][h] = table_version.head_line(victim_buckets[p][s][h]);
+          if (h == 3) begin
+            keys[p][s][h][0] = bucket_key(victim_buckets[p][s][h][9:0], domains[p % 4]);
+            continue;
+          end
           for (int k = 0; k < (s < VICTIM_SETS ? 3 : VICTIM_SETS); k++) begin
             keys[p][s][h][k] = bucket_key(victim_buckets[p][s][h][9:0], domains[p % 4]);
             add_key(table_version, keys[p][s][h][k], 0);
           end
+        end
       end
 
     // first heads, the spacer's with them, then second heads
@@ -3757,6 +3789,8 @@ module chitral_ptw_tb;
     victim_snapshot();
     for (int p = 0; p < port_bound; p++)
       for (int s = 0; s <= VICTIM_SETS; s++) begin
+        if (victim_heads(round, s) == 0)
+          continue;
         send_good(p, keys[p][s][0][0]);
         victim_added[p][s][0] = 1;
       end
@@ -3776,12 +3810,24 @@ module chitral_ptw_tb;
       victim_snapshot();
       for (int p = 0; p < port_bound; p++)
         for (int s = 0; s < VICTIM_SETS; s++) begin
-          head = victim_hit(s / 2, step);
+          head = victim_hit(victim_pattern(round, s), step);
           if (head >= 0)
             send_good(p, keys[p][s][head][1]);
         end
       drain();
       wrong += victim_compare(round, "hits");
+    end
+
+    // a miss on the empty bucket of each set, which ends in a translation fault
+    if (round == VICTIM_MISS_ROUND) begin
+      victim_snapshot();
+      for (int p = 0; p < port_bound; p++)
+        for (int s = 0; s < VICTIM_SETS; s++) begin
+          send_good(p, keys[p][s][3][0]);
+          victim_added[p][s][3] = 1;
+        end
+      drain();
+      wrong += victim_compare(round, "misses");
     end
 
     // third heads, one set of each slice at a time
@@ -3809,7 +3855,7 @@ module chitral_ptw_tb;
     victim_snapshot();
     for (int p = 0; p < port_bound; p++)
       for (int s = 0; s < VICTIM_SETS; s++) begin
-        send_good(p, keys[p][s][1 - victim_replaced(s / 2)][2]);
+        send_good(p, keys[p][s][1 - victim_replaced(victim_pattern(round, s))][2]);
         send_good(p, keys[p][s][2][1]);
       end
     drain();
@@ -3819,12 +3865,13 @@ module chitral_ptw_tb;
           kept_reads[p][s][h] = reads_of(victim_lines[p][s][h]) - victim_before[p][s][h];
     for (int p = 0; p < port_bound; p++)
       for (int s = 0; s < VICTIM_SETS; s++)
-        send_good(p, keys[p][s][victim_replaced(s / 2)][2]);
+        send_good(p, keys[p][s][victim_replaced(victim_pattern(round, s))][2]);
     drain();
     misplaced = 0;
     for (int p = 0; p < port_bound; p++)
       for (int s = 0; s < VICTIM_SETS; s++) begin
-        lost = victim_replaced(s / 2);
+        pattern = victim_pattern(round, s);
+        lost = victim_replaced(pattern);
         kept = 1 - lost;
         for (int h = 0; h < 3; h++)
           seen[h] = reads_of(victim_lines[p][s][h]) - victim_before[p][s][h];
@@ -3833,11 +3880,11 @@ module chitral_ptw_tb;
         misplaced++;
         if (kept_reads[p][s][kept] != 0 && kept_reads[p][s][lost] == 0 && kept_reads[p][s][2] == 0)
           $display("victim round %0d: slice %0d set %0d (%s): the third head replaced bucket %03h, the head used last, and kept bucket %03h",
-                   round, p, victim_buckets[p][s][0][6:0], victim_uses(s / 2), victim_buckets[p][s][kept][9:0],
+                   round, p, victim_buckets[p][s][0][6:0], victim_uses(pattern), victim_buckets[p][s][kept][9:0],
                    victim_buckets[p][s][lost][9:0]);
         else
           $display("victim round %0d: slice %0d set %0d (%s): heads of buckets %03h, %03h and %03h read %0d, %0d and %0d times by the hits on the kept heads and %0d, %0d and %0d times in all, expected %0d, %0d and 0 in all",
-                   round, p, victim_buckets[p][s][0][6:0], victim_uses(s / 2), victim_buckets[p][s][0][9:0],
+                   round, p, victim_buckets[p][s][0][6:0], victim_uses(pattern), victim_buckets[p][s][0][9:0],
                    victim_buckets[p][s][1][9:0], victim_buckets[p][s][2][9:0], kept_reads[p][s][0],
                    kept_reads[p][s][1], kept_reads[p][s][2], seen[0], seen[1], seen[2], int'(lost == 0),
                    int'(lost == 1));
