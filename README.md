@@ -22,7 +22,7 @@ To build release 1.0, check out 4d3a9da and run `make all`. To build release 1.1
 The sign-off command `signoff` is a tool that the project needs; only its SIGNOFF PASS is a sign-off. Each level's configuration now holds a `[frozen]` table (`signoff/LEVEL.frozen.toml`, written by `make frozen-config` from the ECO report) with the 1.0 routed DEF as `start`, keeping ports, pins, pin order, outline and placement, with the removed cells listed under `except`; sign-off's `equiv` compares the patched netlist with the resynthesized 1.1 netlist.
 
 - Slice, whole run with `--record` on the layout of commit 52fa4be (SIGNOFF_JOBS=8, 4,716 s): SIGNOFF FAIL, 29 checks passed, `clocks` failed. The new flops' gated clocks had 100 ps of slew at TT on 39 pins (limit 60), and the new pipeline flop `u_walk_cache.read_write` was clocked 64 ps before the mean of the port registers at SS (limit 45). Every other check passed: setup +16.8 ps at SS, hold +7.1 ps at FF, frozen (598 cells added, 6 removed, 0 resized or moved, 1,432 nets rerouted), equiv 6 of 6, drop 0.456%, power 61.55 mW, mutants 26 of 30 and 15 of 20, coverage 99.6% and 99.4%, DRC, LVS and bench.
-- Slice, whole run with `--record` on the layout of commit 9b395d0 (SIGNOFF_JOBS=5, started at 02:39 beside the top's run): when this was written (04:31) it had passed 27 checks and failed none, clocks (slew and port skew), slack, parasitics, frozen, equiv, DRC, LVS, IR drop, power, bench and coverage among them; `mutants` and `gatesim` were still running, so it has no verdict yet. The fix in 9b395d0 gives each new clock gate a BUFx8 amid its flops and clocks new flops from the leaf whose registers' clock arrives nearest the mean.
+- Slice, whole run with `--record` on the layout of commit 9b395d0 (SIGNOFF_JOBS=5, started at 02:39 beside the top's run): when this was written (04:37) it had passed every check but `mutants`, which was still running, and failed none: clocks (slew and port skew), slack, parasitics, frozen, equiv, DRC, LVS, IR drop, power, bench, coverage and gate simulation among them. It has no verdict yet. The fix in 9b395d0 gives each new clock gate a BUFx8 amid its flops and clocks new flops from the leaf whose registers' clock arrives nearest the mean.
 - Top, whole run with `--record` on the layout of commit 9b395d0 (SIGNOFF_JOBS=8, 4,521 s): SIGNOFF FAIL, 30 checks passed, `levels` failed because no run of the slice's own had yet judged the slice GDS that the top merges (the slice's run above was still going); `--only levels,power,ir` must be run again once it ends. Every other check passed: setup +36.6 ps at SS and hold +10.1 ps at FF (release 1.0: +36.7 and +10.1), clock slew 32.0 ps at TT, port skew 11.9 ps, frozen (6 cells added, 1 removed, 0 resized or moved, 27 nets rerouted), equiv 6 of 6, mutants 28 of 30 and 18 of 20, coverage 100% and 99.5%, DRC, LVS, bench and gate simulation. Its power (6.76 mW) and drop (0.454%) cover the spine alone, because the top takes each slice's power from the slice's own run, which had not finished; they must be measured again, and the top's `power_mw` in `runs/signoff.csv` (6.76) is that spine-only figure.
 - Own checks on the layouts of 9b395d0: `flat-timing` passed with +7.7 ps of setup at SS and +6.9 ps of hold at FF (release 1.0: +13.4 and +7.0; the worst setup path is now the new victim-bit enable inside the slice, from a walk-cache way register through the parity tree and the hit to a victim flop), `clock-slew` (worst 82.4 ps against 320, as in release 1.0), `check-vt` (5.1% and 13.1% SLVT), `check-gating` (100% and 96.6%), `check-results`, both floorplan checks and `scan-shift` (60 of 60 chains) passed; `check-status-sync`, `xcheck` and `check-sram-idle`, which read the RTL, passed. `check-power` was not run.
 - `make signoff` from a clean clone and `make release` have not been run on release 1.1.
