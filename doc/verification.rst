@@ -845,18 +845,134 @@ Whole-die DRC
 Sign-off runs the flow's KLayout deck for ASAP7 on sampled windows of 10 um
 only. ``make drc-full`` runs the same deck on the whole merged GDS of each
 level, the slice first and then the top, and ``make drc-full-slice`` or
-``make drc-full-top`` runs one level. Each writes a run copy of the deck under
-``$(CHECKS)/work/drc/<level>``, in which the input and report are given as the
-deck's ``in_gds`` and ``report_file`` variables, deep mode is taken out, the
-thread count is set to ``THREADS`` and the die is cut into tiles of
-``DRC_TILE`` (60 um) with a border of at least ``DRC_BORDER`` (5 um). A rule
-that sizes or measures by 10 um or more runs in tiles of 1 mm instead. Its
-tile border is that distance, so small tiles would each load most of the die
-again. You can run the deck hierarchically instead with ``DRC_MODE=deep``.
+``make drc-full-top`` runs one level. A level is checked in parts, each of
+them one KLayout process whose result is kept under
+``$(CHECKS)/work/drc/<level>/parts``. A run that is stopped, by you or by the
+kernel, loses only the parts in progress, and the next run of the same target
+checks only the parts that are not done.
 
-In tiled mode every marker is counted on every instance. In deep mode a
-marker inside a cell is counted once for the cell, so the counts of the two
-modes can't be compared, but the rules that they mark can.
+The deck itself is never changed. The script writes run copies of it beside
+the parts (``drc_wide.drc``, ``drc_short.drc`` and, at the top,
+``drc_upper.drc``), in which the thread count is set, deep mode is taken out,
+the clip box of a part is read from the ``clip`` variable, and the rule lines
+of other parts and the derived layers that no kept line reads are commented
+out.
+
+Parts
+-----
+
+Each rule line of the deck has a reach. It is the sum of the distances by
+which the line and the derived layers that it reads size or measure, or the
+largest edge length or box size that they select by, if that is larger. The
+deck writes 100 mm for an open bound, so distances and bounds of 1 mm or more
+are read as reaching across the whole level. A notch check pairs edges of one
+polygon, so whether it marks depends on how the polygon is joined anywhere
+along its length, which a clip can cut. Lines with a notch or isolation check
+are therefore read as reaching across the whole level too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Part
+     - Rule lines
+     - How it runs
+   * - ``wide``
+     - Reach of 10 um or more (``GATE.AUX.2``, ``ACTIVE.AUX.3``, the two
+       lines of ``ACTIVE.LUP.1``, and the notch checks ``M4.S.4`` to
+       ``M7.S.4``)
+     - On the whole level in tiles of 1 mm with a border of at least
+       ``DRC_BORDER`` (5 um), so that either level fits in one tile. Every
+       marker counts.
+   * - ``rCC-RR``
+     - All other lines
+     - Flat on one region, with the input clipped to the region grown by the
+       halo. Only markers whose box centre lies in the region count.
+
+The regions tile the level's bounding box in equal steps of at most
+``DRC_REGION`` (40 um). A region's own rectangle is closed at its lower and
+left edges and open at the others, and the outer regions reach to infinity,
+so every marker has its centre in exactly one region. The halo is the largest
+reach of a region's rule lines, 2 um (``M8.W.5`` and ``M9.W.5``, which shrink
+by 1 um twice). The script derives it from the deck and prints it in the
+report. A marker counted in a region therefore sees every shape that its rule
+can reach, and the edges that the clip cuts into shapes mark only in the halo.
+
+Parts run side by side, ``DRC_JOBS`` at a time (``THREADS`` by default), each
+with ``THREADS`` divided by ``DRC_JOBS`` threads. A region runs flat on one
+thread, so keep ``DRC_JOBS`` at ``THREADS``. In ``drc-full-slice`` on the
+release 1.0 slice, a region of 40 um took up to 1.3 GB. ``DRC_TIMEOUT``
+(7,200 s) limits each part.
+
+A part is done only when KLayout exits with status 0 and writes a fresh report
+that the script reads in full. The script then writes a stamp with the
+SHA-256 of the GDS, of the run copy and of the report, and with the part's
+settings (its kind, rectangle, clip box and tiles). A rerun keeps a part only
+when all of these match, so a new GDS, a changed deck or other regions check
+the part again. The thread count and the time-out are not in the stamp,
+because they don't change the markers. The level's box and, at the top, the
+coverage checks below are kept in ``layout.json`` with the digests of both
+GDS files.
+
+Each KLayout process gives way when memory runs out (``oom_score_adj`` 1000)
+and ends with the script. Before a part starts, the script waits until at
+least 6 GB are available (``MemAvailable``, the available column of
+``free``), for up to two hours. A part that is killed is started again up to
+twice before the level fails.
+
+Top level
+---------
+
+The slice is placed six times in the top. ``make drc-full-top`` checks the
+slices' interiors only for what the top draws over them and leaves the rest
+to ``make drc-full-slice``. The script finds the instances of ``ptw_slice`` in
+the top GDS and shrinks each instance's box by the band to give its interior.
+The band is 10 um (``DRC_BAND``), the bound of the split: every rule that
+reaches 10 um or more runs in the wide part over the whole top, the slices
+included, and every rule that is left to the slice's own run reaches 2 um at
+most (the halo). The deck's largest distance, 30 um of ``ACTIVE.LUP.1``, is
+therefore checked on the whole top and does not set the band. The regions are
+cut at the interior edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Area of the top
+     - Rules that ``drc-full-top`` checks there
+   * - Whole die, slices included
+     - The wide part
+   * - Spine, channels, and a band of 10 um inside each slice's edge
+     - All other rules
+   * - Interior of each slice
+     - Rule lines that read M6 or a layer above it (``DRC_UPPER``), V5 lines
+       that read M6 among them
+
+Before any part runs, the script fails the top when
+
+* the top draws a shape on a deck layer below M6 (any deck layer not in
+  ``DRC_UPPER``) over an interior or within the halo of one, other than
+  through the instances of ``ptw_slice``,
+* an instance of ``ptw_slice`` reaches into another's interior or its halo, or
+* the ``ptw_slice`` cell in the top GDS differs from the slice GDS that
+  ``drc-full-slice`` checks (KLayout's layout comparison, cell by cell,
+  leaving aside layers that hold no shape in the slice's tree).
+
+Together these make the coverage sound. Within the halo of an interior, the
+layers below M6 are exactly those of the slice's own GDS, so a region rule
+that reads only these layers marks the same in the top as in the slice's own
+run, where it was checked. A rule that reads M6 or above sees the top's power
+straps and vias and is checked over the whole top, and the wide part runs on
+the whole top. Markers of the other rules inside an interior are counted once
+in the slice's report and not in the top's, while the wide part counts every
+instance. The band could be as narrow as the halo; the script refuses a band
+below it. A band of 30 um, the deck's largest distance, would leave about
+two thirds of each slice's area to the top's regions, which check it again
+with the same rules. If the top fails these conditions,
+``make drc-full-top DRC_COVER=`` checks the whole top in regions instead.
+
+Report
+------
 
 The check passes when every marker belongs to a rule that the deck also marks
 on a stock layout. The stock set is kept in ``scripts/drc_full_stock.txt``
@@ -888,18 +1004,48 @@ example for ASAP7 to GDS with the flow as installed and runs the check on it.
      - Via as wide as the metal above it, across that metal
 
 The check fails on any marker of another rule. It can't pass when the GDS is
-missing, when KLayout exits with an error, is killed or runs past
-``DRC_TIMEOUT``, when the report is missing or older than the run, or when
-the report holds a category, item or element that the check does not read.
-The report gives a ``RULE`` line for each rule marked, an ``UNCHECKED`` line
-for each rule left out, a ``STEPPED`` line for each rule grown in steps, a
-``RESULT`` line and two ``FIGURE`` lines (markers outside and inside the stock
-set). ``make drc-full-bad`` runs the check on a GDS that
-``tests/cases/drc_bad.py`` draws, two M2 wires 10 nm apart and an NMOS
-transistor with no substrate tap, and passes only when the check fails on it
-with markers of ``M2.S.1`` and ``ACTIVE.LUP.1``. The stock set was written
-again with the latch-up rule in, and the stock layout marks no latch-up
-marker.
+missing, when a part's KLayout exits with an error, is killed more than twice
+or runs past ``DRC_TIMEOUT``, when its report is missing or older than the
+part, when a report holds a category, item or element that the check does not
+read, or when the coverage of the top is not sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Line
+     - Content
+   * - ``LEVEL``
+     - Verdict, markers counted, outside and inside the stock set, seconds of
+       all parts, wall seconds of this run, threads, jobs, parts and those
+       kept from an earlier run, region size, halo, GDS and its SHA-256
+   * - ``RULE``
+     - Each rule marked, stock or new, with its count
+   * - ``PART``
+     - Each part with its kind, seconds and markers counted, ``kept`` when an
+       earlier run finished it, or ``ERROR`` and the reason
+   * - ``COVERAGE``
+     - What the parts cover, and at the top each instance's box and interior
+   * - ``SPLIT``
+     - With ``--check-split``, whether the regions gave the counts of one
+       whole run
+   * - ``HALO``, ``BAND``
+     - The halo and the band with the deck lines that set them
+   * - ``UNCHECKED``, ``STEPPED``
+     - Rules left out and rules grown in steps (``DRC_LEAVE_OUT``,
+       ``DRC_GROW_IN_STEPS``)
+   * - ``RESULT``, ``FIGURE``
+     - The verdict, and markers outside and inside the stock set
+
+``make drc-full-bad`` runs the check on a GDS that ``tests/cases/drc_bad.py``
+draws, two M2 wires 10 nm apart and an NMOS transistor with no substrate tap.
+It passes only when the check fails on it with markers of ``M2.S.1`` and
+``ACTIVE.LUP.1``, and when the regions give the same counts as one whole run
+of the same rules (``--check-split``). Its regions of 0.9 um cut the M2
+marker, which must still count once. The stock set was written again with the
+latch-up rule in, and the stock layout marks no latch-up marker. You can
+compare the regions with one whole run on a window of a real level with the
+script's ``--window X1,Y1,X2,Y2`` and ``--check-split``.
 
 What the check does not cover:
 
@@ -909,20 +1055,25 @@ What the check does not cover:
   deck. Several rules are not coded in it, and its grid section is off.
 * ``ACTIVE.LUP.1`` (latch-up, taps within 30 um) grows each device region by
   30 um and merges the result. Grown at once, that had not finished after 15
-  minutes in deep mode and 12 in tiled mode on the slice. The run copy now
-  grows by 1 um and then by 29 um (``DRC_GROW_IN_STEPS``), which gives the
-  same merged region, equal in area on a random test, from a few large
-  polygons. Each of its two lines then took 8 s on the whole slice. The rule
-  is in the check, and ``make drc-full-bad`` must mark a transistor that has
-  no tap as well as the two M2 wires.
-* Tiles clip shapes. A rule that selects shapes by bounding box or by
-  interaction may mark or miss at a tile edge, and this has not been compared
-  with a deep run on a whole level.
+  minutes in deep mode and 12 in tiled mode on the slice. The run copy grows
+  by 1 um and then by 29 um (``DRC_GROW_IN_STEPS``), which gives the same
+  merged region, equal in area on a random test, from a few large polygons.
+* A marker larger than the halo, such as a strap wider than a maximum-width
+  rule allows, is cut at the region edges and counts once in each region that
+  holds the centre of its piece. Such a rule is still marked, but its count
+  can differ from that of one whole run.
+* Selections by interaction, area, holes or box size act on whole polygons,
+  which the clip cuts. The reach covers the bounds of these selections, and
+  the deck applies the others to vias, devices and spacing markers far
+  smaller than the halo. Long gate-cut and well polygons are cut too, but by
+  reasoning their selections (interaction with the gates next to them,
+  minimum areas) don't change. This has been compared with one whole run
+  only on the windows that ``--check-split`` ran.
 
-No whole-level run has finished. Every run so far was ended by the kernel
+Before the check ran in parts, every whole-level run was ended by the kernel
 when sign-off's equivalence prover, in a mutants check or a whole run beside
-it, filled the machine's 48 GB, which the check gives way to by design
-(``oom_score_adj`` 1000), or by hand:
+it, filled the machine's 48 GB, which the check gives way to by design, or by
+hand:
 
 .. list-table::
    :header-rows: 1
@@ -946,9 +1097,9 @@ it, filled the machine's 48 GB, which the check gives way to by design
      - deep, 3
      - Ended by the kernel after 306 s.
 
-At the tiled run's pace the slice needs about 100 minutes at three threads,
-and the top, whose six slices the flat run checks six times over, about seven
-times that. Neither fits beside the whole sign-off runs on this machine.
+At the pace of those tiled runs, the slice needed about 100 minutes at three
+threads in one process, and the top, whose six slices the flat run checked
+six times over, about seven times that.
 
 Murphi models
 =============

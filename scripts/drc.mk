@@ -3,10 +3,11 @@
 DRC_DECK    = $(PLATFORM_DIR)/drc/asap7.lydrc
 DRC_STOCK   = scripts/drc_full_stock.txt
 DRC_WORK    = $(CHECK_WORK)/drc
-DRC_TILE    ?= 60
+DRC_REGION  ?= 40
 DRC_BORDER  ?= 5
-DRC_TIMEOUT ?= 10800
-DRC_MODE    ?= tiled
+DRC_JOBS    ?= $(THREADS)
+DRC_TIMEOUT ?= 7200
+DRC_UPPER   ?= m6 v6 m7 v7 m8 v8 m9 v9 pad
 
 # The latch-up rule grows every device region by 30 um and merges the result. Grown at once, the overlaps
 # of a whole slice ran for over 12 minutes tiled and 15 deep without an end. Grown by 1 um first, which
@@ -15,7 +16,7 @@ DRC_LEAVE_OUT     ?=
 DRC_GROW_IN_STEPS ?= ACTIVE.LUP.1=1
 
 DRC_RUN     = python3 scripts/drc_full --deck $(DRC_DECK) --stock $(DRC_STOCK) --klayout $(KLAYOUT) \
-                --mode $(DRC_MODE) --threads $(THREADS) --tile $(DRC_TILE) --border $(DRC_BORDER) \
+                --threads $(THREADS) --jobs $(DRC_JOBS) --region $(DRC_REGION) --border $(DRC_BORDER) \
                 --timeout $(DRC_TIMEOUT) $(foreach rule,$(DRC_LEAVE_OUT),--leave-out $(rule)) \
                 $(foreach rule,$(DRC_GROW_IN_STEPS),--grow-in-steps $(rule))
 
@@ -37,21 +38,47 @@ drc-full-slice:
 	$(call own_check,drc-full-slice,$(DRC_RUN) --name drc-full-slice --level $(SLICE)=$(SLICE_GDS) \
 	  --work $(DRC_WORK) --out $(CHECKS)/drc-full-slice.txt)
 
+# The slices' interiors are left to drc-full-slice, apart from the layers that the top draws over them.
+# DRC_COVER= checks the whole top in regions instead.
+DRC_COVER ?= $(SLICE)=$(SLICE_GDS)
+# Band inside each slice's edge that the top checks with every rule: the split's bound, since every rule
+# that reaches 10 um or more runs on the whole top and the rest reach 2 um at most
+DRC_BAND  ?= 10
 drc-full-top:
 	$(call own_check,drc-full-top,$(DRC_RUN) --name drc-full-top --level $(TOP)=$(BUILD)/$(TOP)/final/$(TOP).gds \
+	  $(if $(DRC_COVER),--cover $(DRC_COVER) --band $(DRC_BAND) $(foreach layer,$(DRC_UPPER),--upper $(layer))) \
 	  --work $(DRC_WORK) --out $(CHECKS)/drc-full-top.txt)
 
 # Bad input: two M2 wires closer than the spacing rule and a transistor without a tap, each of which must be
-# reported as a marker outside the stock set
+# reported as a marker outside the stock set. Regions of 0.9 um cut the M2 marker, which must still count once.
+# Then a top with a wire over a slice interior and a slice cell unlike its own GDS, which the check must refuse.
+DRC_BAD_REGION = 0.9
 drc-full-bad:
 	@mkdir -p $(CHECK_WORK)/bad/drc
 	@python3 tests/cases/drc_bad.py --out $(CHECK_WORK)/bad/drc/drc_bad.gds
 	$(call bad_check,drc-full,$(DRC_RUN) --name drc-full-bad --level drc_bad=$(CHECK_WORK)/bad/drc/drc_bad.gds \
-	  --work $(CHECK_WORK)/bad/drc --out $(CHECKS)/bad/drc-full.txt)
+	  --region $(DRC_BAD_REGION) --check-split --work $(CHECK_WORK)/bad/drc --out $(CHECKS)/bad/drc-full.txt)
 	@grep -q '^RULE drc_bad new [0-9]* M2\.S\.1$$' $(CHECKS)/bad/drc-full.txt || \
 	  { echo "drc-full: the bad input's M2 spacing was not marked"; exit 1; }
 	@grep -q '^RULE drc_bad new [0-9]* ACTIVE\.LUP\.1$$' $(CHECKS)/bad/drc-full.txt || \
 	  { echo "drc-full: the bad input's transistor without a tap was not marked"; exit 1; }
+	@grep -q '^SPLIT drc_bad same ' $(CHECKS)/bad/drc-full.txt || \
+	  { echo "drc-full: the region split did not give the counts of one whole run"; exit 1; }
+	@grep -q '^RULE drc_bad new 1 M2\.S\.1$$' $(CHECKS)/bad/drc-full.txt || \
+	  { echo "drc-full: the M2 marker that region edges cut did not count exactly once"; exit 1; }
+	@grep '^SPLIT ' $(CHECKS)/bad/drc-full.txt
+	@python3 tests/cases/drc_cover_bad.py --top $(CHECK_WORK)/bad/drc/cover_top.gds \
+	  --slice $(CHECK_WORK)/bad/drc/cover_slice.gds
+	@$(DRC_RUN) --name drc-full-bad-cover --level $(TOP)=$(CHECK_WORK)/bad/drc/cover_top.gds \
+	  --cover $(SLICE)=$(CHECK_WORK)/bad/drc/cover_slice.gds $(foreach layer,$(DRC_UPPER),--upper $(layer)) \
+	  --work $(CHECK_WORK)/bad/drc --out $(CHECKS)/bad/drc-full-cover.txt > $(CHECKS)/bad/drc-full-cover.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 2 ] && grep -q 'lie over the interior' $(CHECKS)/bad/drc-full-cover.txt && \
+	   grep -q 'differs from' $(CHECKS)/bad/drc-full-cover.txt; then \
+	  echo "drc-full: refuses a top that draws over a slice interior or holds another slice, as it should"; \
+	else \
+	  echo "drc-full: accepted a top it cannot cover (exit $$status): see $(CHECKS)/bad/drc-full-cover.log"; exit 1; \
+	fi
 
 # Stock set: the flow's own example design for the kit, built to GDS with the flow as installed, then checked.
 # The flow runs in a clean environment, because this Makefile exports variables that its settings also read.
@@ -68,4 +95,30 @@ drc-stock:
 	  --out $(DRC_STOCK_WORK)/drc-stock.txt \
 	  --stock-note "Layout: the flow's gcd example for asap7 (designs/asap7/gcd/config.mk), built with the flow's" \
 	  --stock-note "own make with NUM_CORES=$(THREADS), GDS results/asap7/gcd/base/6_final.gds." \
-	  --stock-note "Deck: platforms/asap7/drc/asap7.lydrc, tiled as drc-full runs it ($(DRC_TILE) um tiles)."
+	  --stock-note "Deck: platforms/asap7/drc/asap7.lydrc, in parts as drc-full runs it ($(DRC_REGION) um regions)."
+
+# Kit cells on their own: the rules that the deck marks on one placed cell, with no neighbour, wire or tap
+# around it. A rule outside the stock set that a cell marks alone is drawn into the kit's cell layout. The run
+# fails (exit 2) only when the deck could not finish; markers are its finding.
+DRC_CELLS ?= ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL TIELOx1_ASAP7_75t_L TIELOx1_ASAP7_75t_R
+.PHONY: drc-cells drc-where
+drc-cells:
+	@mkdir -p $(CHECKS)/drc-cells $(DRC_WORK)/cells
+	@rm -f $(CHECKS)/drc-cells.txt
+	@for cell in $(DRC_CELLS); do \
+	  python3 scripts/drc_cell_gds.py --kit-gds $(CELL_GDS) --cell $$cell \
+	    --out $(DRC_WORK)/cells/$$cell.gds || exit 1; \
+	  $(DRC_RUN) --threads 1 --jobs 1 --name $$cell --level $$cell=$(DRC_WORK)/cells/$$cell.gds \
+	    --work $(DRC_WORK)/cells --out $(CHECKS)/drc-cells/$$cell.txt > $(CHECKS)/drc-cells/$$cell.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -gt 1 ]; then echo "drc-cells: $$cell did not finish, see $(CHECKS)/drc-cells/$$cell.log"; exit 1; fi; \
+	  grep '^RULE ' $(CHECKS)/drc-cells/$$cell.txt >> $(CHECKS)/drc-cells.txt || echo "RULE $$cell none" >> $(CHECKS)/drc-cells.txt; \
+	done; \
+	cat $(CHECKS)/drc-cells.txt
+
+# The kit cells under the markers of each rule outside the stock set, after drc-full
+drc-where:
+	@for level in $(SLICE) $(TOP); do \
+	  python3 scripts/drc_where.py --gds $$(sed -n "s/^LEVEL $$level [A-Z]* .* gds \([^ ]*\) sha256 .*/\1/p" $(CHECKS)/drc-full-$$([ $$level = $(SLICE) ] && echo slice || echo top).txt) \
+	    --parts $(DRC_WORK)/$$level/parts --stock $(DRC_STOCK) --out $(CHECKS)/drc-where-$$level.txt || exit 1; \
+	done
