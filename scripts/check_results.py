@@ -22,6 +22,7 @@ REPORT_LINES = [
     ("hold", re.compile(rf"hold wns ({NUMBER}) ps")),
 ]
 DRC_LINE = re.compile(r"router_violations (\d+)")
+ECO_LINE = re.compile(r"(?:(?!router_violations)[a-z_]+ \d+|removed \S+)")
 
 
 class Gate:
@@ -65,13 +66,14 @@ def read_pending(path):
     return rows
 
 
-def latest_stage(level_dir, level):
-    route = level_dir / "route"
+def latest_stage(level_dir, level, routed):
+    route = level_dir / routed
     final = level_dir / "final"
     route_netlist = route / f"{level}.v"
     final_netlist = final / f"{level}.v"
+    # The ECO's stage keeps no timing reports, and final always follows it
     if final_netlist.is_file() and (
-        not route_netlist.is_file() or final_netlist.stat().st_mtime >= route_netlist.stat().st_mtime
+        routed == "eco" or not route_netlist.is_file() or final_netlist.stat().st_mtime >= route_netlist.stat().st_mtime
     ):
         return final
     return route
@@ -104,9 +106,9 @@ def check_report(gate, level, path, mode, corner):
         gate.judge(f"{level}_hold_{mode}_{corner}", found["hold"], "ps", found["hold"] < 0)
 
 
-def check_level(gate, build, level, modes, corners):
+def check_level(gate, build, level, modes, corners, routed):
     level_dir = build / level
-    stage = latest_stage(level_dir, level)
+    stage = latest_stage(level_dir, level, routed)
     print(f"{level}: reading {stage}")
     if not stage.is_dir():
         gate.fail(f"{level}: no stage folder {stage}")
@@ -130,15 +132,19 @@ def check_level(gate, build, level, modes, corners):
             continue
         check_report(gate, level, path, mode, corner)
 
-    # Router violations come from detailed routing, whichever stage the timing came from
-    drc = level_dir / "route" / "drc_count.rpt"
+    # Router violations come from the stage that routed last, whichever stage the timing came from: detailed
+    # routing (route/drc_count.rpt, one line) or the ECO (eco/eco.rpt, whose other lines are its figures)
+    if routed == "eco":
+        drc = level_dir / "eco" / "eco.rpt"
+    else:
+        drc = level_dir / routed / "drc_count.rpt"
     if not drc.is_file():
         gate.fail(f"{level}: missing report {drc}")
         return
     lines = [line.strip() for line in drc.read_text().splitlines() if line.strip()]
     counts = [DRC_LINE.fullmatch(line) for line in lines]
     for line, match in zip(lines, counts):
-        if not match:
+        if not match and not (routed == "eco" and ECO_LINE.fullmatch(line)):
             gate.fail(f"{drc}: unparsed line: {line}")
     counts = [int(match.group(1)) for match in counts if match]
     if len(counts) != 1:
@@ -154,6 +160,7 @@ def main():
     parser.add_argument("--levels", nargs="+", default=["ptw_slice", "chitral_ptw"])
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
+    parser.add_argument("--routed", default="route", help="stage that routed last: route, or eco after an ECO")
     options = parser.parse_args()
 
     rows = read_pending(options.pending)
@@ -161,7 +168,7 @@ def main():
         return 1
     gate = Gate(rows)
     for level in options.levels:
-        check_level(gate, options.build, level, options.modes, options.corners)
+        check_level(gate, options.build, level, options.modes, options.corners, options.routed)
 
     # Drop rows of this gate's keys that nothing needs any more
     scheme = re.compile(r"(%s)_(setup_|hold_|router_drc)" % "|".join(map(re.escape, options.levels)))

@@ -7,7 +7,7 @@ RESULTS_BAD_FAILS = ptw_slice_setup_func_slow ptw_slice_router_drc 'unparsed lin
 
 check-results:
 	python3 scripts/check_results.py --build $(BUILD) --pending signoff/pending \
-	  --levels $(SLICE) $(TOP) --modes func shift --corners $(REPORT_CORNERS)
+	  --levels $(SLICE) $(TOP) --modes func shift --corners $(REPORT_CORNERS) --routed $(ROUTED)
 
 # The gate must fail on the bad case at each fault it holds, and let its pending miss through
 check-results-bad:

@@ -45,7 +45,10 @@ for level in args.levels:
         if lines:
             edges = re.search(r"(\d+) gcell edges exceed", lines[-1]).group(1)
             overflow = f"0 ({edges} edges over the adjusted capacity)" if "all have free tracks" in lines[-1] else edges
-    drc = value(folder / "route" / "drc_count.rpt", r"^router_violations (\d+)")
+    # Router violations of the stage that routed last: the ECO after an ECO, else detailed routing
+    drc = value(folder / "eco" / "eco.rpt", r"^router_violations (\d+)")
+    if drc is None:
+        drc = value(folder / "route" / "drc_count.rpt", r"^router_violations (\d+)")
     if None in (setup, tns, area) or None in holds:
         print(f"run_row: {level}: a figure is missing from {reports}", file=sys.stderr)
         failed = True
