@@ -420,5 +420,8 @@ of ``STATUS`` rises at the end of an update. Software that polls ``STATUS``
 after ``CONFIG_APPLY`` can wait for either flag, because the busy flag falls
 one ``clk`` cycle after the applied flag rises. You should still know these:
 
-* Sign-off's DRC samples windows of a large die, and the project's whole-die
-  DRC has not finished a level.
+* Sign-off's DRC samples windows of a large die. The project's whole-die DRC
+  finished the slice of release 1.1 and marks rules outside its stock set:
+  M4 and M5 spacing and tip-to-tip rules that the router is not given, and
+  V0 and LIG rules inside the kit's ``ICGx1`` and ``TIELOx1`` cells, which
+  mark them when placed alone (the verification document gives the counts).

@@ -34,5 +34,29 @@ What changed
 Sign-off
 ========
 
-Release 1.1 is not signed off. The state of its runs is kept in the README's
-release table, which names the commit and run of each verdict.
+Release 1.1's design is that of commit 69a8d01. From a clean clone of it,
+with ``build/`` linked to an empty folder, ``make all`` (1,795 s) and then
+``make signoff`` gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Level
+     - Verdict
+     - Run
+   * - ``ptw_slice``
+     - SIGNOFF PASS
+     - whole run with ``--record``, 5,534 s; setup +16.8 ps, hold +6.8 ps,
+       ``frozen`` 590 cells added, 6 removed, 0 resized or moved, 1,402 nets
+       rerouted
+   * - ``chitral_ptw``
+     - SIGNOFF PASS
+     - whole run with ``--record``, 5,110 s; setup +36.6 ps, hold +10.1 ps,
+       ``frozen`` 6 cells added, 1 removed, 0 resized or moved, 27 nets
+       rerouted
+
+``runs/signoff-1.1.rst`` holds the excerpts. ``make release`` ran in the same
+clone after the top's whole run; the README's release table gives its state.
+The project's whole-die DRC finished the slice and found rules outside its
+stock set, which are listed in the verification document and not fixed.

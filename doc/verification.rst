@@ -835,9 +835,11 @@ project's own scripts cover what it does not measure: standard-cell
 utilization, channel widths, pin sides and order, macro orientation, chain
 lengths and domains, the SLVT share, the share of gated flops, the idle and
 one-busy power ratios, SRAM enables in idle cycles, clock-tree slew, flat
-timing across the hierarchy, a scan shift simulation through every chain, and
-a four-state simulation in which no control output is unknown after reset. A
-mutant that survives gets a better test.
+timing across the hierarchy, a scan shift simulation through every chain, a
+four-state simulation in which no control output is unknown after reset, and
+``check-status-sync``, which reads the busy and applied flags of ``STATUS``
+across the register clock's synchronizer at 300 phases. A mutant that
+survives gets a better test.
 
 Whole-die DRC
 =============
@@ -1069,6 +1071,59 @@ What the check does not cover:
   reasoning their selections (interaction with the gates next to them,
   minimum areas) don't change. This has been compared with one whole run
   only on the windows that ``--check-split`` ran.
+
+Results on release 1.1
+----------------------
+
+``make drc-full-slice`` on the slice GDS of release 1.1 (the layouts of
+commit 9b395d0, which commit 69a8d01 rebuilds byte for byte) finished all 21
+parts in 6,799 s of wall time at three jobs of one thread (18,461 s of part
+time), beside a whole sign-off run. It fails: 11,110 markers of six rules lie
+outside the stock set, and 103,868 markers of six stock rules inside it. The
+latch-up rule ``ACTIVE.LUP.1`` marks nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Rule
+     - Markers
+     - Where, from ``make drc-where`` and ``make drc-cells``
+   * - ``M4.S.5``
+     - 6,726
+     - M4 wires of the router on adjacent tracks whose facing run is shorter
+       than 44 nm. No kit cell draws M4, and the router's technology LEF has
+       no parallel-run-length rule for it.
+   * - ``V0.S.1``
+     - 1,992
+     - One marker in each of the 1,895 ``ICGx1`` clock gates and the 97
+       ``TIELOx1_ASAP7_75t_L`` cells, exactly their count in the netlist. The
+       deck marks ``V0.S.1`` once in each of these kit cells placed alone
+       (``make drc-cells``), so it is drawn into the kit's cell layouts.
+   * - ``M5.S.5``
+     - 1,866
+     - As ``M4.S.5``, on M5.
+   * - ``LIG.LISD.S.7``
+     - 388
+     - Four in each of the 97 ``TIELOx1_ASAP7_75t_L`` cells, which mark the
+       same four when placed alone. The deck writes this rule's category as
+       ``LIG.LISD.S.7LIG.LISD.S.7``.
+   * - ``M4.S.3``, ``M4.S.4``
+     - 83, 55
+     - Tip-to-tip spacing of M4 wires of the router on adjacent tracks (40
+       nm), which the router's end-of-line rule does not cover.
+
+None of these is fixed in release 1.1. The cell markers are in the kit's
+layouts, which the project doesn't change. The M4 and M5 markers come from
+rules that the router is not given, so fixing them needs those rules in the
+router's technology data and a new route, not an ECO. Sign-off's DRC, which
+samples windows, passes on the same GDS. The flow's stock example, from which
+the stock set is drawn, has no clock gate or tie-low cell and little M4 and
+M5, which is why these rules are outside the stock set.
+
+Release 1.0's slice, in a run of the same check before its split was
+committed, gave the same six rules with 6,082, 1,982, 1,684, 388, 85 and 55
+markers.
 
 Before the check ran in parts, every whole-level run was ended by the kernel
 when sign-off's equivalence prover, in a mutants check or a whole run beside

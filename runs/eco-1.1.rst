@@ -96,8 +96,10 @@ leaf itself.
 Timing in the flow's reports
 ============================
 
-From the final stage's reports of each level (``build/LEVEL/final``), 1.0
-against 1.1; sign-off's figures are in the README and the Release 1.1 Notes.
+From the final stage's reports of each level (``build/LEVEL/final``, and
+``build/release-1.0/LEVEL/final`` for 1.0), read by ``scripts/run_row.py`` on
+the layouts of commit 9b395d0, which later commits rebuild byte for byte;
+sign-off's figures are in the README and the Release 1.1 Notes.
 
 .. list-table::
    :header-rows: 1
@@ -109,12 +111,12 @@ against 1.1; sign-off's figures are in the README and the Release 1.1 Notes.
      - Change
    * - slice setup, SS
      - +10.1 ps
-     - +10.4 ps
-     - +0.3 ps
+     - +7.7 ps
+     - -2.4 ps
    * - slice hold, FF
      - +7.6 ps
-     - +7.6 ps
-     - 0
+     - +6.9 ps
+     - -0.7 ps
    * - slice cells (standard-cell area)
      - 57,216 (9,430.9 um2)
      - 57,808 (9,534.9 um2)
@@ -131,3 +133,23 @@ against 1.1; sign-off's figures are in the README and the Release 1.1 Notes.
      - 25,464
      - 25,469
      - +5
+
+Worst setup path of 1.1
+=======================
+
+The worst setup path of the slice, alone and in the flat run of the whole
+chip (own check ``flat-timing``, +7.7 ps at SS against release 1.0's +13.4 ps
+flat and +10.1 ps in the slice's reports), is new logic of the patch: from a
+way-0 head register of the walk cache (``data_way[0][63]``) through the
+64-bit parity tree of the way (one XOR of the start netlist, then a full
+adder and five XOR gates of the patch), the hit and the way choice (OR3,
+AND2, OA21 and an INVx6 that drives 16 loads), and then an ``AND3x1`` that
+drives nine loads at 160 ps of slew and a ``NAND2x1`` that drives eight at
+152 ps, to the data pin of a victim bit (``g_used[7].used[12]``). The two
+weak gates take 181 ps of the 821 ps of logic. The capture clock reaches the
+victim bit 77 ps before the launch clock reaches the head register (651.5
+against 728.8 ps), of which the common-path pessimism gives back 69.4 ps. The
+routed repair, which sizes only cells of the patch, left them, since the
+path's 7.7 ps is above its setup margin of 5 ps (``routed_setup_margin`` in
+``flow/ptw_slice.tcl``). Release 1.0's worst flat
+path is still met, so the loss of 5.7 ps flat is this one new path.

@@ -15,7 +15,7 @@ chitral_ptw,exceptions,16
 chitral_ptw,hold_slack_ns,0.010071
 chitral_ptw,max_delays_ns,15.909
 chitral_ptw,period_ns,0.909
-chitral_ptw,power_mw,6.75511
+chitral_ptw,power_mw,376.055
 chitral_ptw,setup_slack_ns,0.036567
 chitral_ptw,synth_cells,9824
 chitral_ptw,timed_endpoints,17426
@@ -28,15 +28,15 @@ ptw_slice,bench_load_end_ns,7881
 ptw_slice,bench_load_lookups_per_kcycle,968
 ptw_slice,bench_load_start_ns,5154
 ptw_slice,bench_load_walker_occupancy_percent,96
-ptw_slice,cell_area_um2,9443.2
+ptw_slice,cell_area_um2,9443.13
 ptw_slice,core_area_um2,21738
 ptw_slice,die_area_um2,21738
 ptw_slice,excepted_endpoints,0
 ptw_slice,exceptions,2
-ptw_slice,hold_slack_ns,0.007097
+ptw_slice,hold_slack_ns,0.006757
 ptw_slice,period_ns,0.909
-ptw_slice,power_mw,61.5516
-ptw_slice,setup_slack_ns,0.016752
+ptw_slice,power_mw,61.5501
+ptw_slice,setup_slack_ns,0.016819
 ptw_slice,synth_cells,43165
 ptw_slice,timed_endpoints,54238
-ptw_slice,wire_length_um,506175
+ptw_slice,wire_length_um,506177
