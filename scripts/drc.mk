@@ -100,7 +100,8 @@ drc-stock:
 # Kit cells on their own: the rules that the deck marks on one placed cell, with no neighbour, wire or tap
 # around it. A rule outside the stock set that a cell marks alone is drawn into the kit's cell layout. The run
 # fails (exit 2) only when the deck could not finish; markers are its finding.
-DRC_CELLS ?= ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL TIELOx1_ASAP7_75t_L TIELOx1_ASAP7_75t_R
+DRC_CELLS ?= ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL TIELOx1_ASAP7_75t_L TIELOx1_ASAP7_75t_R \
+             TIEHIx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_R
 .PHONY: drc-cells drc-where
 drc-cells:
 	@mkdir -p $(CHECKS)/drc-cells $(DRC_WORK)/cells
@@ -116,9 +117,12 @@ drc-cells:
 	done; \
 	cat $(CHECKS)/drc-cells.txt
 
-# The kit cells under the markers of each rule outside the stock set, after drc-full
+# The kit cells under the markers of each rule outside the stock set, after drc-full. The via rules of the
+# top's power grid mark millions of cuts, which are counted but not searched.
+DRC_WHERE_SKIP ?= V6.M7.AUX.2 V7.M8.AUX.2
 drc-where:
 	@for level in $(SLICE) $(TOP); do \
 	  python3 scripts/drc_where.py --gds $$(sed -n "s/^LEVEL $$level [A-Z]* .* gds \([^ ]*\) sha256 .*/\1/p" $(CHECKS)/drc-full-$$([ $$level = $(SLICE) ] && echo slice || echo top).txt) \
-	    --parts $(DRC_WORK)/$$level/parts --stock $(DRC_STOCK) --out $(CHECKS)/drc-where-$$level.txt || exit 1; \
+	    --parts $(DRC_WORK)/$$level/parts --stock $(DRC_STOCK) $(foreach rule,$(DRC_WHERE_SKIP),--skip $(rule)) \
+	    --out $(CHECKS)/drc-where-$$level.txt || exit 1; \
 	done

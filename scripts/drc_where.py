@@ -21,6 +21,8 @@ parser.add_argument("--parts", required=True, help="the level's parts folder of 
 parser.add_argument("--stock", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--top", type=int, default=8, help="sets of cells listed for each rule")
+parser.add_argument("--skip", action="append", default=[], metavar="RULE",
+                    help="rule left out of the search, such as one with millions of markers; counted only")
 args = parser.parse_args()
 
 stock = {line.strip() for line in open(args.stock) if line.strip() and not line.startswith("#")}
@@ -33,6 +35,7 @@ layout.read(args.gds)
 top = layout.top_cells()[0]
 # A covered block (the slice in the top) is looked into, so its cells count
 markers = collections.defaultdict(list)
+skipped = {}
 for report in reports:
     # A region part owns the markers whose centre lies in its rectangle, closed at the lower and left edges;
     # the wide part owns all of its markers
@@ -61,6 +64,9 @@ for report in reports:
         x, y = (min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2
         if rect and not (rect[0] <= x < rect[2] and rect[1] <= y < rect[3]):
             continue
+        if rule in args.skip:
+            skipped[rule] = skipped.get(rule, 0) + 1
+            continue
         markers[rule].append((x, y))
 
 lines = []
@@ -81,6 +87,8 @@ for rule in sorted(markers, key=lambda name: -len(markers[name])):
         lines.append(f"  {count} {names}")
     if len(masters) > args.top:
         lines.append(f"  {sum(count for _, count in masters.most_common()[args.top:])} under {len(masters) - args.top} other sets")
+for rule, count in sorted(skipped.items()):
+    lines.append(f"RULE {rule} markers {count} not searched (--skip)")
 with open(args.out, "w") as handle:
     handle.write("\n".join(lines) + "\n")
 print("\n".join(lines[:60]))
