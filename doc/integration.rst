@@ -421,7 +421,8 @@ after ``CONFIG_APPLY`` can wait for either flag, because the busy flag falls
 one ``clk`` cycle after the applied flag rises. You should still know these:
 
 * Sign-off's DRC samples windows of a large die. The project's whole-die DRC
-  finished the slice of release 1.1 and marks rules outside its stock set:
-  M4 and M5 spacing and tip-to-tip rules that the router is not given, and
-  V0 and LIG rules inside the kit's ``ICGx1`` and ``TIELOx1`` cells, which
+  finished both levels of release 1.1 and marks rules outside its stock set:
+  the via-width rule on the top's M7 and M8 power-grid vias, M4 and M5
+  spacing and tip-to-tip rules that the router is not given, and V0 and LIG
+  rules inside the kit's ``ICGx1``, ``TIELOx1`` and ``TIEHIx1`` cells, which
   mark them when placed alone (the verification document gives the counts).

@@ -1125,6 +1125,50 @@ Release 1.0's slice, in a run of the same check before its split was
 committed, gave the same six rules with 6,082, 1,982, 1,684, 388, 85 and 55
 markers.
 
+``make drc-full-top`` on the top GDS of release 1.1 finished all 161 parts:
+88 regions outside the slice interiors with every rule, 72 over the interiors
+with the rules that read M6 or above, and the wide part over the whole die.
+Its coverage checks passed (nothing below M6 drawn by the top within 2 um of
+an interior, and the slice cell equal to the slice GDS). The last run took
+6,036 s at six jobs and kept 79 parts from earlier runs that had given way to
+sign-off's runs for memory; the parts took 57,468 s in all. It fails with
+2,545,352 markers of eight rules outside the stock set, and 367,659 of six
+stock rules; the latch-up rule marks nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Rule
+     - Markers
+     - Where
+   * - ``V7.M8.AUX.2``
+     - 2,161,250
+     - Vias of the top's power grid between M7 and M8: a via must be as wide
+       as the M8 above it, and the grid's via arrays are narrower than their
+       2 um straps. M8 carries only the grid, since signals stop at M7. The
+       same rule on V2, V4 and V5 is in the stock set; the stock example has
+       no M7 or M8.
+   * - ``V6.M7.AUX.2``
+     - 372,848
+     - The same rule between M6 and M7. In two regions read marker by marker
+       (``r03-04`` and ``r05-02``), every marker lies on a 0.544 um M7 strap of
+       the grid.
+   * - ``M4.S.5``, ``M5.S.5``
+     - 6,956, 1,382
+     - As in the slice, in the spine and the bands.
+   * - ``V0.S.1``
+     - 2,484
+     - In the ``ICGx1``, ``TIELOx1`` and ``TIEHIx1`` kit cells of the spine
+       and of the slices' bands (``make drc-where``).
+   * - ``M4.S.4``, ``M4.S.3``
+     - 353, 71
+     - ``M4.S.4`` is a notch check and runs over the whole die, so it counts
+       the 55 of each slice six times.
+   * - ``LIG.LISD.S.7``
+     - 8
+     - In one ``TIELOx1`` and one ``TIEHIx1`` cell.
+
 Before the check ran in parts, every whole-level run was ended by the kernel
 when sign-off's equivalence prover, in a mutants check or a whole run beside
 it, filled the machine's 48 GB, which the check gives way to by design, or by

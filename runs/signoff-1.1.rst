@@ -31,6 +31,12 @@ GDS; it gives way to sign-off when memory runs short.
    * - ``chitral_ptw`` whole sign-off
      - 5,110 s
      - SIGNOFF PASS
+   * - own checks
+     - about 6,000 s (the rest of ``make signoff``, which first checks that ``make all`` is up to date)
+     - all passed: check-vt, check-gating, scan-shift, xcheck, check-sram-idle, check-status-sync, check-power (4,545 s of it, beside the release run), flat-timing, clock-slew, check-results and both floorplan checks
+   * - ``make signoff`` in all
+     - 16,687 s
+     - exit 0, "every run and check passed or is pending"
 
 Slice
 =====
@@ -130,6 +136,31 @@ Timing against release 1.0
      - +6.9 ps
      - -0.1 ps
 
-The flat figures of 1.1 are from ``make flat-timing`` on the identical
-layouts in the development build. The one loss of more than 5 ps, flat setup,
+The flat figures of 1.1 are from ``flat-timing`` in this ``make signoff``.
+The one loss of more than 5 ps, flat setup,
 is the new victim-bit path of the patch, given in ``runs/eco-1.1.rst``.
+
+Own checks
+==========
+
+``check-power``: idle 5.6% and one slice busy 21.5% of full load (limits 15%
+and 30%; estimates, standard cells of the whole block, SRAMs at the
+specification's figures). ``flat-timing``: setup +7.7 ps at SS, hold +6.9 ps
+at FF, shift met. ``clock-slew``: 82.4 ps worst against the Liberty limit of
+320 ps. ``scan-shift``: 60 of 60 chains. ``check-vt``: 5.1% and 13.1% SLVT.
+``check-gating``: 100% and 96.6% of flops gated.
+
+Release runs
+============
+
+``make release`` ran in the same clone on the same commit, once the top's
+whole run of ``make signoff`` had ended (beside the own checks). The slice
+passed the release bars in 5,867 s, with ``record`` passing against
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS ptw_slice: 31 passed; not applicable: antenna, levels, faults
+
+The top's release run had not ended when this record was written.

@@ -2,7 +2,7 @@
 
 Chitral-PTW is the hashed page-table walker and translation cache of a server I/O hub, in ASAP7 at 1.1 GHz. Six slices (`ptw_slice`, one partition hardened once and placed six times, each with a 4-way 1,024-entry TLB, a two-way walk cache and 32 walkers) sit in two rows of three beside a spine (`chitral_ptw`) that arbitrates table reads onto one AXI4 read master, returns read data, broadcasts invalidations and holds the registers. Both levels are taken to GDS and through the sign-off command.
 
-Release 1.0 is signed off at both levels on commit 4d3a9da. Release 1.1 is a functional ECO on release 1.0's routed layouts that removes the two deviations of 1.0: the walk cache now keeps its victim state per set, and the `STATUS` applied flag rises at the end of a configuration update (see the Release 1.1 Notes and `runs/eco-1.1.rst`). Release 1.1's design is that of commit 69a8d01: `make signoff` from a clean clone of it gave SIGNOFF PASS at both levels (`runs/signoff-1.1.rst`); `make release` on the same clone is given below.
+Release 1.0 is signed off at both levels on commit 4d3a9da. Release 1.1 is a functional ECO on release 1.0's routed layouts that removes the two deviations of 1.0: the walk cache now keeps its victim state per set, and the `STATUS` applied flag rises at the end of a configuration update (see the Release 1.1 Notes and `runs/eco-1.1.rst`). Release 1.1's design is that of commit 69a8d01: `make signoff` from a clean clone of it gave SIGNOFF PASS at both levels and passed every own check (`runs/signoff-1.1.rst`); `make release` on the same clone passed the slice, and its top run is given below.
 
 ![Routed top](runs/chitral_ptw.png)
 
@@ -13,7 +13,7 @@ The repository holds no tags; each release is named by its commit.
 | Release | Commit | Sign-off runs | Verdicts |
 |---|---|---|---|
 | 1.0 | 4d3a9da | `make signoff` from a clean clone, then `make release`, on 4d3a9da | SIGNOFF PASS at both levels in both (see `runs/signoff-final.rst`) |
-| 1.1 | 69a8d01 | `make all`, then `make signoff` (whole runs with `--record`), from a clean clone of 69a8d01 with `build/` linked to an empty folder | SIGNOFF PASS at both levels (see `runs/signoff-1.1.rst`); `make release` was started in the same clone after the top's whole run |
+| 1.1 | 69a8d01 | `make all`, then `make signoff` (whole runs with `--record`), from a clean clone of 69a8d01 with `build/` linked to an empty folder; then `make release` in the same clone | `make signoff`: SIGNOFF PASS at both levels; `make release`: SIGNOFF PASS for the slice, the top's release run still running when this was written (see `runs/signoff-1.1.rst`) |
 
 To build release 1.0, check out 4d3a9da and run `make all`. To build release 1.1, run `make all` on a later commit: it first builds release 1.0's flow of both levels into `build/release-1.0` from the 1.0 RTL (`make base`, which applies `rtl/release-1.0.diff` to a copy of `rtl/`), then patches the routed 1.0 databases (`make eco-slice`, `make eco-top`) and runs the final stages, views and GDS on the patched ones. From a clean clone of 69a8d01, `make all` took 1,795 s at `THREADS=4`, and its final DEF, netlist and ECO DEF of both levels equal, byte for byte, those of the build in which the ECO was developed.
 
@@ -25,13 +25,14 @@ From the clean clone of 69a8d01 (`THREADS=4`, `SIGNOFF_JOBS=8`):
 
 - Slice, whole run with `--record` (5,534 s): SIGNOFF PASS, 30 checks passed. Setup +16.8 ps at SS, hold +6.8 ps at FF; frozen: 590 cells added, 6 removed, 0 resized, 0 moved, 1,402 nets rerouted; equiv 6 of 6; mutants 26 of 30 and 16 of 20; coverage 99.6% of lines and 99.4% of branches; drop 0.456% on VDD; power 61.55 mW; clock slew 38.4 ps at TT, port-register skew 16.8 ps at SS.
 - Top, whole run with `--record` (5,110 s): SIGNOFF PASS, 31 checks passed, `levels` among them (the slice's run above). Setup +36.6 ps at SS, hold +10.1 ps at FF; frozen: 6 cells added, 1 removed, 0 resized, 0 moved, 27 nets rerouted; mutants 28 of 30 and 18 of 20; coverage 100% and 99.5%; drop 1.115% on VDD at 376.1 mW.
+- Own checks in the same `make signoff`, all passed: `check-vt`, `check-gating`, `scan-shift` (60 of 60 chains), `xcheck`, `check-sram-idle`, `check-status-sync`, `check-power` (idle 5.6%, one busy 21.5% of full load; 4,545 s), `flat-timing` (+7.7 ps setup, +6.9 ps hold), `clock-slew` (82.4 ps), `check-results` and both floorplan checks. `make signoff` took 16,687 s and ended with "every run and check passed or is pending".
 - The records that both runs wrote are in `runs/signoff.csv`.
 
 Earlier runs of the patch, on the layouts of 3cdd4ee and 52fa4be, failed parasitics, slack and clocks; `runs/eco-1.1.rst` gives the causes and fixes.
 
 ## Targets and measured results of release 1.1
 
-Sources: "slice run" and "top run" are the whole sign-off runs of `make signoff` on the clean clone of 69a8d01; "own check" is the project's check of the same name, run in the same `make signoff` (or, where marked, on the identical layouts in the development build). Release 1.0's figure follows in brackets where it differs.
+Sources: "slice run" and "top run" are the whole sign-off runs of `make signoff` on the clean clone of 69a8d01; "own check" is the project's check of the same name, run in the same `make signoff`, which ended with every run and check passed (16,687 s in all). Release 1.0's figure follows in brackets where it differs.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -46,20 +47,20 @@ Sources: "slice run" and "top run" are the whole sign-off runs of `make signoff`
 | Die | at most 162,500 um2 | 542.592 x 285.120 um, 154,704 um2 | top run, goal `die_area_um2` |
 | Slice setup / hold | 0 ps or more | +16.8 ps (+19.2) at func SS / +6.8 ps (+7.1) at FF | slice run |
 | Top setup / hold | 0 ps or more | +36.6 ps (+36.7) at func SS / +10.1 ps at FF; clock skew 32.8 ps (22.5), port-register skew 11.9 ps | top run |
-| Flat timing setup / hold | aim +10 ps / +5 ps | +7.7 ps (+13.4) at func SS / +6.9 ps (+7.0) at FF; shift met | own check `flat-timing`, development build, identical layouts |
+| Flat timing setup / hold | aim +10 ps / +5 ps | +7.7 ps (+13.4) at func SS / +6.9 ps (+7.0) at FF; shift met | own check `flat-timing` |
 | Clock arrival at the spine's registers, SS / TT / FF | recorded | 680.7 / 494.6 / 388.3 ps | top run |
 | Static IR drop, slice | at most 0.6% | 0.456% VDD (3.19 mV), 0.449% VSS | slice run (estimate) |
 | Static IR drop, top | at most 1.8% | 1.115% VDD (7.81 mV) (1.11%), 1.102% VSS, at 376.1 mW of which the slices draw 369.3 mW at their own run's power | top run (estimate) |
-| DRC and LVS | clean | LVS clean at both levels; DRC clean on the windows that sign-off samples (47 of the slice's 234, 319 of the top's 1,595). The project's whole-die DRC finished the slice and marks 11,110 markers of six rules outside its stock set (see below) | slice run, top run; `make drc-full-slice` |
+| DRC and LVS | clean | LVS clean at both levels; DRC clean on the windows that sign-off samples (47 of the slice's 234, 319 of the top's 1,595). The project's whole-die DRC finished both levels and marks rules outside its stock set (see below) | slice run, top run; `make drc-full` |
 | Router violations | 0 | 0 at both levels | slice run, top run |
 | SLVT share | at most 35% of cells | 5.1% slice, 13.1% top | own check `check-vt` |
 | Flops behind clock gates | at least 90% | 100% slice, 96.6% spine | own check `check-gating` |
-| Clock-tree slew | SDC or Liberty limit | 82.4 ps worst against the Liberty limit of 320 ps | own check `clock-slew`, development build, identical layouts |
-| Idle power over full load (estimate) | at most 15% | not yet measured on release 1.1 (1.0: 5.6%) | own check `check-power` |
-| One busy, five idle over full load (estimate) | at most 30% | not yet measured on release 1.1 (1.0: 21.5%) | own check `check-power` |
+| Clock-tree slew | SDC or Liberty limit | 82.4 ps worst against the Liberty limit of 320 ps | own check `clock-slew` |
+| Idle power over full load (estimate) | at most 15% | 5.6% (standard cells, whole block) | own check `check-power` |
+| One busy, five idle over full load (estimate) | at most 30% | 21.5% (standard cells, whole block) | own check `check-power` |
 | Scan shift through every chain | all pass | 60 of 60 (8 slice, 52 top) | own check `scan-shift` |
-| SRAM enables on idle cycles | none | 0 on 36 SRAMs over 3,000 cycles | own check `check-sram-idle`, development build |
-| Unknown control outputs after reset | none | 0 | own check `xcheck`, development build |
+| SRAM enables on idle cycles | none | 0 on 36 SRAMs over 3,000 cycles | own check `check-sram-idle` |
+| Unknown control outputs after reset | none | 0 in 992 cycles | own check `xcheck` |
 | Equivalence, last netlists | proved | sign-off's `equiv`, 6 of 6 items at each level | slice run, top run |
 | CI from a clean clone, empty HOME | aim 30 minutes, under 60 | the last CI run failed after 1,840 s on `check-results`, which read a routing report that the ECO flow does not write; fixed in 69a8d01, and CI has not been run since | CI of the last landing |
 
@@ -69,16 +70,20 @@ The flat setup slack fell by 5.7 ps. Its worst path is new logic of the patch, f
 
 ## Whole-die DRC of release 1.1
 
-`make drc-full` now checks each level in parts whose results a rerun keeps (see the verification document). On the slice GDS of release 1.1 it finished all 21 parts in 6,799 s. The latch-up rule marks nothing. Six rules outside the stock set mark 11,110 markers:
+`make drc-full` now checks each level in parts whose results a rerun keeps (see the verification document). It finished both levels of release 1.1, run on the layouts of the development build, which are those of the clean clone byte for byte. The latch-up rule `ACTIVE.LUP.1` marks nothing at either level. Both fail on rules outside the project's stock set (the rules that the flow's small example breaks); sign-off's DRC, which samples windows and counts the rules that stock blocks break, passes on the same GDS.
 
-| Rule | Markers | Cause |
-|---|---|---|
-| `M4.S.5`, `M5.S.5` | 6,726, 1,866 | M4 and M5 wires of the router on adjacent tracks with a facing run under 44 nm; the router's technology LEF has no such rule |
-| `M4.S.3`, `M4.S.4` | 83, 55 | M4 tip-to-tip spacing on adjacent tracks (40 nm), not in the router's rules |
-| `V0.S.1` | 1,992 | one in each `ICGx1` and `TIELOx1` kit cell (1,895 and 97 in the netlist); the kit cell alone marks it (`make drc-cells`) |
-| `LIG.LISD.S.7` | 388 | four in each of the 97 `TIELOx1_ASAP7_75t_L` cells; the kit cell alone marks them |
+- Slice: all 21 parts, 6,799 s; 11,110 markers of six rules outside the stock set.
+- Top: all 161 parts (79 kept from runs that gave way to sign-off), 6,036 s for the last run, 57,468 s of part time; the spine, the channels and a band of 10 um inside each slice's edge with every rule, the slices' interiors on M6 and above, and the rules that reach 10 um or more over the whole die. 2,545,352 markers of eight rules outside the stock set.
 
-None is fixed. The top's run (spine, channels and a 10 um band inside each slice's edge with every rule, the slice interiors on M6 and above) was still running when this was written.
+| Rule | Slice | Top | Cause |
+|---|---|---|---|
+| `V7.M8.AUX.2`, `V6.M7.AUX.2` | 0, 0 | 2,161,250, 372,848 | the top's power-grid via arrays: a via narrower than the strap above it. M8 carries only the grid (signals stop at M7), and in two regions read marker by marker every `V6.M7.AUX.2` marker sits on a 0.544 um M7 strap. The same rule on V2, V4 and V5 is in the stock set; the stock example has no M7 or M8 |
+| `M4.S.5`, `M5.S.5` | 6,726, 1,866 | 6,956, 1,382 | M4 and M5 wires of the router on adjacent tracks with a facing run under 44 nm; the router's technology LEF has no such rule |
+| `M4.S.3`, `M4.S.4` | 83, 55 | 71, 353 | M4 tip-to-tip spacing on adjacent tracks (40 nm), not in the router's rules; the top's `M4.S.4` counts all six slices, since it runs over the whole die |
+| `V0.S.1` | 1,992 | 2,484 | one in each `ICGx1`, `TIELOx1` and `TIEHIx1` kit cell (slice: 1,895 and 97 in the netlist); the kit cell alone marks it (`make drc-cells`) |
+| `LIG.LISD.S.7` | 388 | 8 | four in each `TIELOx1` and `TIEHIx1` kit cell; the kit cell alone marks them |
+
+None is fixed: the cell markers are in the kit's layouts, and the router's markers need their rules in the router's technology data and a new route, not an ECO. The top counts slice cells only in its band, so its cell figures are not six times the slice's.
 
 ## Known deviations from the specification
 
@@ -86,9 +91,9 @@ Release 1.1's RTL follows the specification in both places where release 1.0 did
 
 ## Open items and known gaps
 
-- `make release` on release 1.1 and the top's whole-die DRC had not ended when this was written.
-- The whole-die DRC fails on the slice with the markers above, which sign-off's sampled DRC does not count; fixing the router's M4 and M5 markers needs their rules in the router's technology data and a new route.
-- `check-power` and `make power` have not been run on release 1.1; sign-off's power check gives the slice's 61.55 mW and the top's 376.1 mW.
+- `make release` on release 1.1: the slice passed the release bars (SIGNOFF PASS, `record` 22 of 22, 5,867 s); the top's release run had not ended when this was written.
+- The whole-die DRC fails at both levels with the markers above, which sign-off's sampled DRC does not count; fixing the router's M4 and M5 markers needs their rules in the router's technology data and a new route, and the grid's via markers a grid whose vias fill their straps.
+- `make power` (the full power table) has not been run on release 1.1; `check-power` and sign-off's power check have (see above).
 - Flat setup is +7.7 ps, under the aim of +10 ps (release 1.0: +13.4 ps).
 - CI has not been run since the check-results fix.
 - Under the four-state simulator, `+test=random` with seeds 8 and 9 fails the chain-read gap (8 to 10 cycles against 7) on both releases' RTL; sign-off's Verilator build passes them. Not traced.
