@@ -383,7 +383,7 @@ Power and drop
 The Power document gives these figures with their activity and derivation.
 All are estimates, because the SRAM views are typical only and the SRAMs'
 power is the specification's figure. Power is at TT in ``func`` mode, from the
-``check-power`` run of ``make signoff`` of release 1.0, which runs the script
+``check-power`` run of ``make signoff`` of release 1.1, which runs the script
 of ``make power`` on the released layouts.
 
 .. list-table::
@@ -393,18 +393,18 @@ of ``make power`` on the released layouts.
    * - Figure
      - Value
    * - standard-cell power at full load, idle, one slice busy
-     - 120.6, 6.8 (5.6%) and 25.9 mW (21.5%)
+     - 121.1, 6.8 (5.6%) and 26.0 mW (21.5%)
    * - total power with the SRAMs at full load, idle, one slice busy
-     - 240.4, 10.4 and 48.8 mW
+     - 241.0, 10.4 and 48.9 mW
    * - 1.25 times full load
-     - 300.5 mW, or 330.7 mW with every SRAM enabled in every cycle
-   * - full-load power in the top's sign-off run of release 1.0
-     - 375.5 mW, of which 368.8 mW in the six slices
+     - 301.2 mW, or 331.4 mW with every SRAM enabled in every cycle
+   * - full-load power in the top's sign-off run of release 1.1
+     - 376.1 mW, of which 369.3 mW in the six slices
    * - static drop inside a slice, limit 0.6%
-     - 0.456% (3.19 mV), slice's sign-off run of release 1.0
+     - 0.456% (3.19 mV), slice's sign-off run of release 1.1
    * - static drop from the bumps to the slice pins, limit 1.8%
-     - 1.11% on ``VDD`` (7.79 mV) and 1.10% on ``VSS`` (7.70 mV), top's
-       sign-off run of release 1.0
+     - 1.115% on ``VDD`` (7.81 mV) and 1.102% on ``VSS`` (7.71 mV), top's
+       sign-off run of release 1.1
 
 Sign-off judges the drop at its own full-load power, which counts every SRAM
 at its full figure on top of the energy in the SRAM's Liberty file, and so

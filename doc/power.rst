@@ -18,11 +18,12 @@ Figures
 =======
 
 The figures come from the ``check-power`` run of ``make signoff`` in the
-clean checkout of release 1.0 (commit 4d3a9da), on the released layouts. That
-check runs the same script as ``make power`` and writes the same report, as
-``build/checks/check-power.txt``. ``make power`` in the same checkout gave the
-same figures in ``build/power/power.txt`` (4,197 s). They are at the typical corner (TT) in
-``func`` mode with the 909 ps clock.
+clean checkout of release 1.1 (commit 69a8d01), on the released layouts
+(4,545 s). That check runs the same script as ``make power`` and writes the
+same report, as ``build/checks/check-power.txt``. They are at the typical
+corner (TT) in ``func`` mode with the 909 ps clock. Release 1.0's figures, from
+the same check on commit 4d3a9da, follow in brackets where they differ; the
+patch of release 1.1 adds about 0.1 mW to a busy slice.
 
 .. list-table:: Standard-cell power (mW)
    :header-rows: 1
@@ -33,28 +34,28 @@ same figures in ``build/power/power.txt`` (4,197 s). They are at the typical cor
      - Idle
      - One busy
    * - spine (top without the slices)
-     - 5.10
-     - 2.49
+     - 5.11 (5.10)
+     - 2.50 (2.49)
      - 2.96
    * - one slice, busy
-     - 19.24
+     - 19.34 (19.24)
      - ``-``
-     - 19.22
+     - 19.29 (19.22)
    * - one slice, idle
      - ``-``
      - 0.72
      - 0.75
    * - whole block
-     - 120.56
-     - 6.79
-     - 25.92
+     - 121.12 (120.56)
+     - 6.80 (6.79)
+     - 25.99 (25.92)
    * - share of full load
      - 100%
      - 5.6% (limit 15%)
      - 21.5% (limit 30%)
 
 Both ratios are within their limits. In a busy slice the clock network and
-the flops draw 15.8 of the 19.24 mW, and an idle slice draws 0.72 mW, of
+the flops draw 15.8 of the 19.34 mW, and an idle slice draws 0.72 mW, of
 which 0.28 mW is in its clock network.
 
 .. list-table:: Total power with the SRAMs (mW)
@@ -66,17 +67,17 @@ which 0.28 mW is in its clock network.
      - Idle
      - One busy
    * - standard cells
-     - 120.56
-     - 6.79
-     - 25.92
+     - 121.12
+     - 6.80
+     - 25.99
    * - SRAMs, at their enable share
      - 119.85
      - 3.60
-     - 22.90
+     - 22.92
    * - whole block
-     - 240.41
-     - 10.39
-     - 48.82
+     - 240.97
+     - 10.40
+     - 48.90
 
 At full load a slice's six SRAMs are enabled in 66.6% to 66.7% of the
 cycles on average over the six, so they draw 19.9 to 20.0 mW against the 24
@@ -90,21 +91,21 @@ slice enabled an SRAM.
    * - Case
      - Power
    * - full load, SRAMs at their enable share
-     - 240.41
+     - 240.97
    * - the same, times 1.25
-     - 300.52
+     - 301.22
    * - full load, every SRAM enabled in every cycle
-     - 264.56
+     - 265.12
    * - the same, times 1.25
-     - 330.70
+     - 331.40
    * - full load, SRAMs counted as sign-off's ``power`` check counts them
-     - 375.81
+     - 376.38
 
 Sign-off's ``power`` check, on which its drop analysis rests, adds the
 specification's 5 mW and 2 mW to every SRAM instance on top of the energy
 that the SRAM's Liberty file gives, whatever its enables do. The last row
 counts the SRAMs that way, with the Liberty energy from the same run (18.54 mW
-for a busy slice's six SRAMs). It is close to the 375.5 mW that the top's
+for a busy slice's six SRAMs). It is close to the 376.1 mW that the top's
 sign-off run of the same ``make signoff`` recorded, on which the drop figures
 of the Integration Notes rest.
 
@@ -168,8 +169,8 @@ run's activity, and reports the power of its cells. The spine's session
 reads the slices as their TT timing models, which carry no power, so the
 spine figure holds the top's own cells only. The slice's session reads
 ``u_slice0``'s activity. Standard-cell power is the sum of the sequential,
-combinational and clock groups. All but 90 of the spine's 70,449 pins and 15
-of the slice's 235,024 take their activity from the run.
+combinational and clock groups. All but 90 of the spine's 72,190 pins and 15
+of the slice's 236,691 take their activity from the run.
 
 The whole block's standard-cell power is the spine's plus six slices. At full
 load and at idle the six slices count as six times ``u_slice0``. With one
@@ -198,6 +199,6 @@ Clock gating and SRAM enables
 =============================
 
 ``make power`` also runs the own checks ``check-gating`` and
-``check-sram-idle`` on the same build. 100% of the slice's 12,078 flops and
+``check-sram-idle`` on the same build. 100% of the slice's 12,224 flops (12,078 in release 1.0) and
 96.6% of the spine's 2,741 flops are behind a clock gate (limit 90%), and no
 SRAM of the 36 was enabled in 3,000 idle cycles after the post-reset clear.
