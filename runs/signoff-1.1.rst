@@ -163,4 +163,15 @@ passed the release bars in 5,867 s, with ``record`` passing against
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS ptw_slice: 31 passed; not applicable: antenna, levels, faults
 
-The top's release run had not ended when this record was written.
+The top's release run passed every check it reached (22, ``coverage`` the
+last, at 1,014 s) until the kernel ended the sign-off command at 1,159 s for
+lack of memory, while its mutants' prover shared the machine with a ``make
+power`` run in the development build::
+
+   PASS  coverage     3 of 3 items passed, 1014 s
+   /bin/bash: line 2:  8704 Killed                  signoff run -j 8 signoff/chitral_ptw.toml --release --out build/signoff/chitral_ptw.release
+   release: chitral_ptw took 1159 s
+
+The ``make power`` run was stopped and the top's release run was started
+again in the same clone, with the same command line, alone beside light
+simulation work. It had not ended when this record was written.

@@ -13,7 +13,7 @@ The repository holds no tags; each release is named by its commit.
 | Release | Commit | Sign-off runs | Verdicts |
 |---|---|---|---|
 | 1.0 | 4d3a9da | `make signoff` from a clean clone, then `make release`, on 4d3a9da | SIGNOFF PASS at both levels in both (see `runs/signoff-final.rst`) |
-| 1.1 | 69a8d01 | `make all`, then `make signoff` (whole runs with `--record`), from a clean clone of 69a8d01 with `build/` linked to an empty folder; then `make release` in the same clone | `make signoff`: SIGNOFF PASS at both levels; `make release`: SIGNOFF PASS for the slice, the top's release run still running when this was written (see `runs/signoff-1.1.rst`) |
+| 1.1 | 69a8d01 | `make all`, then `make signoff` (whole runs with `--record`), from a clean clone of 69a8d01 with `build/` linked to an empty folder; then `make release` in the same clone | `make signoff`: SIGNOFF PASS at both levels; `make release`: SIGNOFF PASS for the slice; the top's release run was ended by the kernel for lack of memory and was started again (see `runs/signoff-1.1.rst`) |
 
 To build release 1.0, check out 4d3a9da and run `make all`. To build release 1.1, run `make all` on a later commit: it first builds release 1.0's flow of both levels into `build/release-1.0` from the 1.0 RTL (`make base`, which applies `rtl/release-1.0.diff` to a copy of `rtl/`), then patches the routed 1.0 databases (`make eco-slice`, `make eco-top`) and runs the final stages, views and GDS on the patched ones. From a clean clone of 69a8d01, `make all` took 1,795 s at `THREADS=4`, and its final DEF, netlist and ECO DEF of both levels equal, byte for byte, those of the build in which the ECO was developed.
 
@@ -91,7 +91,7 @@ Release 1.1's RTL follows the specification in both places where release 1.0 did
 
 ## Open items and known gaps
 
-- `make release` on release 1.1: the slice passed the release bars (SIGNOFF PASS, `record` 22 of 22, 5,867 s); the top's release run had not ended when this was written.
+- `make release` on release 1.1: the slice passed the release bars (SIGNOFF PASS, `record` 22 of 22, 5,867 s). The top's release run had passed 22 checks when the kernel ended the sign-off command after 1,159 s, for lack of memory: a `make power` run in the development build shared the machine with its mutants' prover. It was started again alone on the same clone, with the command line of `make release`, and had not ended when this was written.
 - The whole-die DRC fails at both levels with the markers above, which sign-off's sampled DRC does not count; fixing the router's M4 and M5 markers needs their rules in the router's technology data and a new route, and the grid's via markers a grid whose vias fill their straps.
 - `make power` (the full power table) has not been run on release 1.1; `check-power` and sign-off's power check have (see above).
 - Flat setup is +7.7 ps, under the aim of +10 ps (release 1.0: +13.4 ps).
