@@ -556,10 +556,39 @@ With ``ptw_walk_cache.sv``, ``ptw_config.sv`` and ``ptw_slice.sv`` of release
 1.1, both parts pass, and so does every run of both levels' lists in the
 Verilator build. In the four-state simulator every run passes except
 ``+test=random`` with seeds 8 and 9, which fail on a chain-read gap of 8 to 10
-cycles with the release 1.0 RTL and testbench as well. The two simulators do
-not give these runs the same stimulus (seed 8 ends at cycle 33,177 in one and
-24,035 in the other), which was not traced. ``victim`` adds about 5,100
-``clk`` cycles to its run and ``applied`` about 3,500.
+cycles with the release 1.0 RTL and testbench as well. These stay in as listed
+misses. Their cause was traced in scratch copies of the testbench, with
+prints in the read memory model:
+
+* The gaps follow an ``axi_arready`` stall. While ``axi_arready`` is low, the
+  skid register fills and continuations of several slices queue; they then
+  leave one per cycle, continuations first and round-robin among slices, so
+  the last of them reaches the pins up to 10 cycles after its entry beat
+  although ``axi_arready`` is high again. In seed 8 at cycle 4,586, ARID
+  ``a5`` went out ninth after a stall that ended at the edge of its own read
+  data. The read memory marks a walker as stalled only when a stall is drawn
+  while the walker already waits, and in the same falling edge it draws the
+  stall before it records the wait, so such a read is timed. With queued
+  continuations left out, the longest gap in both seeds is 5 cycles. The RTL
+  follows the arbitration of the Specification, section Read requests; its
+  bound is stated for a fabric that holds ``axi_arready`` high and does not
+  say how long a queue left by a stall may take to drain.
+* The two simulators draw different stimulus from one seed because several
+  statements of the testbench make two draws from one generator in one
+  expression (``build_table`` and the random test's latency and traffic
+  choices), whose order of evaluation the language leaves open. The streams
+  agree to the end of warm-up (cycle 951) and part there. The release of
+  ``rst_n`` also falls exactly on a falling ``clk`` edge, and moving it by 1
+  ps changes seed 8's run in the four-state simulator.
+* A change to the read memory that leaves out gaps timed after a stall until
+  a first read shows the queue empty makes both seeds pass in the four-state
+  simulator, leaves seeds 1 to 7 and 10 unchanged, and still fails on an
+  arbiter that gives first reads priority. It weakens the check after every
+  stall and would change the signed-off testbench, so it is not in release
+  1.1.
+
+``victim`` adds about 5,100 ``clk`` cycles to its run and ``applied`` about
+3,500.
 
 Load window
 ===========

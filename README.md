@@ -96,7 +96,7 @@ Release 1.1's RTL follows the specification in both places where release 1.0 did
 - `make power` (the full power table) has not been run on release 1.1; `check-power` and sign-off's power check have (see above).
 - Flat setup is +7.7 ps, under the aim of +10 ps (release 1.0: +13.4 ps).
 - CI has not been run since the check-results fix.
-- Under the four-state simulator, `+test=random` with seeds 8 and 9 fails the chain-read gap (8 to 10 cycles against 7) on both releases' RTL; sign-off's Verilator build passes them. Not traced.
+- Under the four-state simulator, `+test=random` with seeds 8 and 9 fails the chain-read gap (8 to 10 cycles against 7) on both releases' RTL; sign-off's Verilator build passes them. Traced in scratch benches: the late reads are continuations queued behind an `axi_arready` stall, which the bench times because it draws the stall before it records the wait, and the simulators draw different stimulus because the bench makes two random draws in one expression. Neither the bench nor the Specification's wording on a queue left by a stall is changed in release 1.1 (see the verification document).
 - Power figures rest on one slice on its netlist and five on their RTL, and the SRAMs at the specification's figures, so they are estimates.
 
 ## Use
