@@ -62,7 +62,7 @@ Sources: "slice run" and "top run" are the whole sign-off runs of `make signoff`
 | SRAM enables on idle cycles | none | 0 on 36 SRAMs over 3,000 cycles | own check `check-sram-idle` |
 | Unknown control outputs after reset | none | 0 in 992 cycles | own check `xcheck` |
 | Equivalence, last netlists | proved | sign-off's `equiv`, 6 of 6 items at each level | slice run, top run |
-| CI from a clean clone, empty HOME | aim 30 minutes, under 60 | the last CI run failed after 1,840 s on `check-results`, which read a routing report that the ECO flow does not write; fixed in 69a8d01, and CI has not been run since | CI of the last landing |
+| CI from a clean clone, empty HOME | aim 30 minutes, under 60 | the last CI run failed after 1,840 s in its netlist checks: `check-results` read a routing report that the ECO flow does not write (fixed in 69a8d01). At afaa96e, every part of `make ci` but sign-off's quick groups (the flow of both levels, the netlist checks, the floorplan checks with their bad case and both early runs) passed in a clean clone with an empty HOME in 2,050 s, beside the top's release run; the quick groups (lock, design, bench, coverage, mutants) passed inside the whole runs above. `.ci/run` as a whole was not run | clean clone of afaa96e |
 
 Power and IR figures rest on the typical-only SRAM views and on the specification's SRAM power figures, so they are estimates. Timing of paths that touch an SRAM rests on its typical-only view and is an estimate too. The full power table, with its activity, is in the power document.
 
@@ -95,7 +95,7 @@ Release 1.1's RTL follows the specification in both places where release 1.0 did
 - The whole-die DRC fails at both levels with the markers above, which sign-off's sampled DRC does not count; fixing the router's M4 and M5 markers needs their rules in the router's technology data and a new route, and the grid's via markers a grid whose vias fill their straps.
 - `make power` (the full power table) has not been run on release 1.1; `check-power` and sign-off's power check have (see above).
 - Flat setup is +7.7 ps, under the aim of +10 ps (release 1.0: +13.4 ps).
-- CI has not been run since the check-results fix.
+- `.ci/run` as a whole has not been run since the check-results fix; its parts were (see the targets table).
 - Under the four-state simulator, `+test=random` with seeds 8 and 9 fails the chain-read gap (8 to 10 cycles against 7) on both releases' RTL; sign-off's Verilator build passes them. Traced in scratch benches: the late reads are continuations queued behind an `axi_arready` stall, which the bench times because it draws the stall before it records the wait, and the simulators draw different stimulus because the bench makes two random draws in one expression. Neither the bench nor the Specification's wording on a queue left by a stall is changed in release 1.1 (see the verification document).
 - Power figures rest on one slice on its netlist and five on their RTL, and the SRAMs at the specification's figures, so they are estimates.
 
