@@ -58,7 +58,7 @@ with ``build/`` linked to an empty folder, ``make all`` (1,795 s) and then
 
 ``runs/signoff-1.1.rst`` holds the excerpts. ``make release`` ran in the same
 clone after the top's whole run: the slice passed the release bars (SIGNOFF
-PASS, 5,867 s). The top's release run was ended by the kernel for lack of
-memory and started again; the README's release table gives its state.
+PASS, 5,867 s). The top's first release run was ended by the kernel for lack of
+memory; run again alone, it passed the release bars as well (SIGNOFF PASS).
 The project's whole-die DRC finished both levels and found rules outside its
 stock set, which are listed in the verification document and not fixed.

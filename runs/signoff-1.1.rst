@@ -173,5 +173,10 @@ power`` run in the development build::
    release: chitral_ptw took 1159 s
 
 The ``make power`` run was stopped and the top's release run was started
-again in the same clone, with the same command line, alone beside light
-simulation work. It had not ended when this record was written.
+again in the same clone, with the same command line. It shared the machine
+with the flow, equivalence and scan checks of ``make ci`` in another clean
+clone, and no other sign-off run. It passed the release bars in 4,621 s, with ``record`` passing against
+``runs/signoff.csv``::
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS chitral_ptw: 32 passed; not applicable: antenna, faults

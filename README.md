@@ -2,7 +2,7 @@
 
 Chitral-PTW is the hashed page-table walker and translation cache of a server I/O hub, in ASAP7 at 1.1 GHz. Six slices (`ptw_slice`, one partition hardened once and placed six times, each with a 4-way 1,024-entry TLB, a two-way walk cache and 32 walkers) sit in two rows of three beside a spine (`chitral_ptw`) that arbitrates table reads onto one AXI4 read master, returns read data, broadcasts invalidations and holds the registers. Both levels are taken to GDS and through the sign-off command.
 
-Release 1.0 is signed off at both levels on commit 4d3a9da. Release 1.1 is a functional ECO on release 1.0's routed layouts that removes the two deviations of 1.0: the walk cache now keeps its victim state per set, and the `STATUS` applied flag rises at the end of a configuration update (see the Release 1.1 Notes and `runs/eco-1.1.rst`). Release 1.1's design is that of commit 69a8d01: `make signoff` from a clean clone of it gave SIGNOFF PASS at both levels and passed every own check (`runs/signoff-1.1.rst`); `make release` on the same clone passed the slice, and its top run is given below.
+Release 1.0 is signed off at both levels on commit 4d3a9da. Release 1.1 is a functional ECO on release 1.0's routed layouts that removes the two deviations of 1.0: the walk cache now keeps its victim state per set, and the `STATUS` applied flag rises at the end of a configuration update (see the Release 1.1 Notes and `runs/eco-1.1.rst`). Release 1.1's design is that of commit 69a8d01: `make signoff` from a clean clone of it gave SIGNOFF PASS at both levels and passed every own check (`runs/signoff-1.1.rst`); `make release` on the same clone passed both levels.
 
 ![Routed top](runs/chitral_ptw.png)
 
@@ -13,7 +13,7 @@ The repository holds no tags; each release is named by its commit.
 | Release | Commit | Sign-off runs | Verdicts |
 |---|---|---|---|
 | 1.0 | 4d3a9da | `make signoff` from a clean clone, then `make release`, on 4d3a9da | SIGNOFF PASS at both levels in both (see `runs/signoff-final.rst`) |
-| 1.1 | 69a8d01 | `make all`, then `make signoff` (whole runs with `--record`), from a clean clone of 69a8d01 with `build/` linked to an empty folder; then `make release` in the same clone | `make signoff`: SIGNOFF PASS at both levels; `make release`: SIGNOFF PASS for the slice; the top's release run was ended by the kernel for lack of memory and was started again (see `runs/signoff-1.1.rst`) |
+| 1.1 | 69a8d01 | `make all`, then `make signoff` (whole runs with `--record`), from a clean clone of 69a8d01 with `build/` linked to an empty folder; then `make release` in the same clone | `make signoff`: SIGNOFF PASS at both levels; `make release`: SIGNOFF PASS at both levels (the top's run once again, after the kernel ended its first; see `runs/signoff-1.1.rst`) |
 
 To build release 1.0, check out 4d3a9da and run `make all`. To build release 1.1, run `make all` on a later commit: it first builds release 1.0's flow of both levels into `build/release-1.0` from the 1.0 RTL (`make base`, which applies `rtl/release-1.0.diff` to a copy of `rtl/`), then patches the routed 1.0 databases (`make eco-slice`, `make eco-top`) and runs the final stages, views and GDS on the patched ones. From a clean clone of 69a8d01, `make all` took 1,795 s at `THREADS=4`, and its final DEF, netlist and ECO DEF of both levels equal, byte for byte, those of the build in which the ECO was developed.
 
@@ -91,7 +91,7 @@ Release 1.1's RTL follows the specification in both places where release 1.0 did
 
 ## Open items and known gaps
 
-- `make release` on release 1.1: the slice passed the release bars (SIGNOFF PASS, `record` 22 of 22, 5,867 s). The top's release run had passed 22 checks when the kernel ended the sign-off command after 1,159 s, for lack of memory: a `make power` run in the development build shared the machine with its mutants' prover. It was started again alone on the same clone, with the command line of `make release`, and had not ended when this was written.
+- `make release` on release 1.1 passed both levels, the top in a second run: the first was ended by the kernel for lack of memory after 22 passed checks, when a `make power` run in the development build shared the machine with its mutants' prover. The second ran on the same clone with the command line of `make release`, beside no other sign-off run (SIGNOFF PASS, `record` 23 of 23, 4,621 s).
 - The whole-die DRC fails at both levels with the markers above, which sign-off's sampled DRC does not count; fixing the router's M4 and M5 markers needs their rules in the router's technology data and a new route, and the grid's via markers a grid whose vias fill their straps.
 - `make power` (the full power table) has not been run on release 1.1; `check-power` and sign-off's power check have (see above).
 - Flat setup is +7.7 ps, under the aim of +10 ps (release 1.0: +13.4 ps).
