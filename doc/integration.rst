@@ -171,9 +171,8 @@ Resets
 ``rst_n`` resets the ``clk`` logic and ``reg_rst_n`` the ``reg_clk`` logic. Both
 are active low and asynchronous at the pins, and each passes a two-flop
 synchronizer in its own domain (bypassed while ``test_mode`` is 1). Either
-reset may be asserted alone at any time, and both may be released in any
-order. Keep each low for at least its minimum length (Specification, section
-Resets):
+reset may be asserted alone at any time. Keep the resets low for at least the
+times below (Specification, section Resets):
 
 .. list-table::
    :header-rows: 1
@@ -185,16 +184,24 @@ Resets):
    * - ``rst_n``
      - 8 ``clk`` cycles (7.3 ns)
      - each slice clears its TLB and walk cache, and ``rp<i>_req_ready``
-       rises at most 300 ``clk`` cycles after ``rst_n`` rises at the pin
+       rises at most 300 ``clk`` cycles after ``rst_n`` rises at the pin,
+       unless an invalidation or configuration update reaches the slices
+       before their clear is done. Ready then rises when that command's TLB
+       work is done.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles (20 ns)
      - the register side takes a new command once the core's busy and
        acknowledge levels are both low
+   * - both together
+     - When both resets are low together, as at power-up, ``rst_n`` must stay
+       low until ``reg_rst_n`` has been low for its minimum length.
+     - after that the two may be released in either order
 
-A normal start is: hold both resets low with both clocks running for the
-minimum lengths, release them, wait for ``rp<i>_req_ready``, program the table
-base and the other settings over the register port, and apply them with
-``CONFIG_APPLY`` before traffic starts. ``STATUS`` bit 3 shows that the
+A normal start is: assert both resets together with both clocks running, hold
+them low until ``reg_rst_n`` has been low for its minimum length, which also
+covers that of ``rst_n``, release them, wait for ``rp<i>_req_ready``, program
+the table base and the other settings over the register port, and apply them
+with ``CONFIG_APPLY`` before traffic starts. ``STATUS`` bit 3 shows that the
 configuration has been applied. The spine takes a core reset at the third
 ``clk`` edge after ``rst_n`` falls at the pin and the slices at the fifth, or
 at the first and the third while ``test_mode`` is 1, so the root ports and the

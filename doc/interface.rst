@@ -216,11 +216,14 @@ for a write). In the cycle after ``reg_ack`` the requester either lowers
 ``reg_req`` or presents the next access. An access that doesn't need the core
 is acknowledged within four ``reg_clk`` cycles of the edge that first samples
 ``reg_req``. Accesses that need the core are acknowledged when the core has
-finished them, and wait without acknowledge while the core is in reset.
+finished them. Apart from an access acknowledged within four ``reg_clk`` cycles
+after ``rst_n`` falls, they wait without acknowledge while the core is in reset
+(Specification, section Core reset alone).
 
 Unmapped addresses read as zero, ignore writes and are acknowledged like a
-register. A read of a write-only register returns zero, and a write to a
-read-only register is ignored. Reserved bits read as zero.
+register. A read of a write-only register returns zero and a write to a
+read-only register is ignored, and neither needs the core. Reserved bits read
+as zero.
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +244,8 @@ read-only register is ignored. Reserved bits read as zero.
      - RO
      -
      - bit 0 invalidation busy, bit 1 configuration busy, bit 2 core in
-       reset, bit 3 configuration applied since the last core reset
+       reset (the spine's reset, which ends before the slices' post-reset
+       clear), bit 3 configuration applied since the last core reset
    * - 0x0008
      - ``TABLE_BASE_LO``
      - RW
@@ -434,7 +438,8 @@ root-port ports are those of the top without the index.
    * - ``inv_done``
      - out
      - 1
-     - invalidation complete in this slice
+     - invalidation complete in this slice. Low in reset and during the
+       post-reset clear.
    * - ``cfg_table_base``
      - in
      - 47
@@ -454,7 +459,8 @@ root-port ports are those of the top without the index.
    * - ``cfg_idle``
      - out
      - 1
-     - slice drained, and then cleared
+     - slice drained, and then cleared. Low in reset and during the
+       post-reset clear.
    * - ``event_hit``, ``event_miss``, ``event_merge``, ``event_fault``,
        ``event_parity``
      - out
@@ -531,10 +537,14 @@ A configuration update against traffic
    the TLB and the walk cache empty.
 
 Register accesses against a core reset
-   An access that needs the core waits through the reset and is then carried
-   out from the start and acknowledged, even if the core had finished it
-   before the reset. A counter read then returns a count from after the
-   reset. Accesses that don't need the core are not affected.
+   An access that needs the core and is acknowledged within four ``reg_clk``
+   cycles after ``rst_n`` falls may return its result from before the reset,
+   and the core may carry it out once more after the reset. Any other such
+   access waits through the reset and is then carried out from the start and
+   acknowledged, even if the core had finished it before the reset. A counter
+   read acknowledged after the reset returns a count from after the reset.
+   Accesses that don't need the core are not affected (Specification, section
+   Core reset alone).
 
 Register accesses against a register reset
    The access in progress is dropped without acknowledge and must be started

@@ -162,7 +162,8 @@ lowers it in these cases:
    * - invalidation
      - from its apply edge until its TLB work is done
    * - configuration update
-     - from ``cfg_hold`` rising until the TLB and walk cache are cleared
+     - from the second edge that samples ``cfg_hold`` high until the TLB and
+       walk cache are cleared
    * - reset and post-reset clear
      - until the clear is done
 
@@ -203,13 +204,13 @@ completes with a permission fault and leaves the entry in place.
 A walk that ends on a matching entry fills the TLB, whatever the permission
 results of its requests. The fill writes one way in one SRAM slot. It goes into
 the way in which the walk's first lookup found its key with a parity error,
-else a way in which that lookup found any parity error, else the pseudo-LRU
-victim of the set at the time of the fill. A hit or a fill makes its way the
-most recently used. A fill written after a request has read its set is
-forwarded to that request's compare stage, so a request in flight never misses
-on a key that has just been filled. The walker that fills a key keeps it in
-the miss check until the fill has passed the compare stage, so a set cannot
-hold one key in two ways.
+else a way in which that lookup found any parity error, else, at the time of
+the fill, the victim named by the set's three-bit tree pseudo-LRU, which a hit
+or a fill points away from its way and a clear of every set resets. A fill
+written after a request has read its set is forwarded to that request's
+compare stage, so a request in flight never misses on a key that has just been
+filled. The walker that fills a key keeps it in the miss check until the fill
+has passed the compare stage, so a set cannot hold one key in two ways.
 
 An entry leaves the TLB only through a fill of another key into its set, an
 invalidation that covers it, a configuration update or a reset. A fill comes
@@ -234,11 +235,11 @@ comparison. The outcome is one of these:
   holds a miss that also needs one (see `Miss buffer`_). It goes to the miss
   buffer when no walker is free or a reservation is held.
 
-A walker takes merges until the edge at which it registers its result. A
-request merged at that same edge completes with that result. A walker's key
-stays in the check until its fill has passed the compare stage, or until its
-completions have been handed on when it fills nothing. No two walkers hold
-the same key.
+A walker takes merges until the edge at which it registers its result (edge 4
+of the table in `Read requests and the chain-read loop`_). A request merged at
+that same edge completes with that result. A walker's key stays in the check
+until its fill has passed the compare stage, or until its completions have
+been handed on when it fills nothing. No two walkers hold the same key.
 
 Miss buffer
 ===========
@@ -396,8 +397,8 @@ lookup missed: the way that holds the bucket, else an invalid or bad-parity
 way (way 0 when both are), else the way not used last in that set. The refresh
 of a refetch walk whose bucket is no longer cached therefore writes into a way
 that may hold another bucket, whose head is lost and read again on its next
-walk. The walk cache is cleared whole by an invalidation of any kind, by a
-configuration update and by the post-reset clear.
+walk. The walk cache is cleared whole by an invalidation of kind 1, 2 or 3,
+by a configuration update and by the post-reset clear.
 
 Each of the 128 sets keeps one bit of victim state, the way used last in that
 set. A way is used when a lookup hits it and when a write (a fill or a refresh)
@@ -454,11 +455,12 @@ With ``axi_arready`` high the AR handshake completes at edge 6. The gap is
 counted from the edge that samples the R handshake of an entry beat that
 continues its walk to the edge that samples the AR handshake of that walker's
 next read, so the loop measures 6 cycles. The bound is 7 and applies while
-the fabric holds ``axi_arready`` high. At most one beat arrives per cycle and
-every beat takes the same path, so at most one continuation reaches each
-arbiter in a cycle and it is not delayed. ``axi_rready`` is high whenever
-the core is out of reset, because every outstanding read belongs to a walker
-that can take its beat.
+the fabric holds ``axi_arready`` high and no continuation is still waiting from
+a cycle in which it was low. Such continuations leave one per cycle first. At
+most one beat arrives per cycle and every beat takes the same path, so at most
+one continuation reaches each arbiter in a cycle and it is not delayed.
+``axi_rready`` is high whenever the core is out of reset, because every
+outstanding read belongs to a walker that can take its beat.
 
 Completion status
 =================
@@ -702,16 +704,21 @@ When the reset ends, each slice clears its TLB valid state and its walk cache,
 because the SRAMs power up with random contents. The clear writes the 256 TLB
 sets and, at the same time, the 128 walk-cache sets, which takes 256 cycles.
 ``rp<i>_req_ready`` rises after it, at most 300 cycles after ``rst_n`` rises at
-the pin. A slice takes no invalidation or configuration command before its
-clear is done.
+the pin, unless an invalidation or configuration update reaches the slices
+before their clear is done. Ready then rises when that command's TLB work is
+done. A slice takes no invalidation or configuration command before its clear
+is done, and carries out one that reaches it earlier after the clear.
 
 The register side is not reset. Its registers keep their values, and
-``STATUS`` shows the core in reset. An access that needs the core and arrives
-during the reset, or was in progress when it began, waits without
-acknowledge. After the reset the core side sees the request level still high,
-carries out the command from the start and acknowledges it. All commands are
-safe to repeat, so a command that the core had finished just before the reset
-may run twice.
+``STATUS`` shows the core in reset. An access acknowledged within four
+``reg_clk`` cycles after ``rst_n`` falls may return its result from before the
+reset, and the core may then carry the command out once more after the reset.
+Any other access that needs the core and is in progress when ``rst_n`` falls,
+or arrives during the reset, waits without acknowledge, is carried out from the
+start after the reset and acknowledged then. The window exists because the
+register side learns of the reset only through its synchronizers, so it can
+still take an acknowledge that the core raised just before the reset. All
+commands are safe to repeat.
 
 Register reset alone
 --------------------
@@ -754,8 +761,15 @@ Minimum lengths
        before the register side decides whether it may accept a command. The
        core needs no minimum here, because it follows the request level,
        which stays low until the core's acknowledge has fallen.
+   * - both together
+     - When both resets are low together, as at power-up, ``rst_n`` must stay
+       low until ``reg_rst_n`` has been low for its minimum length.
+     - The register side's request level is random until ``reg_rst_n``
+       reaches the register block, up to three ``reg_clk`` edges (15 ns)
+       after the pin falls. A core that leaves reset before then takes that
+       level as a command, with the random values of the hold registers.
 
-Both lengths hold in every mode. The AXI4 fabric's own minimum reset length
+These limits hold in every mode. The AXI4 fabric's own minimum reset length
 applies as well when it is longer.
 
 Modes, scan and clock gating

@@ -155,8 +155,8 @@ is broken:
   cases to which it applies,
 * an accepted request has no completion 50,000 cycles after it was accepted,
 * ``rp<i>_req_ready`` or ``axi_arvalid`` is high while the logic behind it is
-  in reset, or ``reg_ack`` rises for an access that needs the core while the
-  core is in reset,
+  in reset, or ``reg_ack`` rises for an access that needs the core while
+  ``rst_n`` is low and more than four ``reg_clk`` cycles after it fell,
 * a handshake rule of the Interface document is broken (``axi_arvalid``
   dropped or changed before ``axi_arready``, ``reg_ack`` longer than one
   cycle, a completion for a tag that is not outstanding),
@@ -571,8 +571,9 @@ prints in the read memory model:
   stall before it records the wait, so such a read is timed. With queued
   continuations left out, the longest gap in both seeds is 5 cycles. The RTL
   follows the arbitration of the Specification, section Read requests; its
-  bound is stated for a fabric that holds ``axi_arready`` high and does not
-  say how long a queue left by a stall may take to drain.
+  bound applies only while no continuation is still waiting from a cycle in
+  which ``axi_arready`` was low, and such continuations leave one per cycle
+  first.
 * The two simulators draw different stimulus from one seed because several
   statements of the testbench make two draws from one generator in one
   expression (``build_table`` and the random test's latency and traffic
