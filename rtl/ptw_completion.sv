@@ -39,7 +39,8 @@ module ptw_completion
   logic [3:0]  write_pointer;
   logic [3:0]  read_pointer;
   logic [4:0]  count;
-  logic [4:0]  age;
+  logic [3:0]  entry_age [QUEUE_ENTRIES];
+  logic [3:0]  slot_wait;
 
   // Pointers and count
   always_ff @(posedge clk) begin
@@ -102,18 +103,34 @@ module ptw_completion
   // Room for the push register and one more
   assign space = ({1'b0, count} + {5'd0, push_valid}) < 6'(QUEUE_ENTRIES);
 
-  // Age of the head
+  // Age of each entry from its push, held at the limit. The head is the
+  // oldest queued completion, so its age decides the slot request.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      age <= 5'd0;
-    end else if (pop | ~head_valid | slot_forced) begin
-      age <= 5'd0;
-    end else if (~force_slot) begin
-      age <= age + 5'd1;
+    for (int i = 0; i < QUEUE_ENTRIES; i++) begin
+      if (push_valid & (write_pointer == 4'(i))) begin
+        entry_age[i] <= 4'd0;
+      end else if (entry_age[i] != 4'(QUEUE_AGE_LIMIT - 1)) begin
+        entry_age[i] <= entry_age[i] + 4'd1;
+      end
     end
   end
 
-  assign force_slot = (age >= 5'(QUEUE_AGE_LIMIT - 1));
+  // A forced slot reaches the completion register some cycles after it is
+  // made: no second request for the same head until it pops or the wait
+  // runs out
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_wait <= 4'd0;
+    end else if (pop | ~head_valid) begin
+      slot_wait <= 4'd0;
+    end else if (slot_forced) begin
+      slot_wait <= 4'(QUEUE_AGE_LIMIT - 1);
+    end else if (slot_wait != 4'd0) begin
+      slot_wait <= slot_wait - 4'd1;
+    end
+  end
+
+  assign force_slot = head_valid & (entry_age[read_pointer] == 4'(QUEUE_AGE_LIMIT - 1)) & (slot_wait == 4'd0);
 
   assign busy = head_valid | push_valid;
   assign pre_any = ((entry_valid & entry_pre) != '0);

@@ -74,7 +74,10 @@ module ptw_invalidate
     op_set = next_set;
     op_mask = queue_mask[queue_head];
     if (state == INV_REQUEST) begin
+      // The apply marker carries the invalidation's own page, whose set the
+      // kind-3 stale marking of the walkers compares with their keys
       op_valid = 1'b1;
+      op_set = page_set;
     end else if (state == INV_SWEEP) begin
       if (queue_count != 4'd0) begin
         op_valid = 1'b1;
