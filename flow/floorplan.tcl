@@ -71,6 +71,19 @@ if {$floorplan_kind eq "slice"} {
   }
   set core_width [snap_up $width $width_step]
   set core_height [snap_up $height $height_step]
+
+  # Keep a released outline while the predicted utilization stays within the tolerance
+  if {[info exists fixed_core]} {
+    lassign $fixed_core fixed_width fixed_height
+    set fixed_util [expr {($core_area - $macro_area) * $std_util / ($fixed_width * $fixed_height - $macro_area)}]
+    puts [format "Outline %.3f x %.3f um kept in place of %.3f x %.3f um, predicted utilization %.1f%%" \
+      $fixed_width $fixed_height $core_width $core_height [expr {100 * $fixed_util}]]
+    if {$fixed_util > $std_util + $std_util_tolerance} {
+      error [format "the kept outline gives %.1f%%, over %.1f%%" [expr {100 * $fixed_util}] [expr {100 * ($std_util + $std_util_tolerance)}]]
+    }
+    set core_width $fixed_width
+    set core_height $fixed_height
+  }
   set die_width [expr {$core_width + 2 * $core_margin}]
   set die_height [expr {$core_height + 2 * $core_margin}]
 } else {

@@ -13,6 +13,9 @@ set routed_area_growth   1.17
 set aspect_ratio         1.48
 set width_step           1.728
 set height_step          0.540
+
+# Outline of release 1.1, kept so that the top's die, floorplan and bump map do not move
+set fixed_core           {179.712 120.960}
 set core_margin          0.0
 set min_north_band       10.8
 set tap_cell             TAPCELL_ASAP7_75t_R

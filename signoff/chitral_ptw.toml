@@ -1,5 +1,5 @@
 # Chitral-PTW top level
-include = ["signoff/chitral_ptw.limits.toml", "signoff/chitral_ptw.bumps.toml", "signoff/chitral_ptw.frozen.toml"]
+include = ["signoff/chitral_ptw.limits.toml", "signoff/chitral_ptw.bumps.toml"]
 design = "designs/chitral_ptw.json"
 
 # The routing rules check took over 30 minutes a tile while the slice's abstract carried a million

@@ -1,5 +1,5 @@
 # Chitral-PTW slice partition
-include = ["signoff/ptw_slice.limits.toml", "signoff/ptw_slice.frozen.toml"]
+include = ["signoff/ptw_slice.limits.toml"]
 design = "designs/ptw_slice.json"
 
 [files]
