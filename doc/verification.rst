@@ -75,7 +75,8 @@ reached its load window 49 cycles apart in the two.
        random state of every flop. Covers R6, R7 and S3.
    * - ``+test=review``
      - Directed cases of the design review: R1, R2, R5, M1, M2 (in every
-       slice) and S5.
+       slice) and S5, and two walks against the completion-queue bound (see
+       Completion queue and stale walks).
    * - ``+test=corners``
      - An entry linked at a bucket head after the head was cached, a long
        chain while every slice floods first reads, buffered misses under a
@@ -88,7 +89,9 @@ reached its load window 49 cycles apart in the two.
        cached).
    * - ``+test=invalidate``
      - All three kinds against traffic, against walks in flight and against
-       the walk cache. Covers R4 and S6.
+       the walk cache, and a page invalidation while the walks of its key
+       read the entry (see Completion queue and stale walks). Covers R4 and
+       S6.
    * - ``+test=config``
      - Configuration updates against traffic, bucket bits clamped at both
        ends, table base changes, and the applied flag across a core reset.
@@ -139,20 +142,23 @@ Bounds checked in every run
 ===========================
 
 Every run fails on its own, with the request or read named, when one of these
-is broken:
+is broken. The agents act at the falling ``clk`` edge and date each
+handshake at the rising edge that samples it, which is how the Specification
+counts both bounds below.
 
 * a hit takes longer than the bound in the Specification, section Lookup
-  pipeline. The checker counts a request as a hit when its key is resident in
-  that slice. A key becomes resident at the first completion of a walk that
-  found it, and stays resident, by the rules of section TLB, while no request
-  for another key of the same set that is not resident has been outstanding
-  since, and no invalidation, configuration update or core reset has
-  intervened,
+  pipeline, counted from the edge that samples the request to the edge that
+  samples the completion. The checker counts a request as a hit when its key
+  is resident in that slice. A key becomes resident at the first completion
+  of a walk that found it, and stays resident, by the rules of section TLB,
+  while no request for another key of the same set that is not resident has
+  been outstanding since, and no invalidation, configuration update or core
+  reset has intervened,
 * a chain read leaves later than the bound in section Read requests and the
-  chain-read loop, measured only while the memory model holds
-  ``axi_arready`` high,
-* a walk's completions miss the bound in section Completion queue, in the
-  cases to which it applies,
+  chain-read loop, counted from the edge that samples the entry beat to the
+  edge that samples the next read's AR handshake. A gap is left out when the
+  memory model drew an ``axi_arready`` stall while the walker waited or
+  while its AR was at the pins,
 * an accepted request has no completion 50,000 cycles after it was accepted,
 * ``rp<i>_req_ready`` or ``axi_arvalid`` is high while the logic behind it is
   in reset, or ``reg_ack`` rises for an access that needs the core while
@@ -206,16 +212,98 @@ Resets
 ======
 
 ``+test=resets`` holds each reset for its minimum length
-(Specification, section Resets) and repeats the run with the reset starting in
-each cycle of one register command's crossing, from the request level rising
-to the acknowledge level falling. It checks that the interrupted command is
-carried out again and acknowledged after a core reset, that a command after a
-register reset waits for the old one and then takes effect, that each request
-accepted after the reset completes correctly, and that no read issued before a
-core reset is answered after it. It starts from a random state of every flop,
+(Specification, section Resets) and sweeps a reset over the crossing of one
+register command, starting it at successive cycles from the rise of
+``reg_req`` to just past the acknowledge. A core reset is swept over a counter
+read, an invalidation of all entries and a configuration update, and a
+register reset over a page invalidation. Every access swept by a core reset
+must be acknowledged. Its result is judged by the time of its acknowledge
+against the fall of ``rst_n`` (Specification, section Core reset alone),
+with the acknowledge timed at the falling ``reg_clk`` edge of the cycle in
+which ``reg_ack`` is high:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 32 44
+
+   * - Acknowledge
+     - Counter read returns
+     - Configuration update
+   * - before ``rst_n`` falls
+     - the count from before the reset
+     - undone by the reset: default configuration, applied flag clear
+   * - within four ``reg_clk`` cycles after
+     - the count from before the reset, or 0
+     - either of the other two outcomes
+   * - later
+     - 0, the count after the reset
+     - carried out after the reset: applied flag set, busy flag clear, and
+       walks under the new configuration
+
+The counter read is of the miss counter of the slice that the last recovery
+check used, so its count before the reset is never 0, and no request is sent
+between the reset and the acknowledge. After each configuration update, once
+every port is ready, the run reads ``STATUS`` until the busy flag is clear
+and then sends one walk, which the reference model checks against the
+configuration that the applied flag names. The update sweep steps by two
+cycles over the first 4 cycles and the last 32 before the acknowledge, where
+the four-cycle window lies, and by 64 in between, because each step costs a
+whole update and often a second run of it after the reset. In
+``+test=resets +seed=2`` the update sweep takes 25 steps and the counter-read
+sweep 47.
+
+An update that the core carries out after the reset keeps the ports low
+through its own drain and clear, which the Specification, section Core reset
+alone, allows: ready then rises when that command's TLB work is done. During
+that sweep the ports must therefore be ready within 300 cycles plus the length
+of one update (608 cycles in seed 2) after the end of the reset, where every
+other core reset allows 300. In ``+test=resets +seed=2`` the ports were ready
+at most 557 cycles after such a reset. The invalidation swept under a core reset clears every entry, as the
+reset does, so only its acknowledge and the recovery check after it show
+anything.
+
+The run also checks that a command after a register reset waits for the old
+one and then takes effect, that each request accepted after the reset
+completes correctly, and that no read issued before a core reset is answered
+after it. It starts from a random state of every flop,
 so a reset that fails to reach a flop behind a closed clock gate shows up as a
 wrong result. Sign-off's ``gatesim`` runs the testbench on the netlists from
 three random starts and from all ones.
+
+Completion queue and stale walks
+================================
+
+The bound of the Specification, section Completion queue, holds only for a
+walk that ends alone with the queue empty, so ``+test=review`` checks it on
+directed walks in which nothing else ends. The run watches the key, dates
+the R beat that ends the walk, and fails when a completion of the walk
+reaches the ``rp<i>_cpl_*`` pins more than 40 cycles after that beat. A
+completion is counted from the edge that loads it, one edge before the root
+port samples it. The walks are:
+
+* R2, a walk in slice 1 at a read latency of 40 cycles with two merged
+  requests, followed by 2,000 hits,
+* a key found at its bucket head in slice 0, requested three times in
+  consecutive cycles at a read latency of 8 cycles, with a hit on one of 30
+  resident keys, each in a TLB set of its own, offered behind it in every
+  cycle,
+* the same with a key whose bucket is empty, requested twice. Its walk fills
+  nothing, so no fill slot carries a completion.
+
+``+test=invalidate`` ends with the removal of a key through ``INV_COMMAND``
+while every slice's walk of it waits for the entry beat, which the memory
+model holds back. The key is alone in its bucket at the head of the chain. The
+run unlinks it, writes the kind-3 invalidation, and 60 cycles after the
+request sends the key again on every port before it lets the beats go. The
+walks are stale from the apply edge, so the run fails when a request accepted
+after the apply edge or after the acknowledge completes with the removed
+translation, by merging onto a stale walk or by a hit on its fill. It does so
+in sets 60 and 90, so that the second invalidation follows a page
+invalidation of another set.
+
+Both checks fail on the slice RTL of release 1.1, in both simulators: the
+three walks reach the pins 56, 56 and 50 cycles after their beats, and the
+requests for the removed key complete with status OK and its old page.
 
 Sets, walk cache and walkers
 ============================
@@ -555,10 +643,14 @@ busy flag cleared in the first update, and passed the second::
 With ``ptw_walk_cache.sv``, ``ptw_config.sv`` and ``ptw_slice.sv`` of release
 1.1, both parts pass, and so does every run of both levels' lists in the
 Verilator build. In the four-state simulator every run passes except
-``+test=random`` with seeds 8 and 9, which fail on a chain-read gap of 8 to 10
-cycles with the release 1.0 RTL and testbench as well. These stay in as listed
-misses. Their cause was traced in scratch copies of the testbench, with
-prints in the read memory model:
+``+test=random`` with seeds 8 and 9, which fail on chain-read gaps of 8 to 11
+cycles on the release 1.1 RTL, and failed with the release 1.0 RTL and
+testbench as well. These stay in as listed misses. Their cause was traced in
+scratch copies of the testbench, with prints in the read memory model. The
+figures in the first bullet are counted to the edge at which the AR became
+valid, one cycle less than the count of section Read requests and the
+chain-read loop, and the read in its example is now left out, because its
+AR met ``axi_arready`` low:
 
 * The gaps follow an ``axi_arready`` stall. While ``axi_arready`` is low, the
   skid register fills and continuations of several slices queue; they then

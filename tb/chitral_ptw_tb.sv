@@ -270,8 +270,11 @@ module chitral_ptw_tb;
     end
   end
 
-  // Every root port must be ready within 300 cycles of the end of a core reset
+  // Every root port must be ready within 300 cycles of the end of a core reset. A configuration update that
+  // the core carries out after the reset keeps the ports low through its own drain and clear as well, so
+  // the sweep of a core reset over an update widens the bound by the length of one update.
   bit ready_seen[PORTS];
+  int ready_bound = 300;
 
   always @(negedge clk) begin
     if (!core_pin) begin
@@ -281,10 +284,10 @@ module chitral_ptw_tb;
       foreach (ready_seen[p])
         if (req_ready[p] === 1'b1)
           ready_seen[p] = 1'b1;
-      if (cycle == core_rise_cycle + 300)
+      if (cycle == core_rise_cycle + ready_bound)
         foreach (ready_seen[p])
           if (!ready_seen[p])
-            fail($sformatf("port %0d not ready 300 cycles after the core reset ended", p));
+            fail($sformatf("port %0d not ready %0d cycles after the core reset ended", p, ready_bound));
     end
   end
 
@@ -319,6 +322,7 @@ module chitral_ptw_tb;
   bit register_chain = 1'b0;
   bit request_at_edge = 1'b0;
   bit ack_before = 1'b0;
+  realtime ack_time = 0.0;
 
   function automatic bit needs_core(bit write, bit [15:0] address);
     if (write)
@@ -374,8 +378,10 @@ module chitral_ptw_tb;
         reg_req = 1'b0;
         return;
       end
-      if (reg_ack === 1'b1)
+      if (reg_ack === 1'b1) begin
+        ack_time = $realtime;
         break;
+      end
       waited++;
       if (waited == 5 && !needs_core(write, address))
         fail($sformatf("%s of address %04h not acknowledged within four cycles", write ? "write" : "read", address));
@@ -496,14 +502,22 @@ module chitral_ptw_tb;
       fail($sformatf("invalidation kind %0d of %s was not acknowledged", kind, key_text(scope)));
   endtask
 
-  task automatic apply_config(bit [51:0] base, int bits, int limit, output bit done);
-    ptw_tb_table table_version;
-    int command;
-    bit [31:0] unused;
+  task automatic config_prepare(bit [51:0] base, int bits, int limit);
     reg_write_word(REG_TABLE_BASE_LO, base[31:0]);
     reg_write_word(REG_TABLE_BASE_HI, {12'h0, base[51:32]});
     reg_write_word(REG_BUCKET_BITS, 32'(bits));
     reg_write_word(REG_CHAIN_LIMIT, 32'(limit));
+  endtask
+
+  task automatic apply_config(bit [51:0] base, int bits, int limit, output bit done);
+    config_prepare(base, bits, limit);
+    config_command(base, bits, limit, done);
+  endtask
+
+  task automatic config_command(bit [51:0] base, int bits, int limit, output bit done);
+    ptw_tb_table table_version;
+    int command;
+    bit [31:0] unused;
     table_version = model.change();
     table_version.base = base[51:5];
     table_version.bucket_bits = bits;
@@ -551,6 +565,17 @@ module chitral_ptw_tb;
     #(reg_period * cycles);
     reg_rst_n = 1'b1;
   endtask
+
+  // Place the last acknowledge against the last core reset: 0 before rst_n fell, 1 within the four reg_clk
+  // cycles after, in which an access may still return its result from before the reset, 2 later. The
+  // acknowledge is timed at the falling reg_clk edge of its cycle, as the reg_ack check does.
+  function automatic int ack_against_reset();
+    if (ack_time < core_fall_time)
+      return 0;
+    if (ack_time - core_fall_time <= 4.0 * reg_period)
+      return 1;
+    return 2;
+  endfunction
 
   // ---------------------------------------------------------------------------------------------
   // traffic
@@ -1055,15 +1080,34 @@ module chitral_ptw_tb;
     drain();
   endtask
 
+  // Step through a configuration update in two cycles over its first cycles and over the 32 cycles before
+  // its acknowledge, where the window of four reg_clk cycles lies, and in 64 in between. Each step costs a
+  // whole update and often its second run after the reset, so steps of one cycle would not fit the run.
+  function automatic int config_offset(int offset, int length);
+    if (offset < 4 || offset >= length - 32)
+      return offset + 2 * sweep_step;
+    return offset + 64 < length - 32 ? offset + 64 : length - 32;
+  endfunction
+
   task automatic test_resets();
     key_t first;
     key_t second;
     ptw_tb_table table_version;
     bit [31:0] value;
+    bit [31:0] count_before;
+    bit [51:0] other_base;
     bit done;
+    bit applied;
     longint begin_cycle;
     longint length;
     int waited;
+    int recovered;
+    int when;
+    int timing[3];
+    int early;
+    int status_reads;
+    longint ready_worst;
+    real ack_delay;
 
     build_table(32, 300, 8);
     $display("cycle %0d: both resets at their minimum length from the start state", cycle);
@@ -1140,24 +1184,43 @@ module chitral_ptw_tb;
     foreach (ports[p])
       recovery_check(p);
 
-    // core reset started in each cycle of a register read's crossing
+    // core reset started in each cycle of a counter read's crossing. The miss counter of the slice that
+    // the last recovery check used is read first, so that a count from before the reset differs from one
+    // after it.
     set_latency(10, 20);
     begin_cycle = cycle;
     read_counter(0, EVENT_MISS, value);
     length = cycle - begin_cycle;
     $display("cycle %0d: core reset swept over a %0d-cycle counter read", cycle, length);
+    recovered = 0;
+    foreach (timing[i])
+      timing[i] = 0;
+    early = 0;
     for (int offset = 0; offset <= int'(length) + 2; offset += sweep_step) begin
+      read_counter(recovered, EVENT_MISS, count_before);
+      if (count_before == 0)
+        fail($sformatf("slice %0d counted no miss before the swept counter read", recovered));
       fork
-        read_counter(offset % PORTS, EVENT_HIT, value);
+        read_counter(recovered, EVENT_MISS, value);
         begin
           wait (reg_req === 1'b1);
           wait_cycles(offset);
           core_reset(8);
         end
       join
+      when = ack_against_reset();
+      timing[when]++;
+      early += int'(when == 1 && value == count_before);
+      if ((when == 0 && value != count_before) || (when == 1 && value != count_before && value != 0)
+          || (when == 2 && value != 0))
+        fail($sformatf("counter read at offset %0d acknowledged %0.2f reg_clk cycles after rst_n fell returned %0d, %0d before the reset",
+                       offset, (ack_time - core_fall_time) / reg_period, value, count_before));
       wait_ready();
-      recovery_check(offset % PORTS);
+      recovered = offset % PORTS;
+      recovery_check(recovered);
     end
+    $display("cycle %0d: counter reads acknowledged before the reset %0d, within four reg_clk cycles after it %0d (%0d with the count from before), later %0d",
+             cycle, timing[0], timing[1], early, timing[2]);
 
     // core reset started in each cycle of an invalidation's crossing
     begin_cycle = cycle;
@@ -1181,6 +1244,76 @@ module chitral_ptw_tb;
       wait_ready();
       recovery_check(offset % PORTS);
     end
+
+    // core reset started over a configuration update's crossing. Walks then show which configuration the
+    // core holds.
+    other_base = 52'h0_0456_7800_0000;
+    stage_table(other_base, 12, 8);
+    config_prepare(other_base, 12, 8);
+    fork
+      config_command(other_base, 12, 8, done);
+      begin
+        wait (reg_req === 1'b1 && reg_addr === REG_CONFIG_APPLY);
+        begin_cycle = cycle;
+      end
+    join
+    length = cycle - begin_cycle;
+    if (!done)
+      fail("configuration update before the sweep not acknowledged");
+    $display("cycle %0d: core reset swept over a %0d-cycle configuration update", cycle, length);
+    foreach (timing[i])
+      timing[i] = 0;
+    early = 0;
+    applied = 1'b1;
+    ready_bound = 300 + int'(length);
+    ready_worst = 0;
+    for (int offset = 0; offset <= int'(length) + 2; offset = config_offset(offset, int'(length))) begin
+      fork
+        config_command(other_base, 12, 8, done);
+        begin
+          wait (reg_req === 1'b1 && reg_addr === REG_CONFIG_APPLY);
+          wait_cycles(offset);
+          core_reset(8);
+        end
+      join
+      if (!done)
+        fail("configuration update was lost in a core reset");
+      when = ack_against_reset();
+      ack_delay = (ack_time - core_fall_time) / reg_period;
+      timing[when]++;
+      wait_ready();
+      if (cycle - core_rise_cycle > ready_worst)
+        ready_worst = cycle - core_rise_cycle;
+
+      // wait out an update that the core carries out again after the reset
+      wait_cycles(24);
+      status_reads = 0;
+      do begin
+        reg_read_word(REG_STATUS, value);
+        status_reads++;
+      end while (value[1] && status_reads < 100);
+      applied = value[3];
+      early += int'(when == 1 && !applied);
+      if (value[1] || (when == 0 && applied) || (when == 2 && !applied))
+        fail($sformatf("configuration update at offset %0d acknowledged %0.2f reg_clk cycles after rst_n fell: STATUS %08h",
+                       offset, ack_delay, value));
+      if (applied) begin
+        table_version = model.change();
+        table_version.base = other_base[51:5];
+        table_version.bucket_bits = 12;
+        table_version.chain_limit = 8;
+        model.retire_all(model.latest());
+      end
+      send_good(offset % PORTS, ports[offset % PORTS].hit(offset % ports[offset % PORTS].hits()));
+      drain();
+    end
+    $display("cycle %0d: configuration updates acknowledged before the reset %0d, within four reg_clk cycles after it %0d (%0d not carried out again), later %0d",
+             cycle, timing[0], timing[1], early, timing[2]);
+    $display("cycle %0d: every port ready at most %0d cycles after the end of a reset in the sweep (bound %0d)", cycle,
+             ready_worst, ready_bound);
+    ready_bound = 300;
+    if (applied)
+      apply_config_checked(52'h0, 10, 16);
 
     // register reset started in each cycle of an invalidation's crossing
     first = ports[1].hit(0);
@@ -1252,12 +1385,35 @@ module chitral_ptw_tb;
     drain();
   endtask
 
+  // Every completion of a walk that ended alone with the queue empty reaches the pins within 40 cycles of its
+  // last beat. A completion is at the pins from the edge before the one that samples it.
+  function automatic void check_walk_completions(string what, bit [46:0] line, int requests);
+    longint delay;
+    longint worst;
+    string delays;
+    board.watch_on = 1'b0;
+    if (board.watch_edges.size() != requests || !r_edge.exists(line)) begin
+      fail($sformatf("%s: %0d completions of the walk, expected %0d", what, board.watch_edges.size(), requests));
+      return;
+    end
+    worst = 0;
+    delays = "";
+    foreach (board.watch_edges[i]) begin
+      delay = board.watch_edges[i] - 1 - r_edge[line];
+      delays = {delays, $sformatf(" %0d", delay)};
+      if (delay > worst)
+        worst = delay;
+    end
+    $display("%s: walk completions at the pins%s cycles after the last beat", what, delays);
+    if (worst > WALK_COMPLETION_LIMIT)
+      fail($sformatf("%s: walk completion reached the pins %0d cycles after the last beat (limit %0d)", what, worst,
+                     WALK_COMPLETION_LIMIT));
+  endfunction
+
   task automatic review_r2();
     ptw_tb_table table_version;
     key_t key;
     bit [46:0] line;
-    longint delay;
-    longint worst;
     $display("cycle %0d: R2 one walk with two merges, then 2000 cycles of hits", cycle);
     set_latency(40, 40);
     table_version = model.change();
@@ -1270,20 +1426,35 @@ module chitral_ptw_tb;
     send(1, key, 3'b000);
     send_hits(1, 2000);
     drain();
-    board.watch_on = 1'b0;
-    if (board.watch_edges.size() != 3 || !r_edge.exists(line)) begin
-      fail($sformatf("R2: %0d completions of the merged walk", board.watch_edges.size()));
+    check_walk_completions("R2", line, 3);
+  endtask
+
+  // A walk at a short read latency, with a hit on one of 30 resident keys offered behind it in every cycle.
+  // A key that is found brings the slot of its fill for one completion, and one that faults brings none.
+  task automatic review_queue_wait(int port, bit found, int requests);
+    ptw_tb_table table_version;
+    key_t key;
+    bit [46:0] line;
+    string what;
+    what = found ? "found" : "faulting";
+    what = $sformatf("completion queue, %s key with %0d requests", what, requests);
+    $display("cycle %0d: %s under hits in every cycle", cycle, what);
+    set_latency(8, 8);
+    table_version = model.change();
+    key = lonely_key(table_version, found ? 202 : 203, domains[port % 4]);
+    if (found) begin
+      add_key(table_version, key, 0);
+      line = entry_line(table_version, key);
     end else begin
-      worst = 0;
-      foreach (board.watch_edges[i]) begin
-        delay = board.watch_edges[i] - r_edge[line];
-        if (delay > worst)
-          worst = delay;
-      end
-      $display("R2: last of three walk completions %0d cycles after the entry arrived", worst);
-      if (worst > 72)
-        fail($sformatf("R2: walk completion waited %0d cycles behind hits", worst));
+      line = table_version.head_line(table_version.bucket(key));
     end
+    board.watch(key);
+    repeat (requests)
+      send(port, key, 3'b000);
+    for (int i = 0; i < 400; i++)
+      send_good(port, ports[port].hit(i % 30));
+    drain();
+    check_walk_completions(what, line, requests);
   endtask
 
   task automatic review_r4(int kind);
@@ -1434,6 +1605,8 @@ module chitral_ptw_tb;
     drain();
     review_r1();
     review_r2();
+    review_queue_wait(0, 1'b1, 3);
+    review_queue_wait(0, 1'b0, 2);
     review_r5();
     review_m1();
     review_m2();
@@ -1739,6 +1912,47 @@ module chitral_ptw_tb;
   // ---------------------------------------------------------------------------------------------
   // invalidations
 
+  // Remove a key from the table and invalidate its page while every slice's walk of it waits for the entry
+  // beat. Those walks become stale at the apply edge, so requests accepted after it and after the
+  // acknowledge must fault.
+  task automatic invalidate_entry_read(int set);
+    ptw_tb_table table_version;
+    key_t key;
+    bit [46:0] line;
+    bit done;
+    $display("cycle %0d: page invalidation while the walks of its key read the entry (set %0d)", cycle, set);
+    set_latency(20, 30);
+    table_version = model.change();
+    key = lonely_key(table_version, set, domains[3]);
+    add_key(table_version, key, 0);
+    line = entry_line(table_version, key);
+    hold_line[line] = 1'b1;
+    foreach (ports[p])
+      send(p, key, 3'b000);
+    wait_read(line, reads_of(line) + PORTS);
+
+    // unlink the entry, then invalidate the page
+    table_version = model.change();
+    model.remove_key(table_version, key);
+    invalidate_prepare(key);
+    fork
+      invalidate_command(INVALIDATE_PAGE, key, done);
+      begin
+        wait (reg_req === 1'b1 && reg_addr === REG_INV_COMMAND);
+        wait_cycles(APPLY_MARGIN);
+        foreach (ports[p])
+          send(p, key, 3'b000);
+        wait_cycles(20);
+        hold_line.delete(line);
+      end
+    join
+    if (!done)
+      fail("page invalidation during an entry read not acknowledged");
+    foreach (ports[p])
+      send(p, key, 3'b000);
+    drain();
+  endtask
+
   task automatic test_invalidate();
     ptw_tb_table table_version;
     key_t key;
@@ -1889,6 +2103,10 @@ module chitral_ptw_tb;
     end
     stop_traffic();
     drain();
+
+    // far apart sets, so that the second follows a page invalidation of another set
+    invalidate_entry_read(60);
+    invalidate_entry_read(90);
     check_fault_counters();
     reg_expect(REG_STATUS, 32'h3, 32'h0);
   endtask

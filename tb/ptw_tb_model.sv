@@ -24,6 +24,7 @@ package ptw_tb_model;
   // bounds
   localparam int HIT_LATENCY_LIMIT = 8;
   localparam int CHAIN_GAP_LIMIT = 7;
+  localparam int WALK_COMPLETION_LIMIT = 40;
   // edges from a reset pin to the logic that it resets
   localparam int SLICE_RESET_EDGE = 5;
   localparam int SPINE_RESET_EDGE = 3;

@@ -40,6 +40,9 @@ module ptw_tb_read_memory (
   bit        ar_holding = 1'b0;
   bit [51:0] ar_address = 52'h0;
   bit [7:0]  ar_id = 8'h0;
+  bit        ar_chain = 1'b0;
+  longint    ar_chain_edge = 0;
+  bit        ar_chain_stalled = 1'b0;
 
   initial begin
     arready = 1'b0;
@@ -63,6 +66,7 @@ module ptw_tb_read_memory (
     pending.delete();
     beat_valid = 1'b0;
     ar_holding = 1'b0;
+    ar_chain = 1'b0;
     reads_outstanding = 0;
     foreach (slice_reads[s])
       slice_reads[s] = 0;
@@ -72,9 +76,8 @@ module ptw_tb_read_memory (
     end
   endfunction
 
-  // Check a new read and measure the gap when it continues a chain
+  // Check a new read and note the beat that it continues
   function automatic void arrive();
-    int gap;
     if (x_checks && ($isunknown(araddr) || $isunknown(arid) || $isunknown(arlen) || $isunknown(arsize)
                      || $isunknown(arburst)))
       fail("unknown AR fields while axi_arvalid is high");
@@ -83,22 +86,34 @@ module ptw_tb_read_memory (
                      arburst));
     if (arid[7:5] > 3'd5)
       fail($sformatf("ARID %02h names no slice", arid));
+    ar_chain = 1'b0;
     if (waiting[arid]) begin
       if (araddr[51:5] == waiting_line[arid]) begin
-        gap = int'(cycle - waiting_edge[arid]);
-        if (waiting_stalled[arid]) begin
-          chain_gaps_stalled++;
-        end else begin
-          chain_gaps_checked++;
-          if (gap > chain_gap_max)
-            chain_gap_max = gap;
-          if (gap > CHAIN_GAP_LIMIT)
-            fail($sformatf("chain read for ARID %02h address %013h valid %0d cycles after the previous beat (limit %0d)",
-                           arid, araddr, gap, CHAIN_GAP_LIMIT));
-        end
+        ar_chain = 1'b1;
+        ar_chain_edge = waiting_edge[arid];
+        ar_chain_stalled = waiting_stalled[arid];
       end
       waiting[arid] = 1'b0;
     end
+  endfunction
+
+  // Time a chain read from the edge that sampled its entry beat to the edge that samples its AR handshake
+  function automatic void time_chain(longint at_edge);
+    int gap;
+    if (!ar_chain)
+      return;
+    ar_chain = 1'b0;
+    if (ar_chain_stalled) begin
+      chain_gaps_stalled++;
+      return;
+    end
+    gap = int'(at_edge - ar_chain_edge);
+    chain_gaps_checked++;
+    if (gap > chain_gap_max)
+      chain_gap_max = gap;
+    if (gap > CHAIN_GAP_LIMIT)
+      fail($sformatf("chain read for ARID %02h address %013h taken %0d cycles after the previous beat (limit %0d)",
+                     arid, araddr, gap, CHAIN_GAP_LIMIT));
   endfunction
 
   function automatic void take(longint at_edge);
@@ -193,11 +208,15 @@ module ptw_tb_read_memory (
           fail("AR address or ID changed before its handshake");
         if (!ar_holding)
           arrive();
-        if (!ready)
+        if (!ready) begin
           foreach (waiting_stalled[i])
             waiting_stalled[i] = 1'b1;
-        if (ready)
+          ar_chain_stalled = 1'b1;
+        end
+        if (ready) begin
+          time_chain(cycle + 1);
           take(cycle + 1);
+        end
         ar_holding = !ready;
         ar_address = araddr;
         ar_id = arid;

@@ -63,7 +63,7 @@ module ptw_tb_root_port #(
       end else begin
         if (board.key_of(PORT, cpl_tag, done_key))
           ports[PORT].close_miss(done_key);
-        message = board.complete(PORT, cpl_tag, cpl_status, cpl_page, cycle);
+        message = board.complete(PORT, cpl_tag, cpl_status, cpl_page, cycle + 1);
         if (message != "")
           fail(message);
       end
