@@ -135,8 +135,10 @@ sign-off runs by their check names.
      - The chain-loop table counted edges differently from the lookup table.
      - minor
      - Both tables count from the capture at edge 0, and both bounds are
-       measured between the handshakes at the pins.
-     - ``+test=workload`` (both figures)
+       measured between the handshakes at the pins, at the edges that sample
+       them.
+     - ``+test=workload`` (both figures: a hit takes 6 cycles against 8, and
+       the chain-read loop 6 against 7)
    * - M4
      - The planned 63% and sign-off's ``utilisation_pct`` count different
        areas.

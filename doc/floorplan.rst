@@ -74,10 +74,14 @@ At 32 walkers the synthesized slice has 7,181 um2 of standard cells, and the
 scan swap adds 881 um2. Port buffers, the clock tree and timing and hold
 repair added another 17% in the routed slice, so the floorplan sizes the
 core for the scan netlist's area times 1.17 at 63%. The slice outline is
-179.712 x 120.960 um, and the routed slice has 62.1% standard-cell
-utilization (73.2% with the macros). The die is 542.592 x 285.120 um
+179.712 x 120.960 um. Sized that way, release 1.2's netlist would need one
+row more, so the slice settings keep the outline of release 1.1
+(``fixed_core``), whose predicted utilization is 63.0%, and the top's die,
+floorplan and bump map do not move. The floorplan stops if a kept outline
+would predict more than 66%. The routed slice has 62.1% standard-cell
+utilization (73.1% with the macros). The die is 542.592 x 285.120 um
 (1.90 : 1), with 1.728 um channels between the slice columns and a 43.2 um
-spine. These figures are from the flow run of commit 3ac5302.
+spine. These figures are from the flow run of commit 9736244.
 
 Slice pins
 ==========
