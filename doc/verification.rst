@@ -81,7 +81,9 @@ reached its load window 49 cycles apart in the two.
      - An entry linked at a bucket head after the head was cached, a long
        chain while every slice floods first reads, buffered misses under a
        stream of new misses, an invalidation against queued walk
-       completions, and a configuration update under full load.
+       completions, continuations of every walker that wait behind a held
+       AR channel (three-entry chains, each beat released while no AR is
+       taken), and a configuration update under full load.
    * - ``+test=faults``
      - Empty buckets, null next pointers, the chain limit (including 0 as
        256), permission faults on hits and walks, read errors on heads and
@@ -299,7 +301,13 @@ walks are stale from the apply edge, so the run fails when a request accepted
 after the apply edge or after the acknowledge completes with the removed
 translation, by merging onto a stale walk or by a hit on its fill. It does so
 in sets 60 and 90, so that the second invalidation follows a page
-invalidation of another set.
+invalidation of another set. The run then holds eight walks of slice 0 at
+their entry beats, each with three requests, across a page invalidation of
+an unrelated key, releases the beats shortly after the apply edge while hits
+on the same port fill every cycle, and fails when a request accepted before
+the apply edge is still open at the acknowledge (Specification, section
+Invalidation: every completion held by a walk at the apply edge leaves the
+pins before ``inv_done``).
 
 Both checks fail on the slice RTL of release 1.1, in both simulators: the
 three walks reach the pins 56, 56 and 50 cycles after their beats, and the

@@ -810,6 +810,20 @@ module chitral_ptw_tb;
     end
   endtask
 
+  // Wait until the memory holds a given number of reads
+  task automatic wait_outstanding(int count, int limit = 4000);
+    int waited;
+    waited = 0;
+    while (reads_outstanding != count) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d reads outstanding after %0d cycles, expected %0d", reads_outstanding, limit, count));
+        break;
+      end
+    end
+  endtask
+
   function automatic int reads_of(bit [46:0] line);
     return ar_count.exists(line) ? ar_count[line] : 0;
   endfunction
@@ -1729,6 +1743,62 @@ module chitral_ptw_tb;
     end
   endtask
 
+  // Every walker of every slice walks a chain of three new entries in a bucket of its own. The beats of the
+  // first and of the second entry are each released while the AR channel is held, so that nearly every
+  // walker's continuation has to wait in its walker and is sent later, lowest walker first.
+  task automatic corner_queued_continuations();
+    ptw_tb_table table_version;
+    key_t keys[$];
+    key_t key;
+    key_t middle;
+    key_t front;
+    bit taken[bit [19:0]];
+    bit [46:0] lines[2][$];
+    $display("cycle %0d: continuations of every walker queued behind a held AR channel", cycle);
+    set_latency(10, 20);
+    table_version = model.change();
+    for (int i = 0; i < PORTS * WALKERS; i++) begin
+      do
+        key = fresh_key(128 + int'(rng.below(128)), domains[(i / WALKERS) % 4]);
+      while (taken.exists(table_version.bucket(key)));
+      taken[table_version.bucket(key)] = 1'b1;
+      middle = bucket_mate(key);
+      front = bucket_mate(key);
+      add_key(table_version, key, 0);
+      add_key(table_version, middle, 0);
+      add_key(table_version, front, 0);
+      keys.push_back(key);
+      lines[0].push_back(entry_line(table_version, front));
+      lines[1].push_back(entry_line(table_version, middle));
+    end
+
+    // The keys were never walked, so only the new table can answer them. Clear the walk cache as well,
+    // because a fault after a cached head is walked again from memory and would hide a wrong read.
+    command_count++;
+    foreach (keys[i])
+      model.retire(command_count, INVALIDATE_PAGE, keys[i], model.latest(), 0, 0);
+    invalidate_checked(INVALIDATE_PAGE, fresh_key(0, 16'hFFFF ^ domains[0]));
+
+    foreach (lines[step])
+      foreach (lines[step][i])
+        hold_line[lines[step][i]] = 1'b1;
+    foreach (keys[i])
+      send_good(i / WALKERS, keys[i]);
+
+    // release each held entry while no read address is taken
+    for (int step = 0; step < 2; step++) begin
+      foreach (lines[step][i])
+        wait_read(lines[step][i], 1);
+      ar_block = 1'b1;
+      foreach (lines[step][i])
+        hold_line.delete(lines[step][i]);
+      wait_outstanding(0);
+      wait_cycles(10);
+      ar_block = 1'b0;
+    end
+    drain();
+  endtask
+
   // Copy every key into a table at another base with new pages
   function automatic void stage_table(bit [51:0] base, int bits, int limit);
     ptw_tb_table scratch;
@@ -1772,6 +1842,7 @@ module chitral_ptw_tb;
     corner_continuation();
     corner_starvation();
     corner_queued_completions();
+    corner_queued_continuations();
     corner_config_load();
   endtask
 
@@ -1953,6 +2024,75 @@ module chitral_ptw_tb;
     drain();
   endtask
 
+  // Walks of one slice hold their entry beats across a page invalidation of an unrelated key and end
+  // together after the apply edge, while hits every cycle keep their completions in the completion queue.
+  // The other slices stay idle so that their inv_done does not hide an early one from this slice.
+  task automatic invalidate_queued_walks();
+    localparam int HELD_WALKS = 8;
+    ptw_tb_table table_version;
+    key_t keys[$];
+    bit [46:0] lines[$];
+    int line_reads[$];
+    bit [12:0] accepted_earlier[$];
+    key_t scope;
+    int left;
+    longint release_cycle;
+    $display("cycle %0d: walk completions queued behind hits on one port across a page invalidation", cycle);
+    set_latency(10, 20);
+    warm(0);
+    drain();
+
+    // hold every walk at its entry beat
+    table_version = model.change();
+    for (int i = 0; i < HELD_WALKS; i++) begin
+      keys.push_back(lonely_key(table_version, 128 + int'(rng.below(128)), domains[0]));
+      add_key(table_version, keys[i], 0);
+      lines.push_back(entry_line(table_version, keys[i]));
+      hold_line[lines[i]] = 1'b1;
+    end
+    foreach (lines[i])
+      line_reads.push_back(reads_of(lines[i]));
+    foreach (keys[i])
+      repeat (3)
+        send_good(0, keys[i]);
+    foreach (lines[i])
+      wait_read(lines[i], line_reads[i] + 1);
+    traffic(0, 100, 100);
+    wait_cycles(20);
+    foreach (board.outstanding[index])
+      accepted_earlier.push_back(index);
+
+    scope = fresh_key(0, 16'hFFFF ^ domains[0]);
+    invalidate_prepare(scope);
+    fork
+      invalidate_checked(INVALIDATE_PAGE, scope);
+      begin
+        wait (reg_req === 1'b1 && reg_addr === REG_INV_COMMAND);
+        wait_cycles(APPLY_MARGIN + 10);
+        release_cycle = cycle;
+        foreach (lines[i])
+          hold_line.delete(lines[i]);
+      end
+      begin
+        wait (reg_req === 1'b1 && reg_addr === REG_INV_COMMAND);
+        @(negedge reg_clk);
+        while (reg_ack !== 1'b1)
+          @(negedge reg_clk);
+        left = 0;
+        foreach (accepted_earlier[i])
+          if (board.outstanding.exists(accepted_earlier[i])) begin
+            left++;
+            fail($sformatf("port %0d tag %0d accepted before the invalidation completed after its acknowledge",
+                           accepted_earlier[i][12:10], accepted_earlier[i][9:0]));
+          end
+        $display("cycle %0d: invalidation acknowledged %0d cycles after the release, %0d of %0d earlier requests open",
+                 cycle, cycle - release_cycle, left, accepted_earlier.size());
+      end
+    join
+    stop_traffic();
+    drain();
+  endtask
+
   task automatic test_invalidate();
     ptw_tb_table table_version;
     key_t key;
@@ -2107,6 +2247,7 @@ module chitral_ptw_tb;
     // far apart sets, so that the second follows a page invalidation of another set
     invalidate_entry_read(60);
     invalidate_entry_read(90);
+    invalidate_queued_walks();
     check_fault_counters();
     reg_expect(REG_STATUS, 32'h3, 32'h0);
   endtask
