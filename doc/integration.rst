@@ -400,18 +400,20 @@ of ``make power`` on the released layouts.
    * - Figure
      - Value
    * - standard-cell power at full load, idle, one slice busy
-     - 121.1, 6.8 (5.6%) and 26.0 mW (21.5%)
+     - 119.7, 6.3 (5.3%) and 25.4 mW (21.2%)
    * - total power with the SRAMs at full load, idle, one slice busy
-     - 241.0, 10.4 and 48.9 mW
+     - 239.6, 9.9 and 48.3 mW
    * - 1.25 times full load
-     - 301.2 mW, or 331.4 mW with every SRAM enabled in every cycle
-   * - full-load power in the top's sign-off run of release 1.1
-     - 376.1 mW, of which 369.3 mW in the six slices
+     - 299.5 mW, or 329.7 mW with every SRAM enabled in every cycle
+   * - full-load power in the top's sign-off run
+     - not yet judged on release 1.2; 376.1 mW in release 1.1, of which 369.3 mW in
+       the six slices
    * - static drop inside a slice, limit 0.6%
-     - 0.456% (3.19 mV), slice's sign-off run of release 1.1
+     - 0.438% on ``VSS`` (3.07 mV) and 0.416% on ``VDD``, slice's sign-off
+       run of release 1.2
    * - static drop from the bumps to the slice pins, limit 1.8%
-     - 1.115% on ``VDD`` (7.81 mV) and 1.102% on ``VSS`` (7.71 mV), top's
-       sign-off run of release 1.1
+     - not yet judged on release 1.2; 1.115% on ``VDD`` (7.81 mV) and 1.102% on
+       ``VSS`` in release 1.1
 
 Sign-off judges the drop at its own full-load power, which counts every SRAM
 at its full figure on top of the energy in the SRAM's Liberty file, and so
@@ -421,14 +423,17 @@ block draws about 0.34 A at full load, and about 0.54 A at sign-off's power.
 Known deviations and gaps
 =========================
 
-Release 1.1 follows the Specification in the two places where release 1.0
-did not: the walk cache keeps its victim state per set, and the applied flag
-of ``STATUS`` rises at the end of an update. Software that polls ``STATUS``
+Release 1.2 has no known deviation from the Specification. Since release
+1.1 the walk cache keeps its victim state per set, and the applied flag of
+``STATUS`` rises at the end of an update, so software that polls ``STATUS``
 after ``CONFIG_APPLY`` can wait for either flag, because the busy flag falls
-one ``clk`` cycle after the applied flag rises. You should still know these:
+one ``clk`` cycle after the applied flag rises. Release 1.2 adds that a page
+invalidation makes the walk of its key stale, and that a queued completion
+gets its slot once it has waited 16 cycles. You should still know these:
 
 * Sign-off's DRC samples windows of a large die. The project's whole-die DRC
-  finished both levels of release 1.1 and marks rules outside its stock set:
+  finished both levels of release 1.1, and the slice of release 1.2, and
+  marks rules outside its stock set:
   the via-width rule on the top's M7 and M8 power-grid vias, M4 and M5
   spacing and tip-to-tip rules that the router is not given, and V0 and LIG
   rules inside the kit's ``ICGx1``, ``TIELOx1`` and ``TIEHIx1`` cells, which

@@ -17,13 +17,15 @@ disabled one, not a measurement.
 Figures
 =======
 
-The figures come from the ``check-power`` run of ``make signoff`` in the
-clean checkout of release 1.1 (commit 69a8d01), on the released layouts
-(4,545 s). That check runs the same script as ``make power`` and writes the
-same report, as ``build/checks/check-power.txt``. They are at the typical
-corner (TT) in ``func`` mode with the 909 ps clock. Release 1.0's figures, from
-the same check on commit 4d3a9da, follow in brackets where they differ; the
-patch of release 1.1 adds about 0.1 mW to a busy slice.
+The figures come from the ``check-power`` run in the clean checkout of
+release 1.2 (commit fbd35d8), on the released layouts (2,956 s), which ran the
+own checks of ``make signoff`` beside its whole sign-off runs. That check runs
+the same script as ``make power`` and writes the same report, as
+``build/checks/check-power.txt``. They are at the typical corner (TT) in
+``func`` mode with the 909 ps clock. Release 1.1's figures, from the same
+check on commit 69a8d01, follow in brackets where they differ. The new layout
+of release 1.2 takes about 0.25 mW less in a busy slice and 0.1 mW less in an
+idle one.
 
 .. list-table:: Standard-cell power (mW)
    :header-rows: 1
@@ -34,29 +36,29 @@ patch of release 1.1 adds about 0.1 mW to a busy slice.
      - Idle
      - One busy
    * - spine (top without the slices)
-     - 5.11 (5.10)
-     - 2.50 (2.49)
-     - 2.96
+     - 5.16 (5.11)
+     - 2.66 (2.50)
+     - 3.10 (2.96)
    * - one slice, busy
-     - 19.34 (19.24)
+     - 19.10 (19.34)
      - ``-``
-     - 19.29 (19.22)
+     - 19.06 (19.29)
    * - one slice, idle
      - ``-``
-     - 0.72
-     - 0.75
+     - 0.61 (0.72)
+     - 0.64 (0.75)
    * - whole block
-     - 121.12 (120.56)
-     - 6.80 (6.79)
-     - 25.99 (25.92)
+     - 119.75 (121.12)
+     - 6.33 (6.80)
+     - 25.37 (25.99)
    * - share of full load
      - 100%
-     - 5.6% (limit 15%)
-     - 21.5% (limit 30%)
+     - 5.3% (limit 15%)
+     - 21.2% (limit 30%)
 
 Both ratios are within their limits. In a busy slice the clock network and
-the flops draw 15.8 of the 19.34 mW, and an idle slice draws 0.72 mW, of
-which 0.28 mW is in its clock network.
+the flops draw 15.7 of the 19.10 mW, and an idle slice draws 0.61 mW, of
+which 0.24 mW is in its clock network.
 
 .. list-table:: Total power with the SRAMs (mW)
    :header-rows: 1
@@ -67,17 +69,17 @@ which 0.28 mW is in its clock network.
      - Idle
      - One busy
    * - standard cells
-     - 121.12
-     - 6.80
-     - 25.99
+     - 119.75
+     - 6.33
+     - 25.37
    * - SRAMs, at their enable share
-     - 119.85
+     - 119.86
      - 3.60
      - 22.92
    * - whole block
-     - 240.97
-     - 10.40
-     - 48.90
+     - 239.61
+     - 9.93
+     - 48.29
 
 At full load a slice's six SRAMs are enabled in 66.6% to 66.7% of the
 cycles on average over the six, so they draw 19.9 to 20.0 mW against the 24
@@ -91,22 +93,23 @@ slice enabled an SRAM.
    * - Case
      - Power
    * - full load, SRAMs at their enable share
-     - 240.97
+     - 239.61
    * - the same, times 1.25
-     - 301.22
+     - 299.51
    * - full load, every SRAM enabled in every cycle
-     - 265.12
+     - 263.75
    * - the same, times 1.25
-     - 331.40
+     - 329.68
    * - full load, SRAMs counted as sign-off's ``power`` check counts them
-     - 376.38
+     - 375.00
 
 Sign-off's ``power`` check, on which its drop analysis rests, adds the
 specification's 5 mW and 2 mW to every SRAM instance on top of the energy
 that the SRAM's Liberty file gives, whatever its enables do. The last row
 counts the SRAMs that way, with the Liberty energy from the same run (18.54 mW
 for a busy slice's six SRAMs). It is close to the 376.1 mW that the top's
-sign-off run of the same ``make signoff`` recorded, on which the drop figures
+sign-off run of release 1.1 recorded (the top's run of release 1.2 had not
+ended when these figures were written), on which the drop figures
 of the Integration Notes rest.
 
 Activity
@@ -187,7 +190,7 @@ Limits of the method
 
 * Five slices run on their RTL, so their standard-cell power is taken from
   ``u_slice0``. With every walker kept busy the slices see nearly the same
-  traffic: at full load their SRAMs draw from 19.91 mW (slice 0) to 20.04 mW
+  traffic: at full load their SRAMs draw from 19.92 mW (slice 0) to 20.03 mW
   (slice 5), so six times ``u_slice0``'s standard-cell power is likely close to the
   whole, not an upper figure.
 * The SPEF is the flow's one extraction, not sign-off's typical one.
@@ -199,6 +202,6 @@ Clock gating and SRAM enables
 =============================
 
 ``make power`` also runs the own checks ``check-gating`` and
-``check-sram-idle`` on the same build. 100% of the slice's 12,224 flops (12,078 in release 1.0) and
+``check-sram-idle`` on the same build. 100% of the slice's 12,287 flops (12,224 in release 1.1) and
 96.6% of the spine's 2,741 flops are behind a clock gate (limit 90%), and no
 SRAM of the 36 was enabled in 3,000 idle cycles after the post-reset clear.

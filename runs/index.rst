@@ -180,6 +180,43 @@ change.
      - 0
      - 2,921 (12.0%)
 
+   * - release 1.2, core sized from the netlist (not kept)
+     - ptw_slice
+     - final
+     - +14.5
+     - 0
+     - +8.6
+     - not recorded
+     - 0
+     - not recorded
+   * - release 1.2, core sized from the netlist (not kept)
+     - chitral_ptw
+     - final
+     - +12.1
+     - 0
+     - +14.7
+     - not recorded
+     - 0
+     - not recorded
+   * - release 1.2, release 1.1's outline kept (commit 9736244)
+     - ptw_slice
+     - final
+     - +8.7
+     - 0
+     - +9.2
+     - 0 (35 edges over the adjusted capacity)
+     - 0
+     - 9,558 (62.1%)
+   * - release 1.2, release 1.1's outline kept (commit 9736244)
+     - chitral_ptw
+     - final
+     - +42.1
+     - 0
+     - +16.9
+     - 0
+     - 0
+     - 2,920 (12.0%)
+
 The runs of commits f2d0b67 (slice) and a6ac18d (top) are the ones that went
 to the last whole sign-off (record of the last whole sign-off run); the run of
 commit 3ed1202 went to the first. The run with BUFx12f slice outputs tried two fixes for the remaining misses on root-port

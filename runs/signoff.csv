@@ -20,23 +20,23 @@ chitral_ptw,setup_slack_ns,0.036567
 chitral_ptw,synth_cells,9824
 chitral_ptw,timed_endpoints,17426
 chitral_ptw,wire_length_um,603968
-ptw_slice,bench_chain_read_gap_max_cycles,5
-ptw_slice,bench_cycles,14076
-ptw_slice,bench_hit_latency_max_cycles,5
+ptw_slice,bench_chain_read_gap_max_cycles,6
+ptw_slice,bench_cycles,14054
+ptw_slice,bench_hit_latency_max_cycles,6
 ptw_slice,bench_hit_lookups_per_kcycle,1000
 ptw_slice,bench_load_end_ns,7881
-ptw_slice,bench_load_lookups_per_kcycle,968
+ptw_slice,bench_load_lookups_per_kcycle,969
 ptw_slice,bench_load_start_ns,5154
 ptw_slice,bench_load_walker_occupancy_percent,96
-ptw_slice,cell_area_um2,9443.13
+ptw_slice,cell_area_um2,9466.46
 ptw_slice,core_area_um2,21738
 ptw_slice,die_area_um2,21738
 ptw_slice,excepted_endpoints,0
 ptw_slice,exceptions,2
-ptw_slice,hold_slack_ns,0.006757
+ptw_slice,hold_slack_ns,0.00899
 ptw_slice,period_ns,0.909
-ptw_slice,power_mw,61.5501
-ptw_slice,setup_slack_ns,0.016819
-ptw_slice,synth_cells,43165
-ptw_slice,timed_endpoints,54238
-ptw_slice,wire_length_um,506177
+ptw_slice,power_mw,61.2963
+ptw_slice,setup_slack_ns,0.008772
+ptw_slice,synth_cells,43581
+ptw_slice,timed_endpoints,54526
+ptw_slice,wire_length_um,497845

@@ -1,0 +1,65 @@
+=================
+Release 1.2 Notes
+=================
+
+Release 1.2 of Chitral-PTW mends two defects of the slice that break rules of
+the Specification, and is laid out by a new run of the flow on the outline of
+release 1.1.
+
+* A removal through ``INV_COMMAND`` (kind 3) now makes the walk of its key
+  stale when that walk is in flight at the apply edge, so the walk fills
+  nothing and a request accepted after the apply edge neither hits the removed
+  entry nor merges onto the walk (Specification, section Invalidation).
+* When the oldest queued completion has waited 16 cycles, the slice makes a
+  slot for it at once, also when it was queued behind another completion, so
+  every completion of a walk that ends alone reaches the pins within 40
+  cycles of its last beat under full hit traffic (Specification, section
+  Completion queue).
+
+Targets and limits are unchanged. The repository holds no tag, so a release
+is named by its commit.
+
+What changed
+============
+
+* RTL: ``ptw_invalidate`` (the apply marker carries the invalidation's own
+  page) and ``ptw_completion`` (each entry ages from its push).
+* Testbench: a directed removal through ``INV_COMMAND`` while the key's walk
+  reads its entry, and a walk with three requests under full hit traffic, in
+  both levels' run lists. Both failed on release 1.1's RTL. Hit latency and
+  chain-read gap are dated at the edges that sample the handshakes, and the
+  reset sweeps compare each swept counter read and ``CONFIG_APPLY`` with what
+  the Specification allows.
+* Flow: both levels are built by the whole flow, with the slice held to
+  release 1.1's outline, so the top's die, floorplan and bump map are
+  unchanged. Release 1.1's ECO rules are kept in ``flow/eco-1.1.mk`` and run
+  at commit 69a8d01.
+* Documents: the reset limits and eleven gaps of the Specification, the
+  Interface and the Integration Notes.
+
+Sign-off
+========
+
+Release 1.2's design is that of commit 10419f1. From a clean clone, with
+``build/`` linked to an empty folder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Level
+     - Verdict
+     - Run
+   * - ``ptw_slice``
+     - SIGNOFF PASS
+     - whole run with ``--record``, 2,719 s; setup +8.8 ps, hold +9.0 ps,
+       mutants 26 of 30 and 15 of 20, coverage 99.6% and 99.4%
+   * - ``chitral_ptw``
+     - not yet judged
+     - whole run with ``--record`` started after the slice's; it had not
+       ended when these notes were written
+
+The own checks of ``make signoff`` passed in the same clone on the same
+layouts. ``runs/release-1.2.rst`` holds the runs, including a first slice run
+on fbd35d8 that failed on mutants by one, and the two tests that answer it.
+``make release`` has not been run on release 1.2.
