@@ -252,7 +252,7 @@ cycles over the first 4 cycles and the last 32 before the acknowledge, where
 the four-cycle window lies, and by 64 in between, because each step costs a
 whole update and often a second run of it after the reset. In
 ``+test=resets +seed=2`` the update sweep takes 25 steps and the counter-read
-sweep 47.
+sweep 46.
 
 An update that the core carries out after the reset keeps the ports low
 through its own drain and clear, which the Specification, section Core reset
@@ -260,7 +260,7 @@ alone, allows: ready then rises when that command's TLB work is done. During
 that sweep the ports must therefore be ready within 300 cycles plus the length
 of one update (608 cycles in seed 2) after the end of the reset, where every
 other core reset allows 300. In ``+test=resets +seed=2`` the ports were ready
-at most 557 cycles after such a reset. The invalidation swept under a core reset clears every entry, as the
+at most 556 cycles after such a reset. The invalidation swept under a core reset clears every entry, as the
 reset does, so only its acknowledge and the recovery check after it show
 anything.
 
@@ -269,7 +269,11 @@ one and then takes effect, that each request accepted after the reset
 completes correctly, and that no read issued before a core reset is answered
 after it. It starts from a random state of every flop,
 so a reset that fails to reach a flop behind a closed clock gate shows up as a
-wrong result. Sign-off's ``gatesim`` runs the testbench on the netlists from
+wrong result. At that start both resets are low together, as at power-up.
+``reg_rst_n`` rises after its minimum length, and ``rst_n`` is held low until
+then, longer than its own minimum, because the register side's request level
+is random until ``reg_rst_n`` reaches the register block (Specification,
+section Resets). Sign-off's ``gatesim`` runs the testbench on the netlists from
 three random starts and from all ones.
 
 Completion queue and stale walks

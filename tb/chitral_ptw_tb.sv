@@ -848,9 +848,16 @@ module chitral_ptw_tb;
   int    sweep_step = 1;
 
   task automatic start(int core_cycles = 24, int register_cycles = 6);
+    realtime core_release = clk_period * core_cycles;
+
+    // Keep rst_n low until reg_rst_n has been low for its minimum length. Before that the register side's
+    // request level is random, and a core out of reset would take it as a command.
+    if (core_release < REGISTER_RESET_MIN_CYCLES * reg_period)
+      core_release = REGISTER_RESET_MIN_CYCLES * reg_period;
+
     fork
       begin
-        #(clk_period * core_cycles);
+        #(core_release);
         rst_n = 1'b1;
       end
       begin
@@ -1124,7 +1131,8 @@ module chitral_ptw_tb;
     real ack_delay;
 
     build_table(32, 300, 8);
-    $display("cycle %0d: both resets at their minimum length from the start state", cycle);
+    $display("cycle %0d: both resets at their minimum lengths from the start state, rst_n held until reg_rst_n has been low for %0.0f reg_clk cycles",
+             cycle, REGISTER_RESET_MIN_CYCLES);
     start(8, 4);
     foreach (ports[p])
       warm(p);
