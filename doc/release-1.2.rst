@@ -55,9 +55,10 @@ Release 1.2's design is that of commit 10419f1. From a clean clone, with
      - whole run with ``--record``, 2,719 s; setup +8.8 ps, hold +9.0 ps,
        mutants 26 of 30 and 15 of 20, coverage 99.6% and 99.4%
    * - ``chitral_ptw``
-     - not yet judged
-     - whole run with ``--record`` started after the slice's; it had not
-       ended when these notes were written
+     - not signed off
+     - whole run with ``--record`` on 10419f1 failed ``gatesim`` in one random
+       start, on a testbench start that releases ``rst_n`` before
+       ``reg_rst_n`` has been low for its minimum length (mended in c0ab87c)
 
 The own checks of ``make signoff`` passed in the same clone on the same
 layouts. ``runs/release-1.2.rst`` holds the runs, including a first slice run

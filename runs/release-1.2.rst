@@ -223,8 +223,23 @@ the input register, hold +9.0 ps at FF, mutants 26 of 30 (86.7%) and 15 of 20
 port-register skew 14.5 ps at SS. Survivor 2 is now caught; survivor 3 still
 survives in this draw, although the new part of ``+test=invalidate`` fails
 with it when the mutant is in all six slices, and the cause was not traced.
-The top's whole run started after it and had not ended when this record was
-written.
+The top's whole run started after it. It failed ``gatesim`` in one of 24
+items:
+
+.. code-block:: text
+
+   FAIL  gatesim      23 of 24 items passed, 1066 s
+         fail final/test=resets,seed=2,...: fails from seed3: BENCH FAIL, after:
+         ERROR cycle 308 (279.972 ns): port 0 not ready 300 cycles after the core reset ended
+
+From that random start the core took the register side's random request
+level as a configuration update: ready came at cycle 538, and the first
+walks then completed under random settings. The bench had released ``rst_n``
+7.3 ns into power-up, before ``reg_rst_n`` had been low for its 20 ns, which
+the Specification's rule for both resets low together does not allow.
+Commit c0ab87c releases ``rst_n`` no earlier than that; the default start is
+unchanged and the other ten runs give the same logs. The rest of the top's run
+had not ended when this record was written.
 
 Own checks and whole-die DRC
 ============================

@@ -2,7 +2,7 @@
 
 Chitral-PTW is the hashed page-table walker and translation cache of a server I/O hub, in ASAP7 at 1.1 GHz. Six slices (`ptw_slice`, one partition hardened once and placed six times, each with a 4-way 1,024-entry TLB, a two-way walk cache and 32 walkers) sit in two rows of three beside a spine (`chitral_ptw`) that arbitrates table reads onto one AXI4 read master, returns read data, broadcasts invalidations and holds the registers. Both levels are taken to GDS and through the sign-off command.
 
-Release 1.2 mends two slice defects of release 1.1: a page invalidation through `INV_COMMAND` now makes the walk of its key stale, and the completion queue makes a slot for a completion as soon as it has waited 16 cycles, also behind another completion (see the Release 1.2 Notes and `runs/release-1.2.rst`). Both levels are laid out by a new run of the flow, on release 1.1's slice outline, so the die and the bump map are unchanged. Release 1.2's design is that of commit 10419f1: from a clean clone, the slice's whole sign-off run gave SIGNOFF PASS and every own check passed; the top's whole run was still going when this was written (see below).
+Release 1.2 mends two slice defects of release 1.1: a page invalidation through `INV_COMMAND` now makes the walk of its key stale, and the completion queue makes a slot for a completion as soon as it has waited 16 cycles, also behind another completion (see the Release 1.2 Notes and `runs/release-1.2.rst`). Both levels are laid out by a new run of the flow, on release 1.1's slice outline, so the die and the bump map are unchanged. Release 1.2's design is that of commit 10419f1: from a clean clone, the slice's whole sign-off run gave SIGNOFF PASS and every own check passed; the top's whole run failed `gatesim` on a testbench start that the Specification does not allow, which c0ab87c mends, so the top of release 1.2 is not yet signed off (see below).
 
 ![Routed top](runs/chitral_ptw.png)
 
@@ -14,7 +14,7 @@ The repository holds no tags; each release is named by its commit.
 |---|---|---|---|
 | 1.0 | 4d3a9da | `make signoff` from a clean clone, then `make release`, on 4d3a9da | SIGNOFF PASS at both levels in both (see `runs/signoff-final.rst`) |
 | 1.1 | 69a8d01 | `make all`, then `make signoff` (whole runs with `--record`), from a clean clone of 69a8d01 with `build/` linked to an empty folder; then `make release` in the same clone | `make signoff`: SIGNOFF PASS at both levels; `make release`: SIGNOFF PASS at both levels (the top's run once again, after the kernel ended its first; see `runs/signoff-1.1.rst`) |
-| 1.2 | 10419f1 | `make all` from a clean clone of fbd35d8, the own checks of `make signoff` there, then the whole runs with `--record` on 10419f1 in the same clone (see below) | slice: SIGNOFF PASS; top: running; `make release` not run |
+| 1.2 | 10419f1 (bench fix c0ab87c) | `make all` from a clean clone of fbd35d8, the own checks of `make signoff` there, then the whole runs with `--record` on 10419f1 in the same clone (see below) | slice: SIGNOFF PASS; top: `gatesim` failed on a bench start that breaks the power-up rule (fixed in c0ab87c), rest of the run still going; `make release` not run |
 
 `make all` builds both levels from committed files, from synthesis to GDS, views and pictures; from a clean clone of fbd35d8 it took about 710 s at `THREADS=4`, and its final DEF and netlist of both levels equal, byte for byte, those of the development build. To build an earlier release, check out its commit and run `make all` there: at 69a8d01 it builds release 1.0's layouts into `build/release-1.0` from `rtl/release-1.0.diff` and patches them with the ECO of release 1.1. That ECO's make rules are kept in `flow/eco-1.1.mk`, which the Makefile no longer includes, with its scripts (`flow/eco_patch.py`, `flow/eco.tcl`, `scripts/frozen_config.py`), the 1.0 RTL difference (`rtl/release-1.0.diff`, which is the difference from 69a8d01's RTL) and its frozen-layout settings (`signoff/*.frozen.toml`, no longer included by the sign-off configurations). None of them runs in the build or in CI at this commit.
 
@@ -26,7 +26,7 @@ From the clean clone (`build/` linked to an empty folder, `THREADS=4`), first at
 
 - Slice, whole run with `--record` at fbd35d8 (4,221 s, `-j 8`): SIGNOFF FAIL on `mutants` alone, 25 of 30 caught against 26 needed (27 checks passed). Two survivors pointed at cases that no run made; commit 10419f1 adds a test for each (`runs/release-1.2.rst`). The top's run of the same `make signoff` was stopped, since its `levels` check needs a passed slice run.
 - Slice, whole run with `--record` at 10419f1 (2,719 s, `-j 12`): SIGNOFF PASS, 29 checks passed (`lock` among them; not applicable: frozen, antenna, levels, faults, record). Setup +8.8 ps at SS (on `rp_req_valid` into the input register, the 580 ps port budget), hold +9.0 ps at FF; equiv 6 of 6; mutants 26 of 30 and 15 of 20 (one more of each proved equivalent); coverage 99.6% of lines and 99.4% of branches; drop 0.438% on VSS and 0.416% on VDD; power 61.30 mW; clock slew 30.3 ps at TT, port-register skew 14.5 ps at SS; hit latency 6 and chain-read gap 6 cycles.
-- Top, whole run with `--record` at 10419f1 (`-j 8`): started after the slice's run and still going when this was written. Its figures below are from the flow's reports and the own checks, not from sign-off, except for its mutants, which passed alone on fbd35d8 (27 of 30 and 17 of 20).
+- Top, whole run with `--record` at 10419f1 (`-j 8`): started after the slice's run. It failed `gatesim` in one of 24 items: from random start 3 of the final netlist, `+test=resets +seed=2` released `rst_n` 7.3 ns into power-up, before `reg_rst_n` had been low for its 20 ns, which the Specification's rule for both resets low together does not allow, and the core took the register side's random request level as a configuration update (ready 538 cycles after the reset, then walks under random settings). Commit c0ab87c makes the bench follow the rule. The run's other checks were still going when this was written (`mutants` passed, 27 of 30 and 17 of 20; `ir` and `power` passed). Its figures below are from the flow's reports and the own checks, not from sign-off.
 - The slice's record is in `runs/signoff.csv`; the top's rows there are still release 1.1's.
 
 The own checks of `make signoff` (`SIGNOFF_CHECKS`) ran in the same clone at fbd35d8, beside the first slice run, on the same layouts: all passed in 3,790 s (`check-vt`, `check-gating`, `scan-shift` 60 of 60 chains, `xcheck`, `check-sram-idle`, `check-status-sync`, `check-power`, `flat-timing`, `clock-slew`, `check-results` and both floorplan checks). `runs/release-1.2.rst` gives the runs and the first run's mutant survivors.
@@ -96,7 +96,8 @@ None known. Release 1.2 mends the two rules that release 1.1's slice broke (the 
 
 ## Open items and known gaps
 
-- The top's whole sign-off run of release 1.2 was still going when this was written; until it passes, release 1.2 is not signed off at the top, and `runs/signoff.csv` holds release 1.1's top figures.
+- The top of release 1.2 is not signed off: its whole run on 10419f1 failed `gatesim` on the bench's power-up start (mended in c0ab87c), and no whole top run has been made on c0ab87c. `runs/signoff.csv` holds release 1.1's top figures.
+- The resets run's mid-traffic step lowers both resets together for their own minimum lengths, which the Specification's rule for both resets low together also covers as worded; no check of the testbench covers that rule.
 - `make signoff` did not run as one command: its whole runs and its own checks ran side by side in the clean clone, and the slice's passing run is on 10419f1, which changes only the testbench.
 - Slice mutant survivor 3 (the pre-apply mark of a queued completion inverted) still survives in sign-off's draw, although the new part of `+test=invalidate` fails with it when the mutant is in all six slices; the cause was not traced.
 - `make release` (the release bars) has not been run on release 1.2.
@@ -105,7 +106,6 @@ None known. Release 1.2 mends the two rules that release 1.1's slice broke (the 
 - The top's twelve bench runs take 44 s together in the sign-off simulator, over the 40 s that sign-off advises; it slows gatesim and mutants, and fails nothing.
 - `.ci/run` as a whole has not been run on release 1.2; its parts were (see the targets table), and the CI of the last landing passed.
 - Under the four-state simulator, `+test=random` with seeds 8 and 9 fails the chain-read gap (8 cycles against 7); sign-off's Verilator build passes them. The late reads are continuations queued behind an `axi_arready` stall, which the bench times because it draws the stall before it records the wait; the Specification's bound now leaves such continuations out, the bench does not yet (see the verification document).
-- The testbench's resets run releases `rst_n` after 8 `clk` cycles while `reg_rst_n` is still low in its power-up case, which the Specification's new power-up rule (both resets low together) does not allow; no check covers that rule.
 - Power figures rest on one slice on its netlist and five on their RTL, and the SRAMs at the specification's figures, so they are estimates.
 
 ## Use
