@@ -406,14 +406,13 @@ of ``make power`` on the released layouts.
    * - 1.25 times full load
      - 299.5 mW, or 329.7 mW with every SRAM enabled in every cycle
    * - full-load power in the top's sign-off run
-     - not yet judged on release 1.2; 376.1 mW in release 1.1, of which 369.3 mW in
-       the six slices
+     - 374.5 mW, of which 367.8 mW in the six slices (release 1.2)
    * - static drop inside a slice, limit 0.6%
      - 0.438% on ``VSS`` (3.07 mV) and 0.416% on ``VDD``, slice's sign-off
        run of release 1.2
    * - static drop from the bumps to the slice pins, limit 1.8%
-     - not yet judged on release 1.2; 1.115% on ``VDD`` (7.81 mV) and 1.102% on
-       ``VSS`` in release 1.1
+     - 1.111% on ``VDD`` (7.77 mV) and 1.097% on ``VSS`` (7.68 mV), top's
+       sign-off run of release 1.2
 
 Sign-off judges the drop at its own full-load power, which counts every SRAM
 at its full figure on top of the energy in the SRAM's Liberty file, and so

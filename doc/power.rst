@@ -107,9 +107,8 @@ Sign-off's ``power`` check, on which its drop analysis rests, adds the
 specification's 5 mW and 2 mW to every SRAM instance on top of the energy
 that the SRAM's Liberty file gives, whatever its enables do. The last row
 counts the SRAMs that way, with the Liberty energy from the same run (18.54 mW
-for a busy slice's six SRAMs). It is close to the 376.1 mW that the top's
-sign-off run of release 1.1 recorded (the top's run of release 1.2 had not
-ended when these figures were written), on which the drop figures
+for a busy slice's six SRAMs). It is close to the 374.5 mW that the top's
+sign-off run of release 1.2 recorded, on which the drop figures
 of the Integration Notes rest.
 
 Activity

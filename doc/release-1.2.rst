@@ -40,8 +40,8 @@ What changed
 Sign-off
 ========
 
-Release 1.2's design is that of commit 10419f1. From a clean clone, with
-``build/`` linked to an empty folder:
+Release 1.2's design is that of commit 10419f1, and its testbench that of
+c0ab87c. From a clean clone, with ``build/`` linked to an empty folder:
 
 .. list-table::
    :header-rows: 1
@@ -52,15 +52,17 @@ Release 1.2's design is that of commit 10419f1. From a clean clone, with
      - Run
    * - ``ptw_slice``
      - SIGNOFF PASS
-     - whole run with ``--record``, 2,719 s; setup +8.8 ps, hold +9.0 ps,
-       mutants 26 of 30 and 15 of 20, coverage 99.6% and 99.4%
+     - whole run with ``--record`` on 10419f1, 2,719 s; setup +8.8 ps, hold
+       +9.0 ps, mutants 26 of 30 and 15 of 20, coverage 99.6% and 99.4%
    * - ``chitral_ptw``
-     - not signed off
-     - whole run with ``--record`` on 10419f1 failed ``gatesim`` in one random
-       start, on a testbench start that releases ``rst_n`` before
-       ``reg_rst_n`` has been low for its minimum length (mended in c0ab87c)
+     - SIGNOFF PASS
+     - whole run with ``--record`` on 3008027 (bench of c0ab87c), 2,789 s;
+       setup +39.9 ps, hold +16.6 ps, mutants 27 of 30 and 17 of 20, drop
+       1.111% at 374.5 mW
 
 The own checks of ``make signoff`` passed in the same clone on the same
-layouts. ``runs/release-1.2.rst`` holds the runs, including a first slice run
-on fbd35d8 that failed on mutants by one, and the two tests that answer it.
-``make release`` has not been run on release 1.2.
+layouts. ``runs/release-1.2.rst`` holds the runs: a first slice run on
+fbd35d8 failed on mutants by one, answered by two tests, and a first top run
+on 10419f1 failed gate-level simulation on a testbench start that the
+Specification does not allow, mended in c0ab87c. ``make release`` has not
+been run on release 1.2.

@@ -238,8 +238,29 @@ walks then completed under random settings. The bench had released ``rst_n``
 7.3 ns into power-up, before ``reg_rst_n`` had been low for its 20 ns, which
 the Specification's rule for both resets low together does not allow.
 Commit c0ab87c releases ``rst_n`` no earlier than that; the default start is
-unchanged and the other ten runs give the same logs. The rest of the top's run
-had not ended when this record was written.
+unchanged and the other ten runs give the same logs. That run was stopped, the
+clone was brought to 3008027 (``make all`` ran no stage, 76 s), and the top's
+whole run was made again:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 1024 s
+   PASS  ir           2 of 2 items passed, 1115 s
+   PASS  mutants      2 of 2 items passed, 2682 s
+   PASS  drc          3 of 3 items passed, 2776 s
+         note: the deck ran on 319 of the die's 1595 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS chitral_ptw: 30 passed; not applicable: frozen, antenna, faults, record
+   signoff: chitral_ptw exit 0 took 2789 s
+
+Setup +39.9 ps at SS (``rp3_req_tag[5]`` into slice 3) and hold +16.6 ps at
+FF (release 1.1: +36.6 and +10.1). Clock latency 607.5 ps at SS, skew 19.2 ps
+(32.8) and port-register skew 8.6 ps (11.9). Drop 1.111% on VDD (7.77 mV at
+slice 4) and 1.097% on VSS at 374.5 mW, of which the six slices draw 367.8 mW
+at their own run's power (an estimate). Coverage 100% of lines and 99.5% of
+branches, mutants 27 of 30 (90%) and 17 of 20 (85%). The records of both
+passing runs are in ``runs/signoff.csv``.
 
 Own checks and whole-die DRC
 ============================
@@ -261,5 +282,7 @@ clean clone's layout: 21 parts, 11,184 s of part time, no latch-up marker,
 ``M5.S.5`` 1,942, ``LIG.LISD.S.7`` 388, ``M4.S.3`` 92, ``M4.S.4`` 56), the
 same rules as release 1.1's 11,110. The top's whole-die DRC was not run.
 
-Not run: ``make release`` on either level, ``.ci/run`` as a whole, and the
-top's whole-die DRC.
+Not run: ``make release`` on either level, ``make signoff`` as one command
+(its whole runs and own checks ran side by side as above), ``.ci/run`` as a
+whole, the top's whole-die DRC, and the slice's gatesim and mutants on the
+bench of c0ab87c.

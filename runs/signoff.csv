@@ -1,25 +1,25 @@
 name,figure,value
-chitral_ptw,bench_chain_read_gap_max_cycles,5
-chitral_ptw,bench_cycles,14076
-chitral_ptw,bench_hit_latency_max_cycles,5
+chitral_ptw,bench_chain_read_gap_max_cycles,6
+chitral_ptw,bench_cycles,14054
+chitral_ptw,bench_hit_latency_max_cycles,6
 chitral_ptw,bench_hit_lookups_per_kcycle,1000
 chitral_ptw,bench_load_end_ns,7881
-chitral_ptw,bench_load_lookups_per_kcycle,968
+chitral_ptw,bench_load_lookups_per_kcycle,969
 chitral_ptw,bench_load_start_ns,5154
 chitral_ptw,bench_load_walker_occupancy_percent,96
-chitral_ptw,cell_area_um2,2865.35
+chitral_ptw,cell_area_um2,2863.64
 chitral_ptw,core_area_um2,22268
 chitral_ptw,die_area_um2,154704
 chitral_ptw,excepted_endpoints,3544
 chitral_ptw,exceptions,16
-chitral_ptw,hold_slack_ns,0.010071
+chitral_ptw,hold_slack_ns,0.016629
 chitral_ptw,max_delays_ns,15.909
 chitral_ptw,period_ns,0.909
-chitral_ptw,power_mw,376.055
-chitral_ptw,setup_slack_ns,0.036567
-chitral_ptw,synth_cells,9824
+chitral_ptw,power_mw,374.542
+chitral_ptw,setup_slack_ns,0.039925
+chitral_ptw,synth_cells,10278
 chitral_ptw,timed_endpoints,17426
-chitral_ptw,wire_length_um,603968
+chitral_ptw,wire_length_um,597516
 ptw_slice,bench_chain_read_gap_max_cycles,6
 ptw_slice,bench_cycles,14054
 ptw_slice,bench_hit_latency_max_cycles,6

@@ -2,7 +2,7 @@
 
 Chitral-PTW is the hashed page-table walker and translation cache of a server I/O hub, in ASAP7 at 1.1 GHz. Six slices (`ptw_slice`, one partition hardened once and placed six times, each with a 4-way 1,024-entry TLB, a two-way walk cache and 32 walkers) sit in two rows of three beside a spine (`chitral_ptw`) that arbitrates table reads onto one AXI4 read master, returns read data, broadcasts invalidations and holds the registers. Both levels are taken to GDS and through the sign-off command.
 
-Release 1.2 mends two slice defects of release 1.1: a page invalidation through `INV_COMMAND` now makes the walk of its key stale, and the completion queue makes a slot for a completion as soon as it has waited 16 cycles, also behind another completion (see the Release 1.2 Notes and `runs/release-1.2.rst`). Both levels are laid out by a new run of the flow, on release 1.1's slice outline, so the die and the bump map are unchanged. Release 1.2's design is that of commit 10419f1: from a clean clone, the slice's whole sign-off run gave SIGNOFF PASS and every own check passed; the top's whole run failed `gatesim` on a testbench start that the Specification does not allow, which c0ab87c mends, so the top of release 1.2 is not yet signed off (see below).
+Release 1.2 mends two slice defects of release 1.1: a page invalidation through `INV_COMMAND` now makes the walk of its key stale, and the completion queue makes a slot for a completion as soon as it has waited 16 cycles, also behind another completion (see the Release 1.2 Notes and `runs/release-1.2.rst`). Both levels are laid out by a new run of the flow, on release 1.1's slice outline, so the die and the bump map are unchanged. Release 1.2's design is that of commit 10419f1: its bench is that of c0ab87c. From a clean clone, the whole sign-off runs gave SIGNOFF PASS at both levels (the top's on c0ab87c, after a first top run failed on a bench start that the Specification does not allow), and every own check passed; `make release` has not been run on it (see below).
 
 ![Routed top](runs/chitral_ptw.png)
 
@@ -14,7 +14,7 @@ The repository holds no tags; each release is named by its commit.
 |---|---|---|---|
 | 1.0 | 4d3a9da | `make signoff` from a clean clone, then `make release`, on 4d3a9da | SIGNOFF PASS at both levels in both (see `runs/signoff-final.rst`) |
 | 1.1 | 69a8d01 | `make all`, then `make signoff` (whole runs with `--record`), from a clean clone of 69a8d01 with `build/` linked to an empty folder; then `make release` in the same clone | `make signoff`: SIGNOFF PASS at both levels; `make release`: SIGNOFF PASS at both levels (the top's run once again, after the kernel ended its first; see `runs/signoff-1.1.rst`) |
-| 1.2 | 10419f1 (bench fix c0ab87c) | `make all` from a clean clone of fbd35d8, the own checks of `make signoff` there, then the whole runs with `--record` on 10419f1 in the same clone (see below) | slice: SIGNOFF PASS; top: `gatesim` failed on a bench start that breaks the power-up rule (fixed in c0ab87c), rest of the run still going; `make release` not run |
+| 1.2 | 10419f1, bench c0ab87c | `make all` from a clean clone of fbd35d8, the own checks of `make signoff` there, then the whole runs with `--record` in the same clone: the slice on 10419f1, the top on 3008027 (bench of c0ab87c) | SIGNOFF PASS at both levels; `make release` not run |
 
 `make all` builds both levels from committed files, from synthesis to GDS, views and pictures; from a clean clone of fbd35d8 it took about 710 s at `THREADS=4`, and its final DEF and netlist of both levels equal, byte for byte, those of the development build. To build an earlier release, check out its commit and run `make all` there: at 69a8d01 it builds release 1.0's layouts into `build/release-1.0` from `rtl/release-1.0.diff` and patches them with the ECO of release 1.1. That ECO's make rules are kept in `flow/eco-1.1.mk`, which the Makefile no longer includes, with its scripts (`flow/eco_patch.py`, `flow/eco.tcl`, `scripts/frozen_config.py`), the 1.0 RTL difference (`rtl/release-1.0.diff`, which is the difference from 69a8d01's RTL) and its frozen-layout settings (`signoff/*.frozen.toml`, no longer included by the sign-off configurations). None of them runs in the build or in CI at this commit.
 
@@ -26,8 +26,9 @@ From the clean clone (`build/` linked to an empty folder, `THREADS=4`), first at
 
 - Slice, whole run with `--record` at fbd35d8 (4,221 s, `-j 8`): SIGNOFF FAIL on `mutants` alone, 25 of 30 caught against 26 needed (27 checks passed). Two survivors pointed at cases that no run made; commit 10419f1 adds a test for each (`runs/release-1.2.rst`). The top's run of the same `make signoff` was stopped, since its `levels` check needs a passed slice run.
 - Slice, whole run with `--record` at 10419f1 (2,719 s, `-j 12`): SIGNOFF PASS, 29 checks passed (`lock` among them; not applicable: frozen, antenna, levels, faults, record). Setup +8.8 ps at SS (on `rp_req_valid` into the input register, the 580 ps port budget), hold +9.0 ps at FF; equiv 6 of 6; mutants 26 of 30 and 15 of 20 (one more of each proved equivalent); coverage 99.6% of lines and 99.4% of branches; drop 0.438% on VSS and 0.416% on VDD; power 61.30 mW; clock slew 30.3 ps at TT, port-register skew 14.5 ps at SS; hit latency 6 and chain-read gap 6 cycles.
-- Top, whole run with `--record` at 10419f1 (`-j 8`): started after the slice's run. It failed `gatesim` in one of 24 items: from random start 3 of the final netlist, `+test=resets +seed=2` released `rst_n` 7.3 ns into power-up, before `reg_rst_n` had been low for its 20 ns, which the Specification's rule for both resets low together does not allow, and the core took the register side's random request level as a configuration update (ready 538 cycles after the reset, then walks under random settings). Commit c0ab87c makes the bench follow the rule. The run's other checks were still going when this was written (`mutants` passed, 27 of 30 and 17 of 20; `ir` and `power` passed). Its figures below are from the flow's reports and the own checks, not from sign-off.
-- The slice's record is in `runs/signoff.csv`; the top's rows there are still release 1.1's.
+- Top, whole run with `--record` at 10419f1 (`-j 8`): started after the slice's run. It failed `gatesim` in one of 24 items: from random start 3 of the final netlist, `+test=resets +seed=2` released `rst_n` 7.3 ns into power-up, before `reg_rst_n` had been low for its 20 ns, which the Specification's rule for both resets low together does not allow, and the core took the register side's random request level as a configuration update (ready 538 cycles after the reset, then walks under random settings). Commit c0ab87c makes the bench follow the rule. The run was stopped after that failure.
+- Top, whole run with `--record` at 3008027 (bench of c0ab87c; `make all` found every stage up to date), 2,789 s at `-j 8`: SIGNOFF PASS, 30 checks passed, `levels` (the slice's run above) and `lock` among them. Setup +39.9 ps at SS (on `rp3_req_tag[5]` into slice 3), hold +16.6 ps at FF; gatesim 24 of 24; mutants 27 of 30 and 17 of 20; coverage 100% and 99.5%; drop 1.111% on VDD (7.77 mV) and 1.097% on VSS at 374.5 mW, of which the slices draw 367.8 mW at their own run's power; clock latency 607.5 ps at SS, skew 19.2 ps, port-register skew 8.6 ps; hit latency 6 and chain-read gap 6 cycles.
+- The records of both passing runs are in `runs/signoff.csv`.
 
 The own checks of `make signoff` (`SIGNOFF_CHECKS`) ran in the same clone at fbd35d8, beside the first slice run, on the same layouts: all passed in 3,790 s (`check-vt`, `check-gating`, `scan-shift` 60 of 60 chains, `xcheck`, `check-sram-idle`, `check-status-sync`, `check-power`, `flat-timing`, `clock-slew`, `check-results` and both floorplan checks). `runs/release-1.2.rst` gives the runs and the first run's mutant survivors.
 
@@ -42,18 +43,18 @@ Sources: "slice run" and "top run" are the whole sign-off runs named above; "own
 | Chain read gap | at most 7 cycles | 6, counted between the edges that sample the R and the AR handshakes (1.1's bench: 5, one edge short) | slice run and top run, bench |
 | Completion of a walk that ends alone, under a hit in every cycle | at most 40 cycles after its last beat | 38 (1.1's RTL: 56) | bench `+test=review` |
 | Load lookups per kcycle, walker occupancy | recorded | 969, 96% (window 5,154 to 7,881 ns) | slice run and top run, bench |
-| Coverage, lines and branches | at least 90% | slice 99.6% and 99.4%; top not yet judged on 1.2 (1.1: 100% and 99.5%) | slice run, top run |
-| Mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 (1.1: 26) and 15 of 20 (16); top 27 of 30 (28) and 17 of 20 (18), from its mutants alone on fbd35d8 | slice run, top run |
+| Coverage, lines and branches | at least 90% | slice 99.6% and 99.4%; top 100% and 99.5% | slice run, top run |
+| Mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 and 15 of 20 (16); top 27 of 30 (28) and 17 of 20 (18) | slice run, top run |
 | Slice standard-cell utilization | 63% | 62.1% (61.9%), 73.1% with macros | `check-floorplan-slice` in `make all` |
 | Slice outline | at most 22,000 um2 | 179.712 x 120.960 um, 21,738 um2 (kept from release 1.1) | slice run |
 | Die | at most 162,500 um2 | 542.592 x 285.120 um, 154,704 um2 | top run, goal `die_area_um2` |
 | Slice setup / hold | 0 ps or more | +8.8 ps (+16.8) at func SS, on `rp_req_valid` into the input register / +9.0 ps (+6.8) at FF | slice run |
-| Top setup / hold | 0 ps or more | +42.1 ps at func SS / +16.9 ps at FF in the flow's final reports; sign-off's figures on 1.2 are not yet in (1.1: +36.6 / +10.1) | top run |
+| Top setup / hold | 0 ps or more | +39.9 ps (+36.6) at func SS / +16.6 ps (+10.1) at FF; clock latency 607.5 / 445.0 / 352.4 ps at SS / TT / FF (680.7 / 494.6 / 388.3), skew 19.2 ps (32.8), port-register skew 8.6 ps (11.9) | top run |
 | Static IR drop, slice | at most 0.6% | 0.416% VDD (2.91 mV) (0.456%), 0.438% VSS | slice run (estimate) |
-| Static IR drop, top | at most 1.8% | not yet judged on 1.2 (1.1: 1.115% VDD at 376.1 mW) | top run (estimate) |
+| Static IR drop, top | at most 1.8% | 1.111% VDD (7.77 mV) (1.115%), 1.097% VSS, at 374.5 mW of which the slices draw 367.8 mW at their own run's power | top run (estimate) |
 | Clock slew, port-register skew (slice) | 60 ps, 45.5 ps | 30.3 ps at TT (38.4), 14.5 ps at SS (16.8) | slice run |
-| DRC and LVS | clean | LVS clean; DRC clean on the windows that sign-off samples (47 of the slice's 234) (the top not yet judged on 1.2). The project's whole-die DRC of the slice marks the same rules outside its stock set as in release 1.1 (see below) | slice run, top run; `make drc-full-slice` |
-| Router violations | 0 | 0 at both levels | slice run; flow reports of both levels |
+| DRC and LVS | clean | LVS clean; DRC clean on the windows that sign-off samples (47 of the slice's 234), 319 of the top's 1,595. The project's whole-die DRC of the slice marks the same rules outside its stock set as in release 1.1 (see below) | slice run, top run; `make drc-full-slice` |
+| Router violations | 0 | 0 at both levels | slice run, top run |
 | Equivalence, last netlists | proved | sign-off's `equiv`, 6 of 6 items at each level | slice run, top run |
 | SLVT share | at most 35% of cells | 3.1% slice (5.1%), 13.0% top (13.1%) | own check `check-vt` |
 | Flops behind clock gates | at least 90% | 100% slice (12,287 flops), 96.6% spine | own check `check-gating` |
@@ -96,13 +97,13 @@ None known. Release 1.2 mends the two rules that release 1.1's slice broke (the 
 
 ## Open items and known gaps
 
-- The top of release 1.2 is not signed off: its whole run on 10419f1 failed `gatesim` on the bench's power-up start (mended in c0ab87c), and no whole top run has been made on c0ab87c. `runs/signoff.csv` holds release 1.1's top figures.
+- The slice's passing run used the bench of 10419f1; c0ab87c changes only the resets run's power-up start, and both levels' bench lists pass with it in the sign-off simulator, but the slice's gatesim and mutants were not run again on it.
 - The resets run's mid-traffic step lowers both resets together for their own minimum lengths, which the Specification's rule for both resets low together also covers as worded; no check of the testbench covers that rule.
 - `make signoff` did not run as one command: its whole runs and its own checks ran side by side in the clean clone, and the slice's passing run is on 10419f1, which changes only the testbench.
 - Slice mutant survivor 3 (the pre-apply mark of a queued completion inverted) still survives in sign-off's draw, although the new part of `+test=invalidate` fails with it when the mutant is in all six slices; the cause was not traced.
 - `make release` (the release bars) has not been run on release 1.2.
 - The whole-die DRC fails on the slice with the markers above, which sign-off's sampled DRC does not count, and has not been run on the top of release 1.2. Fixing the router's M4 and M5 markers needs their rules in the router's technology data and a new route, and the grid's via markers a grid whose vias fill their straps.
-- The new test of `+test=corners` (continuations of every walker queued behind a held AR channel) has not yet been run against the mutant that it was written for (a queued continuation's address bit); the new part of `+test=invalidate` was, and fails on its mutant.
+- The new part of `+test=corners` (queued continuations of every walker) was tried against its mutant only with the bit inverted at walker 31, where it fails; in sign-off's draw that survivor is now caught.
 - The top's twelve bench runs take 44 s together in the sign-off simulator, over the 40 s that sign-off advises; it slows gatesim and mutants, and fails nothing.
 - `.ci/run` as a whole has not been run on release 1.2; its parts were (see the targets table), and the CI of the last landing passed.
 - Under the four-state simulator, `+test=random` with seeds 8 and 9 fails the chain-read gap (8 cycles against 7); sign-off's Verilator build passes them. The late reads are continuations queued behind an `axi_arready` stall, which the bench times because it draws the stall before it records the wait; the Specification's bound now leaves such continuations out, the bench does not yet (see the verification document).
