@@ -40,8 +40,10 @@ prints its figures as ``FIGURE name value`` and ends with ``BENCH PASS`` or
 ``BENCH FAIL``. The log is written out every 1,024 cycles and at every error,
 so a run that is stopped from outside still shows how far it got.
 
-A run gives the same stimulus in every build of the design and in every
-simulator. Each root-port driver and the memory model draw from random
+A run gives the same stimulus in every build of the design within one
+simulator. Across simulators it does not, because some statements draw twice
+from one generator in one expression (see Chain-read gaps after an AR stall).
+Each root-port driver and the memory model draw from random
 generators of their own, seeded from the run's seed, and the test sequence
 takes its steps a quarter cycle after the falling edge at which the agents
 act. The order in which a simulator runs the processes of one edge then
@@ -91,9 +93,10 @@ reached its load window 49 cycles apart in the two.
        cached).
    * - ``+test=invalidate``
      - All three kinds against traffic, against walks in flight and against
-       the walk cache, and a page invalidation while the walks of its key
-       read the entry (see Completion queue and stale walks). Covers R4 and
-       S6.
+       the walk cache, a page invalidation while the walks of its key read
+       the entry, and a stale walk completion queued behind later walks in
+       each entry of the completion queue (see Completion queue and stale
+       walks). Covers R4 and S6.
    * - ``+test=config``
      - Configuration updates against traffic, bucket bits clamped at both
        ends, table base changes, and the applied flag across a core reset.
@@ -158,9 +161,9 @@ counts both bounds below.
   reset has intervened,
 * a chain read leaves later than the bound in section Read requests and the
   chain-read loop, counted from the edge that samples the entry beat to the
-  edge that samples the next read's AR handshake. A gap is left out when the
-  memory model drew an ``axi_arready`` stall while the walker waited or
-  while its AR was at the pins,
+  edge that samples the next read's AR handshake. Gaps to which the bound
+  does not apply, after ``axi_arready`` has been low, are left out as
+  described in Chain-read gaps after an AR stall,
 * an accepted request has no completion 50,000 cycles after it was accepted,
 * ``rp<i>_req_ready`` or ``axi_arvalid`` is high while the logic behind it is
   in reset, or ``reg_ack`` rises for an access that needs the core while
@@ -312,6 +315,18 @@ on the same port fill every cycle, and fails when a request accepted before
 the apply edge is still open at the acknowledge (Specification, section
 Invalidation: every completion held by a walk at the apply edge leaves the
 pins before ``inv_done``).
+
+Last, the run holds one walk of slice 0 at its entry beat across a page
+invalidation of its own key, in 16 rounds with a hit offered on port 0 in
+every cycle. Once ``rp0_req_ready`` falls at the apply edge, it sends six
+misses whose buckets are empty, and it lets the held beat go when their head
+reads have been answered. Their translation faults then wait in the
+completion queue ahead of the stale walk's completion, which therefore stays
+in the queue for longer than the acknowledge takes to cross to ``reg_ack``.
+The run fails when that completion is still open at the acknowledge. Each
+round queues seven completions, so over the 16 rounds the stale completion
+takes every entry of the 16-entry queue once, wherever the queue started. The
+run prints the smallest lead of the completion over the acknowledge.
 
 Both checks fail on the slice RTL of release 1.1, in both simulators: the
 three walks reach the pins 56, 56 and 50 cycles after their beats, and the
@@ -654,46 +669,67 @@ busy flag cleared in the first update, and passed the second::
 
 With ``ptw_walk_cache.sv``, ``ptw_config.sv`` and ``ptw_slice.sv`` of release
 1.1, both parts pass, and so does every run of both levels' lists in the
-Verilator build. In the four-state simulator every run passes except
-``+test=random`` with seeds 8 and 9, which fail on chain-read gaps of 8 to 11
-cycles on the release 1.1 RTL, and failed with the release 1.0 RTL and
-testbench as well. These stay in as listed misses. Their cause was traced in
-scratch copies of the testbench, with prints in the read memory model. The
-figures in the first bullet are counted to the edge at which the AR became
-valid, one cycle less than the count of section Read requests and the
-chain-read loop, and the read in its example is now left out, because its
-AR met ``axi_arready`` low:
-
-* The gaps follow an ``axi_arready`` stall. While ``axi_arready`` is low, the
-  skid register fills and continuations of several slices queue; they then
-  leave one per cycle, continuations first and round-robin among slices, so
-  the last of them reaches the pins up to 10 cycles after its entry beat
-  although ``axi_arready`` is high again. In seed 8 at cycle 4,586, ARID
-  ``a5`` went out ninth after a stall that ended at the edge of its own read
-  data. The read memory marks a walker as stalled only when a stall is drawn
-  while the walker already waits, and in the same falling edge it draws the
-  stall before it records the wait, so such a read is timed. With queued
-  continuations left out, the longest gap in both seeds is 5 cycles. The RTL
-  follows the arbitration of the Specification, section Read requests; its
-  bound applies only while no continuation is still waiting from a cycle in
-  which ``axi_arready`` was low, and such continuations leave one per cycle
-  first.
-* The two simulators draw different stimulus from one seed because several
-  statements of the testbench make two draws from one generator in one
-  expression (``build_table`` and the random test's latency and traffic
-  choices), whose order of evaluation the language leaves open. The streams
-  agree to the end of warm-up (cycle 951) and part there. The release of
-  ``rst_n`` also falls exactly on a falling ``clk`` edge, and moving it by 1
-  ps changes seed 8's run in the four-state simulator.
-* A change to the read memory that leaves out gaps timed after a stall until
-  a first read shows the queue empty makes both seeds pass in the four-state
-  simulator, leaves seeds 1 to 7 and 10 unchanged, and still fails on an
-  arbiter that gives first reads priority. It weakens the check after every
-  stall and would change the signed-off testbench, so it is not in release
-  1.1.
+Verilator build. Every run of both lists also passes in the four-state
+simulator, ``+test=random`` with seeds 8 and 9 included, with gaps judged as
+in Chain-read gaps after an AR stall.
 
 ``victim`` adds about 5,100 ``clk`` cycles to its run and ``applied`` about
 3,500.
+
+Chain-read gaps after an AR stall
+=================================
+
+While ``axi_arready`` is low, the spine's AR and skid registers fill and the
+continuations of several slices queue behind them. Once ``axi_arready`` is
+high again they leave one per cycle, continuations first and round-robin
+among slices, so the last of them can reach the pins up to 10 cycles after
+its entry beat. The bound of the Specification, section Read requests and
+the chain-read loop, applies only while ``axi_arready`` is high and no
+continuation is still waiting from a cycle in which it was low, and the
+memory model judges every gap by that rule.
+
+The model notes the edge of every entry beat that a walker continues and the
+last edge at which ``axi_arready`` was low, and decides by comparing edges.
+The order of its statements within one falling edge therefore changes no
+verdict, and a stall drawn at the edge of the entry beat itself counts. A gap
+is left out when:
+
+* ``axi_arready`` was low at the edge of the entry beat or at any later edge
+  before the AR handshake,
+* at the edge of the entry beat, another walker was still waiting for its
+  continuation after meeting ``axi_arready`` low at or after its own entry
+  beat, or such a continuation was at the AR pins.
+
+At the entry beat the model cannot tell whether a waiting walker will
+continue at all, because a walk that matches its entry ends with the next
+pointer unused. Each such walker therefore holds the gap open until it
+either issues its continuation, which leaves the gap out, or is seen to have
+ended its walk: its ID issues a read of another line, or no request and no
+read is outstanding. A gap still held open at a core reset is left out. One
+still held open at the end of a run fails the run. Every run prints the
+number of gaps timed and left out in its summary (``gaps skipped for AR
+back-pressure``).
+
+With this rule seeds 1 to 10 of ``+test=random`` pass in both simulators,
+and the longest gap judged in each is 6 cycles. The check still fails when
+the RTL is changed in a scratch copy. An arbiter that serves first reads
+before continuations fails ``+test=random +seed=8`` in the four-state
+simulator during warm-up, before any stall is drawn::
+
+   ERROR cycle 874 (794.466 ns): chain read for ARID 1c address a5c0000000380 at edge 875 taken 190 cycles after the previous beat (limit 7)
+
+Two extra registers on the R path fail the same run::
+
+   ERROR cycle 533 (484.497 ns): chain read for ARID 61 address a5c0000001220 at edge 534 taken 8 cycles after the previous beat (limit 7)
+
+One extra register makes the longest gap 7 cycles, which the bound allows, so
+that run passes.
+
+Note that the two simulators still draw different stimulus from one seed in
+``+test=random`` and wherever ``build_table`` runs. Several statements there
+make two draws from one generator in one expression, and the language leaves
+the order of those draws open, so a run of one seed is not the same cycle for
+cycle in both simulators.
 
 Load window
 ===========

@@ -871,6 +871,7 @@ module chitral_ptw_tb;
 
   task automatic finish();
     int slices_seen;
+    u_memory.close_gaps();
     $display("FIGURE hit_latency_max_cycles %0d", board.hit_latency_max);
     $display("FIGURE chain_read_gap_max_cycles %0d", chain_gap_max);
     $display("FIGURE cycles %0d", cycle);
@@ -2032,6 +2033,14 @@ module chitral_ptw_tb;
     drain();
   endtask
 
+  // Wait for the acknowledge of the INV_COMMAND access in progress
+  task automatic wait_command_ack();
+    wait (reg_req === 1'b1 && reg_addr === REG_INV_COMMAND);
+    @(negedge reg_clk);
+    while (reg_ack !== 1'b1)
+      @(negedge reg_clk);
+  endtask
+
   // Walks of one slice hold their entry beats across a page invalidation of an unrelated key and end
   // together after the apply edge, while hits every cycle keep their completions in the completion queue.
   // The other slices stay idle so that their inv_done does not hide an early one from this slice.
@@ -2082,10 +2091,7 @@ module chitral_ptw_tb;
           hold_line.delete(lines[i]);
       end
       begin
-        wait (reg_req === 1'b1 && reg_addr === REG_INV_COMMAND);
-        @(negedge reg_clk);
-        while (reg_ack !== 1'b1)
-          @(negedge reg_clk);
+        wait_command_ack();
         left = 0;
         foreach (accepted_earlier[i])
           if (board.outstanding.exists(accepted_earlier[i])) begin
@@ -2099,6 +2105,100 @@ module chitral_ptw_tb;
     join
     stop_traffic();
     drain();
+  endtask
+
+  // One walk of slice 0 holds its entry beat across a page invalidation of its own key, so it is stale and
+  // fills nothing. Six misses on empty buckets, accepted after the apply edge, end first and queue their
+  // completions ahead of the stale one while hits fill every cycle, so that it waits far longer than the
+  // path from inv_done to reg_ack. Each round queues seven completions, so over 16 rounds the stale
+  // completion lands once in every entry of the 16-entry completion queue.
+  task automatic invalidate_queue_rounds();
+    localparam int ROUNDS = 16;
+    localparam int LATER_MISSES = 6;
+    ptw_tb_table table_version;
+    key_t held_key;
+    key_t later[$];
+    bit [46:0] held_line;
+    bit [46:0] later_heads[$];
+    int later_reads[$];
+    int held_reads;
+    int waited;
+    bit [12:0] held_index;
+    longint margin_min;
+    bit done;
+    $display("cycle %0d: a stale walk completion queued behind later walks, in every completion-queue entry", cycle);
+    set_latency(4, 6);
+    warm(0);
+    drain();
+
+    // held key alone in its bucket, later keys in empty buckets
+    table_version = model.change();
+    held_key = lonely_key(table_version, 128 + int'(rng.below(128)), domains[0]);
+    add_key(table_version, held_key, 0);
+    held_line = entry_line(table_version, held_key);
+    for (int i = 0; i < LATER_MISSES; i++) begin
+      later.push_back(lonely_key(table_version, 128 + int'(rng.below(128)), domains[0]));
+      later_heads.push_back(table_version.head_line(table_version.bucket(later[i])));
+    end
+    invalidate_prepare(held_key);
+    margin_min = NEVER;
+    traffic(0, 100, 100);
+
+    for (int round = 0; round < ROUNDS; round++) begin
+      // start the walk and hold it at its entry beat
+      hold_line[held_line] = 1'b1;
+      held_reads = reads_of(held_line);
+      send_good(0, held_key);
+      wait_read(held_line, held_reads + 1);
+      foreach (board.outstanding[index])
+        if (index[12:10] == 3'd0 && board.outstanding[index].key == held_key)
+          held_index = index;
+      board.watch(held_key);
+
+      later_reads.delete();
+      foreach (later_heads[i])
+        later_reads.push_back(reads_of(later_heads[i]));
+      fork
+        begin
+          invalidate_command(INVALIDATE_PAGE, held_key, done);
+          if (!done)
+            fail($sformatf("round %0d: page invalidation of a held walk not acknowledged", round));
+        end
+
+        // With only hits offered, port 0 first falls at the apply edge
+        begin
+          wait (reg_req === 1'b1 && reg_addr === REG_INV_COMMAND);
+          waited = 0;
+          while (req_ready[0] === 1'b1 && waited <= APPLY_MARGIN) begin
+            tick();
+            waited++;
+          end
+          if (waited > APPLY_MARGIN)
+            fail($sformatf("round %0d: port 0 still ready %0d cycles after the invalidation request", round,
+                           APPLY_MARGIN));
+          foreach (later[i])
+            send_good(0, later[i]);
+          foreach (later_heads[i])
+            wait_read(later_heads[i], later_reads[i] + 1);
+          wait_cycles(latency_max + 4);
+          hold_line.delete(held_line);
+        end
+
+        begin
+          wait_command_ack();
+          if (board.outstanding.exists(held_index))
+            fail($sformatf("round %0d: port 0 tag %0d held by a walk at the apply edge completed after the acknowledge",
+                           round, held_index[9:0]));
+          else if (board.watch_edges.size() != 0 && cycle - board.watch_edges[0] < margin_min)
+            margin_min = cycle - board.watch_edges[0];
+        end
+      join
+      board.watch_on = 1'b0;
+    end
+    stop_traffic();
+    drain();
+    $display("cycle %0d: %0d rounds, stale completion left at least %0d cycles before the acknowledge", cycle,
+             ROUNDS, margin_min);
   endtask
 
   task automatic test_invalidate();
@@ -2256,6 +2356,7 @@ module chitral_ptw_tb;
     invalidate_entry_read(60);
     invalidate_entry_read(90);
     invalidate_queued_walks();
+    invalidate_queue_rounds();
     check_fault_counters();
     reg_expect(REG_STATUS, 32'h3, 32'h0);
   endtask
@@ -2793,10 +2894,7 @@ module chitral_ptw_tb;
             hold_line.delete(lines[i]);
         end
         begin
-          wait (reg_req === 1'b1 && reg_addr === REG_INV_COMMAND);
-          @(negedge reg_clk);
-          while (reg_ack !== 1'b1)
-            @(negedge reg_clk);
+          wait_command_ack();
           ack_cycle = cycle;
           foreach (held[i])
             if (board.outstanding.exists(held[i]))
@@ -3012,10 +3110,7 @@ module chitral_ptw_tb;
         hold_line.delete(held_head);
       end
       begin
-        wait (reg_req === 1'b1 && reg_addr === REG_INV_COMMAND);
-        @(negedge reg_clk);
-        while (reg_ack !== 1'b1)
-          @(negedge reg_clk);
+        wait_command_ack();
         foreach (accepted_earlier[i])
           if (board.outstanding.exists(accepted_earlier[i]))
             fail($sformatf("port %0d tag %0d accepted before the invalidation completed after its acknowledge",
