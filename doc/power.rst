@@ -17,9 +17,9 @@ disabled one, not a measurement.
 Figures
 =======
 
-The figures come from the ``check-power`` run in the clean checkout of
-release 1.2 (commit fbd35d8), on the released layouts (2,956 s), which ran the
-own checks of ``make signoff`` beside its whole sign-off runs. That check runs
+The figures come from the ``check-power`` run of ``make signoff`` in a clean
+checkout of commit b812a8b, on release 1.2's layouts (2,334 s). The same check
+on commit fbd35d8 gave the same report. That check runs
 the same script as ``make power`` and writes the same report, as
 ``build/checks/check-power.txt``. They are at the typical corner (TT) in
 ``func`` mode with the 909 ps clock. Release 1.1's figures, from the same

@@ -29,7 +29,10 @@ What changed
   both levels' run lists. Both failed on release 1.1's RTL. Hit latency and
   chain-read gap are dated at the edges that sample the handshakes, and the
   reset sweeps compare each swept counter read and ``CONFIG_APPLY`` with what
-  the Specification allows.
+  the Specification allows. A stale walk's completion is sent through every
+  entry of the completion queue across an invalidation, and chain-read gaps
+  after an AR stall are judged by the Specification's rule in both
+  simulators.
 * Flow: both levels are built by the whole flow, with the slice held to
   release 1.1's outline, so the top's die, floorplan and bump map are
   unchanged. Release 1.1's ECO rules are kept in ``flow/eco-1.1.mk`` and run
@@ -40,29 +43,35 @@ What changed
 Sign-off
 ========
 
-Release 1.2's design is that of commit 10419f1, and its testbench that of
-c0ab87c. From a clean clone, with ``build/`` linked to an empty folder:
+Release 1.2 is commit b17b68c. Its RTL and layout are those of commit
+b812a8b, which differs only in the testbench. Both were signed off from clean
+clones, with ``build/`` linked to an empty folder:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 22 18 60
 
-   * - Level
+   * - Run
      - Verdict
-     - Run
-   * - ``ptw_slice``
+     - Figures
+   * - ``make signoff`` on b812a8b, ``ptw_slice``
      - SIGNOFF PASS
-     - whole run with ``--record`` on 10419f1, 2,719 s; setup +8.8 ps, hold
-       +9.0 ps, mutants 26 of 30 and 15 of 20, coverage 99.6% and 99.4%
-   * - ``chitral_ptw``
+     - 3,561 s; setup +8.8 ps, hold +9.0 ps, mutants 26 of 30 and 15 of 20,
+       coverage 99.6% and 99.4%, drop 0.438%
+   * - ``make signoff`` on b812a8b, ``chitral_ptw``
      - SIGNOFF PASS
-     - whole run with ``--record`` on 3008027 (bench of c0ab87c), 2,789 s;
-       setup +39.9 ps, hold +16.6 ps, mutants 27 of 30 and 17 of 20, drop
-       1.111% at 374.5 mW
+     - 2,492 s; setup +39.9 ps, hold +16.6 ps, mutants 27 of 30 and 17 of
+       20, drop 1.111% at 374.5 mW
+   * - ``make signoff`` on b812a8b, own checks
+     - all passed
+     - 2,967 s; flat timing +33.1 and +9.2 ps, idle power 5.3%, one busy
+       21.2%, scan 60 of 60 chains
+   * - ``make release`` on b17b68c, ``ptw_slice``
+     - SIGNOFF PASS
+     - 3,060 s; record 22 of 22, mutants 27 of 30 and 15 of 20
+   * - ``make release`` on b17b68c, ``chitral_ptw``
+     - SIGNOFF PASS
+     - 2,389 s; record 23 of 23, mutants 27 of 30 and 17 of 20
 
-The own checks of ``make signoff`` passed in the same clone on the same
-layouts. ``runs/release-1.2.rst`` holds the runs: a first slice run on
-fbd35d8 failed on mutants by one, answered by two tests, and a first top run
-on 10419f1 failed gate-level simulation on a testbench start that the
-Specification does not allow, mended in c0ab87c. ``make release`` has not
-been run on release 1.2.
+``runs/release-1.2.rst`` holds every run of the release, the failed ones
+among them.

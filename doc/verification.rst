@@ -768,8 +768,7 @@ Sign-off's ``coverage`` and ``mutants`` checks run every run in a level's
 list: the eleven runs up to ``+test=entries`` at the slice, and twelve at the
 top, where ``+test=walkers +also=modes`` is added and the invalidate and sets
 runs take ``overlap`` and ``lru`` as well. The figures below come from the
-whole sign-off run of each level named in the README, which was made before
-the config and sets runs took ``applied`` and ``victim``.
+release runs of release 1.2 named in the README.
 
 .. list-table::
    :header-rows: 1
@@ -781,26 +780,26 @@ the config and sets runs took ``applied`` and ``victim``.
      - Mutants, all
      - Mutants, control
    * - ``ptw_slice``
-     - 99.6 % (1,091 of 1,095)
-     - 99.3 % (456 of 459)
-     - 26 of 30
-     - 16 of 20
-   * - ``chitral_ptw``
-     - 100 % (1,440 of 1,440)
-     - 99.5 % (613 of 616)
+     - 99.6 % (1,121 of 1,125)
+     - 99.4 % (471 of 474)
      - 27 of 30
-     - 18 of 20
+     - 15 of 20
+   * - ``chitral_ptw``
+     - 100 % (1,473 of 1,473)
+     - 99.5 % (630 of 633)
+     - 27 of 30
+     - 17 of 20
 
 At the top the uncovered branches are an event-counter byte clocked with no
 event and no clear (``ptw_event_counters.sv`` line 74), an invalidation
-marker kept waiting for its slot (``ptw_invalidate.sv`` line 107) and a read
+marker kept waiting for its slot (``ptw_invalidate.sv`` line 110) and a read
 beat without ``RLAST`` (``ptw_read_return.sv`` line 55), which the fabric
 never sends. The slice's runs do not include ``overlap``, so its uncovered
 lines are still the two cases in which an invalidation write meets a fill
 into its own set one or two stages ahead. No exclusion is used.
 
-The four slice mutants that survive change nothing that an input of the
-Specification can show:
+The three slice mutants that survive in the whole draw change nothing that an
+input of the Specification can show:
 
 * A clear forwarded into a fill's victim choice, taken as a touch of way 3
   instead of a cleared set (``ptw_slot_scheduler.sv`` line 165). Only a fill
@@ -809,11 +808,6 @@ Specification can show:
   and the mutant picks way 0 or way 1 where the design picks way 0, both in
   the same half of the tree. The set then behaves as before with ways 0 and 1
   swapped, so no later lookup differs.
-* A lost reset of the walk-cache stage valid (``ptw_walk_cache.sv`` line
-  196). The flop reloads from the stage before it, which has its reset, at
-  every edge, so any reset of two edges or more clears it. Every reset pulse
-  of the testbench is checked to last the Specification's minimum, which the
-  slice sees as several edges.
 * Walker 31 taking walker 29's fill as its own fill passing the compare stage
   (``ptw_walker_pool.sv`` line 712). In the workload run a fill waits one
   cycle in the fill register and passes the compare stage five cycles after
@@ -828,24 +822,42 @@ Specification can show:
 
 The surviving control mutants at the slice are the invalidation marks of two
 walkers (walker 31 never marked, walker 24 not marked at allocation by a
-marked request), a hit's pseudo-LRU update on one set, and a walker's head
-flag after its first read.
+marked request), a hit's pseudo-LRU update on one set, a walker's head flag
+after its first read, and the age of a completion-queue entry counting past
+its limit instead of holding there (``ptw_completion.sv`` line 111). The last
+was not analysed.
 
-The top level meets both bars. Its proofs of equivalence did not run,
-because the machine ended the prover for lack of memory, so no survivor there
-is proved equivalent. The survivors of the whole draw are:
+The pre-apply mark of a completion-queue entry (``ptw_completion.sv`` line
+90), inverted, survived every run until the stale-completion rounds of
+``+test=invalidate`` were added. Synthesis unrolls the loop over the 16
+entries, and the drawn gate feeds entry 15 alone, so the mutant shows only
+when the last completion owed to an invalidation sits in entry 15 and waits
+longer than the path from ``inv_done`` to ``reg_ack``. The rounds send the
+stale completion through every entry, and the run fails at round 8 with the
+mutant selected.
 
-* an invalidation write's mask that leaves out way 1 of a fill two stages
-  ahead (``ptw_lookup.sv`` line 200). ``+test=overlap`` run alone catches
-  it, by hand and in a mutants check of the top with fifteen runs, in which
-  it was a run of its own. Run as a part after ``+test=invalidate``, which the
-  twelve-run limit calls for, it did not, for a reason in the testbench (see
-  below),
+The top level meets both bars. Its prover for survivors was ended by the
+machine for lack of memory, so no survivor there is proved equivalent or set
+aside. The survivors of the whole draw are:
+
+* bit 1 of the head entry's age read as 1 in slice 5's slot request
+  (``ptw_completion.sv`` line 133), so the slot is made when the head has
+  waited 14 cycles rather than 16,
 * the carry into the top byte of slice 1's parity counter, which shows
   only after 16,777,216 parity events (see below),
 * the inverted test enable of read-return column gate 0, which opens that
   gate in every cycle with ``scan_en`` low and changes no port. The gate
   check that caught it reached into the design and was taken out.
+
+Its surviving control mutants are two more of the completion queue's age (an
+entry's age cleared at the write pointer in every cycle without a push in
+slice 0, which makes each slot one cycle early, and never cleared at a push
+in slice 1, which makes a slot for a head that has waited less than 16
+cycles) and the result permission register loaded in every cycle (see below).
+The three age mutants were read from the RTL, not simulated. An early slot
+lowers ``rp<i>_req_ready`` for one cycle, and no check of the testbench
+holds the Specification's 16-cycle wait as a lower bound, so these stay as
+survivors that a check of the earliest slot would catch.
 
 Before the walker and single-set runs, the surviving control mutants at the
 top were the preferred-way flags of two walkers (a fill over a way with bad parity), the pseudo-LRU updates of three

@@ -282,7 +282,135 @@ clean clone's layout: 21 parts, 11,184 s of part time, no latch-up marker,
 ``M5.S.5`` 1,942, ``LIG.LISD.S.7`` 388, ``M4.S.3`` 92, ``M4.S.4`` 56), the
 same rules as release 1.1's 11,110. The top's whole-die DRC was not run.
 
-Not run: ``make release`` on either level, ``make signoff`` as one command
-(its whole runs and own checks ran side by side as above), ``.ci/run`` as a
-whole, the top's whole-die DRC, and the slice's gatesim and mutants on the
-bench of c0ab87c.
+The runs above left open: ``make release`` on either level, ``make signoff``
+as one command, ``.ci/run`` as a whole, the top's whole-die DRC, and the
+slice's gatesim and mutants on the bench of c0ab87c. The runs below close the
+first, second and last of these.
+
+Sign-off as one command, and the release bars
+=============================================
+
+Commit b812a8b (the RTL and layout of 4460eda and 9736244, the bench of
+c0ab87c) was cloned into an empty folder with ``build/`` linked to an empty
+folder under ``/var/cache``, and ``make signoff THREADS=4 SIGNOFF_JOBS=8`` ran
+there as one command, with no other sign-off run on the machine:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Part
+     - Wall time
+     - Result
+   * - ``make all`` and the bump feed points
+     - 585 s
+     - final DEF and netlists of both levels equal to the development build's
+   * - ``ptw_slice`` whole run with ``--record``
+     - 3,561 s
+     - SIGNOFF PASS, 29 checks; mutants 26 of 30 and 15 of 20
+   * - ``chitral_ptw`` whole run with ``--record``
+     - 2,492 s
+     - SIGNOFF PASS, 30 checks; mutants 27 of 30 and 17 of 20
+   * - own checks (``SIGNOFF_CHECKS``)
+     - 2,967 s
+     - all passed; ``check-power`` 2,334 s of it
+
+.. code-block:: text
+
+   SIGNOFF PASS ptw_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   signoff: ptw_slice took 3561 s
+   SIGNOFF PASS chitral_ptw: 30 passed; not applicable: frozen, antenna, faults, record
+   signoff: chitral_ptw took 2492 s
+   flat-timing: FIGURE flat-timing-setup-wns 33.1
+   flat-timing: FIGURE flat-timing-hold-wns 9.2
+   clock-slew: FIGURE clock-slew-worst-ps 81.2
+   FIGURE check-power-idle 5.3
+   FIGURE check-power-one-busy 21.2
+   signoff: every run and check passed or is pending
+
+Every figure equals that of the passing runs above (10419f1 and 3008027), and
+``--record`` rewrote ``runs/signoff.csv`` with the same values. The
+``check-power`` report differs from the one of fbd35d8 only in its paths. The
+top's prover for equivalent survivors was ended by the kernel for memory
+(a 19 GB process, with nothing else heavy on the machine), so no top survivor
+was tried; the check's note says so.
+
+The slice's survivors were the same as in the run of 10419f1: mutant 3 (the
+pre-apply mark of a queued completion inverted) among them. Its mutated netlist
+was read: the drawn gate feeds bit 15 of ``entry_pre`` alone, because
+synthesis unrolls the loop over the 16 entries, so only a completion pushed
+into entry 15 is marked wrongly, and the failure shows only when that
+completion is the last one owed to an invalidation and waits longer than the
+path from ``inv_done`` to ``reg_ack``. No run did that. Commit b17b68c adds a
+part to ``+test=invalidate`` that puts a stale completion through each of the
+16 entries behind six queued faults, under a hit every cycle. Sign-off's own
+mutated netlist of that run, with mutant 3 selected, then fails:
+
+.. code-block:: text
+
+   ERROR cycle 18300 (16635.000 ns): round 8: port 0 tag 463 held by a walk at the apply edge completed after the acknowledge
+
+With no mutant selected, and on the testbench of b812a8b with the mutant,
+the run passes. The same commit makes the read memory judge chain-read gaps
+by the Specification's rule after an AR stall, deciding by edges rather than
+by the order of statements in one falling edge. Before it, the four-state
+simulator failed ``+test=random`` seeds 8 and 9 of both lists (and seeds 1,
+2, 7 and 10 outside them; Verilator failed seeds 2, 3 and 5 outside them).
+After it, seeds 1 to 10 pass in both simulators with a longest judged gap of
+6 cycles, and the check still fails on scratch RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Scratch RTL, ``+test=random +seed=8``, four-state simulator
+     - Result
+   * - spine arbiter serving first reads before continuations
+     - fail, "chain read for ARID 1c ... taken 190 cycles after the previous
+       beat (limit 7)" at cycle 874
+   * - two extra registers on the R path
+     - fail, 8 cycles at cycle 533
+   * - one extra register on the R path
+     - pass, 7 cycles, which the bound allows
+
+Both levels' bench lists pass on b17b68c in the sign-off simulator (slice
+bench and coverage, top bench, with ``--only``), and the changed runs pass in
+the four-state simulator.
+
+Commit b17b68c was cloned into a second empty folder. ``make all`` (609 s)
+and the bump feed points built the final DEF, netlists, slice views and feed
+points of both levels byte for byte equal to those of the first clone; the
+GDS files differ only in their time stamps. ``make release THREADS=4
+SIGNOFF_JOBS=8`` ran there, its slice run beside the last 45 minutes of the
+first clone's own checks:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 3029 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS ptw_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+   release: ptw_slice took 3060 s
+   PASS  mutants      2 of 2 items passed, 2381 s
+         note: survivors were not tried for differences that no output uses: yosys exited with -9: ...
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS chitral_ptw: 31 passed; not applicable: frozen, antenna, faults
+   release: chitral_ptw took 2389 s
+   release: both levels passed the release bars
+
+``make release`` took 5,449 s in all.
+
+The slice's mutants were 27 of 30 (90%) and 15 of 20 (75%): mutant 3 is
+caught by ``test=invalidate,seed=6``. Its other survivors are those of the
+runs above (8, 20 and 30 in the whole draw; 92, 94, 96, 101 and 107 in
+control). The top's release run ran alone on the machine: mutants 27 of 30
+(90%) and 17 of 20 (85%), coverage 100% of lines and 99.5% of branches, with
+the same survivors as its run of ``make signoff`` (0, 12 and 19 in the whole
+draw; 91, 95 and 104 in control), and setup, hold, drop, power and clock
+figures equal to that run's. Its prover for survivors' unused differences was
+ended by the kernel for memory, as the note says; no survivor was replaced by
+it. The top's twelve bench runs took 39.1 s in the run of ``make signoff``
+and 36.1 s in the release run.
+
+Not run: ``.ci/run`` on b17b68c (the CI of the landing of b812a8b passed in
+1,527 s) and the top's whole-die DRC of release 1.2.

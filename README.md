@@ -2,7 +2,7 @@
 
 Chitral-PTW is the hashed page-table walker and translation cache of a server I/O hub, in ASAP7 at 1.1 GHz. Six slices (`ptw_slice`, one partition hardened once and placed six times, each with a 4-way 1,024-entry TLB, a two-way walk cache and 32 walkers) sit in two rows of three beside a spine (`chitral_ptw`) that arbitrates table reads onto one AXI4 read master, returns read data, broadcasts invalidations and holds the registers. Both levels are taken to GDS and through the sign-off command.
 
-Release 1.2 mends two slice defects of release 1.1: a page invalidation through `INV_COMMAND` now makes the walk of its key stale, and the completion queue makes a slot for a completion as soon as it has waited 16 cycles, also behind another completion (see the Release 1.2 Notes and `runs/release-1.2.rst`). Both levels are laid out by a new run of the flow, on release 1.1's slice outline, so the die and the bump map are unchanged. Release 1.2's design is that of commit 10419f1: its bench is that of c0ab87c. From a clean clone, the whole sign-off runs gave SIGNOFF PASS at both levels (the top's on c0ab87c, after a first top run failed on a bench start that the Specification does not allow), and every own check passed; `make release` has not been run on it (see below).
+Release 1.2 mends two slice defects of release 1.1: a page invalidation through `INV_COMMAND` now makes the walk of its key stale, and the completion queue makes a slot for a completion as soon as it has waited 16 cycles, also behind another completion (see the Release 1.2 Notes and `runs/release-1.2.rst`). Both levels are laid out by a new run of the flow, on release 1.1's slice outline, so the die and the bump map are unchanged. Release 1.2 is commit b17b68c: its RTL and layout are those of 4460eda and 9736244, and its testbench adds a test for a slice mutant survivor and judges chain-read gaps by the Specification's rule after an AR stall. `make signoff` ran as one command from a clean clone of b812a8b (the same RTL and layout, the earlier testbench): SIGNOFF PASS at both levels and every own check passed. `make release` then ran from a clean clone of b17b68c, whose `make all` built the same layouts byte for byte: the release bars passed at both levels (see below).
 
 ![Routed top](runs/chitral_ptw.png)
 
@@ -14,27 +14,33 @@ The repository holds no tags; each release is named by its commit.
 |---|---|---|---|
 | 1.0 | 4d3a9da | `make signoff` from a clean clone, then `make release`, on 4d3a9da | SIGNOFF PASS at both levels in both (see `runs/signoff-final.rst`) |
 | 1.1 | 69a8d01 | `make all`, then `make signoff` (whole runs with `--record`), from a clean clone of 69a8d01 with `build/` linked to an empty folder; then `make release` in the same clone | `make signoff`: SIGNOFF PASS at both levels; `make release`: SIGNOFF PASS at both levels (the top's run once again, after the kernel ended its first; see `runs/signoff-1.1.rst`) |
-| 1.2 | 10419f1, bench c0ab87c | `make all` from a clean clone of fbd35d8, the own checks of `make signoff` there, then the whole runs with `--record` in the same clone: the slice on 10419f1, the top on 3008027 (bench of c0ab87c) | SIGNOFF PASS at both levels; `make release` not run |
+| 1.2 | b17b68c | `make all` and `make signoff` (whole runs with `--record`, then the own checks) from a clean clone of b812a8b; `make all` and `make release` from a clean clone of b17b68c, which differs only in the testbench, its document and the records | `make signoff`: SIGNOFF PASS at both levels, every own check passed; `make release`: SIGNOFF PASS at both levels |
 
-`make all` builds both levels from committed files, from synthesis to GDS, views and pictures; from a clean clone of fbd35d8 it took about 710 s at `THREADS=4`, and its final DEF and netlist of both levels equal, byte for byte, those of the development build. To build an earlier release, check out its commit and run `make all` there: at 69a8d01 it builds release 1.0's layouts into `build/release-1.0` from `rtl/release-1.0.diff` and patches them with the ECO of release 1.1. That ECO's make rules are kept in `flow/eco-1.1.mk`, which the Makefile no longer includes, with its scripts (`flow/eco_patch.py`, `flow/eco.tcl`, `scripts/frozen_config.py`), the 1.0 RTL difference (`rtl/release-1.0.diff`, which is the difference from 69a8d01's RTL) and its frozen-layout settings (`signoff/*.frozen.toml`, no longer included by the sign-off configurations). None of them runs in the build or in CI at this commit.
+`make all` builds both levels from committed files, from synthesis to GDS, views and pictures; from clean clones of b812a8b and b17b68c it took 585 s and 609 s at `THREADS=4`, and the final DEF and netlists of both levels equal, byte for byte, those of the development build and of each other. To build an earlier release, check out its commit and run `make all` there: at 69a8d01 it builds release 1.0's layouts into `build/release-1.0` from `rtl/release-1.0.diff` and patches them with the ECO of release 1.1. That ECO's make rules are kept in `flow/eco-1.1.mk`, which the Makefile no longer includes, with its scripts (`flow/eco_patch.py`, `flow/eco.tcl`, `scripts/frozen_config.py`), the 1.0 RTL difference (`rtl/release-1.0.diff`, which is the difference from 69a8d01's RTL) and its frozen-layout settings (`signoff/*.frozen.toml`, no longer included by the sign-off configurations). None of them runs in the build or in CI at this commit.
 
 ## Sign-off of release 1.2
 
-The sign-off command `signoff` is a tool that the project needs; only its SIGNOFF PASS is a sign-off. Release 1.2 is a new run of the flow, so its configurations freeze nothing (`frozen` is not applicable).
+The sign-off command `signoff` is a tool that the project needs; only its SIGNOFF PASS is a sign-off. Release 1.2 is a new run of the flow, so its configurations freeze nothing (`frozen` is not applicable). Both clean clones had `build/` linked to an empty folder and ran at `THREADS=4` and `SIGNOFF_JOBS=8`.
 
-From the clean clone (`build/` linked to an empty folder, `THREADS=4`), first at fbd35d8 and then, after two tests were added, at 10419f1; `make all` at 10419f1 found every stage up to date (the commit changes only the testbench):
+`make signoff` from a clean clone of b812a8b, as one command (9,623 s in all):
 
-- Slice, whole run with `--record` at fbd35d8 (4,221 s, `-j 8`): SIGNOFF FAIL on `mutants` alone, 25 of 30 caught against 26 needed (27 checks passed). Two survivors pointed at cases that no run made; commit 10419f1 adds a test for each (`runs/release-1.2.rst`). The top's run of the same `make signoff` was stopped, since its `levels` check needs a passed slice run.
-- Slice, whole run with `--record` at 10419f1 (2,719 s, `-j 12`): SIGNOFF PASS, 29 checks passed (`lock` among them; not applicable: frozen, antenna, levels, faults, record). Setup +8.8 ps at SS (on `rp_req_valid` into the input register, the 580 ps port budget), hold +9.0 ps at FF; equiv 6 of 6; mutants 26 of 30 and 15 of 20 (one more of each proved equivalent); coverage 99.6% of lines and 99.4% of branches; drop 0.438% on VSS and 0.416% on VDD; power 61.30 mW; clock slew 30.3 ps at TT, port-register skew 14.5 ps at SS; hit latency 6 and chain-read gap 6 cycles.
-- Top, whole run with `--record` at 10419f1 (`-j 8`): started after the slice's run. It failed `gatesim` in one of 24 items: from random start 3 of the final netlist, `+test=resets +seed=2` released `rst_n` 7.3 ns into power-up, before `reg_rst_n` had been low for its 20 ns, which the Specification's rule for both resets low together does not allow, and the core took the register side's random request level as a configuration update (ready 538 cycles after the reset, then walks under random settings). Commit c0ab87c makes the bench follow the rule. The run was stopped after that failure.
-- Top, whole run with `--record` at 3008027 (bench of c0ab87c; `make all` found every stage up to date), 2,789 s at `-j 8`: SIGNOFF PASS, 30 checks passed, `levels` (the slice's run above) and `lock` among them. Setup +39.9 ps at SS (on `rp3_req_tag[5]` into slice 3), hold +16.6 ps at FF; gatesim 24 of 24; mutants 27 of 30 and 17 of 20; coverage 100% and 99.5%; drop 1.111% on VDD (7.77 mV) and 1.097% on VSS at 374.5 mW, of which the slices draw 367.8 mW at their own run's power; clock latency 607.5 ps at SS, skew 19.2 ps, port-register skew 8.6 ps; hit latency 6 and chain-read gap 6 cycles.
-- The records of both passing runs are in `runs/signoff.csv`.
+- `make all` and the bump feed points: 585 s.
+- Slice, whole run with `--record` (3,561 s): SIGNOFF PASS, 29 checks passed (`lock` among them; not applicable: frozen, antenna, levels, faults, record). Setup +8.8 ps at SS (on `rp_req_valid` into the input register, the 580 ps port budget), hold +9.0 ps at FF; equiv 6 of 6; mutants 26 of 30 and 15 of 20; coverage 99.6% of lines and 99.4% of branches; drop 0.438% on VSS and 0.416% on VDD; power 61.30 mW; clock slew 30.3 ps at TT, port-register skew 14.5 ps at SS; hit latency 6 and chain-read gap 6 cycles.
+- Top, whole run with `--record` (2,492 s): SIGNOFF PASS, 30 checks passed, `levels` (the slice's run above) and `lock` among them. Setup +39.9 ps at SS (on `rp3_req_tag[5]` into slice 3), hold +16.6 ps at FF; gatesim 24 of 24; mutants 27 of 30 and 17 of 20; coverage 100% and 99.5%; drop 1.111% on VDD (7.77 mV) and 1.097% on VSS at 374.5 mW, of which the slices draw 367.8 mW at their own run's power; clock latency 607.5 ps at SS, skew 19.2 ps, port-register skew 8.6 ps; hit latency 6 and chain-read gap 6 cycles.
+- The own checks (`SIGNOFF_CHECKS`, 2,967 s): all passed (`check-vt`, `check-gating`, `scan-shift` 60 of 60 chains, `xcheck`, `check-sram-idle`, `check-status-sync`, `check-power`, `flat-timing`, `clock-slew`, `check-results` and both floorplan checks). The command ended with "signoff: every run and check passed or is pending".
+- Both runs wrote `runs/signoff.csv`, with the same figures as the record already committed.
 
-The own checks of `make signoff` (`SIGNOFF_CHECKS`) ran in the same clone at fbd35d8, beside the first slice run, on the same layouts: all passed in 3,790 s (`check-vt`, `check-gating`, `scan-shift` 60 of 60 chains, `xcheck`, `check-sram-idle`, `check-status-sync`, `check-power`, `flat-timing`, `clock-slew`, `check-results` and both floorplan checks). `runs/release-1.2.rst` gives the runs and the first run's mutant survivors.
+`make release` from a clean clone of b17b68c, after `make all` (609 s) and the bump feed points; the final DEF, netlists, views and feed points of both levels equal those of the clone above byte for byte:
+
+- Slice (3,060 s): SIGNOFF PASS with the release bars, 30 checks passed, `record` 22 of 22 against `runs/signoff.csv`. Mutants 27 of 30 and 15 of 20: survivor 3 of the runs above (the pre-apply mark of a queued completion) is caught by the new part of `+test=invalidate`. Timing, drop, power and coverage as in the slice's run above.
+- Top (2,389 s): SIGNOFF PASS with the release bars, 31 checks passed, `levels` (the slice's release run) and `record` 23 of 23 among them. Mutants 27 of 30 and 17 of 20, coverage 100% and 99.5%, with the same survivors as the top's run above; timing, drop, power and clocks as there.
+- `make release` took 5,449 s and ended with "release: both levels passed the release bars".
+
+`runs/release-1.2.rst` gives every run of the release, the failed ones among them, with excerpts of their reports.
 
 ## Targets and measured results of release 1.2
 
-Sources: "slice run" and "top run" are the whole sign-off runs named above; "own check" is the project's check of the same name, run in the clean clone of fbd35d8 on the same layouts (the list of `make signoff`, 3,790 s, all passed). Release 1.1's figure follows in brackets where it differs.
+Sources: "slice run" and "top run" are the whole sign-off runs of `make signoff` on b812a8b named above; "own check" is the project's check of the same name in the same command and clone (2,967 s, all passed); "release runs" are the runs of `make release` on b17b68c. Release 1.1's figure follows in brackets where it differs.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -44,7 +50,7 @@ Sources: "slice run" and "top run" are the whole sign-off runs named above; "own
 | Completion of a walk that ends alone, under a hit in every cycle | at most 40 cycles after its last beat | 38 (1.1's RTL: 56) | bench `+test=review` |
 | Load lookups per kcycle, walker occupancy | recorded | 969, 96% (window 5,154 to 7,881 ns) | slice run and top run, bench |
 | Coverage, lines and branches | at least 90% | slice 99.6% and 99.4%; top 100% and 99.5% | slice run, top run |
-| Mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 and 15 of 20 (16); top 27 of 30 (28) and 17 of 20 (18) | slice run, top run |
+| Mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 and 15 of 20 (16), 27 of 30 in the release run; top 27 of 30 (28) and 17 of 20 (18), the same in the release run | slice run, top run, release runs |
 | Slice standard-cell utilization | 63% | 62.1% (61.9%), 73.1% with macros | `check-floorplan-slice` in `make all` |
 | Slice outline | at most 22,000 um2 | 179.712 x 120.960 um, 21,738 um2 (kept from release 1.1) | slice run |
 | Die | at most 162,500 um2 | 542.592 x 285.120 um, 154,704 um2 | top run, goal `die_area_um2` |
@@ -65,7 +71,7 @@ Sources: "slice run" and "top run" are the whole sign-off runs named above; "own
 | Scan shift through every chain | all pass | 60 of 60 (8 slice, 52 top) | own check `scan-shift` |
 | SRAM enables on idle cycles | none | 0 on 36 SRAMs over 3,000 cycles | own check `check-sram-idle` |
 | Unknown control outputs after reset | none | 0 in 992 cycles | own check `xcheck` |
-| CI from a clean clone, empty HOME | aim 30 minutes, under 60 | the CI of the last landing (6028ebc) passed in 2,474 s. On 1.2, the flow of both levels (about 710 s), the netlist checks (`equivalence-slice`, `equivalence-top`, `equivalence-bad`, `check-results`, `check-results-bad`, `scan-shift`, `check-gating`, `check-vt`) and the floorplan checks with their bad case passed in the development build; `.ci/run` as a whole was not run | development build of 9736244 |
+| CI from a clean clone, empty HOME | aim 30 minutes, under 60 | `.ci/run` passed in 1,527 s as the CI of the landing of b812a8b (release 1.2's RTL and layout, the earlier testbench); it has not run on b17b68c | CI of the landing of b812a8b |
 
 Power and IR figures rest on the typical-only SRAM views and on the specification's SRAM power figures, so they are estimates. Timing of paths that touch an SRAM rests on its typical-only view and is an estimate too. The full power table, with its activity, is in the power document.
 
@@ -97,16 +103,15 @@ None known. Release 1.2 mends the two rules that release 1.1's slice broke (the 
 
 ## Open items and known gaps
 
-- The slice's passing run used the bench of 10419f1; c0ab87c changes only the resets run's power-up start, and both levels' bench lists pass with it in the sign-off simulator, but the slice's gatesim and mutants were not run again on it.
+- `make signoff` ran on b812a8b and `make release` on b17b68c, which changes only the testbench, its document and nothing that the flow reads. The whole runs with `--record` (and so `runs/signoff.csv`) are of b812a8b's testbench; the release runs, which repeat every check of a whole run at the release bars, are of b17b68c's.
 - The resets run's mid-traffic step lowers both resets together for their own minimum lengths, which the Specification's rule for both resets low together also covers as worded; no check of the testbench covers that rule.
-- `make signoff` did not run as one command: its whole runs and its own checks ran side by side in the clean clone, and the slice's passing run is on 10419f1, which changes only the testbench.
-- Slice mutant survivor 3 (the pre-apply mark of a queued completion inverted) still survives in sign-off's draw, although the new part of `+test=invalidate` fails with it when the mutant is in all six slices; the cause was not traced.
-- `make release` (the release bars) has not been run on release 1.2.
-- The whole-die DRC fails on the slice with the markers above, which sign-off's sampled DRC does not count, and has not been run on the top of release 1.2. Fixing the router's M4 and M5 markers needs their rules in the router's technology data and a new route, and the grid's via markers a grid whose vias fill their straps.
-- The new part of `+test=corners` (queued continuations of every walker) was tried against its mutant only with the bit inverted at walker 31, where it fails; in sign-off's draw that survivor is now caught.
-- The top's twelve bench runs take 44 s together in the sign-off simulator, over the 40 s that sign-off advises; it slows gatesim and mutants, and fails nothing.
-- `.ci/run` as a whole has not been run on release 1.2; its parts were (see the targets table), and the CI of the last landing passed.
-- Under the four-state simulator, `+test=random` with seeds 8 and 9 fails the chain-read gap (8 cycles against 7); sign-off's Verilator build passes them. The late reads are continuations queued behind an `axi_arready` stall, which the bench times because it draws the stall before it records the wait; the Specification's bound now leaves such continuations out, the bench does not yet (see the verification document).
+- The whole-die DRC fails on the slice with the markers above, which sign-off's sampled DRC does not count, and has not been run on the top of release 1.2 (on release 1.1 it took 57,468 s of part time, more than a session allows beside the sign-off runs). Fixing the router's M4 and M5 markers needs their rules in the router's technology data and a new route, and the grid's via markers a grid whose vias fill their straps.
+- The new part of `+test=corners` (queued continuations of every walker) was tried against its mutant only with the bit inverted at walker 31, where it fails; in sign-off's draw that survivor is caught.
+- The top's twelve bench runs took 39.1 s together in the top's run of `make signoff` and 36.1 s in its release run, under the 40 s that sign-off advises but with little room; a run of the bench group beside a whole sign-off run took 43 s.
+- `.ci/run` has not run on b17b68c; it passed on b812a8b as the CI of that landing.
+- The chain-read gap check leaves out every gap whose wait met `axi_arready` low, or began while a continuation that met it low was still waiting, as the Specification's bound does. Under the random runs' stalls that leaves out a large share of the gaps (in `+test=random +seed=10` of the four-state simulator, 12,482 left out against 8,814 timed), so the bound is judged mainly in the runs with few stalls.
+- The two simulators draw different stimulus from one seed in `+test=random` and wherever the table is built, because some statements draw twice from one generator in one expression.
+- Mutant survivors: slice control survivor 107 (a queue entry's age counting past its limit) was not analysed. The top's survivors 0, 91 and 95 make a completion-queue slot early (read from the RTL, not simulated); no check of the testbench holds the Specification's 16-cycle wait as a lower bound, so they survive.
 - Power figures rest on one slice on its netlist and five on their RTL, and the SRAMs at the specification's figures, so they are estimates.
 
 ## Use
