@@ -412,5 +412,11 @@ ended by the kernel for memory, as the note says; no survivor was replaced by
 it. The top's twelve bench runs took 39.1 s in the run of ``make signoff``
 and 36.1 s in the release run.
 
-Not run: ``.ci/run`` on b17b68c (the CI of the landing of b812a8b passed in
-1,527 s) and the top's whole-die DRC of release 1.2.
+``.ci/run`` then ran from a third clean clone, of d746d1d (the documents of
+these runs on b17b68c), with ``HOME`` set to an empty folder and no other run
+on the machine::
+
+   ci: 1983 s
+   ci: every check passed
+
+Not run: the top's whole-die DRC of release 1.2.

@@ -71,7 +71,7 @@ Sources: "slice run" and "top run" are the whole sign-off runs of `make signoff`
 | Scan shift through every chain | all pass | 60 of 60 (8 slice, 52 top) | own check `scan-shift` |
 | SRAM enables on idle cycles | none | 0 on 36 SRAMs over 3,000 cycles | own check `check-sram-idle` |
 | Unknown control outputs after reset | none | 0 in 992 cycles | own check `xcheck` |
-| CI from a clean clone, empty HOME | aim 30 minutes, under 60 | `.ci/run` passed in 1,527 s as the CI of the landing of b812a8b (release 1.2's RTL and layout, the earlier testbench); it has not run on b17b68c | CI of the landing of b812a8b |
+| CI from a clean clone, empty HOME | aim 30 minutes, under 60 | `.ci/run` passed in 1,983 s on d746d1d (release 1.2's testbench, RTL and layout), run with an empty HOME from a clean clone beside no other run; 1,527 s as the CI of the landing of b812a8b | `.ci/run` on d746d1d; CI of the landing of b812a8b |
 
 Power and IR figures rest on the typical-only SRAM views and on the specification's SRAM power figures, so they are estimates. Timing of paths that touch an SRAM rests on its typical-only view and is an estimate too. The full power table, with its activity, is in the power document.
 
@@ -108,7 +108,6 @@ None known. Release 1.2 mends the two rules that release 1.1's slice broke (the 
 - The whole-die DRC fails on the slice with the markers above, which sign-off's sampled DRC does not count, and has not been run on the top of release 1.2 (on release 1.1 it took 57,468 s of part time, more than a session allows beside the sign-off runs). Fixing the router's M4 and M5 markers needs their rules in the router's technology data and a new route, and the grid's via markers a grid whose vias fill their straps.
 - The new part of `+test=corners` (queued continuations of every walker) was tried against its mutant only with the bit inverted at walker 31, where it fails; in sign-off's draw that survivor is caught.
 - The top's twelve bench runs took 39.1 s together in the top's run of `make signoff` and 36.1 s in its release run, under the 40 s that sign-off advises but with little room; a run of the bench group beside a whole sign-off run took 43 s.
-- `.ci/run` has not run on b17b68c; it passed on b812a8b as the CI of that landing.
 - The chain-read gap check leaves out every gap whose wait met `axi_arready` low, or began while a continuation that met it low was still waiting, as the Specification's bound does. Under the random runs' stalls that leaves out a large share of the gaps (in `+test=random +seed=10` of the four-state simulator, 12,482 left out against 8,814 timed), so the bound is judged mainly in the runs with few stalls.
 - The two simulators draw different stimulus from one seed in `+test=random` and wherever the table is built, because some statements draw twice from one generator in one expression.
 - Mutant survivors: slice control survivor 107 (a queue entry's age counting past its limit) was not analysed. The top's survivors 0, 91 and 95 make a completion-queue slot early (read from the RTL, not simulated); no check of the testbench holds the Specification's 16-cycle wait as a lower bound, so they survive.
