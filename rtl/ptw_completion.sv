@@ -40,7 +40,10 @@ module ptw_completion
   logic [3:0]  read_pointer;
   logic [4:0]  count;
   logic [3:0]  entry_age [QUEUE_ENTRIES];
-  logic [3:0]  slot_wait;
+  logic [FORCED_SLOT_CYCLES-1:0] forced_history;
+  logic [2:0]  forced_in_flight;
+  logic [QUEUE_ENTRIES-1:0] entry_waited;
+  logic [3:0]  next_unserved;
 
   // Pointers and count
   always_ff @(posedge clk) begin
@@ -103,8 +106,7 @@ module ptw_completion
   // Room for the push register and one more
   assign space = ({1'b0, count} + {5'd0, push_valid}) < 6'(QUEUE_ENTRIES);
 
-  // Age of each entry from its push, held at the limit. The head is the
-  // oldest queued completion, so its age decides the slot request.
+  // Age of each entry from its push, held at the limit
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_ENTRIES; i++) begin
       if (push_valid & (write_pointer == 4'(i))) begin
@@ -115,22 +117,28 @@ module ptw_completion
     end
   end
 
-  // A forced slot reaches the completion register some cycles after it is
-  // made: no second request for the same head until it pops or the wait
-  // runs out
+  // Count forced slots on their way. Each entry that has waited its limit
+  // asks for a slot of its own beyond those in flight, so a run of waiting
+  // completions gets its slots back to back.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_wait <= 4'd0;
-    end else if (pop | ~head_valid) begin
-      slot_wait <= 4'd0;
-    end else if (slot_forced) begin
-      slot_wait <= 4'(QUEUE_AGE_LIMIT - 1);
-    end else if (slot_wait != 4'd0) begin
-      slot_wait <= slot_wait - 4'd1;
+      forced_history <= '0;
+      forced_in_flight <= 3'd0;
+    end else begin
+      forced_history <= {forced_history[FORCED_SLOT_CYCLES-2:0], slot_forced};
+      forced_in_flight <= forced_in_flight + {2'd0, slot_forced} - {2'd0, forced_history[FORCED_SLOT_CYCLES-1]};
     end
   end
 
-  assign force_slot = head_valid & (entry_age[read_pointer] == 4'(QUEUE_AGE_LIMIT - 1)) & (slot_wait == 4'd0);
+  // Entries that have waited their limit lead the queue, oldest first
+  always_comb begin
+    for (int i = 0; i < QUEUE_ENTRIES; i++) begin
+      entry_waited[i] = (entry_age[i] == 4'(QUEUE_AGE_LIMIT - 1));
+    end
+  end
+
+  assign next_unserved = read_pointer + {1'b0, forced_in_flight};
+  assign force_slot = ({2'd0, forced_in_flight} < count) & entry_waited[next_unserved];
 
   assign busy = head_valid | push_valid;
   assign pre_any = ((entry_valid & entry_pre) != '0);

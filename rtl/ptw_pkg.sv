@@ -9,6 +9,10 @@ package ptw_pkg;
   localparam int QUEUE_ENTRIES = 16;
   localparam int QUEUE_AGE_LIMIT = 16;
 
+  // Cycles from a forced slot to the pop that it makes: the port's ready
+  // register, then stages 0 to 4 of the lookup pipeline
+  localparam int FORCED_SLOT_CYCLES = 6;
+
   // Completion status
   localparam logic [1:0] STATUS_OK = 2'd0;
   localparam logic [1:0] STATUS_TRANSLATION = 2'd1;
