@@ -77,7 +77,7 @@ reached its load window 49 cycles apart in the two.
        random state of every flop. Covers R6, R7 and S3.
    * - ``+test=review``
      - Directed cases of the design review: R1, R2, R5, M1, M2 (in every
-       slice) and S5, and two walks against the completion-queue bound (see
+       slice) and S5, and three walks against the completion-queue bound (see
        Completion queue and stale walks).
    * - ``+test=corners``
      - An entry linked at a bucket head after the head was cached, a long
@@ -288,7 +288,8 @@ directed walks in which nothing else ends. The run watches the key, dates
 the R beat that ends the walk, and fails when a completion of the walk
 reaches the ``rp<i>_cpl_*`` pins more than 40 cycles after that beat. A
 completion is counted from the edge that loads it, one edge before the root
-port samples it. The walks are:
+port samples it, and the beat is dated at the AXI4 pins of the top. The
+walks are:
 
 * R2, a walk in slice 1 at a read latency of 40 cycles with two merged
   requests, followed by 2,000 hits,
@@ -296,8 +297,22 @@ port samples it. The walks are:
   consecutive cycles at a read latency of 8 cycles, with a hit on one of 30
   resident keys, each in a TLB set of its own, offered behind it in every
   cycle,
-* the same with a key whose bucket is empty, requested twice. Its walk fills
-  nothing, so no fill slot carries a completion.
+* the same with a key whose bucket is empty, requested twice,
+* the same with a key whose bucket is empty, requested three times. This
+  walk runs last in the test, after the 30 keys have been filled again,
+  because R4 invalidates the whole TLB.
+
+A walk that faults fills nothing, so no fill slot carries one of its
+completions. Under a hit in every cycle, each completion of such a walk
+waits for a slot that the slice makes by lowering ``rp<i>_req_ready``, and
+the walk with three requests needs three of these slots within the bound.
+
+For the last three walks the run also checks its own stimulus. It fails
+when the requests for the key are not accepted on consecutive edges, when
+the line that ends the walk is not read exactly once (a second read would
+mean a second walk instead of merged requests), and when the queue of hits
+has run dry before the last completion of the walk arrives. Hits are
+therefore offered in every cycle from the requests to the last completion.
 
 ``+test=invalidate`` ends with the removal of a key through ``INV_COMMAND``
 while every slice's walk of it waits for the entry beat, which the memory

@@ -1459,6 +1459,8 @@ module chitral_ptw_tb;
     key_t key;
     bit [46:0] line;
     string what;
+    int reads;
+    int waited;
     what = found ? "found" : "faulting";
     what = $sformatf("completion queue, %s key with %0d requests", what, requests);
     $display("cycle %0d: %s under hits in every cycle", cycle, what);
@@ -1471,12 +1473,32 @@ module chitral_ptw_tb;
     end else begin
       line = table_version.head_line(table_version.bucket(key));
     end
+    reads = reads_of(line);
     board.watch(key);
     repeat (requests)
       send(port, key, 3'b000);
     for (int i = 0; i < 400; i++)
       send_good(port, ports[port].hit(i % 30));
+
+    // wait for the walk's completions
+    waited = 0;
+    while (board.watch_edges.size() < requests && waited < 1000) begin
+      tick();
+      waited++;
+    end
+    if (ports[port].pending() == 0)
+      fail($sformatf("%s: hits ran out before the last completion of the walk", what));
     drain();
+
+    // check one walk took the requests on consecutive edges
+    if (reads_of(line) != reads + 1)
+      fail($sformatf("%s: line %012h read %0d times, expected one walk", what, line, reads_of(line) - reads));
+    if (board.watch_accepts.size() != requests)
+      fail($sformatf("%s: %0d requests accepted, expected %0d", what, board.watch_accepts.size(), requests));
+    foreach (board.watch_accepts[i])
+      if (board.watch_accepts[i] != board.watch_accepts[0] + i)
+        fail($sformatf("%s: request %0d accepted at edge %0d, %0d edges after the first", what, i,
+                       board.watch_accepts[i], board.watch_accepts[i] - board.watch_accepts[0]));
     check_walk_completions(what, line, requests);
   endtask
 
@@ -1636,6 +1658,11 @@ module chitral_ptw_tb;
     review_fills();
     review_r4(INVALIDATE_PAGE);
     review_r4(INVALIDATE_DOMAIN);
+
+    // refill the hit keys that R4's invalidation removed, then fault a walk of three requests
+    warm(0);
+    drain();
+    review_queue_wait(0, 1'b0, 3);
   endtask
 
   // ---------------------------------------------------------------------------------------------

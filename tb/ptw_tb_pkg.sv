@@ -159,6 +159,7 @@ package ptw_tb_pkg;
     bit           watch_on;
     key_t         watch_key;
     longint       watch_edges[$];
+    longint       watch_accepts[$];
 
     function new(ptw_tb_model reference);
       model = reference;
@@ -224,6 +225,8 @@ package ptw_tb_pkg;
       record.sure_hit = sure_resident(port, request.key);
       record.late_reported = 1'b0;
       outstanding[{3'(port), request.tag}] = record;
+      if (watch_on && request.key == watch_key)
+        watch_accepts.push_back(at_edge);
       if (trace)
         $display("trace edge %0d: port %0d accepts tag %0d key %s perm %03b%s", at_edge, port, request.tag,
                  key_text(request.key), request.perm, record.sure_hit ? " (resident)" : "");
@@ -323,6 +326,7 @@ package ptw_tb_pkg;
 
     function void watch(key_t key);
       watch_edges.delete();
+      watch_accepts.delete();
       watch_key = key;
       watch_on = 1'b1;
     endfunction
