@@ -111,6 +111,15 @@ for mode in func shift; do \
 	done
 endef
 
+# Take out the routed repair's hold buffers that each corner alone does not need: list them at the slow
+# corner, remove them at the fast one. $(1) level environment, $(2) stage folder, $(3) design
+define hold_trim
+$(1) STAGE_DIR=$(2) IN_DB=$(2)/$(3).odb PARASITICS=$(2)/$(3).spef CORNER=slow TRIM_STEP=list \
+	    $(PNR_RUN) flow/hold_trim.tcl > $(2)/hold_trim_list.log 2>&1 && \
+	  $(1) STAGE_DIR=$(2) IN_DB=$(2)/$(3).odb PARASITICS=$(2)/$(3).spef CORNER=fast TRIM_STEP=remove \
+	    $(PNR_RUN) flow/hold_trim.tcl > $(2)/hold_trim.log 2>&1
+endef
+
 FLOW_COMMON  = tools/flow.mk tools/hooks.tcl flow/read.tcl
 REPORT_FILES = flow/report.tcl flow/clock_report.tcl
 
@@ -165,9 +174,10 @@ groute-slice: cts-slice
 
 route-slice: S = $(BUILD)/$(SLICE)/route
 route-slice: groute-slice
-	$(call stage,$(S)/.sha,$(BUILD)/$(SLICE)/groute/$(SLICE).def $(call sdc_of,$(SLICE)) $(FLOW_COMMON) flow/$(SLICE).tcl flow/detail_route.tcl $(REPORT_FILES),$(SLICE) $(REPORT_CORNERS),\
+	$(call stage,$(S)/.sha,$(BUILD)/$(SLICE)/groute/$(SLICE).def $(call sdc_of,$(SLICE)) $(FLOW_COMMON) flow/$(SLICE).tcl flow/detail_route.tcl flow/hold_trim.tcl $(REPORT_FILES),$(SLICE) $(REPORT_CORNERS),\
 	  $(SLICE_ENV) STAGE_DIR=$(S) IN_DB=$(BUILD)/$(SLICE)/groute/$(SLICE).odb TIMING_CORNERS="$(REPAIR_CORNERS)" \
 	  $(PNR_RUN) flow/detail_route.tcl > $(S)/route.log 2>&1 && \
+	  $(call hold_trim,$(SLICE_ENV),$(S),$(SLICE)) && \
 	  $(call reports,$(SLICE_ENV),$(S)/$(SLICE).odb,$(S),$(S)/$(SLICE).spef,1,$(REPORT_CORNERS)))
 
 final-slice: S = $(BUILD)/$(SLICE)/final
@@ -269,9 +279,10 @@ groute-top: cts-top
 
 route-top: S = $(BUILD)/$(TOP)/route
 route-top: groute-top
-	$(call stage,$(S)/.sha,$(BUILD)/$(TOP)/groute/$(TOP).def $(call sdc_of,$(TOP)) $(FLOW_COMMON) flow/$(TOP).tcl flow/detail_route.tcl flow/block_balance.tcl $(SLICE_CLOCK_REPORT) $(REPORT_FILES),$(TOP) $(REPAIR_CORNERS),\
+	$(call stage,$(S)/.sha,$(BUILD)/$(TOP)/groute/$(TOP).def $(call sdc_of,$(TOP)) $(FLOW_COMMON) flow/$(TOP).tcl flow/detail_route.tcl flow/block_balance.tcl flow/hold_trim.tcl $(SLICE_CLOCK_REPORT) $(REPORT_FILES),$(TOP) $(REPAIR_CORNERS),\
 	  $(TOP_ENV) STAGE_DIR=$(S) IN_DB=$(BUILD)/$(TOP)/groute/$(TOP).odb TIMING_CORNERS="$(REPAIR_CORNERS)" BLOCK_CLOCK_REPORT=$(SLICE_CLOCK_REPORT) \
 	  $(PNR_RUN) flow/detail_route.tcl > $(S)/route.log 2>&1 && \
+	  $(call hold_trim,$(TOP_ENV),$(S),$(TOP)) && \
 	  $(call reports,$(TOP_ENV),$(S)/$(TOP).odb,$(S),$(S)/$(TOP).spef,1,$(REPORT_CORNERS)))
 
 final-top: S = $(BUILD)/$(TOP)/final

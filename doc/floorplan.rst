@@ -411,3 +411,17 @@ away from the pins, and their budgets come from that stage.
 The read-request ready forms a loop that starts and ends in the slice, so the
 two slice budgets don't add up to it. The flat timing across the hierarchy
 checks that loop as a whole.
+
+The routed repair of each level times the slow and the fast corner in one
+session. The port budgets then count from one reference register for both,
+the one nearest the mean arrival at either corner, and on the root-port
+requests that reference read setup up to 22 ps better at SS and hold up to
+12 ps worse at FF than each corner alone. The repair therefore put two to four
+hold buffers on root-port request inputs where fewer served. After the
+repair, each level lists the hold buffers on paths with less than 25 ps of
+setup slack at SS, timed alone, and removes them at FF, timed alone, the
+costliest first, wherever the hold slack through the buffer stays above the
+routed hold margin (5 ps in the slice, 12 ps at the top) without it. The
+joined nets are routed again. On the layouts of release 1.3 this removed 119
+of 310 listed buffers in the slice, which raised its setup slack from +5.0 to
++10.7 ps, and none at the top.

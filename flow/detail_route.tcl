@@ -43,12 +43,7 @@ foreach port $repair_free_ports {
 repair_options
 routed_repair $routed_setup_margin $routed_hold_margin $route_min_layer $max_signal_layer
 
-detailed_route -check_only -output_drc $::env(STAGE_DIR)/drc.rpt
-set violations [regexp -all -line {^\s*violation type} [read [open $::env(STAGE_DIR)/drc.rpt]]]
-puts "Router violations: $violations"
-set report [open $::env(STAGE_DIR)/drc_count.rpt w]
-puts $report "router_violations $violations"
-close $report
+count_router_violations
 
 # Save before extraction, which drops the router's patches
 write_db $out.odb

@@ -113,6 +113,10 @@ set hold_repair_before_route 1
 set hold_margin          8
 set routed_setup_margin  5
 set routed_hold_margin   5
+# The routed repair times both corners in one session, against a port reference that suits neither alone
+# (see the floorplan document). Its hold buffers on paths under this setup slack are taken out afterwards
+# where each corner, timed alone as sign-off does, allows.
+set trim_setup_below     25
 
 # Routing: clock trunks from M4 up, the platform's capacity adjustment
 set clock_min_layer      M4

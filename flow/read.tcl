@@ -50,3 +50,13 @@ proc set_wire_values {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
 }
+
+# Count what the router left, for the stage's report
+proc count_router_violations {} {
+  detailed_route -check_only -output_drc $::env(STAGE_DIR)/drc.rpt
+  set violations [regexp -all -line {^\s*violation type} [read [open $::env(STAGE_DIR)/drc.rpt]]]
+  puts "Router violations: $violations"
+  set report [open $::env(STAGE_DIR)/drc_count.rpt w]
+  puts $report "router_violations $violations"
+  close $report
+}
