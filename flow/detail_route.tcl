@@ -43,7 +43,7 @@ foreach port $repair_free_ports {
 repair_options
 routed_repair $routed_setup_margin $routed_hold_margin $route_min_layer $max_signal_layer
 
-count_router_violations
+set violations [count_router_violations]
 
 # Save before extraction, which drops the router's patches
 write_db $out.odb

@@ -105,10 +105,15 @@ global_route -end_incremental
 detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -bottom_routing_layer $route_min_layer \
   -top_routing_layer $max_signal_layer -verbose 1
 
-count_router_violations
+set violations [count_router_violations]
 
 write_db $::env(STAGE_DIR)/$design.odb
 write_def $::env(STAGE_DIR)/$design.def
 write_verilog $::env(STAGE_DIR)/$design.v
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(STAGE_DIR)/$design.spef
+
+# Stop the flow on any violation the router leaves
+if {$violations > 0} {
+  error "detailed routing left $violations violations, listed in $::env(STAGE_DIR)/drc.rpt"
+}

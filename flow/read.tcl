@@ -59,4 +59,5 @@ proc count_router_violations {} {
   set report [open $::env(STAGE_DIR)/drc_count.rpt w]
   puts $report "router_violations $violations"
   close $report
+  return $violations
 }
