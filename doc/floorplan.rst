@@ -181,8 +181,10 @@ add.
    * - slice
      - 0.6%
      - M1 and M2 rails, M5 and M6 straps at 5.4 um pitch, and denser M5 straps
-       (2.16 um pitch) over the SRAMs' M4 supply pins. The M6 straps are the
-       slice's supply pins, 23 a net across the full width.
+       (2.16 um pitch) over the SRAMs' M4 supply pins. Three more M5 pairs
+       stand 0.5 um inside the ends of the TLB-channel rows that the pitch
+       leaves more than 2.5 um from a strap. The M6 straps are the slice's
+       supply pins, 23 a net across the full width.
 
 Current
 -------
@@ -296,6 +298,17 @@ pitch took 6 mV off slice 4's VDD drop and about 2 mV off the others. The
 offset of the M7 straps moves the drop by up to 0.12 point. In the flow run
 the spine's worst cell drops 4.7 mV on VDD and 4.4 mV on VSS, and the slices
 7.6 and 7.5 mV.
+
+Inside the slice the rails reach M5 only where an M5 strap crosses them, so a
+row that starts at an SRAM's halo is fed from its far side. In the TLB
+channels the 5.184 um pitch left the first strap 3.5 to 4.4 um from three of
+the row ends, and on one layout of release 1.3 two BUFx12f clock buffers at
+such an end (x = 147.6 um) dropped 0.649% on VDD and 0.568% on VSS in
+sign-off's ``ir`` check, over the slice's 0.6%. The pairs at those three ends
+took the flow's own vectorless estimate of the worst drop from 0.83% to
+0.51%. Halving the M5 pitch instead took it to 0.48%, but moved the slice's
+M5 pins by 9.5 um, so that the root-port pins of the first column no longer
+fitted under it at the top.
 
 The M7 power straps block about a third of M7's tracks, against a seventh at
 10.8 um pitch. The root-port and AXI4 links over the slices need about a tenth
@@ -422,6 +435,5 @@ repair, each level lists the hold buffers on paths with less than 25 ps of
 setup slack at SS, timed alone, and removes them at FF, timed alone, the
 costliest first, wherever the hold slack through the buffer stays above the
 routed hold margin (5 ps in the slice, 12 ps at the top) without it. The
-joined nets are routed again. On the layouts of release 1.3 this removed 119
-of 310 listed buffers in the slice, which raised its setup slack from +5.0 to
-+10.7 ps, and none at the top.
+joined nets are routed again. On the layouts of release 1.3 this removed 84
+of 281 listed buffers in the slice and 9 of 10 at the top.

@@ -19,6 +19,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 
 if {$floorplan_kind eq "slice"} {
   strap core M5 $m5_strap
+  foreach x $m5_edge_straps {
+    add_pdn_stripe -grid core -layer M5 -width [dict get $m5_strap width] -spacing [dict get $m5_strap spacing] \
+      -pitch [dict get $m5_strap pitch] -offset $x -number_of_straps 1
+  }
   strap core M6 $m6_strap
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}

@@ -64,6 +64,10 @@ set max_supply_layer     M6
 set grid_pin_layers      {M6}
 set rail_width           0.018
 set m5_strap             {width 0.120 spacing 0.072 pitch 5.184 offset 0.300}
+# The rails reach M5 only where an M5 strap crosses them, so a row that starts at an SRAM's halo is fed from
+# its far side. Where the pitch leaves the first strap more than 2.5 um into a TLB channel (3.5 to 4.4 um),
+# an extra pair stands 0.5 um inside the row's end: there two clock buffers dropped 0.65% on VDD.
+set m5_edge_straps       {71.280 127.440 147.540}
 set m6_strap             {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
 set sram_m5_strap        {width 0.120 spacing 0.072 pitch 2.160 offset 1.000}
 set sram_halo            0.5
