@@ -22,5 +22,6 @@ It is built in ASAP7 at 1.1 GHz.
 * `Design Review <design_review.html>`_ lists the faults found in the plan and
   how each is covered.
 * `Release 1.0 Notes <release-1.0.html>`_, `Release 1.1 Notes
-  <release-1.1.html>`_ and `Release 1.2 Notes <release-1.2.html>`_ give the
-  state of each release, named by its commit.
+  <release-1.1.html>`_, `Release 1.2 Notes <release-1.2.html>`_ and `Release
+  1.3 Notes <release-1.3.html>`_ give the state of each release, named by its
+  commit.

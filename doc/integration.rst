@@ -390,7 +390,7 @@ Power and drop
 The Power document gives these figures with their activity and derivation.
 All are estimates, because the SRAM views are typical only and the SRAMs'
 power is the specification's figure. Power is at TT in ``func`` mode, from the
-``check-power`` run of ``make signoff`` of release 1.1, which runs the script
+``check-power`` run of ``make signoff`` of release 1.3, which runs the script
 of ``make power`` on the released layouts.
 
 .. list-table::
@@ -400,19 +400,19 @@ of ``make power`` on the released layouts.
    * - Figure
      - Value
    * - standard-cell power at full load, idle, one slice busy
-     - 119.7, 6.3 (5.3%) and 25.4 mW (21.2%)
+     - 121.5, 7.3 (6.0%) and 26.5 mW (21.8%)
    * - total power with the SRAMs at full load, idle, one slice busy
-     - 239.6, 9.9 and 48.3 mW
+     - 241.3, 10.9 and 49.4 mW
    * - 1.25 times full load
-     - 299.5 mW, or 329.7 mW with every SRAM enabled in every cycle
+     - 301.7 mW, or 331.9 mW with every SRAM enabled in every cycle
    * - full-load power in the top's sign-off run
-     - 374.5 mW, of which 367.8 mW in the six slices (release 1.2)
+     - 376.3 mW, with each slice at its own run's 61.61 mW (release 1.3)
    * - static drop inside a slice, limit 0.6%
-     - 0.438% on ``VSS`` (3.07 mV) and 0.416% on ``VDD``, slice's sign-off
-       run of release 1.2
+     - 0.322% on ``VSS`` (2.25 mV) and 0.317% on ``VDD``, slice's sign-off
+       run of release 1.3
    * - static drop from the bumps to the slice pins, limit 1.8%
-     - 1.111% on ``VDD`` (7.77 mV) and 1.097% on ``VSS`` (7.68 mV), top's
-       sign-off run of release 1.2
+     - 1.116% on ``VDD`` (7.81 mV) and 1.103% on ``VSS`` (7.72 mV), top's
+       sign-off run of release 1.3
 
 Sign-off judges the drop at its own full-load power, which counts every SRAM
 at its full figure on top of the energy in the SRAM's Liberty file, and so
@@ -422,17 +422,14 @@ block draws about 0.34 A at full load, and about 0.54 A at sign-off's power.
 Known deviations and gaps
 =========================
 
-Release 1.2 has no known deviation from the Specification. Since release
-1.1 the walk cache keeps its victim state per set, and the applied flag of
-``STATUS`` rises at the end of an update, so software that polls ``STATUS``
-after ``CONFIG_APPLY`` can wait for either flag, because the busy flag falls
-one ``clk`` cycle after the applied flag rises. Release 1.2 adds that a page
-invalidation makes the walk of its key stale, and that a queued completion
-gets its slot once it has waited 16 cycles. You should still know these:
+Release 1.3 has no known deviation from the Specification. Software that
+polls ``STATUS`` after ``CONFIG_APPLY`` can wait for either flag, because the
+busy flag falls one ``clk`` cycle after the applied flag rises. You should
+still know these:
 
 * Sign-off's DRC samples windows of a large die. The project's whole-die DRC
-  finished both levels of release 1.1, and the slice of release 1.2, and
-  marks rules outside its stock set:
+  finished both levels of release 1.1 and the slice of release 1.2, but was
+  not run on release 1.3, and marks rules outside its stock set:
   the via-width rule on the top's M7 and M8 power-grid vias, M4 and M5
   spacing and tip-to-tip rules that the router is not given, and V0 and LIG
   rules inside the kit's ``ICGx1``, ``TIELOx1`` and ``TIEHIx1`` cells, which

@@ -18,14 +18,10 @@ Figures
 =======
 
 The figures come from the ``check-power`` run of ``make signoff`` in a clean
-checkout of commit b812a8b, on release 1.2's layouts (2,334 s). The same check
-on commit fbd35d8 gave the same report. That check runs
-the same script as ``make power`` and writes the same report, as
+checkout of commit a2cda4c, on release 1.3's layouts (2,404 s). That check
+runs the same script as ``make power`` and writes the same report, as
 ``build/checks/check-power.txt``. They are at the typical corner (TT) in
-``func`` mode with the 909 ps clock. Release 1.1's figures, from the same
-check on commit 69a8d01, follow in brackets where they differ. The new layout
-of release 1.2 takes about 0.25 mW less in a busy slice and 0.1 mW less in an
-idle one.
+``func`` mode with the 909 ps clock.
 
 .. list-table:: Standard-cell power (mW)
    :header-rows: 1
@@ -36,29 +32,29 @@ idle one.
      - Idle
      - One busy
    * - spine (top without the slices)
-     - 5.16 (5.11)
-     - 2.66 (2.50)
-     - 3.10 (2.96)
+     - 5.23
+     - 2.73
+     - 3.19
    * - one slice, busy
-     - 19.10 (19.34)
+     - 19.38
      - ``-``
-     - 19.06 (19.29)
+     - 19.32
    * - one slice, idle
      - ``-``
-     - 0.61 (0.72)
-     - 0.64 (0.75)
+     - 0.76
+     - 0.79
    * - whole block
-     - 119.75 (121.12)
-     - 6.33 (6.80)
-     - 25.37 (25.99)
+     - 121.49
+     - 7.30
+     - 26.47
    * - share of full load
      - 100%
-     - 5.3% (limit 15%)
-     - 21.2% (limit 30%)
+     - 6.0% (limit 15%)
+     - 21.8% (limit 30%)
 
 Both ratios are within their limits. In a busy slice the clock network and
-the flops draw 15.7 of the 19.10 mW, and an idle slice draws 0.61 mW, of
-which 0.24 mW is in its clock network.
+the flops draw 15.9 of the 19.38 mW, and an idle slice draws 0.76 mW, of
+which 0.31 mW is in its clock network.
 
 .. list-table:: Total power with the SRAMs (mW)
    :header-rows: 1
@@ -69,17 +65,17 @@ which 0.24 mW is in its clock network.
      - Idle
      - One busy
    * - standard cells
-     - 119.75
-     - 6.33
-     - 25.37
+     - 121.49
+     - 7.30
+     - 26.47
    * - SRAMs, at their enable share
-     - 119.86
+     - 119.84
      - 3.60
      - 22.92
    * - whole block
-     - 239.61
-     - 9.93
-     - 48.29
+     - 241.33
+     - 10.90
+     - 49.38
 
 At full load a slice's six SRAMs are enabled in 66.6% to 66.7% of the
 cycles on average over the six, so they draw 19.9 to 20.0 mW against the 24
@@ -93,22 +89,22 @@ slice enabled an SRAM.
    * - Case
      - Power
    * - full load, SRAMs at their enable share
-     - 239.61
+     - 241.33
    * - the same, times 1.25
-     - 299.51
+     - 301.67
    * - full load, every SRAM enabled in every cycle
-     - 263.75
+     - 265.49
    * - the same, times 1.25
-     - 329.68
+     - 331.86
    * - full load, SRAMs counted as sign-off's ``power`` check counts them
-     - 375.00
+     - 376.75
 
 Sign-off's ``power`` check, on which its drop analysis rests, adds the
 specification's 5 mW and 2 mW to every SRAM instance on top of the energy
 that the SRAM's Liberty file gives, whatever its enables do. The last row
 counts the SRAMs that way, with the Liberty energy from the same run (18.54 mW
-for a busy slice's six SRAMs). It is close to the 374.5 mW that the top's
-sign-off run of release 1.2 recorded, on which the drop figures
+for a busy slice's six SRAMs). It is close to the 376.3 mW that the top's
+sign-off run of release 1.3 recorded, on which the drop figures
 of the Integration Notes rest.
 
 Activity

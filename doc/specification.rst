@@ -154,8 +154,9 @@ lowers it in these cases:
      - one cycle
    * - replay of a buffered miss
      - one cycle
-   * - oldest queued completion has waited 16 cycles
-     - one cycle
+   * - queued completion has waited 16 cycles, for each such completion
+       that no slot already made will serve
+     - one cycle each
    * - miss buffer close to full
      - while fewer entries are free than requests that can still reach the
        miss check
@@ -270,7 +271,11 @@ next empty slot, oldest first. A walk that fills the TLB hands its
 completions to the queue only once its fill has been written. The fill's own
 slot is empty at edge 5 as well, so such a walk brings a slot for one
 completion. When the oldest queued completion has waited 16 cycles, the slice
-lowers ``rp_req_ready`` for one cycle to make a slot. A walk whose completions
+lowers ``rp_req_ready`` for one cycle to make a slot. A slot made so reaches
+the completion register six cycles later, and each further completion that
+has waited 16 cycles gets a slot of its own in the same way, without waiting
+for the slots ahead of it, so a run of such completions can lower
+``rp_req_ready`` in consecutive cycles, one for each. A walk whose completions
 find the queue full holds them until there is room.
 
 This gives the bound that verification checks. When the completion queue is

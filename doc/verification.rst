@@ -813,8 +813,8 @@ never sends. The slice's runs do not include ``overlap``, so its uncovered
 lines are still the two cases in which an invalidation write meets a fill
 into its own set one or two stages ahead. No exclusion is used.
 
-The three slice mutants that survive in the whole draw change nothing that an
-input of the Specification can show:
+Four slice mutants survive in the whole draw. Three of them change nothing
+that an input of the Specification can show:
 
 * A clear forwarded into a fill's victim choice, taken as a touch of way 3
   instead of a cleared set (``ptw_slot_scheduler.sv`` line 165). Only a fill
@@ -839,40 +839,39 @@ The surviving control mutants at the slice are the invalidation marks of two
 walkers (walker 31 never marked, walker 24 not marked at allocation by a
 marked request), a hit's pseudo-LRU update on one set, a walker's head flag
 after its first read, and the age of a completion-queue entry counting past
-its limit instead of holding there (``ptw_completion.sv`` line 111). The last
+its limit instead of holding there (``ptw_completion.sv`` line 113). The last
 was not analysed.
 
-The pre-apply mark of a completion-queue entry (``ptw_completion.sv`` line
-90), inverted, survived every run until the stale-completion rounds of
-``+test=invalidate`` were added. Synthesis unrolls the loop over the 16
-entries, and the drawn gate feeds entry 15 alone, so the mutant shows only
-when the last completion owed to an invalidation sits in entry 15 and waits
-longer than the path from ``inv_done`` to ``reg_ack``. The rounds send the
-stale completion through every entry, and the run fails at round 8 with the
-mutant selected.
+The fourth is the pre-apply mark of a completion-queue entry
+(``ptw_completion.sv`` line 93), inverted. Synthesis unrolls the loop over
+the 16 entries, and a drawn gate feeds one entry alone, so the mutant shows
+only when the last completion owed to an invalidation sits in that entry and
+waits longer than the path from ``inv_done`` to ``reg_ack``. The
+stale-completion rounds of ``+test=invalidate`` send the stale completion
+through every entry, and caught the mutant of the draw in which its gate fed
+entry 15. The draw on the current netlist survives them; which entry its gate
+feeds was not traced.
 
 The top level meets both bars. Its prover for survivors was ended by the
 machine for lack of memory, so no survivor there is proved equivalent or set
 aside. The survivors of the whole draw are:
 
-* bit 1 of the head entry's age read as 1 in slice 5's slot request
-  (``ptw_completion.sv`` line 133), so the slot is made when the head has
-  waited 14 cycles rather than 16,
 * the carry into the top byte of slice 1's parity counter, which shows
   only after 16,777,216 parity events (see below),
 * the inverted test enable of read-return column gate 0, which opens that
   gate in every cycle with ``scan_en`` low and changes no port. The gate
   check that caught it reached into the design and was taken out.
 
-Its surviving control mutants are two more of the completion queue's age (an
-entry's age cleared at the write pointer in every cycle without a push in
-slice 0, which makes each slot one cycle early, and never cleared at a push
-in slice 1, which makes a slot for a head that has waited less than 16
-cycles) and the result permission register loaded in every cycle (see below).
-The three age mutants were read from the RTL, not simulated. An early slot
-lowers ``rp<i>_req_ready`` for one cycle, and no check of the testbench
-holds the Specification's 16-cycle wait as a lower bound, so these stay as
-survivors that a check of the earliest slot would catch.
+Its surviving control mutants are two of the completion queue's age
+(``ptw_completion.sv`` line 112: an entry's age cleared at the write pointer
+in every cycle without a push in slice 0, which makes each slot one cycle
+early, and never cleared at a push in slice 1, which makes a slot for an
+entry that has waited less than 16 cycles) and the result permission
+register loaded in every cycle (see below). The two age mutants were read
+from the RTL, not simulated. An early slot lowers ``rp<i>_req_ready`` for
+one cycle, and no check of the testbench holds the Specification's 16-cycle
+wait as a lower bound, so these stay as survivors that a check of the
+earliest slot would catch.
 
 Before the walker and single-set runs, the surviving control mutants at the
 top were the preferred-way flags of two walkers (a fill over a way with bad parity), the pseudo-LRU updates of three

@@ -216,6 +216,42 @@ change.
      - 0
      - 0
      - 2,920 (12.0%)
+   * - release 1.3, mended queue, repair as before (commit 18c17fa)
+     - ptw_slice
+     - final
+     - +5.0
+     - 0
+     - +8.7
+     - not recorded
+     - 0
+     - not recorded
+   * - release 1.3, mended queue, repair as before (commit 18c17fa)
+     - chitral_ptw
+     - final
+     - +2.0
+     - 0
+     - +12.0
+     - not recorded
+     - 0
+     - not recorded
+   * - release 1.3, hold buffers trimmed (commit 01c7807)
+     - ptw_slice
+     - final
+     - +10.7
+     - 0
+     - +5.1
+     - 0 (14 edges over the adjusted capacity)
+     - 0
+     - 9,557 (62.1%)
+   * - release 1.3, hold buffers trimmed (commit 01c7807)
+     - chitral_ptw
+     - final
+     - +21.7
+     - 0
+     - +16.6
+     - 0
+     - 0
+     - 2,947 (12.1%)
 
 The runs of commits f2d0b67 (slice) and a6ac18d (top) are the ones that went
 to the last whole sign-off (record of the last whole sign-off run); the run of

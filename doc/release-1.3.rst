@@ -1,0 +1,73 @@
+=================
+Release 1.3 Notes
+=================
+
+Release 1.3 of Chitral-PTW mends one defect of the slice that breaks a rule of
+the Specification, and is laid out by a new run of the flow on the outline of
+release 1.2, so the die, the floorplan and the bump map are unchanged.
+
+* Every queued completion that has waited 16 cycles now gets a slot of its
+  own: the slice asks for the next forced slot while the slots already made
+  are still on their way through the lookup pipeline. A walk that ends with a
+  translation fault, and so brings no fill slot, holds up to three requests,
+  and under a hit in every cycle all three completions now reach the pins
+  within 40 cycles of the R beat that ended the walk (Specification, section
+  Completion queue).
+
+Targets and limits are unchanged. The repository holds no tag, so a release
+is named by its commit.
+
+What changed
+============
+
+* RTL: ``ptw_completion`` counts the forced slots in flight over the six
+  cycles that a forced slot takes to reach the completion register, and asks
+  for another whenever the entry after those already served has waited its
+  limit.
+* Testbench: ``+test=review`` ends with a walk that faults and holds three
+  requests under a hit in every cycle, in both levels' run lists. It failed on
+  release 1.2's RTL. The completion-queue walks also check their own stimulus.
+* Flow: after the routed repair, each level takes out the hold buffers on
+  paths with less than 25 ps of setup slack that each corner, timed alone,
+  does not need (see the Floorplan and Clocking document, section Port
+  budgets of the slice). The slice grid has an M5 strap pair 0.5 um inside
+  each of three TLB-channel row ends that the strap pitch left more than 2.5
+  um from a strap (section Power grid and IR drop). The slice's outline and
+  the die are release 1.2's. Release 1.1's ECO rules are kept in
+  ``flow/eco-1.1.mk`` and run at commit 69a8d01.
+
+Sign-off
+========
+
+Release 1.3 is commit a2cda4c. Its RTL is that of commit 18c17fa, its
+testbench that of ae4c2e9 and its layout that of 4ca572e, with the committed
+views and pictures of that layout; the later commits change only documents
+and the record ``runs/signoff.csv``. ``make signoff`` ran as one
+command from a clean clone of a2cda4c, with ``build/`` linked to an empty
+folder, and ``make release`` in the same clone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Run
+     - Verdict
+     - Figures
+   * - ``make signoff``, ``ptw_slice``
+     - SIGNOFF PASS
+     - 3,077 s; setup +23.2 ps, hold +5.9 ps, mutants 26 of 30 and 15 of 20,
+       coverage 99.8% and 99.6%, drop 0.322%
+   * - ``make signoff``, ``chitral_ptw``
+     - SIGNOFF PASS
+     - 3,032 s; setup +18.2 ps, hold +15.0 ps, mutants 28 of 30 and 17 of
+       20, drop 1.116% at 376.3 mW
+   * - ``make signoff``, own checks
+     - all passed
+     - about 2,960 s; flat timing +5.9 and +8.1 ps, idle power 6.0%, one
+       busy 21.8%, scan 60 of 60 chains
+   * - ``make release``, both levels
+     - not yet recorded
+     - started in the same clone after the top's run
+
+``runs/release-1.3.rst`` holds every run of the release, the failed ones
+among them.
