@@ -65,9 +65,12 @@ folder, and ``make release`` in the same clone:
      - all passed
      - about 2,960 s; flat timing +5.9 and +8.1 ps, idle power 6.0%, one
        busy 21.8%, scan 60 of 60 chains
-   * - ``make release``, both levels
-     - not yet recorded
-     - started in the same clone after the top's run
+   * - ``make release``, ``ptw_slice``
+     - SIGNOFF PASS
+     - 2,957 s; record 22 of 22, mutants 26 of 30 and 15 of 20
+   * - ``make release``, ``chitral_ptw``
+     - SIGNOFF PASS
+     - 2,011 s; record 23 of 23, mutants 28 of 30 and 17 of 20
 
 ``runs/release-1.3.rst`` holds every run of the release, the failed ones
 among them.

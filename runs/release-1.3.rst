@@ -243,4 +243,19 @@ and one busy slice 21.8% of full load (estimates), against 5.3% and 21.2% for
 release 1.2. ``make signoff`` took 9,583 s.
 
 ``make release`` was started in the same clone once the top's run had
-passed, beside the own checks. Its result is not yet recorded here.
+passed, beside the own checks, on the same layouts and the record that the
+whole runs had written (committed in 8167d4d). It took 4,968 s:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS ptw_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+   release: ptw_slice took 2957 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS chitral_ptw: 31 passed; not applicable: frozen, antenna, faults
+   release: chitral_ptw took 2011 s
+   release: both levels passed the release bars
+
+Its mutants and every figure equal those of the whole runs. The CI command
+(``.ci/run``) was not run by hand on release 1.3, and the whole-die DRC was
+not run.

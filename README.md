@@ -2,7 +2,7 @@
 
 Chitral-PTW is the hashed page-table walker and translation cache of a server I/O hub, in ASAP7 at 1.1 GHz. Six slices (`ptw_slice`, one partition hardened once and placed six times, each with a 4-way 1,024-entry TLB, a two-way walk cache and 32 walkers) sit in two rows of three beside a spine (`chitral_ptw`) that arbitrates table reads onto one AXI4 read master, returns read data, broadcasts invalidations and holds the registers. Both levels are taken to GDS and through the sign-off command.
 
-Release 1.3 mends one slice defect of release 1.2: the completion queue now asks for a forced slot for each queued completion that has waited 16 cycles, while the slots already made are on their way, so a walk that ends with a translation fault and holds three requests gets all three completions to the pins within 40 cycles of its last beat under full hit traffic (see the Release 1.3 Notes and `runs/release-1.3.rst`). Both levels are laid out by a new run of the flow on release 1.2's slice outline, so the die and the bump map are unchanged. The flow now takes out hold buffers that the routed repair put in without need, and the slice grid has three more M5 strap pairs at TLB-channel row ends. Release 1.3 is commit a2cda4c: its RTL is that of 18c17fa, its testbench that of ae4c2e9 and its layout that of 4ca572e, with the committed views and pictures of that layout; the later commits change only documents and the record `runs/signoff.csv` that the sign-off runs below wrote. `make signoff` ran as one command from a clean clone of a2cda4c: SIGNOFF PASS at both levels and every own check passed. `make release` was started in the same clone once the top's run had passed, beside the own checks; its result is not yet recorded.
+Release 1.3 mends one slice defect of release 1.2: the completion queue now asks for a forced slot for each queued completion that has waited 16 cycles, while the slots already made are on their way, so a walk that ends with a translation fault and holds three requests gets all three completions to the pins within 40 cycles of its last beat under full hit traffic (see the Release 1.3 Notes and `runs/release-1.3.rst`). Both levels are laid out by a new run of the flow on release 1.2's slice outline, so the die and the bump map are unchanged. The flow now takes out hold buffers that the routed repair put in without need, and the slice grid has three more M5 strap pairs at TLB-channel row ends. Release 1.3 is commit a2cda4c: its RTL is that of 18c17fa, its testbench that of ae4c2e9 and its layout that of 4ca572e, with the committed views and pictures of that layout; the later commits change only documents and the record `runs/signoff.csv` that the sign-off runs below wrote. `make signoff` ran as one command from a clean clone of a2cda4c: SIGNOFF PASS at both levels and every own check passed. `make release` then ran in the same clone: SIGNOFF PASS with the release bars at both levels (see below).
 
 ![Routed top](runs/chitral_ptw.png)
 
@@ -15,7 +15,7 @@ The repository holds no tags; each release is named by its commit.
 | 1.0 | 4d3a9da | `make signoff` from a clean clone, then `make release`, on 4d3a9da | SIGNOFF PASS at both levels in both (see `runs/signoff-final.rst`) |
 | 1.1 | 69a8d01 | `make all`, then `make signoff` (whole runs with `--record`), from a clean clone of 69a8d01 with `build/` linked to an empty folder; then `make release` in the same clone | `make signoff`: SIGNOFF PASS at both levels; `make release`: SIGNOFF PASS at both levels (the top's run once again, after the kernel ended its first; see `runs/signoff-1.1.rst`) |
 | 1.2 | b17b68c | `make all` and `make signoff` (whole runs with `--record`, then the own checks) from a clean clone of b812a8b; `make all` and `make release` from a clean clone of b17b68c, which differs only in the testbench, its document and the records | `make signoff`: SIGNOFF PASS at both levels, every own check passed; `make release`: SIGNOFF PASS at both levels |
-| 1.3 | a2cda4c | `make signoff` (`make all`, whole runs with `--record`, then the own checks) from a clean clone of a2cda4c; `make release` in the same clone, on the layouts that `make signoff` judged | `make signoff`: SIGNOFF PASS at both levels, every own check passed; `make release`: not yet recorded |
+| 1.3 | a2cda4c | `make signoff` (`make all`, whole runs with `--record`, then the own checks) from a clean clone of a2cda4c; `make release` in the same clone, on the layouts that `make signoff` judged | `make signoff`: SIGNOFF PASS at both levels, every own check passed; `make release`: SIGNOFF PASS at both levels |
 
 `make all` builds both levels from committed files, from synthesis to GDS, views and pictures; from the clean clone of a2cda4c it took about 500 s at `THREADS=4`, and the final DEF and netlists of both levels equal, byte for byte, those of the development build. To build an earlier release, check out its commit and run `make all` there: at 69a8d01 it builds release 1.0's layouts into `build/release-1.0` from `rtl/release-1.0.diff` and patches them with the ECO of release 1.1. That ECO's make rules are kept in `flow/eco-1.1.mk`, which the Makefile no longer includes, with its scripts (`flow/eco_patch.py`, `flow/eco.tcl`, `scripts/frozen_config.py`), the 1.0 RTL difference (`rtl/release-1.0.diff`, which is the difference from 69a8d01's RTL) and its frozen-layout settings (`signoff/*.frozen.toml`, no longer included by the sign-off configurations). None of them runs in the build or in CI at this commit; releases 1.2 and 1.3 are new runs of the flow and need none of them.
 
@@ -31,13 +31,17 @@ The sign-off command `signoff` is a tool that the project needs; only its SIGNOF
 - The own checks (`SIGNOFF_CHECKS`, about 2,960 s): all passed (`check-vt`, `check-gating`, `scan-shift` 60 of 60 chains, `xcheck`, `check-sram-idle`, `check-status-sync`, `check-power`, `flat-timing`, `clock-slew`, `check-results` and both floorplan checks). The command ended with "signoff: every run and check passed or is pending".
 - Both runs wrote `runs/signoff.csv`, committed with these records.
 
-`make release` was started in the same clone, on the same layouts and the record that these runs wrote, once the top's run had passed, and ran beside the own checks. Its result is not yet recorded here.
+`make release` in the same clone, on the same layouts and the record that these runs wrote (committed in 8167d4d), started once the top's run had passed and ran beside the own checks (4,968 s in all):
+
+- Slice (2,957 s): SIGNOFF PASS with the release bars, 30 checks passed, `record` 22 of 22 against `runs/signoff.csv`. Timing, drop, power, coverage and mutants (26 of 30 and 15 of 20, the same survivors) as in the slice's run above.
+- Top (2,011 s): SIGNOFF PASS with the release bars, 31 checks passed, `levels` (the slice's release run) and `record` 23 of 23 among them. Mutants 28 of 30 and 17 of 20 with the same survivors as the top's run above; timing, drop, power and clocks as there.
+- `make release` ended with "release: both levels passed the release bars".
 
 `runs/release-1.3.rst` gives every run of the release, the failed ones among them, with excerpts of their reports.
 
 ## Targets and measured results of release 1.3
 
-Sources: "slice run" and "top run" are the whole sign-off runs of `make signoff` on a2cda4c named above; "own check" is the project's check of the same name in the same command and clone (about 2,960 s, all passed); "release runs" are the runs of `make release` in the same clone.
+Sources: "slice run" and "top run" are the whole sign-off runs of `make signoff` on a2cda4c named above; "own check" is the project's check of the same name in the same command and clone (about 2,960 s, all passed); "release runs" are the runs of `make release` in the same clone, which repeat every check at the release bars with the same figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
