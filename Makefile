@@ -315,7 +315,8 @@ early-top: place-top
 # checks on the layouts, side by side. Each job keeps THREADS threads, so at most CI_JOBS of them run at once.
 CI_JOBS        ?= 4
 CI_LAYOUT      = check-floorplan-slice check-floorplan-top check-floorplan-bad early-slice early-top
-CI_NETLIST     = check-results check-results-bad equivalence-slice equivalence-top equivalence-bad scan-shift check-gating check-vt
+CI_NETLIST     = check-results check-results-bad equivalence-slice equivalence-top equivalence-bad scan-shift check-gating check-vt \
+                 drc-gaps drc-gaps-bad
 .PHONY: ci ci-signoff-slice ci-signoff-top ci-flow ci-netlist
 ci:
 	@start=$$(date +%s); \
@@ -343,7 +344,7 @@ bumps-top: final-top
 
 # Sign-off: both levels to GDS, the sign-off command on each, one after the other, then the own checks.
 # Each run writes its figures to runs/signoff.csv; SIGNOFF_RECORD= leaves the record alone.
-SIGNOFF_CHECKS = own-checks flat-checks check-results check-floorplan-slice check-floorplan-top
+SIGNOFF_CHECKS = own-checks flat-checks check-results check-floorplan-slice check-floorplan-top drc-gaps
 SIGNOFF_RECORD ?= --record
 signoff: all bumps-top
 	@failed=""; \

@@ -126,3 +126,24 @@ drc-where:
 	    --parts $(DRC_WORK)/$$level/parts --stock $(DRC_STOCK) $(foreach rule,$(DRC_WHERE_SKIP),--skip $(rule)) \
 	    --out $(CHECKS)/drc-where-$$level.txt || exit 1; \
 	done
+
+# Gaps between metal edges, measured at every edge of the whole GDS. The flow's deck leaves out a gap
+# at an edge of 36 nm or less in M1 to M3's smallest spacing, and in the edge-length rules
+GAPS_RUN = python3 scripts/metal_gaps --threads $(THREADS)
+GAPS_LEVELS = --level $(SLICE)=$(SLICE_GDS) --top-metal $(SLICE)=M6 --level $(TOP)=$(BUILD)/$(TOP)/final/$(TOP).gds
+.PHONY: drc-gaps drc-tips drc-gaps-bad drc-tips-bad
+
+# Each metal's smallest spacing, whatever the edges' lengths
+drc-gaps: gds-slice gds-top
+	$(call own_check,drc-gaps,$(GAPS_RUN) --rules minimum --name drc-gaps $(GAPS_LEVELS) --out $(CHECKS)/drc-gaps.txt)
+
+# M1 to M3 spacing by the lengths of the facing edges (tip to side 25 nm, tip to tip 27 and 31 nm)
+drc-tips: gds-slice gds-top
+	$(call own_check,drc-tips,$(GAPS_RUN) --rules tips --name drc-tips $(GAPS_LEVELS) --out $(CHECKS)/drc-tips.txt)
+
+# Bad input: an M3 wire end 14 nm from a pad, and a pad end 21 nm beside a wire
+drc-gaps-bad drc-tips-bad:
+	@mkdir -p $(CHECK_WORK)/bad/gaps
+	@python3 tests/cases/gaps_bad.py --out $(CHECK_WORK)/bad/gaps/gaps_bad.gds
+	$(call bad_check,$(subst -bad,,$@),$(GAPS_RUN) --rules $(if $(findstring tips,$@),tips,minimum) --name $@ \
+	  --level gaps_bad=$(CHECK_WORK)/bad/gaps/gaps_bad.gds --top-metal gaps_bad=M3 --out $(CHECKS)/bad/$(subst -bad,,$@).txt)
