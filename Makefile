@@ -190,19 +190,21 @@ final-slice: $(ROUTED)-slice
 # One session for each corner, so no view takes another corner's delays. The abstract's obstructions
 # then cover each layer whole, outside the pin band (pin depth and the band kept free of M4 and M6)
 # and the M6 supply pins, since a million detailed shapes a slice stalled the top's routing checks.
+# The shapes that the GDS draws beyond the outline are added. The GDS's digest changes with its time
+# stamp, so the stage hashes the DEF and the merge script that make it.
 VIEW_CORNERS = slow typical fast
 SLICE_PIN_EDGE = north
 SLICE_OBS_BAND = 2.0
 views-slice: S = $(SLICE_VIEWS)
-views-slice: final-slice
-	$(call stage,$(S)/.sha,$(BUILD)/$(SLICE)/final/$(SLICE).def $(BUILD)/$(SLICE)/final/$(SLICE).spef $(call sdc_of,$(SLICE)) $(FLOW_COMMON) flow/$(SLICE).tcl flow/abstract.tcl flow/abstract_obs.py flow/clock_report.tcl,$(SLICE) $(VIEW_CORNERS) $(SLICE_PIN_EDGE) $(SLICE_OBS_BAND),\
+views-slice: final-slice gds-slice
+	$(call stage,$(S)/.sha,$(BUILD)/$(SLICE)/final/$(SLICE).def flow/gds.py $(BUILD)/$(SLICE)/final/$(SLICE).spef $(call sdc_of,$(SLICE)) $(FLOW_COMMON) flow/$(SLICE).tcl flow/abstract.tcl flow/abstract_obs.py flow/clock_report.tcl,$(SLICE) $(VIEW_CORNERS) $(SLICE_PIN_EDGE) $(SLICE_OBS_BAND),\
 	  for corner in $(VIEW_CORNERS); do \
 	    $(SLICE_ENV) STAGE_DIR=$(S) IN_DB=$(BUILD)/$(SLICE)/final/$(SLICE).odb SPEF=$(BUILD)/$(SLICE)/final/$(SLICE).spef \
 	      SIGNOFF_MODE=func SDC_SKIP_DRIVERS=1 CORNER=$$corner \
 	      $(PNR_RUN) flow/abstract.tcl > $(S)/abstract_$$corner.log 2>&1 || exit 1; \
 	  done && \
 	  python3 flow/abstract_obs.py --lef $(S)/$(SLICE).lef --edge $(SLICE_PIN_EDGE) --band $(SLICE_OBS_BAND) \
-	    --supply-layer M6 > $(S)/abstract_obs.log 2>&1)
+	    --supply-layer M6 --gds $(SLICE_GDS) > $(S)/abstract_obs.log 2>&1)
 
 gds-slice: S = $(BUILD)/$(SLICE)/final
 gds-slice: final-slice
@@ -255,7 +257,7 @@ floorplan-top: synth-top views-slice
 
 place-top: S = $(BUILD)/$(TOP)/place
 place-top: floorplan-top
-	$(call stage,$(S)/.sha,$(BUILD)/$(TOP)/floorplan/$(TOP).def $(call sdc_of,$(TOP)) $(FLOW_COMMON) flow/$(TOP).tcl flow/place.tcl flow/scan_stitch.tcl flow/links.tcl $(REPORT_FILES),$(TOP),\
+	$(call stage,$(S)/.sha,$(BUILD)/$(TOP)/floorplan/$(TOP).def $(call sdc_of,$(TOP)) $(FLOW_COMMON) $(SLICE_LEF) $(SLICE_LIBS) flow/$(TOP).tcl flow/place.tcl flow/scan_stitch.tcl flow/links.tcl $(REPORT_FILES),$(TOP),\
 	  $(TOP_ENV) STAGE_DIR=$(S) IN_DB=$(BUILD)/$(TOP)/floorplan/$(TOP).odb \
 	  $(PNR_RUN) flow/place.tcl > $(S)/place.log 2>&1 && \
 	  $(call reports,$(TOP_ENV),$(S)/$(TOP).odb,$(S),placement,0,slow))
@@ -265,21 +267,21 @@ SLICE_CLOCK_REPORT = $(SLICE_VIEWS)/clock_slow.rpt
 
 cts-top: S = $(BUILD)/$(TOP)/cts
 cts-top: place-top
-	$(call stage,$(S)/.sha,$(BUILD)/$(TOP)/place/$(TOP).def $(call sdc_of,$(TOP)) $(FLOW_COMMON) flow/$(TOP).tcl flow/cts.tcl flow/block_clocks.tcl $(SLICE_CLOCK_REPORT) $(REPORT_FILES),$(TOP) $(REPAIR_CORNERS),\
+	$(call stage,$(S)/.sha,$(BUILD)/$(TOP)/place/$(TOP).def $(call sdc_of,$(TOP)) $(FLOW_COMMON) $(SLICE_LEF) $(SLICE_LIBS) flow/$(TOP).tcl flow/cts.tcl flow/block_clocks.tcl $(SLICE_CLOCK_REPORT) $(REPORT_FILES),$(TOP) $(REPAIR_CORNERS),\
 	  $(TOP_ENV) STAGE_DIR=$(S) IN_DB=$(BUILD)/$(TOP)/place/$(TOP).odb TIMING_CORNERS="$(REPAIR_CORNERS)" BLOCK_CLOCK_REPORT=$(SLICE_CLOCK_REPORT) \
 	  $(PNR_RUN) flow/cts.tcl > $(S)/cts.log 2>&1 && \
 	  $(call reports,$(TOP_ENV),$(S)/$(TOP).odb,$(S),placement,1,$(REPORT_CORNERS)))
 
 groute-top: S = $(BUILD)/$(TOP)/groute
 groute-top: cts-top
-	$(call stage,$(S)/.sha,$(BUILD)/$(TOP)/cts/$(TOP).def $(call sdc_of,$(TOP)) $(FLOW_COMMON) flow/$(TOP).tcl flow/global_route.tcl $(REPORT_FILES),$(TOP) $(REPAIR_CORNERS),\
+	$(call stage,$(S)/.sha,$(BUILD)/$(TOP)/cts/$(TOP).def $(call sdc_of,$(TOP)) $(FLOW_COMMON) $(SLICE_LEF) $(SLICE_LIBS) flow/$(TOP).tcl flow/global_route.tcl $(REPORT_FILES),$(TOP) $(REPAIR_CORNERS),\
 	  $(TOP_ENV) STAGE_DIR=$(S) IN_DB=$(BUILD)/$(TOP)/cts/$(TOP).odb TIMING_CORNERS="$(REPAIR_CORNERS)" \
 	  $(PNR_RUN) flow/global_route.tcl > $(S)/groute.log 2>&1 && \
 	  $(call reports,$(TOP_ENV),$(S)/$(TOP).odb,$(S),global_routing,1,$(REPORT_CORNERS)))
 
 route-top: S = $(BUILD)/$(TOP)/route
 route-top: groute-top
-	$(call stage,$(S)/.sha,$(BUILD)/$(TOP)/groute/$(TOP).def $(call sdc_of,$(TOP)) $(FLOW_COMMON) flow/$(TOP).tcl flow/detail_route.tcl flow/block_balance.tcl flow/hold_trim.tcl $(SLICE_CLOCK_REPORT) $(REPORT_FILES),$(TOP) $(REPAIR_CORNERS),\
+	$(call stage,$(S)/.sha,$(BUILD)/$(TOP)/groute/$(TOP).def $(call sdc_of,$(TOP)) $(FLOW_COMMON) $(SLICE_LEF) $(SLICE_LIBS) flow/$(TOP).tcl flow/detail_route.tcl flow/block_balance.tcl flow/hold_trim.tcl $(SLICE_CLOCK_REPORT) $(REPORT_FILES),$(TOP) $(REPAIR_CORNERS),\
 	  $(TOP_ENV) STAGE_DIR=$(S) IN_DB=$(BUILD)/$(TOP)/groute/$(TOP).odb TIMING_CORNERS="$(REPAIR_CORNERS)" BLOCK_CLOCK_REPORT=$(SLICE_CLOCK_REPORT) \
 	  $(PNR_RUN) flow/detail_route.tcl > $(S)/route.log 2>&1 && \
 	  $(call hold_trim,$(TOP_ENV),$(S),$(TOP)) && \
@@ -287,7 +289,7 @@ route-top: groute-top
 
 final-top: S = $(BUILD)/$(TOP)/final
 final-top: $(ROUTED)-top
-	$(call stage,$(S)/.sha,$(BUILD)/$(TOP)/$(ROUTED)/$(TOP).def $(call sdc_of,$(TOP)) $(FLOW_COMMON) flow/$(TOP).tcl flow/final.tcl $(REPORT_FILES),$(TOP) $(REPORT_CORNERS),\
+	$(call stage,$(S)/.sha,$(BUILD)/$(TOP)/$(ROUTED)/$(TOP).def $(call sdc_of,$(TOP)) $(FLOW_COMMON) $(SLICE_LEF) $(SLICE_LIBS) flow/$(TOP).tcl flow/final.tcl $(REPORT_FILES),$(TOP) $(REPORT_CORNERS),\
 	  $(TOP_ENV) STAGE_DIR=$(S) IN_DB=$(BUILD)/$(TOP)/$(ROUTED)/$(TOP).odb \
 	  $(PNR_RUN) flow/final.tcl > $(S)/final.log 2>&1 && \
 	  $(call reports,$(TOP_ENV),$(S)/$(TOP).odb,$(S),$(S)/$(TOP).spef,1,$(REPORT_CORNERS)))
