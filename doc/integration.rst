@@ -263,6 +263,13 @@ by ``make views-commit``. Sign-off's ``rebuilt`` check holds the committed
 copies to the ones built from the final slice layout, so run ``make
 views-commit`` after every slice run that changes them.
 
+The slice draws some shapes beyond its outline, on its north and south edges:
+the rails of its edge rows (M1 and M2, 9 nm) and the via stacks that join them
+to the grid (M3 pads 17 nm, M4 12 nm, M5 23 nm, and their cuts). The abstract
+lists each of them as an obstruction of its layer beyond the macro's size, so
+that a router keeps its spacing to them. Keep your own wires out of them, and
+note that a placement halo drawn from the outline alone does not cover them.
+
 The slice's pins all lie on its north edge on M5, and its clock pin is at x
 89.9 um. Its supply pins lie on M6 over the whole slice. Each model folds the
 slice's own clock tree into its arcs, so that input setup times come out

@@ -74,3 +74,21 @@ folder, and ``make release`` in the same clone:
 
 ``runs/release-1.3.rst`` holds every run of the release, the failed ones
 among them.
+
+Known issues
+============
+
+The top's GDS breaks the kit's smallest M3 spacing at one place: an M3 wire of
+the top ends 14 nm below the M3 pad of a top-row slice's grid via stack, at
+(41.769, 164.136) um, where 18 nm is the least. Sign-off's DRC does not mark
+it, because the flow's deck drops every ``M3.S.1`` marker that touches an
+edge of 36 nm or less. The slice abstract of this release does not cover the
+shapes that the slice draws beyond its outline. Commit 2c2675e routes the top
+on an abstract that does, and ``make drc-gaps`` finds no such gap in that
+layout (``runs/metal-gaps.rst``). No release holds that layout yet.
+
+The design rule manual's M3 tip-to-side rule (``M3.S.2``, 25 nm) is broken at
+2,894 places in the slice and 18,384 in the top, where the end of a grid via
+pad on M3 faces a router wire on the next track. These counts come from a
+KLayout script that applies the same edge-length rule as ``make drc-tips``,
+run on this release's GDS before that target was written.

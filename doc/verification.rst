@@ -1396,6 +1396,64 @@ At the pace of those tiled runs, the slice needed about 100 minutes at three
 threads in one process, and the top, whose six slices the flat run checked
 six times over, about seven times that.
 
+Metal gaps at every edge
+========================
+
+The flow's deck for ASAP7 checks M1 to M3 spacing with rules that drop every
+marker touching an edge of 36 nm or less (``M*.S.1``) or, for the wider
+edge-length rules, every marker touching an edge of another length class. A
+gap under 18 nm at a wire end or a via pad is therefore not marked by any of
+them, in sign-off's windows or in ``make drc-full``. ``scripts/metal_gaps``
+measures these gaps over the whole GDS of each level, with KLayout's
+hierarchical engine, at every edge whatever its length:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Target
+     - Rule
+   * - ``drc-gaps``
+     - No two edges of one metal closer than its smallest spacing in the
+       design rule manual: 18 nm on M1 to M3, 24 nm on M4 and M5, 32 nm on M6
+       and M7, 40 nm on M8 and M9 (Euclidean distance, slice up to M6). Every
+       other spacing rule of a layer is wider, so a gap under these values
+       breaks a rule. It runs in ``make signoff`` and in CI.
+   * - ``drc-tips``
+     - The design rule manual's M1 to M3 spacing by the lengths of the two
+       facing edges (projection): 25 nm where one edge is 36 nm or less and
+       the other longer (``S.2``), 27 nm where both are 24 to 36 nm
+       (``S.3``), 31 nm where both are under 24 nm or one is under 24 nm and
+       the other 24 to 36 nm (``S.4``, ``S.5``). It is run by hand and fails
+       (see below).
+
+Each writes ``$(CHECKS)/<target>.txt`` with a count for each layer and rule,
+the first 20 places of each, and the total as its figure. A missing layer, an
+empty layer or an unreadable GDS fails the run. ``make drc-gaps-bad`` and
+``make drc-tips-bad`` run them on ``tests/cases/gaps_bad.py``, which draws an
+M3 wire end 14 nm from a 90 x 34 nm pad and a pad end 21 nm beside a wire:
+``drc-gaps`` reports the first and ``drc-tips`` both, while the flow's deck
+marks neither.
+
+On release 1.3's GDS, ``drc-gaps`` found one gap, at the top: an M3 wire of
+the top ends 14 nm below the M3 pad of a top-row slice's grid via stack at
+(41.769, 164.136) um. The slice draws its edge rails and those via stacks up
+to 23 nm beyond its outline, and its abstract did not cover them, so the top's
+router did not see them. The abstract now carries every shape that the slice
+GDS draws beyond its outline as an obstruction (``flow/abstract_obs.py``).
+With it, ``drc-gaps`` finds no gap at either level (``runs/metal-gaps.rst``).
+
+``drc-tips`` fails at both levels on ``M3.S.2`` alone: 2,894 markers in the
+slice and 18,344 in the top, of which 17,364 are the six slices'. The places
+listed are 21 nm gaps between the 34 nm end of a grid via pad on M3 (the
+90 x 34 nm pad of each M2-to-M5 stack on a rail) and a router wire on the next
+track. The router's technology LEF has no end-of-line rule for M3, so it keeps
+18 nm there. The flow's own ``gcd`` example breaks the same rules (8
+``M3.S.2`` markers, and 84, 19 and 10 of ``M1.S.2``, ``M1.S.4`` and
+``M1.S.5``). This is not fixed: it needs the rule in the router's technology
+data, or keep-outs on the tracks beside every grid pad, and a new route of
+both levels.
+
 Murphi models
 =============
 

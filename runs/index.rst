@@ -252,6 +252,15 @@ change.
      - 0
      - 0
      - 2,947 (12.1%)
+   * - top routed on the slice abstract with its shapes beyond the outline (commit 10e1382)
+     - chitral_ptw
+     - final
+     - +47.5
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 2,964 (12.2%)
 
 The runs of commits f2d0b67 (slice) and a6ac18d (top) are the ones that went
 to the last whole sign-off (record of the last whole sign-off run); the run of

@@ -7,19 +7,19 @@ chitral_ptw,bench_load_end_ns,7881
 chitral_ptw,bench_load_lookups_per_kcycle,968
 chitral_ptw,bench_load_start_ns,5154
 chitral_ptw,bench_load_walker_occupancy_percent,96
-chitral_ptw,cell_area_um2,2875.51
+chitral_ptw,cell_area_um2,2908.52
 chitral_ptw,core_area_um2,22268
 chitral_ptw,die_area_um2,154704
 chitral_ptw,excepted_endpoints,3544
 chitral_ptw,exceptions,16
-chitral_ptw,hold_slack_ns,0.015036
+chitral_ptw,hold_slack_ns,0.012961
 chitral_ptw,max_delays_ns,15.909
 chitral_ptw,period_ns,0.909
-chitral_ptw,power_mw,376.347
-chitral_ptw,setup_slack_ns,0.018232
+chitral_ptw,power_mw,376.536
+chitral_ptw,setup_slack_ns,0.047603
 chitral_ptw,synth_cells,9843
 chitral_ptw,timed_endpoints,17426
-chitral_ptw,wire_length_um,605312
+chitral_ptw,wire_length_um,605576
 ptw_slice,bench_chain_read_gap_max_cycles,6
 ptw_slice,bench_cycles,13812
 ptw_slice,bench_hit_latency_max_cycles,6

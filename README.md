@@ -4,6 +4,8 @@ Chitral-PTW is the hashed page-table walker and translation cache of a server I/
 
 Release 1.3 mends one slice defect of release 1.2: the completion queue now asks for a forced slot for each queued completion that has waited 16 cycles, while the slots already made are on their way, so a walk that ends with a translation fault and holds three requests gets all three completions to the pins within 40 cycles of its last beat under full hit traffic (see the Release 1.3 Notes and `runs/release-1.3.rst`). Both levels are laid out by a new run of the flow on release 1.2's slice outline, so the die and the bump map are unchanged. The flow now takes out hold buffers that the routed repair put in without need, and the slice grid has three more M5 strap pairs at TLB-channel row ends. Release 1.3 is commit a2cda4c: its RTL is that of 18c17fa, its testbench that of ae4c2e9 and its layout that of 4ca572e, with the committed views and pictures of that layout; the later commits change only documents and the record `runs/signoff.csv` that the sign-off runs below wrote. `make signoff` ran as one command from a clean clone of a2cda4c: SIGNOFF PASS at both levels and every own check passed. `make release` then ran in the same clone: SIGNOFF PASS with the release bars at both levels (see below).
 
+After release 1.3 the top was routed again, on a slice abstract that also covers the shapes that the slice draws beyond its outline (commit 10e1382, with its views and the picture below in 2c2675e). Release 1.3's top GDS has an M3 wire end 14 nm from the grid pad of a top-row slice at (41.769, 164.136) um, under M3's 18 nm spacing, which sign-off's DRC does not mark; the new own check `drc-gaps` measures every metal's smallest spacing at every edge over the whole GDS and finds no such gap in the new layout (see `runs/metal-gaps.rst`). `make signoff` ran as one command from a clean clone of 2c2675e: SIGNOFF PASS at both levels and every own check passed, `drc-gaps` among them. `make release` was not run on 2c2675e, so that layout is not a release.
+
 ![Routed top](runs/chitral_ptw.png)
 
 ## Releases
@@ -18,6 +20,20 @@ The repository holds no tags; each release is named by its commit.
 | 1.3 | a2cda4c | `make signoff` (`make all`, whole runs with `--record`, then the own checks) from a clean clone of a2cda4c; `make release` in the same clone, on the layouts that `make signoff` judged | `make signoff`: SIGNOFF PASS at both levels, every own check passed; `make release`: SIGNOFF PASS at both levels |
 
 `make all` builds both levels from committed files, from synthesis to GDS, views and pictures; from the clean clone of a2cda4c it took about 500 s at `THREADS=4`, and the final DEF and netlists of both levels equal, byte for byte, those of the development build. To build an earlier release, check out its commit and run `make all` there: at 69a8d01 it builds release 1.0's layouts into `build/release-1.0` from `rtl/release-1.0.diff` and patches them with the ECO of release 1.1. That ECO's make rules are kept in `flow/eco-1.1.mk`, which the Makefile no longer includes, with its scripts (`flow/eco_patch.py`, `flow/eco.tcl`, `scripts/frozen_config.py`), the 1.0 RTL difference (`rtl/release-1.0.diff`, which is the difference from 69a8d01's RTL) and its frozen-layout settings (`signoff/*.frozen.toml`, no longer included by the sign-off configurations). None of them runs in the build or in CI at this commit; releases 1.2 and 1.3 are new runs of the flow and need none of them.
+
+## Sign-off of commit 2c2675e
+
+`make signoff` from a clean clone of 2c2675e, as one command, with `build/` linked to an empty folder, at `THREADS=4` and `SIGNOFF_JOBS=8` (12,520 s in all):
+
+- `make all` and the bump feed points: about 650 s, beside other runs. The final DEF and netlists of both levels, the slice abstract and the bump feed points equal, byte for byte, those of the development build.
+- Slice, whole run with `--record` (3,656 s): SIGNOFF PASS, 29 checks passed. The slice's layout is release 1.3's, and its figures are those of release 1.3's slice run below: setup +23.2 ps, hold +5.9 ps, mutants 26 of 30 and 15 of 20 (the same survivors), coverage 99.8% and 99.6%, drop 0.322%, power 61.61 mW. The eleven bench runs took 54 s, over the 40 s that sign-off advises, beside a sign-off DRC run in the development build.
+- Top, whole run with `--record` (4,054 s): SIGNOFF PASS, 30 checks passed, `levels`, `lock` and `rebuilt` among them. Setup +47.6 ps at SS (`rp5_req_page[6]` into slice 5), hold +13.0 ps at FF (a read-return register into the scan input of a skid-register flop); equiv 6 of 6; gatesim 24 of 24; mutants 28 of 30 and 17 of 20 (survivors 11, 19, 91, 95 and 104, as in release 1.3); coverage 100% and 99.5%; drop 1.116% on VDD (7.81 mV) and 1.103% on VSS at 376.5 mW; clock latency 630.2 ps at SS, skew 21.0 ps, port-register skew 12.2 ps; DRC clean on 319 of 1,595 windows (651,430 markers of 14 stock rules, not judged); hit latency 6 and chain-read gap 6 cycles. The twelve bench runs took 62 s, over the advised 40 s, beside no other run.
+- The own checks (`SIGNOFF_CHECKS`, about 4,150 s): all passed, `drc-gaps` (0 gaps at either level) among them. The command ended with "signoff: every run and check passed or is pending".
+- Both runs wrote `runs/signoff.csv`; the top's cell area, wire length, power and slacks changed, the slice's figures did not.
+
+Sign-off's DRC with `--only drc --seed 7`, whose windows cover the place of release 1.3's gap, passed on the same top GDS in the development build (3,782 s). The deck does not mark a gap at an edge of 36 nm or less, so that pass says nothing of such gaps, and it was not run on release 1.3's GDS.
+
+`.ci/run` from a clean clone of 8c83778 (which adds the installation of KLayout's Python module to 2c2675e), with an empty HOME, beside the own checks of the run above: passed in 1,470 s ("ci: every check passed"), `drc-gaps` and its bad input among its checks.
 
 ## Sign-off of release 1.3
 
@@ -39,9 +55,9 @@ The sign-off command `signoff` is a tool that the project needs; only its SIGNOF
 
 `runs/release-1.3.rst` gives every run of the release, the failed ones among them, with excerpts of their reports.
 
-## Targets and measured results of release 1.3
+## Targets and measured results of commit 2c2675e
 
-Sources: "slice run" and "top run" are the whole sign-off runs of `make signoff` on a2cda4c named above; "own check" is the project's check of the same name in the same command and clone (about 2,960 s, all passed); "release runs" are the runs of `make release` in the same clone, which repeat every check at the release bars with the same figures.
+Sources: "slice run" and "top run" are the whole sign-off runs of `make signoff` on 2c2675e named above; "own check" is the project's check of the same name in the same command and clone (all passed). The slice's layout and figures are release 1.3's; release 1.3's top figures are in its section below.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -56,27 +72,27 @@ Sources: "slice run" and "top run" are the whole sign-off runs of `make signoff`
 | Slice outline | at most 22,000 um2 | 179.712 x 120.960 um, 21,738 um2 | slice run |
 | Die | at most 162,500 um2 | 542.592 x 285.120 um, 154,704 um2 | top run, goal `die_area_um2` |
 | Slice setup / hold | 0 ps or more | +23.2 ps at func SS / +5.9 ps | slice run |
-| Top setup / hold | 0 ps or more | +18.2 ps at func SS, on `axi_arready` into the read arbiter's skid-register clock gate / +15.0 ps at FF; clock latency 634.7 / 461.3 / 362.5 ps at SS / TT / FF, skew 19.2 ps, port-register skew 7.4 ps | top run |
+| Top setup / hold | 0 ps or more | +47.6 ps at func SS, on `rp5_req_page[6]` into slice 5 / +13.0 ps at FF; clock latency 630.2 / 461.2 / 365.2 ps at SS / TT / FF, skew 21.0 ps, port-register skew 12.2 ps | top run |
 | Static IR drop, slice | at most 0.6% | 0.322% VSS (2.25 mV), 0.317% VDD | slice run (estimate) |
-| Static IR drop, top | at most 1.8% | 1.116% VDD (7.81 mV), 1.103% VSS, at 376.3 mW, of which the slices count at their own run's 61.61 mW | top run (estimate) |
+| Static IR drop, top | at most 1.8% | 1.116% VDD (7.81 mV), 1.103% VSS, at 376.5 mW, of which the slices count at their own run's 61.61 mW | top run (estimate) |
 | Clock slew, port-register skew (slice) | 60 ps, 45.5 ps | 29.4 ps at TT, 13.0 ps at SS | slice run |
-| DRC and LVS | clean | LVS clean; DRC clean on the windows that sign-off samples (47 of the slice's 234, 319 of the top's 1,595). The whole-die DRC was not run on release 1.3 (see below) | slice run, top run |
+| DRC and LVS | clean | LVS clean; DRC clean on the windows that sign-off samples (47 of the slice's 234, 319 of the top's 1,595); no gap under any metal's smallest spacing at either level, at every edge over the whole GDS. The design rule manual's M3 tip-to-side rule is broken at 2,894 places in the slice and 18,344 in the top, and the whole-die DRC was not run on this layout (see below) | slice run, top run, own check `drc-gaps`, `make drc-tips` in the development build |
 | Router violations | 0 | 0 at both levels | slice run, top run |
 | Equivalence, last netlists | proved | sign-off's `equiv`, 6 of 6 items at each level | slice run, top run |
-| SLVT share | at most 35% of cells | 7.6% slice, 12.6% top | own check `check-vt` |
+| SLVT share | at most 35% of cells | 7.6% slice, 10.2% top | own check `check-vt` |
 | Flops behind clock gates | at least 90% | 100% slice (12,292 flops), 96.6% spine | own check `check-gating` |
-| Clock-tree slew | SDC or Liberty limit | 85.3 ps worst against the Liberty limit of 320 ps | own check `clock-slew` |
-| Flat timing setup / hold | aim +10 ps / +5 ps | +5.9 ps at func SS (`axi_arready` into the read arbiter's skid-register clock gate; +10.6 ps across a slice's boundary) / +8.1 ps at FF, inside the slices; shift met. Setup is under the aim | own check `flat-timing` |
+| Clock-tree slew | SDC or Liberty limit | 81.2 ps worst against the Liberty limit of 320 ps | own check `clock-slew` |
+| Flat timing setup / hold | aim +10 ps / +5 ps | +19.9 ps at func SS, inside the slices (`u_lookup.p2_data[3][117]` to `u_lookup.p3_parity_ok[3]`; +36.3 ps across a slice's boundary) / +8.1 ps at FF, inside the slices; shift met | own check `flat-timing` |
 | Idle power over full load (estimate) | at most 15% | 6.0% (standard cells, whole block) | own check `check-power` |
 | One busy, five idle over full load (estimate) | at most 30% | 21.8% (standard cells, whole block) | own check `check-power` |
 | Scan shift through every chain | all pass | 60 of 60 (8 slice, 52 top) | own check `scan-shift` |
 | SRAM enables on idle cycles | none | 0 on 36 SRAMs over 3,000 cycles | own check `check-sram-idle` |
 | Unknown control outputs after reset | none | 0 in 992 cycles | own check `xcheck` |
-| CI from a clean clone, empty HOME | aim 30 minutes, under 60 | not run on release 1.3 before it landed; `.ci/run` passed in 1,983 s on d746d1d (release 1.2) with an empty HOME from a clean clone beside no other run | `.ci/run` on d746d1d |
+| CI from a clean clone, empty HOME | aim 30 minutes, under 60 | 1,470 s, beside the own checks of `make signoff` | `.ci/run` on 8c83778 |
 
 Power and IR figures rest on the typical-only SRAM views and on the specification's SRAM power figures, so they are estimates. Timing of paths that touch an SRAM rests on its typical-only view and is an estimate too. The full power table, with its activity, is in the power document.
 
-Flat timing reads the top's worst setup path, in the spine, 12.3 ps worse than sign-off's top run with the slices' views (+5.9 against +18.2 ps), and paths across a slice's boundary 9.6 ps worse than the top read with views (+10.6 against +20.2 ps); inside the slices flat and alone agree. Flat hold across the boundary is +25.5 ps at FF, 2.2 ps better than with the views (+23.3 ps), so the views written one corner a session are not optimistic. Flat setup is under its aim of +10 ps; it is not a limit, and no path misses.
+Flat timing reads paths across a slice's boundary 14.8 ps worse at SS than the same check's timing of the top with the slices' views (+36.3 against +51.1 ps), and the worst setup path of the whole die lies inside the slices, where flat and alone agree (+19.9 ps). Flat hold across the boundary is +26.3 ps at FF, 11.0 ps better than with the views (+15.3 ps), so the views written one corner a session are not optimistic there. Both figures meet their aims.
 
 ## Whole-die DRC
 
@@ -92,6 +108,8 @@ Flat timing reads the top's worst setup path, in the spine, 12.3 ps worse than s
 
 None is fixed: the cell markers are in the kit's layouts, and the router's markers need their rules in the router's technology data and a new route, not an ECO. The top counts slice cells only in its band, so its cell figures are not six times the slice's.
 
+The flow's deck, in sign-off's windows and in `make drc-full`, drops every M1 to M3 spacing marker that touches an edge of 36 nm or less, so it does not mark a gap under 18 nm at a wire end or a via pad. `make drc-gaps` (an own check of `make signoff` and CI) measures each metal's smallest spacing at every edge over the whole GDS of each level, and `make drc-tips` the design rule manual's M1 to M3 spacing by the lengths of the facing edges (see the verification document). On release 1.3's GDS, `drc-gaps` found one gap, at the top (M3, 14 nm, at 41.769, 164.136 um); on 2c2675e it finds none at either level. `drc-tips` fails at both levels on `M3.S.2`, the 25 nm tip-to-side rule: 2,894 markers in the slice and 18,344 in the top (17,364 of them the slices'), where the 34 nm end of a grid via pad on M3 faces a router wire 21 nm away on the next track. The router's technology LEF has no M3 end-of-line rule, and the flow's own example breaks the same rule. Sign-off's DRC check cannot serve for these gaps, so `drc-gaps` stands in for it; no pending row is written, since sign-off's check passes.
+
 
 ## Known deviations from the specification
 
@@ -99,12 +117,14 @@ None known.
 
 ## Open items and known gaps
 
-- The whole-die DRC was not run on release 1.3 (see above); on earlier layouts of the same flow it failed at both levels on rules outside the stock set, which sign-off's sampled DRC does not count. Fixing the router's M4 and M5 markers needs their rules in the router's technology data and a new route, and the grid's via markers a grid whose vias fill their straps.
+- Release 1.3's top GDS breaks `M3.S.1` at one place (an M3 wire end 14 nm from a slice's grid pad); commit 2c2675e's layout mends it, but `make release` was not run on 2c2675e, so no release holds the mend.
+- `drc-tips` fails at both levels on the M3 tip-to-side rule `M3.S.2` (2,894 places in the slice, 18,344 in the top), at the grid's via pads beside router wires. Mending it needs an M3 end-of-line rule in the router's technology data, or keep-outs on the tracks beside every grid pad, and a new route of both levels.
+- The whole-die DRC was not run on release 1.3 or on 2c2675e (see above); on earlier layouts of the same flow it failed at both levels on rules outside the stock set, which sign-off's sampled DRC does not count. Fixing the router's M4 and M5 markers needs their rules in the router's technology data and a new route, and the grid's via markers a grid whose vias fill their straps.
 - Slice mutant survivor 3 (the pre-apply mark of a completion-queue entry, inverted) was caught in release 1.2's release run by the stale-completion rounds of `+test=invalidate`, and survives in release 1.3's draw, which is drawn from the new netlist; it was not analysed. Slice control survivor 107 (a queue entry's age counting past its limit) was not analysed either. At the top, survivors 91 and 95 change when a completion-queue entry's age is cleared, which makes a forced slot early (read from the RTL, not simulated), and survivor 11, the carry into the top byte of slice 1's parity counter, shows only after 16,777,216 parity events (see the verification document); sign-off's prover for the top's survivors was ended by the machine for lack of memory, so none there is proved equivalent or set aside.
 - No check of the testbench holds the Specification's 16-cycle wait as a lower bound on a forced slot, so a mutant that makes a slot early survives.
 - The completion-bound walk that faults is run at one read latency (8 cycles), one seed and one slice; the Specification's conditions (queue empty as the walk ends, no other walk ending within 40 cycles) hold by construction of the stimulus and are not checked. A walk holds at most three requests, so no walk tests more than three completions.
 - The resets run's mid-traffic step lowers both resets together for their own minimum lengths, which the Specification's rule for both resets low together also covers as worded; no check of the testbench covers that rule.
-- The bench runs took 28.1 s (slice, eleven runs) and 30.5 s (top, twelve runs) in the whole runs of `make signoff`, under the 40 s that sign-off advises; beside other runs on the machine the top's group took 43 to 52 s.
+- The bench runs took 54 s (slice, eleven runs, beside a sign-off DRC run) and 62 s (top, twelve runs, beside no other run) in the whole runs of `make signoff` on 2c2675e, over the 40 s that sign-off advises; in release 1.3's runs they took 28.1 s and 30.5 s.
 - The chain-read gap check leaves out every gap whose wait met `axi_arready` low, or began while a continuation that met it low was still waiting, as the Specification's bound does. Under the random runs' stalls that leaves out a large share of the gaps (in `+test=random +seed=10` of the four-state simulator, 12,482 left out against 8,814 timed), so the bound is judged mainly in the runs with few stalls.
 - The two simulators draw different stimulus from one seed in `+test=random` and wherever the table is built, because some statements draw twice from one generator in one expression. The four-state simulator exits with status 0 on a run that ends in BENCH FAIL, so its runs are judged by their last line.
 - The flow's routed repair times both corners in one session, where the port budgets' reference register suits neither corner alone; the route stage's hold-buffer trim undoes the hold buffers that this costs on setup-critical paths, but the repair's setup view of port paths stays optimistic by up to 22 ps at SS, and the final reports, one corner a session, are the ones to read.
