@@ -41,8 +41,9 @@ Sign-off
 
 Release 1.3 is commit a2cda4c. Its RTL is that of commit 18c17fa, its
 testbench that of ae4c2e9 and its layout that of 4ca572e, with the committed
-views and pictures of that layout; the later commits change only documents
-and the record ``runs/signoff.csv``. ``make signoff`` ran as one
+views and pictures of that layout; the commits after it up to 8d86900 change
+only documents and the record ``runs/signoff.csv``, and the top's layout
+changes after that (see Known issues). ``make signoff`` ran as one
 command from a clean clone of a2cda4c, with ``build/`` linked to an empty
 folder, and ``make release`` in the same clone:
 

@@ -2,7 +2,7 @@
 
 Chitral-PTW is the hashed page-table walker and translation cache of a server I/O hub, in ASAP7 at 1.1 GHz. Six slices (`ptw_slice`, one partition hardened once and placed six times, each with a 4-way 1,024-entry TLB, a two-way walk cache and 32 walkers) sit in two rows of three beside a spine (`chitral_ptw`) that arbitrates table reads onto one AXI4 read master, returns read data, broadcasts invalidations and holds the registers. Both levels are taken to GDS and through the sign-off command.
 
-Release 1.3 mends one slice defect of release 1.2: the completion queue now asks for a forced slot for each queued completion that has waited 16 cycles, while the slots already made are on their way, so a walk that ends with a translation fault and holds three requests gets all three completions to the pins within 40 cycles of its last beat under full hit traffic (see the Release 1.3 Notes and `runs/release-1.3.rst`). Both levels are laid out by a new run of the flow on release 1.2's slice outline, so the die and the bump map are unchanged. The flow now takes out hold buffers that the routed repair put in without need, and the slice grid has three more M5 strap pairs at TLB-channel row ends. Release 1.3 is commit a2cda4c: its RTL is that of 18c17fa, its testbench that of ae4c2e9 and its layout that of 4ca572e, with the committed views and pictures of that layout; the later commits change only documents and the record `runs/signoff.csv` that the sign-off runs below wrote. `make signoff` ran as one command from a clean clone of a2cda4c: SIGNOFF PASS at both levels and every own check passed. `make release` then ran in the same clone: SIGNOFF PASS with the release bars at both levels (see below).
+Release 1.3 mends one slice defect of release 1.2: the completion queue now asks for a forced slot for each queued completion that has waited 16 cycles, while the slots already made are on their way, so a walk that ends with a translation fault and holds three requests gets all three completions to the pins within 40 cycles of its last beat under full hit traffic (see the Release 1.3 Notes and `runs/release-1.3.rst`). Both levels are laid out by a new run of the flow on release 1.2's slice outline, so the die and the bump map are unchanged. The flow now takes out hold buffers that the routed repair put in without need, and the slice grid has three more M5 strap pairs at TLB-channel row ends. Release 1.3 is commit a2cda4c: its RTL is that of 18c17fa, its testbench that of ae4c2e9 and its layout that of 4ca572e, with the committed views and pictures of that layout; the commits after it up to 8d86900 change only documents and the record `runs/signoff.csv` that the sign-off runs below wrote. `make signoff` ran as one command from a clean clone of a2cda4c: SIGNOFF PASS at both levels and every own check passed. `make release` then ran in the same clone: SIGNOFF PASS with the release bars at both levels (see below).
 
 After release 1.3 the top was routed again, on a slice abstract that also covers the shapes that the slice draws beyond its outline (commit 10e1382, with its views and the picture below in 2c2675e). Release 1.3's top GDS has an M3 wire end 14 nm from the grid pad of a top-row slice at (41.769, 164.136) um, under M3's 18 nm spacing, which sign-off's DRC does not mark; the new own check `drc-gaps` measures every metal's smallest spacing at every edge over the whole GDS and finds no such gap in the new layout (see `runs/metal-gaps.rst`). `make signoff` ran as one command from a clean clone of 2c2675e: SIGNOFF PASS at both levels and every own check passed, `drc-gaps` among them. `make release` was not run on 2c2675e, so that layout is not a release.
 
